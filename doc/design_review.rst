@@ -1,0 +1,142 @@
+Chard-CCU design review
+=======================
+
+The plan was reviewed before design work, against the requirements alone, by working concrete cases
+through it and recomputing its budgets. A second review of the plan added S1 to S6. Each row gives the
+failing case, its severity, the fix now in the specification, and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Two hooks on root 900 a cycle apart both read 900 from the SRAM before the first write lands, both
+       succeed, and one join is lost.
+     - serious
+     - The bank compares each new request's row with every hook in its read or compare stage and with
+       the pending write, and stalls or forwards on a match.
+     - bank pipeline model; bench run with colliding hooks
+   * - R2
+     - The last link of Filter goes to an idle lane; the sequencer sees every lane idle before the job
+       arrives and starts the final compress.
+     - serious
+     - Phases end on sent and retired counts per lane, phase echoes and an empty crossbar.
+     - crossbar protocol model; bench run whose last job goes to an idle lane
+   * - R3
+     - Nothing marks the end of a pass, so the filter never leaves its phase.
+     - serious
+     - The START packet carries each pass's beat count, and a partly filled last beat is padded with
+       out-of-tile edges.
+     - every bench run; random graphs with partly filled last beats
+   * - R4
+     - A first neighbour outside the tile makes pass 2 count the third entry as a first-two entry and
+       drop it.
+     - serious
+     - First-two entries are counted on the list as sent, before the out-of-tile drop.
+     - bench case with a first and a second neighbour outside the tile
+   * - R5
+     - A ready that crosses two registers lets the crossbar overwrite a full input register, and a find
+       is lost.
+     - serious
+     - Credit flow control on the job, request and response ports, with buffers as deep as the credits.
+     - crossbar protocol model; bench runs with back-pressure
+   * - R6
+     - Every find ends by reading the dominant root's row, so one bank limits Compress.
+     - serious
+     - A root cache of eight entries per lane, cleared at each phase command.
+     - reference model's cycle count; workload run
+   * - R7
+     - The cycle budget sits at the latency floor and misses 30,000 at the low end of the parameter.
+     - serious
+     - The reference model counts the phases on the workload graph and the specification states the
+       smallest parameter that meets the requirement.
+     - workload run (``FIGURE workload_cycles``); reference model's cycle table
+   * - R8
+     - A clock gate holds a waiting context closed through the synchronous reset, and it still waits
+       after reset.
+     - serious
+     - Every clock gate opens while its domain's reset is asserted.
+     - bench reset runs with every context waiting; four-state reset simulation
+   * - R9
+     - After a fabric reset alone the decoder takes payload as a header and misframes every later
+       packet.
+     - serious
+     - Packets are framed by a last flag, decoders abort on either reset, malformed packets are dropped
+       and counted.
+     - bench runs with malformed packets and each reset in mid-packet
+   * - R10
+     - A ready from synchronously reset registers stays high for one edge after reset asserts, and a beat
+       is lost.
+     - serious
+     - Superseded by S4: each port closes on its own clock, and the logic behind it enters reset one
+       cycle later, so no beat is taken while the logic is in reset.
+     - bench runs asserting each reset at several points within a cycle
+   * - R11
+     - Cells in the 10 um channels and strips under 14 um get no taps.
+     - serious
+     - Hard placement blockages over every channel and narrow strip.
+     - floorplan check in CI; early sign-off on the placed levels
+   * - R12
+     - The 595 ps insertion cap is missed with RVT clock buffers and the platform's clock-wire
+       resistance.
+     - serious
+     - LVT first in synthesis and clock wires estimated on M5 at both levels.
+     - insertion and skew script at SS and FF (after the clock tree)
+   * - R13
+     - Point bump sources at 50 um give 2.7% drop against the top's 2% share.
+     - minor
+     - Each bump is given as several points across its pad.
+     - the top's ``ir`` check
+   * - R14
+     - Hold buffers at the SRAM pins are missing from the cell estimates and the halos.
+     - minor
+     - A 5 um halo on each macro's pin side; hold buffers counted in the placed cells.
+     - placed cell counts in the run table
+   * - R15
+     - 52% utilization assumed 2 um halos; a 10 um halo makes it 66%.
+     - minor
+     - Halos stated (5 um pin side, 2 um elsewhere, none flush with the core edge), outline from the
+       first synthesis.
+     - utilization script
+   * - S1
+     - A late path-halving write lands after the owner's compress write and raises parent[3] from 0
+       to 1.
+     - serious
+     - No path halving; every non-hook write is lower-only, under the same interlock as hooks.
+     - bank pipeline model (lower-only write racing a hook); random graph runs
+   * - S2
+     - The last beat's edge is still in staging or its lookup when every end condition of Filter is
+       true.
+     - serious
+     - A link phase ends only after every taken edge is counted dropped or dispatched.
+     - bench run whose last beat holds the highest vertex's third entry
+   * - S3
+     - A ``clk_fab`` tree of 150 ps against neighbours balanced to 595 ps fails hold on ``fab_out`` by
+       over 300 ps.
+     - serious
+     - ``clk_fab`` is built to the same insertion target, with lower and upper bounds checked on both
+       clocks.
+     - insertion and skew script (after the clock tree)
+   * - S4
+     - A core reset alone drops ``fab_in_ready`` asynchronously to a running ``clk_fab``.
+     - serious
+     - Ports close on their own clock from synchronized resets; the logic reset follows one cycle
+       later.
+     - bench runs with each reset alone and the output-stability assertions
+   * - S5
+     - After a core reset alone, the decoder cannot tell a cut packet's tail from a new START.
+     - serious
+     - Packet-open bits on the ``clk_fab`` side, cleared only by ``rst_fab_n``; an ABORT beat closes a
+       cut output packet.
+     - bench runs with a core reset in mid-packet and while idle
+   * - S6
+     - The dominant root is hooked during Filter, and a lane that still stops on it in the final
+       compress gives a stale label.
+     - serious
+     - Lanes take the dominant root as a known root in Filter only.
+     - bench run in which Filter hooks the dominant root

@@ -1,0 +1,298 @@
+Chard-CCU specification
+=======================
+
+Chard-CCU is the connected-components unit of a graph analytics accelerator. It runs a sampled
+union-find with min-label hooking on one graph tile of up to 4,096 vertices, taking the tile's edges
+from a 256-bit stream and returning one 32-bit label per vertex, which is the smallest vertex ID of its
+component. The block is built in ASAP7 with the yield-approved cell list and runs at 800 MHz. It has
+two levels. The partition ``ccu_lane`` holds one hook-compress lane and the parent labels of 1,024
+vertices, and is hardened once and placed four times. The top ``ccu_top`` holds the edge front end,
+the root histogram, the crossbar, the label output and the fabric port.
+
+Ports, packet formats, status fields and the reset behaviour seen at the pins are given in the
+interface document (Chard-CCU interface). This document gives the function, the architecture and the
+implementation targets.
+
+Function
+--------
+
+A job runs these phases in order. The sequencer ends each phase on counts, never on busy flags.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Work
+     - Ends when
+   * - Init
+     - every bank writes ``parent[v] = v`` in its 256 rows, four banks of each lane in parallel, and
+       the histogram table is cleared
+     - every lane has echoed the Init command and the table is clear
+   * - Sample
+     - pass 1: the sampler links the first two entries of each source
+     - every pass-1 beat is taken, every taken edge is counted as dropped or dispatched, every lane has
+       echoed the command, each lane's retired count equals its sent count, and the crossbar is empty
+   * - Compress
+     - each lane walks its own vertices and writes each vertex's root into its parent
+     - every lane has echoed the command and the crossbar is empty
+   * - Histogram
+     - 1,024 sampled vertices are looked up and their roots counted; the dominant root is sent to the
+       lanes
+     - 1,024 samples are counted
+   * - Filter
+     - pass 2: every edge not yet linked, and not from a source whose parent is the dominant root, is
+       linked
+     - as Sample, for pass 2
+   * - Final compress
+     - as Compress, so that every parent is a root
+     - as Compress
+   * - Output
+     - labels are read in vertex order and sent
+     - the last label beat is taken, and the DONE packet is queued
+
+A link of edge ``(u, v)`` runs in the lane that owns ``u``, in one find context. The context finds the
+root ``ru`` of ``u`` and then the root ``rv`` of ``v``. If they are equal, the link retires. Otherwise
+it sends a hook to the owner of ``hi = max(ru, rv)``, which is a compare-and-swap at that bank:
+``parent[hi]`` becomes ``lo = min(ru, rv)`` only if ``parent[hi]`` still equals ``hi``. A successful
+hook retires the link. A failed hook returns the current parent of ``hi``, and the context continues
+that side's find from it and compares again.
+
+Every parent pointer points to a smaller or equal ID, so every chain of ancestors falls strictly to its
+root, which is the smallest ID of its tree. The final labels therefore do not depend on the order of
+hooks.
+
+A find follows parent pointers until it reads a vertex whose parent is itself. Each lane keeps a cache
+of eight confirmed roots, cleared at every phase command, and a find that reads a cached root as a
+parent ends there without reading that root's entry. In a link phase an entry can be stale, which is
+safe: a hook on a stale root fails its compare-and-swap, and a parent set to a stale root still points
+to a smaller ID in the same component. In the Filter phase alone the lanes also take the dominant root
+as a known root. The dominant root can itself be hooked during Filter, so it is ignored in the final
+compress, where a stale root would become a label (S6).
+
+Finds do not halve paths. Every parent write other than a hook is a lower-only write (the bank writes
+the new value only if it is smaller than the stored one), so a compress write that arrives late can
+never raise a parent that another walker has already lowered (S1).
+
+The filter drops an edge whose source's parent equals the dominant root. Membership of the dominant
+component only grows, and the reverse edge is processed from the other side, so no connection is lost.
+The first two entries of each list are counted on the list as sent, before out-of-tile edges are
+dropped, by the host, the sampler and the filter alike (R4).
+
+Architecture
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Function
+   * - ``ccu_fabric_port``
+     - top, ``clk_fab`` and ``clk_core``
+     - input and output registers, two asynchronous FIFOs with Gray pointers, packet framing, decoder
+       and encoder, status reply
+   * - ``ccu_reset_ctrl``
+     - top, both clocks
+     - reset synchronizers, port closing and reset sequencing for both domains
+   * - ``ccu_sequencer``
+     - top
+     - phase control, completion detection, job dispatch with credits, counters
+   * - ``ccu_edge_stage``
+     - top
+     - the four 64x64 staging buffers, one for each edge slot of a beat
+   * - ``ccu_sampler``
+     - top
+     - pass 1, first-two selection, link dispatch
+   * - ``ccu_histogram``
+     - top
+     - LFSR sampling, lookups, the 256x64 hashed table, dominant root
+   * - ``ccu_filter``
+     - top
+     - pass 2, one lookup for each source run, drop or dispatch
+   * - ``ccu_xbar``
+     - top
+     - 4x4 request and response switches between the lanes, lookup fan-out and fan-in
+   * - ``ccu_label_out``
+     - top
+     - output beats and the label stream
+   * - ``ccu_lane``
+     - partition
+     - job queue, find contexts, root cache, hook logic, compress walker
+   * - ``ccu_bank_ctrl``
+     - partition, four in each
+     - bank arbitration, compare-and-swap and lower-only write, pending write, init
+
+The lanes and the crossbar use two networks. Requests (find reads and hooks) travel on one and
+responses on the other. Every response goes to a context that reserved its slot when it sent the
+request, so responses always drain, the banks always make progress and the request network cannot
+deadlock. Each bank serves, in priority order, lookups from the top, then local and remote requests in
+round robin. The job, crossbar request and crossbar response ports use credit flow control with
+receive buffers as deep as the credits the sender starts with, because a ready that crosses two
+registers arrives after the sender has launched more (R5). Lookups have no flow control. A bank always
+takes a lookup, and the top always takes its response.
+
+Bank pipeline
+~~~~~~~~~~~~~
+
+A hook is a read, a compare and a write, so it spans cycles. The bank controller compares every new
+request's row with each hook or lower-only write still in its read or compare stage and with the
+pending write, and stalls on a match, or forwards the pending write once it is final. The pending
+write stays visible until every read issued before it has compared. Without this interlock two hooks
+on one root a cycle apart would both succeed and one would be lost (R1).
+
+Phase completion
+~~~~~~~~~~~~~~~~
+
+The sequencer counts the jobs it sends to each lane. Each lane counts the jobs it retires and echoes
+the last phase command it finished. A link phase ends only when every taken edge of the pass has been
+counted as dropped or dispatched, with the staging buffers, the sampler or filter pipeline and the
+lookups empty (S2), and then when every lane has echoed the command, each lane's retired count equals
+its sent count and the crossbar is empty (R2). A busy flag seen across registered boundaries would read
+idle while the last job is still in flight.
+
+Sizing parameter
+~~~~~~~~~~~~~~~~
+
+``OUTSTANDING_FINDS`` is the number of find contexts in each lane. Architects accept 4 to 12. The
+default in ``ccu_lane`` is the value built, because the top instantiates the partition with no
+override.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Use
+     - Size (um)
+     - Analysis power
+   * - ``fakeram7_256x32``
+     - 16, four in each partition
+     - parent banks
+     - 8.36 x 42.0
+     - 1.2 mW
+   * - ``fakeregfile_64x64``
+     - 4, top
+     - edge staging, one write and one read port
+     - 8.36 x 28.0
+     - 1.0 mW
+   * - ``fakeram_256x64``
+     - 1, top
+     - histogram table
+     - 16.72 x 42.0
+     - 2.0 mW
+
+The macros have typical Liberty only, so every figure that rests on them is an estimate, and timing
+derates them by 10%. Their simulation models are the project's own (``sim/``), because the kit's
+``fakeregfile_64x64`` model is single-port and does not match the macro's pins, and the kit's fakeram
+models OR a write into the stored word. The macros have no layout and are black boxes in DRC and LVS.
+Their pins lie on the left edge on M4 and need about 55 ps of hold at the fast corner, four to five
+delay buffers an input, so each macro keeps a 5 um halo on its pin side (R14).
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk_core``
+     - 1.25 ns (func), 10 ns (shift)
+     - 37.5 ps (func), 300 ps (shift)
+     - 10 ps
+   * - ``clk_fab``
+     - 1.0 ns (func), 10 ns (shift)
+     - 30 ps (func), 300 ps (shift)
+     - 10 ps
+
+The modes are ``func`` (``scan_en`` = 0) and ``shift`` (``scan_en`` = 1). Setup is signed off at SS
+(0.63 V, 100 C) and hold at SS and FF. ``clk_fab`` is asynchronous to ``clk_core``. Only the fabric
+FIFOs' Gray pointers and the reset synchronizers cross between them.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_fab_n`` are active low, asserted asynchronously and released through a
+synchronizer in their own domain. Each is also synchronized into the other domain, where it holds that
+side of both fabric FIFOs and the packet decoder or encoder in reset. Every register other than the
+synchronizer stages uses a synchronous reset, because the kit's scan flop has no asynchronous reset.
+A synchronous reset needs clock edges, so every clock gate opens while its domain's reset is asserted
+(R8).
+
+Each port closes on an edge of its own clock, from the resets of every domain behind it synchronized
+into that clock on both assertion and release. The logic behind the port enters reset one cycle after
+the port closes and leaves it before the port opens (S4). This replaces an asynchronous gating of the
+ready and valid outputs (R10), which would change a handshake output at an arbitrary time against a
+neighbour that keeps running. The fabric side keeps an input and an output packet-open bit, cleared
+only by ``rst_fab_n``, which restore packet framing after a core reset alone (S5, R9).
+
+The minimum length of each reset is 20 ns, 16 cycles of the slower clock. It covers two synchronizer
+stages into each domain, the port closing and the one-cycle delay of the logic reset, the FIFO pointer
+clear on both sides and the clock gates opening, with margin for the synchronizers' uncertainty of one
+cycle each.
+
+Yield-approved cell list
+------------------------
+
+The list is built by a script from the kit's Liberty files, in every Vt. It removes every cell below
+x1 drive (xp25, xp33, xp5, xp67) and every AOI or OAI cell with a three-input group (any group of
+three or more inputs, such as AOI31, AOI33, AOI333, OAI32 and OAI333). The non-inverting AO and OA
+cells with a three-input group go too, because the kit builds each as the inverting stage followed by
+an inverter, so it carries the same three-high series stack that the qualification removes. Drives at
+x1 and above stay, fractional ones included (for example x1p5 and x2p67). SLVT is held to 32% of the
+instances at each level.
+
+Floorplan
+---------
+
+The top is a 2:1 rectangle. The four ``ccu_lane`` instances stand in a row along its north part with
+10 um channels between them, which carry only top routing. Rows shorter than 14 um beside a macro get
+no tap, so every channel and any strip narrower than 14 um between a partition and the die edge is
+covered by a hard placement blockage and holds no cell (R11). Signals cross the channels unbuffered on
+M5 to M7. The top's logic lies in a band along the south edge. The edge stream enters at the
+south-west, and the label stream leaves at the south-east. A narrow band along the north edge holds
+the fabric port's ``clk_fab`` logic.
+
+In ``ccu_lane`` two banks stand on the west side with their pins facing east, and two on the east side
+facing west, each flush with the core edge on its back. Each bank has a 5 um halo on its pin side and
+2 um elsewhere (R15). The ports are on the south edge, with ``clk_core`` at its centre. The
+partition's utilization is its standard-cell area over its core less the macros and their halos, and
+starts at 52%.
+
+The partition routes signals on M1 to M5. The top routes on M1 to M7, over the partitions on M6 and
+M7. M8 and M9 carry power only.
+
+Clock tree
+----------
+
+The insertion delay from the ``clk_core`` port to every sink, partition registers and SRAM clock pins
+included, is at most 595 ps at SS and FF, with skew within 100 ps. The budget is about 250 ps in the
+top, from the port to each partition's clock pin over a balanced tree, and about 300 ps inside the
+partition, which leaves 45 ps. That holds only with LVT clock buffers and with clock wires estimated
+on M5 (R12). The top's own registers and macros are balanced to the partition's total, and SRAM clock
+pins hang on the register tree. ``clk_fab`` is built to the same insertion target as ``clk_core``, so
+that the fabric neighbours, which balance to the shared figure, see the latency the budgets assume.
+Both clocks are checked against a lower and an upper bound at the port registers (S3).
+
+Power grid
+----------
+
+Each level has VDD and VSS only. The partition has M1 and M2 rails and M5 straps, which reach the
+macros' M4 supply pins and are the partition's supply pins. The top adds M6 straps across the
+partitions' M5 pins and an M7, M8 and M9 mesh. The 3% static drop is shared between the levels, because
+their drops add: 1% inside the partition and 2% in the top (R13).
+
+Scan and clock gating
+---------------------
+
+Every register is scanned except the synchronizer stages. The kit's scan flop has only an inverted
+output, so the chains invert. The partition has 8 chains. Top chains 0 to 7 each run through a segment
+of the top's ``clk_core`` registers and then through chain k of each partition in turn, with a lockup
+latch at each partition boundary. Chain 8 holds the ``clk_fab`` registers, so no chain crosses clocks.
+Clock gates are the kit's integrated clock gate behind ``ccu_clock_gate``, with the test enable on
+``scan_en``.
