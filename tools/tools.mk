@@ -1,0 +1,21 @@
+# tool commands and options; the rest of the flow uses only these variables
+
+# synthesis
+SYNTH := gatesyn
+SYNTH_THREADS := 4
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_RUN = timeout 3600 $(SYNTH) --run-record $(1)/run_record.json $(SYNTH_SCRIPT)
+
+# place and route
+PNR := laypnr
+PNR_THREADS ?= 6
+PNR_RUN = $(PNR) -exit -no_init -threads $(PNR_THREADS)
+
+# simulation
+SIM := poppy
+SIM_RUN = $(SIM) sim
+
+# equivalence, with the reference written by synthesis
+EQUIV_TOOL := eqcheck
+EQUIV_THREADS := 4
+EQUIV_JOB := tools/eqcheck.sh
