@@ -1,0 +1,83 @@
+{
+  "top": "ccu_lane",
+  "files": [
+    "rtl/ccu_pkg.sv",
+    "rtl/ccu_bank_ctrl.sv",
+    "rtl/ccu_clock_gate.sv",
+    "rtl/ccu_find_context.sv",
+    "rtl/ccu_lane.sv",
+    "rtl/ccu_parent_ram.sv",
+    "rtl/ccu_receive_queue.sv",
+    "rtl/ccu_root_cache.sv",
+    "rtl/ccu_root_match.sv",
+    "rtl/ccu_rr_arbiter.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "ccu_top_tb",
+    "files": [
+      "rtl/ccu_async_fifo.sv",
+      "rtl/ccu_edge_classify.sv",
+      "rtl/ccu_edge_stage.sv",
+      "rtl/ccu_fabric_decoder.sv",
+      "rtl/ccu_fabric_encoder.sv",
+      "rtl/ccu_fabric_port.sv",
+      "rtl/ccu_filter.sv",
+      "rtl/ccu_hist_ram.sv",
+      "rtl/ccu_histogram.sv",
+      "rtl/ccu_label_out.sv",
+      "rtl/ccu_link_dispatch.sv",
+      "rtl/ccu_reset_ctrl.sv",
+      "rtl/ccu_sampler.sv",
+      "rtl/ccu_sequencer.sv",
+      "rtl/ccu_stage_ram.sv",
+      "rtl/ccu_sync.sv",
+      "rtl/ccu_tile_check.sv",
+      "rtl/ccu_top.sv",
+      "rtl/ccu_xbar.sv",
+      "rtl/ccu_xbar_switch.sv",
+      "sim/fakeram_256x64.sv",
+      "sim/fakeregfile_64x64.sv",
+      "tb/ccu_tb_pkg.sv",
+      "tb/ccu_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "instance": "dut.g_lane[0].u_lane",
+    "plusargs": []
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/ccu_model.py",
+  "macros": [
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/ccu_lane.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,43 @@
+include = "signoff/ccu_lane.limits.toml"
+design = "designs/ccu_lane.json"
+
+[files]
+synth = "build/ccu_lane/synth/ccu_lane.v"
+def = "build/ccu_lane/final/ccu_lane.def"
+gds = "build/ccu_lane/final/ccu_lane.gds"
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ccu_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ccu_lane.shift.sdc"]
+
+# every partition port is registered on both sides, and the top's side takes 40% of the period
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# shift mode holds every port to 40% of its 10 ns period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement; the RTL ties scan_out low"
