@@ -14,6 +14,7 @@ PNR_RUN = $(PNR) -exit -no_init -threads $(PNR_THREADS)
 # simulation
 SIM := poppy
 SIM_RUN = $(SIM) sim
+SIM_TOP_RUN = $(SIM) sim --threads 2 -nospecify --top $(1)
 
 # equivalence, with the reference written by synthesis
 EQUIV_TOOL := eqcheck
