@@ -31,6 +31,17 @@ package ccu_pkg;
   localparam int XRSP_CREDITS = 4;
   localparam int ROOT_CACHE_ENTRIES = 8;
 
+  // lane
+  localparam int LOCAL_W = 12;
+  localparam int LKP_LANE_LATENCY = 3;
+
+  // crossbar and lookups
+  localparam int LANE_W = $clog2(LANES);
+  localparam int LKP_ROUND_TRIP = LKP_LANE_LATENCY + 2;
+  localparam int LKP_ROUND_TRIP_MAX = 8;
+  // one label beat a cycle needs the round trip plus three cycles to reserve, store and pop
+  localparam int LABEL_BUFFER_BEATS = LKP_ROUND_TRIP + 3;
+
   // fabric opcodes
   localparam logic [7:0] OPC_START = 8'h01;
   localparam logic [7:0] OPC_STATUS_REQ = 8'h02;
