@@ -1,0 +1,19 @@
+source flow/ccu_top/setup.tcl
+
+read_constraints $::env(SDC)
+check_constrained
+
+global_placement -timing_driven -density 0.60
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+check_placement
+
+global_connect
+check_macros
+check_supplies
+estimate_parasitics -placement
+report_timing_summary 3_place_timing
+report_floorplan 3_place
+save_stage 3_place
+write_verilog $::env(PNR_DIR)/3_place.v

@@ -1,0 +1,67 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# synchronizer stages keep their plain flops, each pattern with its reason in the level's list
+set scan_exempt {}
+foreach line [split [read_file $scan_exempt_list] "\n"] {
+  set line [string trim $line]
+  if {$line ne "" && ![string match "#*" $line]} {
+    lappend scan_exempt [lindex $line 0]
+  }
+}
+
+proc exempt_from_scan {name} {
+  foreach pattern $::scan_exempt {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set scan_enable [[$block findBTerm scan_en] getNet]
+set tie_master [$db findMaster TIELOx1_ASAP7_75t_L]
+set scan_tie [odb::dbNet_create $block scan_in_tie]
+set tie [odb::dbInst_create $block $tie_master scan_in_tie]
+[$tie findITerm L] connect $scan_tie
+
+# Each DFFHQN becomes the SDFH of the same drive and Vt. The chains are stitched after global placement,
+# so until then every SI is held low.
+set swapped 0
+set kept {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^DFFHQNx([0-9]+)_ASAP7_75t_(L|R|SL)$} $master -> drive vt]} {
+    continue
+  }
+  set name [$inst getName]
+  if {[exempt_from_scan $name]} {
+    lappend kept $name
+    continue
+  }
+
+  set nets {}
+  foreach pin {D CLK QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  set location [$inst getLocation]
+  set orient [$inst getOrient]
+  set status [$inst getPlacementStatus]
+  odb::dbInst_destroy $inst
+
+  set scan_flop [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] $name]
+  dict for {pin net} $nets {
+    if {$net ne "NULL"} {
+      [$scan_flop findITerm $pin] connect $net
+    }
+  }
+  [$scan_flop findITerm SE] connect $scan_enable
+  [$scan_flop findITerm SI] connect $scan_tie
+  if {$status ne "NONE"} {
+    $scan_flop setLocation {*}$location
+    $scan_flop setOrient $orient
+    $scan_flop setPlacementStatus $status
+  }
+  incr swapped
+}
+puts "scan swap: $swapped flops replaced, [llength $kept] exempt"

@@ -1,0 +1,113 @@
+# PNR_INPUT is the synthesized netlist for the first stage and the previous stage's database after it
+proc load_design {design macros corner} {
+  set input $::env(PNR_INPUT)
+  if {[file extension $input] eq ".v"} {
+    read_cell_views $macros
+    read_timing_views $macros $corner
+    read_verilog $input
+    link_design $design
+  } else {
+    read_timing_views $macros $corner
+    read_db $input
+  }
+}
+
+proc save_stage {name} {
+  write_db $::env(PNR_DIR)/$name.odb
+  write_def $::env(PNR_DIR)/$name.def
+}
+
+proc report_file {name} {
+  file mkdir $::env(PNR_DIR)/reports
+  return $::env(PNR_DIR)/reports/$name.rpt
+}
+
+# an object that the constraints name must exist, so an empty match stops the run
+proc read_constraints {sdc} {
+  utl::teeStringBegin
+  read_sdc $sdc
+  set messages [utl::teeStringEnd]
+  set unmatched [regexp -all -inline -line {^.*(not found|does nothing).*$} $messages]
+  if {[llength $unmatched]} {
+    error "constraints in $sdc match nothing:\n[join $unmatched \n]"
+  }
+}
+
+# An endpoint that only a set_max_delay times, such as a reset synchronizer behind its port, counts as
+# constrained, as sign-off counts it.
+proc check_constrained {} {
+  utl::teeStringBegin
+  check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
+  set messages [utl::teeStringEnd]
+  set untimed {}
+  set listing 0
+  foreach line [split $messages "\n"] {
+    if {[regexp {^Warning: There (is|are) \d+ unconstrained endpoints?} $line]} {
+      set listing 1
+    } elseif {$listing && [regexp {^  (\S+)$} $line -> name]} {
+      set object [expr {[string first / $name] >= 0 ? [get_pins $name] : [get_ports $name]}]
+      if {[get_property $object slack_max] eq "INF"} {
+        lappend untimed $name
+      }
+    } elseif {[regexp {^Warning: } $line]} {
+      error "the constraints leave parts of the design untimed: $line"
+    } else {
+      set listing 0
+    }
+  }
+  if {[llength $untimed]} {
+    error "[llength $untimed] endpoints are untimed, first [lindex $untimed 0]"
+  }
+}
+
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set placed {}
+  foreach inst [$block getInsts] {
+    if {![$inst isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      error "macro $name is not fixed"
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      error "macro $name lies outside the core"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+      error "macro $name is off the manufacturing grid"
+    }
+    foreach {other other_box} $placed {
+      if {[$box xMin] < [lindex $other_box 2] && [lindex $other_box 0] < [$box xMax] && [$box yMin] < [lindex $other_box 3] && [lindex $other_box 1] < [$box yMax]} {
+        error "macros $name and $other overlap"
+      }
+    }
+    lappend placed $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc check_supplies {} {
+  set block [ord::get_db_block]
+  foreach net {VDD VSS} {
+    check_power_grid -net $net
+  }
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+      }
+    }
+  }
+}
+
+proc report_timing_summary {name} {
+  set path [report_file $name]
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $path
+  report_tns >> $path
+  report_wns >> $path
+  report_worst_slack >> $path
+  report_design_area >> $path
+}
