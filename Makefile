@@ -15,10 +15,34 @@ help:
 	@echo "make model     protocol models, outside CI"
 	@echo "make signoff   every level from a clean checkout to GDS, then sign-off"
 
-# sign-off groups run on every landing
-check-lock:
-	signoff lock
+# checks run on every landing, one make target a step, in this order
+CI_STEPS := check-designs test-cells function-lane function-top synth-lane place-ci-lane \
+  check-floorplan-lane test-check-floorplan equiv-place-lane early-lane synth-top early-top \
+  check-reset-x test-reset-x model-reference
 
-check-function:
-	signoff run signoff/ccu_lane.toml --only lock,design,bench --out build/signoff_ci/ccu_lane
-	signoff run signoff/ccu_top.toml --only lock,design,bench --out build/signoff_ci/ccu_top
+.PHONY: ci ci-steps function-lane function-top place-ci-lane equiv-place-lane early-lane early-top
+
+ci-steps:
+	@echo $(CI_STEPS)
+
+ci: $(CI_STEPS)
+
+SIGNOFF_FUNCTION := lock,design,bench
+
+function-lane:
+	signoff run signoff/ccu_lane.toml --only $(SIGNOFF_FUNCTION) -j 8 --out build/signoff_ci/ccu_lane
+
+function-top:
+	signoff run signoff/ccu_top.toml --only $(SIGNOFF_FUNCTION) -j 8 --out build/signoff_ci/ccu_top
+
+# the partition through global placement and scan stitching
+place-ci-lane: scan-lane
+
+equiv-place-lane: place-ci-lane
+	$(MAKE) --no-print-directory equiv-lane EQ_NETLIST=build/ccu_lane/pnr/3_place_scan.v
+
+early-lane: place-ci-lane
+	signoff run signoff/ccu_lane.toml --early build/ccu_lane/pnr/3_place_scan.def --out build/signoff_ci/ccu_lane.early
+
+early-top: synth-top
+	signoff run signoff/ccu_top.toml --early build/ccu_top/synth/ccu_top.v --out build/signoff_ci/ccu_top.early

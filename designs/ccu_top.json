@@ -7,6 +7,7 @@
     "rtl/ccu_clock_gate.sv",
     "rtl/ccu_edge_classify.sv",
     "rtl/ccu_edge_stage.sv",
+    "rtl/ccu_event_counter.sv",
     "rtl/ccu_fabric_decoder.sv",
     "rtl/ccu_fabric_encoder.sv",
     "rtl/ccu_fabric_port.sv",
@@ -65,9 +66,23 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/workload"
     ],
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=hooks +seed=1",
+      "+test=hooks +seed=2",
+      "+test=packets +seed=1",
+      "+test=reset_core +seed=1",
+      "+test=reset_core +seed=2",
+      "+test=reset_fab +seed=1",
+      "+test=reset_both +seed=1",
+      "+test=reset_both +seed=2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/ccu_model.py",

@@ -1,0 +1,1283 @@
+module ccu_top_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import ccu_tb_pkg::*;
+
+  localparam real MIN_RESET_CYCLES = 16.0;
+  localparam real DRIVE_DELAY = 0.1;
+  localparam int unsigned CLOSE_EDGES = 4;
+  localparam longint unsigned CYCLES_TOLERANCE = 12;
+  localparam longint unsigned INIT_CYCLES_MIN = 256;
+  localparam longint unsigned HISTOGRAM_CYCLES_MIN = 1024;
+  localparam longint unsigned WORKLOAD_CYCLES_MAX = 30000;
+  localparam real FILTER_RATIO_MIN = 0.95;
+  localparam longint unsigned JOB_CYCLES_MAX = 120000;
+  localparam longint unsigned STATUS_CYCLES_MAX = 2000;
+  localparam bit [63:0] ABORT_BEAT = 64'hFF00_0000_0000_0000;
+
+  logic clk_core = 1'b0;
+  logic clk_fab = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_fab_n = 1'b0;
+  logic edge_valid = 1'b0;
+  logic edge_ready;
+  logic [255:0] edge_data = '0;
+  logic label_valid;
+  logic label_ready = 1'b0;
+  logic [127:0] label_data;
+  logic fab_in_valid = 1'b0;
+  logic fab_in_ready;
+  logic fab_in_last = 1'b0;
+  logic [63:0] fab_in_data = '0;
+  logic fab_out_valid;
+  logic fab_out_ready = 1'b0;
+  logic fab_out_last;
+  logic [63:0] fab_out_data;
+  logic scan_en = 1'b0;
+  logic [8:0] scan_in = '0;
+  logic [8:0] scan_out;
+
+  ccu_top dut (
+    .clk_core      (clk_core),
+    .rst_core_n    (rst_core_n),
+    .clk_fab       (clk_fab),
+    .rst_fab_n     (rst_fab_n),
+    .edge_valid    (edge_valid),
+    .edge_ready    (edge_ready),
+    .edge_data     (edge_data),
+    .label_valid   (label_valid),
+    .label_ready   (label_ready),
+    .label_data    (label_data),
+    .fab_in_valid  (fab_in_valid),
+    .fab_in_ready  (fab_in_ready),
+    .fab_in_last   (fab_in_last),
+    .fab_in_data   (fab_in_data),
+    .fab_out_valid (fab_out_valid),
+    .fab_out_ready (fab_out_ready),
+    .fab_out_last  (fab_out_last),
+    .fab_out_data  (fab_out_data),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // run settings
+  string test_name = "";
+  int unsigned run_seed = 1;
+  real core_period = 1.25;
+  real fab_period = 1.0;
+  real fab_phase = 0.0;
+  real min_reset_ns = 20.0;
+  longint unsigned run_cycles_max = 400000;
+
+  // back-pressure profile
+  int unsigned edge_gap_percent = 0;
+  int unsigned label_ready_percent = 100;
+  int unsigned fab_out_ready_percent = 100;
+  int unsigned fab_in_gap_percent = 0;
+  int fab_out_pause_at = -1;
+
+  // clock state
+  realtime core_rise_time = 0.0;
+  realtime fab_rise_time = 0.0;
+  longint unsigned core_cycle = 0;
+  bit checks_on = 1'b0;
+
+  // reset tracking
+  int unsigned core_low_edges = 0;
+  int unsigned fab_low_edges_own = 0;
+  int unsigned fab_low_edges_core = 0;
+  bit core_port_was_closed = 1'b0;
+  bit fab_port_was_closed = 1'b0;
+  int unsigned core_edges_since_reset = 1000;
+  int unsigned reset_epoch = 0;
+  bit reset_busy = 1'b0;
+
+  // fabric host
+  typedef struct packed {
+    logic last;
+    logic [63:0] data;
+    logic [1:0] marker;
+  } host_beat_t;
+  localparam logic [1:0] MARK_NONE = 2'd0;
+  localparam logic [1:0] MARK_START = 2'd1;
+  localparam logic [1:0] MARK_STATUS = 2'd2;
+
+  host_beat_t fab_queue[$];
+  bit host_packet_open = 1'b0;
+  longint unsigned status_request_cycle = 0;
+  bit status_request_taken = 1'b0;
+
+  // fabric output parser
+  int unsigned out_position = 0;
+  bit [63:0] out_packet[4];
+  bit out_cut_by_core_reset = 1'b0;
+  longint unsigned out_header_cycle = 0;
+  bit [255:0] status_replies[$];
+  longint unsigned status_reply_cycles[$];
+  int unsigned status_outstanding = 0;
+  int unsigned abort_count = 0;
+
+  // edge and label streams
+  bit [255:0] edge_queue[$];
+  bit edge_restart = 1'b0;
+
+  // current job
+  tile_job job;
+  bit job_active = 1'b0;
+  bit job_started = 1'b0;
+  int unsigned edges_taken = 0;
+  int unsigned labels_taken = 0;
+  int unsigned label_beats = 0;
+  longint unsigned start_cycle = 0;
+  longint unsigned last_pass1_cycle = 0;
+  longint unsigned first_pass2_cycle = 0;
+  longint unsigned last_pass2_cycle = 0;
+  longint unsigned job_cycles = 0;
+  bit done_seen = 1'b0;
+  bit [255:0] done_packet = '0;
+  int unsigned status_phase_seen = 0;
+  longint unsigned status_cycles_seen = 0;
+
+  // what an idle STATUS must report
+  bit [255:0] idle_expect = '0;
+  int unsigned rejected_expect = 0;
+  int unsigned malformed_options[$] = '{0};
+
+  function automatic void fail(string reason);
+    $display("BENCH FAIL: %s (test %s seed %0d, %0t)", reason, test_name, run_seed, $realtime);
+    $fatal(1, "%s", reason);
+  endfunction
+
+  typedef struct {
+    bit [7:0] opcode;
+    bit [7:0] phase;
+    bit [15:0] malformed;
+    bit [31:0] cycles;
+    bit [31:0] out_of_tile;
+    bit [31:0] links;
+    bit [31:0] filtered;
+    bit [31:0] dominant;
+    bit [31:0] collisions;
+    bit [31:0] rejected;
+  } status_t;
+
+  function automatic status_t decode_status(bit [255:0] packet);
+    status_t status;
+    status.opcode = packet[63:56];
+    status.phase = packet[55:48];
+    status.malformed = packet[47:32];
+    status.cycles = packet[31:0];
+    status.out_of_tile = packet[127:96];
+    status.links = packet[95:64];
+    status.filtered = packet[191:160];
+    status.dominant = packet[159:128];
+    status.collisions = packet[255:224];
+    status.rejected = packet[223:192];
+    return status;
+  endfunction
+
+  // clocks
+
+  task automatic core_clock();
+    forever begin
+      #(core_period / 2.0);
+      core_rise_time = $realtime;
+      core_cycle++;
+      clk_core = 1'b1;
+      #(core_period / 2.0);
+      clk_core = 1'b0;
+    end
+  endtask
+
+  task automatic fab_clock();
+    #(fab_phase);
+    forever begin
+      #(fab_period / 2.0);
+      fab_rise_time = $realtime;
+      clk_fab = 1'b1;
+      #(fab_period / 2.0);
+      clk_fab = 1'b0;
+    end
+  endtask
+
+  task automatic watchdog();
+    forever begin
+      @(posedge clk_core);
+      if (core_cycle > run_cycles_max) fail($sformatf("watchdog: run passed %0d cycles", run_cycles_max));
+    end
+  endtask
+
+  // outputs move only on their own clock
+
+  always @(edge_ready or label_valid or label_data) begin
+    if (checks_on && $realtime != core_rise_time)
+      fail("a clk_core output changed away from a rising clk_core edge");
+  end
+
+  always @(fab_in_ready or fab_out_valid or fab_out_last or fab_out_data) begin
+    if (checks_on && $realtime != fab_rise_time)
+      fail("a clk_fab output changed away from a rising clk_fab edge");
+  end
+
+  // port closing
+
+  task automatic core_port_monitor();
+    forever begin
+      @(posedge clk_core);
+      if (!rst_core_n) begin
+        core_low_edges++;
+        core_edges_since_reset = 0;
+      end else begin
+        core_low_edges = 0;
+        if (core_edges_since_reset < 1000) core_edges_since_reset++;
+      end
+
+      if (core_low_edges >= CLOSE_EDGES || (rst_core_n && core_port_was_closed)) begin
+        if (edge_ready !== 1'b0 || label_valid !== 1'b0)
+          fail($sformatf("edge_ready %b label_valid %b at clk_core edge %0d of rst_core_n, expected both low",
+                         edge_ready, label_valid, core_low_edges));
+      end
+      core_port_was_closed = core_low_edges >= CLOSE_EDGES;
+
+      if (core_low_edges >= CLOSE_EDGES && fab_low_edges_own >= CLOSE_EDGES) checks_on = 1'b1;
+      if (checks_on) begin
+        if ($isunknown({edge_ready, label_valid})) fail("edge_ready or label_valid unknown");
+        if (label_valid && $isunknown(label_data)) fail("label_data unknown while label_valid");
+        if (scan_out !== 9'h0) fail("scan_out not 0");
+      end
+    end
+  endtask
+
+  task automatic fab_port_monitor();
+    bit must_close;
+    forever begin
+      @(posedge clk_fab);
+      fab_low_edges_own = rst_fab_n ? 0 : fab_low_edges_own + 1;
+      fab_low_edges_core = rst_core_n ? 0 : fab_low_edges_core + 1;
+
+      must_close = fab_low_edges_own >= CLOSE_EDGES || fab_low_edges_core >= CLOSE_EDGES;
+      if (must_close || (rst_fab_n && rst_core_n && fab_port_was_closed)) begin
+        if (fab_in_ready !== 1'b0 || fab_out_valid !== 1'b0)
+          fail($sformatf("fab_in_ready %b fab_out_valid %b at clk_fab edge %0d of rst_fab_n, %0d of rst_core_n, expected both low",
+                         fab_in_ready, fab_out_valid, fab_low_edges_own, fab_low_edges_core));
+      end
+      fab_port_was_closed = must_close;
+
+      if (checks_on) begin
+        if ($isunknown({fab_in_ready, fab_out_valid})) fail("fab_in_ready or fab_out_valid unknown");
+        if (fab_out_valid && $isunknown({fab_out_last, fab_out_data}))
+          fail("fab_out_data or fab_out_last unknown while fab_out_valid");
+      end
+    end
+  endtask
+
+  // fabric host, input side
+
+  function automatic void push_beat(bit [63:0] data, bit last, logic [1:0] marker = MARK_NONE);
+    fab_queue.push_back({last, data, marker});
+  endfunction
+
+  function automatic void push_start(bit [31:0] base, bit [31:0] count, bit [31:0] pass1_beats,
+                                     bit [31:0] pass2_beats, bit [31:0] seed,
+                                     logic [1:0] marker = MARK_NONE, bit [55:0] header_bits = '0);
+    push_beat({8'h01, header_bits}, 1'b0);
+    push_beat({count, base}, 1'b0);
+    push_beat({pass2_beats, pass1_beats}, 1'b0);
+    push_beat({32'h0, seed}, 1'b1, marker);
+  endfunction
+
+  task automatic fabric_driver();
+    bit taken;
+    host_beat_t beat;
+    forever begin
+      @(posedge clk_fab);
+      taken = fab_in_valid && fab_in_ready;
+      if (taken && fab_queue.size() != 0) begin
+        beat = fab_queue.pop_front();
+        host_packet_open = !beat.last;
+        if (beat.marker == MARK_START) begin
+          start_cycle = core_cycle;
+          job_started = 1'b1;
+        end
+        if (beat.marker == MARK_STATUS) begin
+          status_request_cycle = core_cycle;
+          status_request_taken = 1'b1;
+        end
+      end
+
+      #(DRIVE_DELAY);
+      if (!rst_fab_n) begin
+        fab_queue.delete();
+        host_packet_open = 1'b0;
+        fab_in_valid = 1'b0;
+        fab_in_last = 1'b0;
+      end else if (taken || !fab_in_valid) begin
+        if (fab_queue.size() != 0 && !random_percent(fab_in_gap_percent)) begin
+          fab_in_valid = 1'b1;
+          fab_in_data = fab_queue[0].data;
+          fab_in_last = fab_queue[0].last;
+        end else begin
+          fab_in_valid = 1'b0;
+          fab_in_data = {random_word(), random_word()};
+          fab_in_last = random_percent(50);
+        end
+      end
+    end
+  endtask
+
+  // counters may be updated a few cycles after a packet is taken
+  task automatic settle();
+    wait_fabric_sent();
+    wait_core(30);
+  endtask
+
+  task automatic wait_fabric_sent();
+    longint unsigned limit = core_cycle + JOB_CYCLES_MAX;
+    while (fab_queue.size() != 0) begin
+      @(posedge clk_fab);
+      if (core_cycle > limit) fail("fab_in did not take the queued packets");
+    end
+  endtask
+
+  // fabric host, output side
+
+  function automatic void parse_out_beat(bit [63:0] data, bit last);
+    bit [255:0] packet;
+    if (out_position == 0) begin
+      if (data[63:56] != 8'h81 && data[63:56] != 8'h82)
+        fail($sformatf("fab_out header with opcode %02h (beat %016h last %0d)", data[63:56], data, last));
+      if (last) fail("fab_out header beat carries the last flag");
+      if (data[55:51] != 0) fail($sformatf("fab_out phase field %0d out of range", data[55:48]));
+      out_packet[0] = data;
+      out_position = 1;
+      out_header_cycle = core_cycle;
+      return;
+    end
+
+    if (out_cut_by_core_reset && last && data == ABORT_BEAT) begin
+      abort_count++;
+      out_position = 0;
+      out_cut_by_core_reset = 1'b0;
+      return;
+    end
+
+    if (last != (out_position == 3))
+      fail($sformatf("fab_out last flag %0d on beat %0d of opcode %02h", last, out_position, out_packet[0][63:56]));
+    out_packet[out_position] = data;
+    out_position++;
+    if (out_position < 4) return;
+
+    out_position = 0;
+    if (out_cut_by_core_reset) begin
+      out_cut_by_core_reset = 1'b0;
+      return;
+    end
+    packet = {out_packet[3], out_packet[2], out_packet[1], out_packet[0]};
+    if (out_packet[0][63:56] == 8'h81) begin
+      if (status_outstanding == 0) fail("STATUS packet with no STATUS_REQ outstanding");
+      status_outstanding--;
+      status_replies.push_back(packet);
+      status_reply_cycles.push_back(out_header_cycle);
+    end else begin
+      if (!job_active || !job_started) fail("DONE packet with no job running");
+      if (done_seen) fail("second DONE packet for one job");
+      if (labels_taken != label_beats)
+        fail($sformatf("DONE packet after %0d of %0d label beats", labels_taken, label_beats));
+      done_seen = 1'b1;
+      done_packet = packet;
+    end
+  endfunction
+
+  task automatic fabric_monitor();
+    bit held = 1'b0;
+    bit [64:0] held_beat;
+    int unsigned held_epoch;
+    forever begin
+      @(posedge clk_fab);
+      if (held && held_epoch == reset_epoch && rst_core_n && rst_fab_n &&
+          {fab_out_valid, fab_out_last, fab_out_data} !== {1'b1, held_beat})
+        fail($sformatf("fab_out beat %016h last %0d was offered and not taken, then valid %b beat %016h last %0d",
+                       held_beat[63:0], held_beat[64], fab_out_valid, fab_out_data, fab_out_last));
+      held = fab_out_valid === 1'b1 && !fab_out_ready && rst_core_n && rst_fab_n;
+      held_beat = {fab_out_last, fab_out_data};
+      held_epoch = reset_epoch;
+      if (fab_out_valid === 1'b1 && fab_out_ready) parse_out_beat(fab_out_data, fab_out_last);
+
+      #(DRIVE_DELAY);
+      if (!rst_fab_n) fab_out_ready = 1'b0;
+      else if (fab_out_pause_at >= 0 && out_position >= fab_out_pause_at) fab_out_ready = 1'b0;
+      else fab_out_ready = random_percent(fab_out_ready_percent);
+    end
+  endtask
+
+  // edge stream
+
+  task automatic edge_driver();
+    bit taken;
+    bit in_window;
+    forever begin
+      @(posedge clk_core);
+      taken = edge_valid && edge_ready === 1'b1;
+      in_window = job_active && job_started && edges_taken < job.pass1_beats + job.pass2_beats;
+      if (edge_ready === 1'b1 && !in_window && core_edges_since_reset >= CLOSE_EDGES)
+        fail($sformatf("edge_ready high outside pass 1 and pass 2 (beats taken %0d)", edges_taken));
+      if (taken && in_window) edge_beat_taken();
+
+      #(DRIVE_DELAY);
+      if (edge_restart) begin
+        edge_restart = 1'b0;
+        edge_valid = 1'b0;
+      end
+      if (!job_active && rst_core_n) begin
+        edge_queue.delete();
+        edge_valid = 1'b0;
+      end else if (!job_active) begin
+        // a streamer that was not reset goes on offering its beat
+      end else if (taken || !edge_valid) begin
+        if (edge_queue.size() != 0 &&
+            (edges_taken == job.pass1_beats || !random_percent(edge_gap_percent))) begin
+          edge_valid = 1'b1;
+          edge_data = edge_queue[0];
+        end else begin
+          edge_valid = 1'b0;
+          edge_data = {8{random_word()}};
+        end
+      end
+    end
+  endtask
+
+  function automatic void edge_beat_taken();
+    void'(edge_queue.pop_front());
+    edges_taken++;
+    if (edges_taken == 1) begin
+      if (core_cycle - start_cycle < INIT_CYCLES_MIN)
+        fail($sformatf("first edge beat taken %0d cycles after START, before Init could end", core_cycle - start_cycle));
+    end
+    if (edges_taken == job.pass1_beats) last_pass1_cycle = core_cycle;
+    if (edges_taken == job.pass1_beats + 1) begin
+      longint unsigned previous = job.pass1_beats == 0 ? start_cycle : last_pass1_cycle;
+      first_pass2_cycle = core_cycle;
+      if (core_cycle - previous < HISTOGRAM_CYCLES_MIN)
+        fail($sformatf("first pass 2 beat taken %0d cycles after pass 1, before Histogram could end",
+                       core_cycle - previous));
+    end
+    if (edges_taken == job.pass1_beats + job.pass2_beats) last_pass2_cycle = core_cycle;
+  endfunction
+
+  // label stream
+
+  task automatic label_monitor();
+    bit held = 1'b0;
+    bit [127:0] held_data;
+    int unsigned held_epoch;
+    bit due;
+    forever begin
+      @(posedge clk_core);
+      if (held && held_epoch == reset_epoch && rst_core_n && (label_valid !== 1'b1 || label_data !== held_data))
+        fail($sformatf("label beat %032h was offered and not taken, then label_valid %b beat %032h",
+                       held_data, label_valid, label_data));
+      held = label_valid === 1'b1 && !label_ready && rst_core_n;
+      held_data = label_data;
+      held_epoch = reset_epoch;
+
+      due = job_active && job_started && edges_taken == job.pass1_beats + job.pass2_beats
+            && labels_taken < label_beats;
+      if (label_valid === 1'b1 && !due && core_edges_since_reset >= CLOSE_EDGES)
+        fail($sformatf("label_valid high with no label beat due (beats taken %0d of %0d)", labels_taken, label_beats));
+      if (label_valid === 1'b1 && label_ready && due) label_beat_taken(label_data);
+
+      #(DRIVE_DELAY);
+      label_ready = random_percent(label_ready_percent);
+    end
+  endtask
+
+  function automatic void label_beat_taken(bit [127:0] data);
+    for (int unsigned slot = 0; slot < 4; slot++) begin
+      int unsigned index = 4 * labels_taken + slot;
+      bit [31:0] expect_label = index < job.count ? job.label[index] : 32'hFFFF_FFFF;
+      if (data[32 * slot +: 32] != expect_label)
+        fail($sformatf("%s: label beat %0d slot %0d (vertex %08h): expected %08h, seen %08h",
+                       job.name, labels_taken, slot, job.vertex(index), expect_label, data[32 * slot +: 32]));
+    end
+    labels_taken++;
+    if (labels_taken == label_beats) begin
+      job_cycles = core_cycle - start_cycle;
+    end
+  endfunction
+
+  // resets
+
+  function automatic void note_reset(bit core, bit fabric);
+    reset_epoch++;
+    status_outstanding = 0;
+    status_replies.delete();
+    status_reply_cycles.delete();
+    if (fabric) begin
+      out_position = 0;
+      out_cut_by_core_reset = 1'b0;
+      // the decoder's abandoned packet may or may not be counted as malformed
+      if (!core) begin
+        int unsigned options[$] = malformed_options;
+        foreach (options[i]) malformed_options.push_back(options[i] + 1);
+      end
+    end else if (out_position != 0) begin
+      out_cut_by_core_reset = 1'b1;
+    end
+    if (core) begin
+      job_active = 1'b0;
+      job_started = 1'b0;
+      rejected_expect = 0;
+      malformed_options = '{0};
+      idle_expect = '0;
+    end
+  endfunction
+
+  task automatic pulse_reset(bit core, bit fabric, real offset, real length, bit fab_aligned = 1'b0);
+    reset_busy = 1'b1;
+    if (core && !fab_aligned) begin
+      @(posedge clk_core);
+      #(offset * core_period);
+    end else begin
+      @(posedge clk_fab);
+      #(offset * fab_period);
+    end
+    note_reset(core, fabric);
+    if (core) rst_core_n = 1'b0;
+    if (fabric) rst_fab_n = 1'b0;
+    #(length);
+    rst_core_n = 1'b1;
+    rst_fab_n = 1'b1;
+    reset_busy = 1'b0;
+  endtask
+
+  // offer the START while the fabric port is closed, so that it is taken in the first open
+  // cycle; a fabric reset holds the host too, which then offers it on release
+  task automatic start_during_reset(tile_job next);
+    while (rst_core_n && rst_fab_n) @(posedge clk_fab);
+    if (!rst_fab_n) while (!rst_fab_n) #(DRIVE_DELAY);
+    else repeat (CLOSE_EDGES + 1) @(posedge clk_fab);
+    start_job(next);
+    while (reset_busy) @(posedge clk_fab);
+  endtask
+
+  task automatic wait_core(int unsigned cycles);
+    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  // status requests
+
+  task automatic status_query(output bit [255:0] reply, output longint unsigned request_cycle,
+                              output longint unsigned reply_cycle);
+    longint unsigned limit;
+    status_request_taken = 1'b0;
+    status_outstanding++;
+    push_beat({8'h02, 56'h0}, 1'b1, MARK_STATUS);
+    limit = core_cycle + STATUS_CYCLES_MAX;
+    while (status_replies.size() == 0) begin
+      @(posedge clk_core);
+      if (core_cycle > limit) fail("no STATUS reply to a STATUS_REQ");
+    end
+    reply = status_replies.pop_front();
+    reply_cycle = status_reply_cycles.pop_front();
+    request_cycle = status_request_cycle;
+  endtask
+
+  function automatic void check_malformed(int unsigned seen, string where);
+    foreach (malformed_options[i]) begin
+      if (malformed_options[i] == seen) begin
+        malformed_options = '{seen};
+        return;
+      end
+    end
+    fail($sformatf("%s: MALFORMED %0d, expected %0d", where, seen, malformed_options[0]));
+  endfunction
+
+  function automatic void check_status_job(bit [255:0] reply, longint unsigned request_cycle,
+                                           longint unsigned reply_cycle);
+    status_t status = decode_status(reply);
+    bit finished = labels_taken == label_beats;
+    string where = $sformatf("%s: STATUS in phase %0d", job.name, status.phase);
+
+    check_malformed(status.malformed, where);
+    if (status.rejected != rejected_expect)
+      fail($sformatf("%s: REJECTED %0d, expected %0d", where, status.rejected, rejected_expect));
+    if (status.phase == 0 && !finished) fail($sformatf("%s: idle before the last label beat", where));
+    if (status.phase != 0 && status.phase < status_phase_seen)
+      fail($sformatf("%s: phase went back from %0d", where, status_phase_seen));
+    if (status.phase != 0) status_phase_seen = status.phase;
+
+    // CYCLES lies between the request's arrival and the reply's departure
+    if (status.cycles < status_cycles_seen)
+      fail($sformatf("%s: CYCLES went back from %0d to %0d", where, status_cycles_seen, status.cycles));
+    status_cycles_seen = status.cycles;
+    if (64'(status.cycles) > reply_cycle - start_cycle)
+      fail($sformatf("%s: CYCLES %0d above the %0d cycles since START", where, status.cycles, reply_cycle - start_cycle));
+    if (!finished && 64'(status.cycles) + CYCLES_TOLERANCE < request_cycle - start_cycle)
+      fail($sformatf("%s: CYCLES %0d, but the request came %0d cycles after START", where, status.cycles,
+                     request_cycle - start_cycle));
+
+    // bounds that hold in every phase
+    if (status.out_of_tile > job.out_of_tile)
+      fail($sformatf("%s: OUT_OF_TILE %0d above the job's %0d", where, status.out_of_tile, job.out_of_tile));
+    if (status.links > job.links_max)
+      fail($sformatf("%s: LINKS %0d above the bound %0d", where, status.links, job.links_max));
+    if (status.links + status.filtered > job.handled)
+      fail($sformatf("%s: LINKS + FILTERED %0d above the job's %0d", where, status.links + status.filtered, job.handled));
+    if (status.collisions > job.collisions)
+      fail($sformatf("%s: COLLISIONS %0d above the job's %0d", where, status.collisions, job.collisions));
+
+    // counts that a finished phase fixes, since later beats of a reply are never older
+    if (status.phase >= 3 || status.phase == 0) begin
+      if (status.out_of_tile < job.pass1_out_of_tile)
+        fail($sformatf("%s: OUT_OF_TILE %0d below pass 1's %0d", where, status.out_of_tile, job.pass1_out_of_tile));
+      if (status.links + status.filtered < job.pass1_handled)
+        fail($sformatf("%s: LINKS + FILTERED %0d below pass 1's %0d", where, status.links + status.filtered, job.pass1_handled));
+    end
+    if (status.phase >= 5 || status.phase == 0) begin
+      if (status.dominant != job.dominant)
+        fail($sformatf("%s: DOMINANT %08h, expected %08h", where, status.dominant, job.dominant));
+      if (status.collisions != job.collisions)
+        fail($sformatf("%s: COLLISIONS %0d, expected %0d", where, status.collisions, job.collisions));
+    end
+    if (status.phase >= 6 || status.phase == 0) begin
+      if (status.out_of_tile != job.out_of_tile)
+        fail($sformatf("%s: OUT_OF_TILE %0d, expected %0d", where, status.out_of_tile, job.out_of_tile));
+      if (status.links + status.filtered != job.handled)
+        fail($sformatf("%s: LINKS + FILTERED %0d, expected %0d", where, status.links + status.filtered, job.handled));
+      if (status.links < job.links_min)
+        fail($sformatf("%s: LINKS %0d below the bound %0d", where, status.links, job.links_min));
+    end
+  endfunction
+
+  // a request right behind the START could be answered before the START takes effect
+  task automatic wait_job_running();
+    while (!job_started) @(posedge clk_fab);
+    while (core_cycle < start_cycle + 20) @(posedge clk_core);
+  endtask
+
+  task automatic status_check_job();
+    bit [255:0] reply;
+    longint unsigned request_cycle;
+    longint unsigned reply_cycle;
+    wait_job_running();
+    status_query(reply, request_cycle, reply_cycle);
+    if (job_active) check_status_job(reply, request_cycle, reply_cycle);
+  endtask
+
+  // idle replies repeat the last DONE, or hold zeros after a core reset
+  task automatic status_check_idle(string where);
+    bit [255:0] reply;
+    bit [255:0] expect_reply;
+    longint unsigned request_cycle;
+    longint unsigned reply_cycle;
+    status_query(reply, request_cycle, reply_cycle);
+    check_malformed(reply[47:32], where);
+    expect_reply = idle_expect;
+    expect_reply[63:32] = {8'h81, 8'h00, reply[47:32]};
+    expect_reply[192 +: 32] = rejected_expect;
+    if (reply !== expect_reply)
+      fail($sformatf("%s: idle STATUS %064h, expected %064h", where, reply, expect_reply));
+  endtask
+
+  task automatic wait_phase(int unsigned phase);
+    bit [255:0] reply;
+    longint unsigned request_cycle;
+    longint unsigned reply_cycle;
+    longint unsigned limit = core_cycle + JOB_CYCLES_MAX;
+    wait_job_running();
+    forever begin
+      status_query(reply, request_cycle, reply_cycle);
+      check_status_job(reply, request_cycle, reply_cycle);
+      if (reply[55:48] >= phase || reply[55:48] == 0) return;
+      if (core_cycle > limit) fail($sformatf("phase %0d not reached", phase));
+    end
+  endtask
+
+  // jobs
+
+  task automatic start_job(tile_job next, bit header_bits_set = 1'b0);
+    longint unsigned limit = core_cycle + JOB_CYCLES_MAX;
+    while (job_active) begin
+      @(posedge clk_core);
+      if (core_cycle > limit) fail("previous job did not end");
+    end
+    job = next;
+    edges_taken = 0;
+    labels_taken = 0;
+    label_beats = (next.count + 3) / 4;
+    done_seen = 1'b0;
+    status_phase_seen = 0;
+    status_cycles_seen = 0;
+    edge_queue.delete();
+    edge_restart = 1'b1;
+    for (int unsigned i = 0; i < next.pass1_beats; i++) edge_queue.push_back(next.beat(1'b0, i));
+    for (int unsigned i = 0; i < next.pass2_beats; i++) edge_queue.push_back(next.beat(1'b1, i));
+    job_started = 1'b0;
+    job_active = 1'b1;
+    push_start(next.base, next.count, next.pass1_beats, next.pass2_beats, next.seed, MARK_START,
+               header_bits_set ? 56'h5A_A5C3_3C0F_F0E1 : 56'h0);
+  endtask
+
+  task automatic finish_job();
+    status_t done;
+    longint unsigned limit = core_cycle + JOB_CYCLES_MAX;
+    string where = $sformatf("%s: DONE", job.name);
+
+    while (!(done_seen && labels_taken == label_beats)) begin
+      @(posedge clk_core);
+      if (core_cycle > limit)
+        fail($sformatf("%s: job hung: edge beats %0d of %0d, label beats %0d of %0d, DONE %0d",
+                       job.name, edges_taken, job.pass1_beats + job.pass2_beats, labels_taken, label_beats, done_seen));
+    end
+
+    done = decode_status(done_packet);
+    if (done.phase != 0 && done.phase != 7) fail($sformatf("%s: phase %0d", where, done.phase));
+    check_malformed(done.malformed, where);
+    if (64'(done.cycles) > job_cycles || 64'(done.cycles) + CYCLES_TOLERANCE < job_cycles)
+      fail($sformatf("%s: CYCLES %0d, the bench counted %0d", where, done.cycles, job_cycles));
+    if (done.out_of_tile != job.out_of_tile)
+      fail($sformatf("%s: OUT_OF_TILE %0d, expected %0d", where, done.out_of_tile, job.out_of_tile));
+    if (done.links + done.filtered != job.handled)
+      fail($sformatf("%s: LINKS + FILTERED %0d, expected %0d", where, done.links + done.filtered, job.handled));
+    if (done.links < job.links_min || done.links > job.links_max)
+      fail($sformatf("%s: LINKS %0d outside %0d to %0d", where, done.links, job.links_min, job.links_max));
+    if (done.dominant != job.dominant)
+      fail($sformatf("%s: DOMINANT %08h, expected %08h", where, done.dominant, job.dominant));
+    if (done.collisions != job.collisions)
+      fail($sformatf("%s: COLLISIONS %0d, expected %0d", where, done.collisions, job.collisions));
+    if (done.rejected != rejected_expect)
+      fail($sformatf("%s: REJECTED %0d, expected %0d", where, done.rejected, rejected_expect));
+
+    $display("%s: %0d + %0d beats, %0d vertices, %0d cycles, LINKS %0d FILTERED %0d OUT_OF_TILE %0d DOMINANT %08h COLLISIONS %0d",
+             job.name, job.pass1_beats, job.pass2_beats, job.count, job_cycles, done.links, done.filtered,
+             done.out_of_tile, done.dominant, done.collisions);
+    idle_expect = done_packet;
+    idle_expect[55:48] = 8'h00;
+    job_active = 1'b0;
+  endtask
+
+  task automatic run_job(tile_job next, int unsigned status_every = 0);
+    start_job(next);
+    if (status_every != 0) begin
+      while (!(done_seen && labels_taken == label_beats)) begin
+        wait_core(status_every);
+        if (!done_seen) status_check_job();
+      end
+    end
+    finish_job();
+  endtask
+
+  // graphs
+
+  function automatic bit [31:0] random_base();
+    return {20'(1 + random_below(20'hFFFFD)), 12'h0};
+  endfunction
+
+  function automatic tile_job random_job(string name, int unsigned count, int unsigned density);
+    tile_job graph = new(name, random_base(), count, random_word());
+    graph.random_graph(60 + random_below(35), count * density / 4, 1 + random_below(8),
+                       2 + random_below(count / 64 + 1), 1 + random_below(6));
+    graph.build();
+    return graph;
+  endfunction
+
+  function automatic tile_job small_job(string name);
+    return random_job(name, 1200 + random_below(1500), 1);
+  endfunction
+
+  // many hooks at once on each group's highest vertex, from every lane
+  function automatic tile_job star_job(string name);
+    tile_job graph = new(name, random_base(), 2047, random_word());
+    for (int unsigned hub = 31; hub < graph.count; hub += 32) begin
+      for (int unsigned member = hub - 31; member < hub; member++) graph.add_local_pair(member, hub);
+    end
+    for (int unsigned member = 0; member < graph.count - 1; member++)
+      if (member != 0 && member % 32 == 0) graph.add_local_pair(member, 0);
+    graph.build();
+    return graph;
+  endfunction
+
+  // chains of consecutive vertices, or scrambled within each chain
+  function automatic tile_job chain_job(string name, int unsigned count, int unsigned length, bit scrambled);
+    tile_job graph = new(name, random_base(), count, random_word());
+    for (int unsigned first = 0; first < graph.count; first += length) begin
+      int unsigned members[$];
+      for (int unsigned i = first; i < first + length && i < graph.count; i++) members.push_back(i);
+      if (scrambled) graph.shuffle(members);
+      graph.add_path(members);
+    end
+    graph.build();
+    return graph;
+  endfunction
+
+  // the last edge of pass 2 is the third entry of the highest vertex and joins its small
+  // component to the dominant one while the other lanes are idle; vertex 700 has an
+  // out-of-tile first neighbour, so only its third entry joins it to the dominant component
+  function automatic tile_job last_job_idle_lane(string name);
+    tile_job graph = new(name, random_base(), 2043, random_word());
+    int unsigned main_group[$];
+    int unsigned tail[$];
+    int unsigned high = graph.count - 1;
+    for (int unsigned i = 0; i < graph.count - 7; i++) if (i != 700 && i != 701) main_group.push_back(i);
+    for (int unsigned i = graph.count - 7; i < graph.count; i++) tail.push_back(i);
+    graph.add_tree(main_group);
+    graph.add_path(tail);
+    graph.add_local_pair(high, graph.count - 4);
+    graph.fill_first_two(100, main_group);
+    graph.add_local_pair(high, 100);
+
+    graph.add_arc(graph.vertex(700), graph.outside_vertex());
+    graph.add_local_pair(700, 701);
+    graph.fill_first_two(900, main_group);
+    graph.add_local_pair(700, 900);
+    graph.build();
+    return graph;
+  endfunction
+
+  // the dominant root 5 is hooked under 3 in Filter, so the final labels are not D
+  function automatic tile_job stale_dominant_job(string name);
+    tile_job graph = new(name, random_base(), 3001, random_word());
+    int unsigned main_group[$];
+    int unsigned side_path[$];
+    for (int unsigned i = 5; i < graph.count; i++) if (i < 50 || i > 52) main_group.push_back(i);
+    side_path = {3, 50, 51, 52};
+    graph.add_tree(main_group);
+    graph.add_path(side_path);
+    graph.fill_first_two(60, main_group);
+    graph.add_local_pair(50, 60);
+    graph.build();
+    if (graph.dominant != graph.vertex(5)) fail($sformatf("%s: graph does not make vertex 5 dominant", name));
+    return graph;
+  endfunction
+
+  // roots 0x000, 0x101, 0x202 and 0x303 share bin 0, and 0x010 and 0x111 share bin 0x10
+  function automatic tile_job same_bin_job(string name);
+    tile_job graph = new(name, random_base(), 4096, random_word());
+    int unsigned roots[6] = '{32'h000, 32'h101, 32'h202, 32'h303, 32'h010, 32'h111};
+    int unsigned group_of[4096];
+    for (int unsigned vertex = 0; vertex < graph.count; vertex++) begin
+      int unsigned choice = random_below(6);
+      while (roots[choice] > vertex) choice = random_below(6);
+      group_of[vertex] = choice;
+    end
+    foreach (roots[i]) group_of[roots[i]] = i;
+    foreach (roots[i]) begin
+      int unsigned members[$];
+      for (int unsigned vertex = 0; vertex < graph.count; vertex++)
+        if (group_of[vertex] == i) members.push_back(vertex);
+      graph.add_tree(members);
+    end
+    graph.build();
+    if (graph.collisions == 0) fail($sformatf("%s: graph gives no histogram collisions", name));
+    return graph;
+  endfunction
+
+  // four heavy lists a lane, to keep every find context waiting
+  function automatic tile_job heavy_job(string name);
+    tile_job graph = new(name, random_base(), 4096, random_word());
+    for (int unsigned i = 0; i < graph.count; i++) begin
+      graph.add_local_pair(i, random_below(graph.count));
+    end
+    graph.build();
+    return graph;
+  endfunction
+
+  function automatic tile_job empty_job(string name, int unsigned count);
+    tile_job graph = new(name, random_base(), count, 32'h0);
+    graph.build();
+    return graph;
+  endfunction
+
+  // runs
+
+  bit [255:0] file_beats[0:16383];
+
+  function automatic void require_file(string path);
+    int file = $fopen(path, "r");
+    if (file == 0) fail({"cannot read ", path});
+    $fclose(file);
+  endfunction
+
+  task automatic run_workload();
+    string directory = "tests/cases/workload/";
+    bit [31:0] config_words[0:7];
+    bit [31:0] expect_words[0:7];
+    bit [31:0] labels[0:4096];
+    bit [31:0] sentinel = 32'hDEAD_BEEF;
+    bit [255:0] beat_sentinel = {8{32'hDEAD_BEEF}};
+    tile_job graph;
+    real ratio;
+
+    // a sentinel after the last expected line catches short and long files
+    foreach (config_words[i]) config_words[i] = sentinel;
+    foreach (expect_words[i]) expect_words[i] = sentinel;
+    foreach (labels[i]) labels[i] = sentinel;
+    require_file({directory, "config.hex"});
+    $readmemh({directory, "config.hex"}, config_words);
+    require_file({directory, "expect.hex"});
+    $readmemh({directory, "expect.hex"}, expect_words);
+    for (int i = 0; i < 8; i++) begin
+      if ((i < 5) == (config_words[i] == sentinel)) fail("config.hex does not hold exactly 5 words");
+      if ((i < 4) == (expect_words[i] == sentinel)) fail("expect.hex does not hold exactly 4 words");
+    end
+    if (config_words[1] == 0 || config_words[1] > 4096 || config_words[2] > 16383 || config_words[3] > 16383)
+      fail("config.hex holds a count out of range");
+    graph = new("workload", config_words[0], config_words[1], config_words[4]);
+
+    foreach (file_beats[i]) file_beats[i] = beat_sentinel;
+    require_file({directory, "pass1.hex"});
+    $readmemh({directory, "pass1.hex"}, file_beats);
+    for (int unsigned i = 0; i <= config_words[2]; i++) begin
+      if ((i < config_words[2]) == (file_beats[i] == beat_sentinel))
+        fail($sformatf("pass1.hex does not hold exactly %0d beats", config_words[2]));
+      if (i < config_words[2]) graph.load_beat(1'b0, file_beats[i]);
+    end
+    foreach (file_beats[i]) file_beats[i] = beat_sentinel;
+    require_file({directory, "pass2.hex"});
+    $readmemh({directory, "pass2.hex"}, file_beats);
+    for (int unsigned i = 0; i <= config_words[3]; i++) begin
+      if ((i < config_words[3]) == (file_beats[i] == beat_sentinel))
+        fail($sformatf("pass2.hex does not hold exactly %0d beats", config_words[3]));
+      if (i < config_words[3]) graph.load_beat(1'b1, file_beats[i]);
+    end
+    graph.compute();
+
+    // the generator's expected results must agree with the bench's own
+    require_file({directory, "labels.hex"});
+    $readmemh({directory, "labels.hex"}, labels);
+    for (int unsigned i = 0; i <= graph.count; i++) begin
+      if ((i < graph.count) == (labels[i] == sentinel))
+        fail($sformatf("labels.hex does not hold exactly %0d labels", graph.count));
+      if (i < graph.count && labels[i] != graph.label[i])
+        fail($sformatf("labels.hex gives vertex %0d label %08h, the bench computes %08h", i, labels[i], graph.label[i]));
+    end
+    if (expect_words[0] != graph.out_of_tile || expect_words[1] != graph.handled ||
+        expect_words[2] != graph.dominant || expect_words[3] != graph.collisions)
+      fail($sformatf("expect.hex holds %08h %08h %08h %08h, the bench computes %08h %08h %08h %08h",
+                     expect_words[0], expect_words[1], expect_words[2], expect_words[3],
+                     graph.out_of_tile, graph.handled, graph.dominant, graph.collisions));
+
+    run_job(graph, 4000);
+
+    $display("FIGURE workload_cycles %0d", job_cycles);
+    if (job_cycles > WORKLOAD_CYCLES_MAX)
+      fail($sformatf("workload took %0d cycles, above the limit of %0d", job_cycles, WORKLOAD_CYCLES_MAX));
+    ratio = real'(graph.pass2_beats) / real'(last_pass2_cycle - first_pass2_cycle + 1);
+    $display("workload pass 2: %0d beats in %0d cycles with edge_valid held high, %0.3f beats a cycle",
+             graph.pass2_beats, last_pass2_cycle - first_pass2_cycle + 1, ratio);
+    if (ratio < FILTER_RATIO_MIN)
+      fail($sformatf("filter took %0.3f beats a cycle in pass 2, below %0.2f", ratio, FILTER_RATIO_MIN));
+    status_check_idle("workload: idle");
+  endtask
+
+  task automatic run_random();
+    tile_job graph;
+    edge_gap_percent = 5 + random_below(30);
+    label_ready_percent = 40 + random_below(50);
+    fab_out_ready_percent = 30 + random_below(60);
+    fab_in_gap_percent = 10 + random_below(50);
+
+    graph = random_job("random tile, count not a multiple of 4", 1001 + 2 * random_below(500), 3);
+    run_job(graph, 1500);
+    case (run_seed % 3)
+      0: graph = random_job("random tile, small count", 301 + random_below(60), 6);
+      1: graph = random_job("random tile, full size", 4096, 4);
+      default: begin
+        graph = random_job("random tile, pass 1 with complete lists", 2050 + random_below(100), 2);
+        graph.full_pass1 = 1'b1;
+        graph.build();
+      end
+    endcase
+    run_job(graph, 2000);
+    graph = random_job("random tile", 1500 + random_below(2597), 1);
+    run_job(graph, 3000);
+    status_check_idle("random: idle");
+  endtask
+
+  task automatic run_hooks();
+    edge_gap_percent = 0;
+    label_ready_percent = 100;
+    fab_out_ready_percent = 100;
+    fab_in_gap_percent = 0;
+    run_job(star_job("star into each group's highest vertex"));
+    run_job(chain_job("ascending chains", 601, 40, 1'b0));
+    run_job(chain_job("scrambled chains", 1999, 96, 1'b1));
+    label_ready_percent = 70;
+    run_job(last_job_idle_lane("last job to an idle lane"), 2500);
+    run_job(stale_dominant_job("dominant root hooked in Filter"), 2500);
+    run_job(same_bin_job("same-bin histogram roots"));
+    status_check_idle("hooks: idle");
+  endtask
+
+  task automatic run_packets();
+    tile_job graph;
+    fab_in_gap_percent = 20;
+    fab_out_ready_percent = 60;
+    status_check_idle("packets: after reset");
+
+    // unknown opcodes
+    push_beat(64'h0, 1'b1);
+    push_beat({8'h37, 56'h12_3456}, 1'b0);
+    push_beat(64'h0200_0000_0000_0000, 1'b0);
+    push_beat(64'h0100_0000_0000_0000, 1'b1);
+    push_beat({8'h81, 56'h0}, 1'b0);
+    push_beat(64'h1, 1'b0);
+    push_beat(64'h2, 1'b0);
+    push_beat(64'h3, 1'b1);
+    foreach (malformed_options[i]) malformed_options[i] += 3;
+    settle();
+    status_check_idle("packets: unknown opcodes");
+
+    // last flag early, then late, on START and STATUS_REQ
+    push_beat(64'h0100_0000_0000_0000, 1'b0);
+    push_beat({32'd64, 32'h0001_0000}, 1'b0);
+    push_beat({32'd1, 32'd1}, 1'b1);
+    push_start(32'h0002_0000, 32'd64, 32'd1, 32'd1, 32'd7);
+    fab_queue[$].last = 1'b0;
+    push_beat(64'h0100_0000_0000_0000, 1'b0);
+    push_beat(64'h0200_0000_0000_0000, 1'b1);
+    push_beat({8'h02, 56'h0}, 1'b0);
+    push_beat({8'h02, 56'h0}, 1'b1);
+    foreach (malformed_options[i]) malformed_options[i] += 3;
+    settle();
+    status_check_idle("packets: early and late last flags");
+
+    // STARTs with bad fields
+    push_start(32'h0003_0800, 32'd100, 32'd1, 32'd1, 32'd1);
+    push_start(32'h0003_0000, 32'd0, 32'd1, 32'd1, 32'd1);
+    push_start(32'h0003_0000, 32'd4097, 32'd1, 32'd1, 32'd1);
+    push_start(32'h0003_0000, 32'h8000_0800, 32'd1, 32'd1, 32'd1);
+    rejected_expect += 4;
+    settle();
+    status_check_idle("packets: bad STARTs");
+
+    // header bits ignored, START while busy, malformed packet during a job
+    graph = random_job("header bits set, START and junk while busy", 2222, 2);
+    graph.seed = 0;
+    graph.build();
+    start_job(graph, 1'b1);
+    while (edges_taken < graph.pass1_beats / 2) @(posedge clk_core);
+    push_start(graph.base, graph.count, graph.pass1_beats, graph.pass2_beats, 32'd5);
+    push_beat({8'h44, 56'h0}, 1'b1);
+    rejected_expect++;
+    foreach (malformed_options[i]) malformed_options[i]++;
+    wait_fabric_sent();
+    wait_core(200);
+    status_check_job();
+    wait_phase(5);
+    push_start(32'h0004_0000, 32'd100, 32'd1, 32'd1, 32'd1);
+    rejected_expect++;
+    wait_fabric_sent();
+    wait_core(40);
+    status_check_job();
+    finish_job();
+    status_check_idle("packets: after the job");
+
+    // the same job again: the job's counters restart, MALFORMED and REJECTED do not
+    run_job(graph, 1000);
+    run_job(empty_job("no edges", 4093));
+    status_check_idle("packets: end");
+  endtask
+
+  real reset_offsets[6] = '{0.0, 0.13, 0.37, 0.5, 0.81, 0.99};
+
+  function automatic real reset_offset(int unsigned index);
+    return reset_offsets[(index + run_seed) % 6];
+  endfunction
+
+  // rst_core_n alone, the fabric side running on
+  task automatic run_reset_core();
+    tile_job graph;
+    int unsigned threshold;
+    int unsigned phases[$];
+    int unsigned count = 0;
+    edge_gap_percent = 10;
+    label_ready_percent = 70;
+    fab_out_ready_percent = 80;
+    fab_in_gap_percent = 10;
+
+    // heavy Sample with an input packet open, whose last beats must be discarded
+    graph = heavy_job("heavy Sample before core reset");
+    start_job(graph);
+    threshold = graph.pass1_beats / 2 + random_below(graph.pass1_beats / 4);
+    while (edges_taken < threshold) @(posedge clk_core);
+    push_beat(64'h0100_0000_0000_0000, 1'b0);
+    push_beat({32'd4096, graph.base}, 1'b0);
+    wait_fabric_sent();
+    if (!host_packet_open) fail("fab_in packet not open before the reset");
+    pulse_reset(1'b1, 1'b0, reset_offset(count++), min_reset_ns);
+    push_beat({32'h0201_0000, 32'h0200_0000}, 1'b0);
+    push_beat({8'h02, 56'h0}, 1'b1);
+    status_check_idle("core reset with an input packet open");
+    run_job(small_job("after core reset in Sample"), 1500);
+
+    // an output packet cut in Compress or Histogram, then other phases, each reset
+    // followed by a START in the first cycle after it
+    phases = run_seed % 2 == 1 ? '{3, 7, 1} : '{4, 6, 5};
+    foreach (phases[p]) begin
+      graph = p == 0 ? heavy_job($sformatf("heavy job, core reset in phase %0d", phases[p]))
+                     : small_job($sformatf("core reset in phase %0d", phases[p]));
+      start_job(graph);
+      if (phases[p] == 7) begin
+        while (labels_taken < 10) @(posedge clk_core);
+      end else if (phases[p] == 1) begin
+        while (!job_started) @(posedge clk_fab);
+        wait_core(30 + random_below(100));
+      end else begin
+        wait_phase(phases[p]);
+      end
+      if (p == 0) begin
+        fab_out_pause_at = 2;
+        status_outstanding++;
+        push_beat({8'h02, 56'h0}, 1'b1);
+        while (out_position < 2) @(posedge clk_fab);
+      end
+      fork
+        pulse_reset(1'b1, 1'b0, reset_offset(count++), min_reset_ns + real'(random_below(8)));
+      join_none
+      start_during_reset(small_job($sformatf("START at the end of core reset in phase %0d", phases[p])));
+      fab_out_pause_at = -1;
+      finish_job();
+      if (p == 0 && abort_count != 1) fail("no ABORT beat closed the packet cut by the core reset");
+    end
+    status_check_idle("reset_core: end");
+  endtask
+
+  // rst_fab_n alone, mid-packet in both directions, with the job running on
+  task automatic run_reset_fab();
+    tile_job graph;
+    int unsigned count = 0;
+    fab_out_ready_percent = 70;
+    fab_in_gap_percent = 10;
+    label_ready_percent = 80;
+
+    // input packet open while idle, then START in the first cycle after the reset
+    push_beat({8'h01, 56'h0}, 1'b0);
+    push_beat({32'd4096, 32'h0001_0000}, 1'b0);
+    wait_fabric_sent();
+    pulse_reset(1'b0, 1'b1, reset_offset(count++), min_reset_ns);
+    run_job(small_job("START at the end of fabric reset, input packet cut"), 2000);
+
+    // output packet cut in Sample, the job goes on
+    graph = random_job("job through fabric resets", 4096, 3);
+    start_job(graph);
+    while (edges_taken < graph.pass1_beats / 3) @(posedge clk_core);
+    fab_out_pause_at = 2;
+    status_outstanding++;
+    push_beat({8'h02, 56'h0}, 1'b1);
+    while (out_position < 2) @(posedge clk_fab);
+    pulse_reset(1'b0, 1'b1, reset_offset(count++), min_reset_ns);
+    fab_out_pause_at = -1;
+    status_check_job();
+    wait_phase(5);
+
+    // input packet cut in Filter
+    push_beat({8'h01, 56'h0}, 1'b0);
+    wait_fabric_sent();
+    pulse_reset(1'b0, 1'b1, reset_offset(count++), min_reset_ns + 3.0);
+    status_check_job();
+    finish_job();
+    status_check_idle("reset_fab: after the job");
+
+    // fabric reset in Output
+    graph = small_job("fabric reset in Output");
+    start_job(graph);
+    while (labels_taken < 20) @(posedge clk_core);
+    pulse_reset(1'b0, 1'b1, reset_offset(count++), min_reset_ns);
+    finish_job();
+    run_job(small_job("after fabric reset in Output"), 2000);
+  endtask
+
+  // both resets at the minimum length
+  task automatic run_reset_both();
+    tile_job graph;
+    int unsigned count = 0;
+    label_ready_percent = 90;
+    fab_out_ready_percent = 90;
+
+    // random point of a job
+    graph = random_job("both resets at a random point", 1500 + random_below(2500), 2);
+    start_job(graph);
+    while (!job_started) @(posedge clk_fab);
+    wait_core(random_below(6000));
+    pulse_reset(1'b1, 1'b1, reset_offset(count++), min_reset_ns);
+    status_check_idle("both resets at a random point");
+    run_job(small_job("after both resets at a random point"));
+
+    // each cycle of a START, or of a STATUS_REQ and its reply, crossing between the clocks
+    for (int unsigned delay = 0; delay < 7; delay++) begin
+      if (run_seed % 2 == 1) begin
+        start_job(small_job($sformatf("START cut %0d cycles after its last beat", delay)));
+        while (!job_started) @(posedge clk_fab);
+      end else begin
+        status_request_taken = 1'b0;
+        status_outstanding++;
+        push_beat({8'h02, 56'h0}, 1'b1, MARK_STATUS);
+        while (!status_request_taken) @(posedge clk_fab);
+      end
+      repeat (delay) @(posedge clk_fab);
+      fork
+        pulse_reset(1'b1, 1'b1, reset_offset(count++), min_reset_ns, 1'b1);
+      join_none
+      start_during_reset(small_job($sformatf("START at the end of both resets, cut after %0d cycles", delay)));
+      finish_job();
+    end
+    status_check_idle("reset_both: end");
+  endtask
+
+  // test sequence
+
+  initial begin
+    string period_text;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", run_seed)) run_seed = 1;
+    if ($value$plusargs("period_ns=%s", period_text)) core_period = period_text.atoreal();
+    if (core_period <= 0.0) fail("bad +period_ns");
+    random_seed(run_seed * 32'h0101_0101 + test_name.len() * 7919 + test_name.getc(0));
+    fab_phase = real'(random_below(1000)) / 1000.0 * fab_period;
+    min_reset_ns = MIN_RESET_CYCLES * (core_period > fab_period ? core_period : fab_period);
+    $display("test %s seed %0d: clk_core %0.3f ns, clk_fab %0.3f ns at phase %0.3f ns",
+             test_name, run_seed, core_period, fab_period, fab_phase);
+
+    fork
+      core_clock();
+      fab_clock();
+      watchdog();
+      core_port_monitor();
+      fab_port_monitor();
+      fabric_driver();
+      fabric_monitor();
+      edge_driver();
+      label_monitor();
+    join_none
+
+    // both resets from time 0, released in either order
+    #(min_reset_ns + real'(random_below(5000)) / 1000.0);
+    if (random_percent(50)) rst_core_n = 1'b1;
+    else rst_fab_n = 1'b1;
+    #(real'(random_below(3000)) / 1000.0);
+    rst_core_n = 1'b1;
+    rst_fab_n = 1'b1;
+    wait_core(4);
+    if (!checks_on) fail("reset did not reach both clocks");
+
+    case (test_name)
+      "workload": run_workload();
+      "random": run_random();
+      "hooks": run_hooks();
+      "packets": run_packets();
+      "reset_core": run_reset_core();
+      "reset_fab": run_reset_fab();
+      "reset_both": run_reset_both();
+      default: fail({"unknown test ", test_name});
+    endcase
+
+    wait_core(20);
+    $display("%s: %0d clk_core cycles", test_name, core_cycle);
+    $display("BENCH PASS");
+    $finish(0);
+  end
+
+endmodule
