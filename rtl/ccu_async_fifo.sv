@@ -113,10 +113,10 @@ module ccu_async_fifo #(
   assign read_data = storage[read_bin[ADDR_W-1:0]];
 
   // overflow and underflow
-  write_no_overflow: assert property (@(posedge write_clk) disable iff (!write_rst_n)
+  write_no_overflow: assert property (@(posedge write_clk) disable iff (write_rst_n !== 1'b1)
     write_push |-> write_level < PTR_W'(DEPTH));
 
-  read_no_underflow: assert property (@(posedge read_clk) disable iff (!read_rst_n)
+  read_no_underflow: assert property (@(posedge read_clk) disable iff (read_rst_n !== 1'b1)
     read_pop |-> !read_empty);
 
 endmodule

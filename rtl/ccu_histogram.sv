@@ -279,19 +279,19 @@ module ccu_histogram
   assign collisions = ID_W'(collision_count);
 
   // the sequencer replaces a zero seed, which would hold the register at zero
-  assert property (@(posedge clk_core) disable iff (!core_rst_n)
+  assert property (@(posedge clk_core) disable iff (core_rst_n !== 1'b1)
     start |-> seed != '0)
     else $error("histogram started with a zero seed");
 
-  assert property (@(posedge clk_core) disable iff (!core_rst_n)
+  assert property (@(posedge clk_core) disable iff (core_rst_n !== 1'b1)
     arrival |-> !sample_valid || consume)
     else $error("histogram lookup response arrived with the previous one still waiting");
 
-  assert property (@(posedge clk_core) disable iff (!core_rst_n)
+  assert property (@(posedge clk_core) disable iff (core_rst_n !== 1'b1)
     !(consume && update_valid && !update_collision))
     else $error("histogram table read and write in one cycle");
 
-  assert property (@(posedge clk_core) disable iff (!core_rst_n)
+  assert property (@(posedge clk_core) disable iff (core_rst_n !== 1'b1)
     running |-> $onehot0(lk_rsp_valid))
     else $error("histogram lookup responses from two lanes in one cycle");
 

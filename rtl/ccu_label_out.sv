@@ -152,15 +152,15 @@ module ccu_label_out
     end
   end
 
-  assert property (@(posedge clk_core) disable iff (!core_rst_n)
+  assert property (@(posedge clk_core) disable iff (core_rst_n !== 1'b1)
     arrival |-> fill < RESERVE_W'(DEPTH) && reserved > fill)
     else $error("label beat arrived without a reserved buffer slot");
 
-  assert property (@(posedge clk_core) disable iff (!core_rst_n)
+  assert property (@(posedge clk_core) disable iff (core_rst_n !== 1'b1)
     active && lk_rsp_valid != '0 |-> lk_rsp_valid[0])
     else $error("label lookup response without lane 0");
 
-  assert property (@(posedge clk_core) disable iff (!core_rst_n)
+  assert property (@(posedge clk_core) disable iff (core_rst_n !== 1'b1)
     reserved <= RESERVE_W'(DEPTH))
     else $error("label buffer reservation above its depth");
 

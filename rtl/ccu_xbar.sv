@@ -148,13 +148,13 @@ module ccu_xbar
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lookup_check
-    assert property (@(posedge clk_core) disable iff (!core_rst_n)
+    assert property (@(posedge clk_core) disable iff (core_rst_n !== 1'b1)
       $onehot0({lk_filter_req_valid[lane], lk_histogram_req_valid[lane], lk_label_req_valid[lane]}))
       else $error("two lookup requesters on lane %0d in one cycle", lane);
 
     // a response is expected exactly the lane's fixed latency after its request, and the
     // request history from before the first reset edge is unknown, which counts as none
-    assert property (@(posedge clk_core) disable iff (!core_rst_n)
+    assert property (@(posedge clk_core) disable iff (core_rst_n !== 1'b1)
       lk_rsp_valid[lane] == ($past(lkp_req_valid[lane], LKP_LANE_LATENCY + 1) === 1'b1))
       else $error("lookup response of lane %0d out of its slot", lane);
   end

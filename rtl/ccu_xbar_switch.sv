@@ -154,7 +154,7 @@ module ccu_xbar_switch
     end
 
     // an arrival always finds a free place because a lane sends only with a credit
-    assert property (@(posedge clk_core) disable iff (!core_rst_n)
+    assert property (@(posedge clk_core) disable iff (core_rst_n !== 1'b1)
       arrive_valid[source] |-> stored < STORED_W'(STORE_DEPTH) || head_free)
       else $error("crossbar input buffer %0d overflow", source);
   end
@@ -258,11 +258,11 @@ module ccu_xbar_switch
   assign busy = arrive_valid != '0 || head_valid != '0 || out_valid != '0;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_check
-    assert property (@(posedge clk_core) disable iff (!core_rst_n)
+    assert property (@(posedge clk_core) disable iff (core_rst_n !== 1'b1)
       credit_return[lane] |-> credits[lane] < CREDIT_W'(OUT_CREDITS))
       else $error("credit returned by lane %0d beyond its buffer depth", lane);
 
-    assert property (@(posedge clk_core) disable iff (!core_rst_n)
+    assert property (@(posedge clk_core) disable iff (core_rst_n !== 1'b1)
       credit_ok[lane] == (credits[lane] != '0))
       else $error("credit flag of lane %0d differs from its count", lane);
   end
