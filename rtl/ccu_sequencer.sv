@@ -113,8 +113,31 @@ module ccu_sequencer
   end
 
   // sent counts a job one cycle late, from its boundary register, so that register must be empty
-  assign link_drained = !pass_open && (sample_active ? sample_drained : filter_drained)
-                        && (lane_job_valid == 4'd0) && all_echoed && counts_match && xbar_empty;
+  logic link_quiet;
+
+  assign link_quiet = !pass_open && (sample_active ? sample_drained : filter_drained)
+                      && (lane_job_valid == 4'd0) && all_echoed && counts_match && xbar_empty;
+
+  // an edge reaches its status counter up to three cycles after its unit reads drained, and the
+  // counter shows it two cycles later, so a link phase ends only after four quiet cycles
+  logic [2:0] sent_now;
+  logic [2:0] sent_count;
+  logic       counts_moving;
+  logic [2:0] quiet_cycles;
+
+  assign counts_moving = (sample_out_of_tile != 3'd0) || (sample_filtered != 3'd0)
+                         || (filter_out_of_tile != 3'd0) || (filter_filtered != 3'd0)
+                         || (sent_now != 3'd0) || (sent_count != 3'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !link_quiet || counts_moving) begin
+      quiet_cycles <= 3'd0;
+    end else if (quiet_cycles != 3'd4) begin
+      quiet_cycles <= quiet_cycles + 3'd1;
+    end
+  end
+
+  assign link_drained = link_quiet && (quiet_cycles == 3'd4);
 
   always_comb begin
     phase_end = 1'b0;
@@ -245,7 +268,6 @@ module ccu_sequencer
   logic [3:0][11:0] request_u;
   logic [3:0][11:0] request_v;
   logic [3:0]       send;
-  logic [2:0]       sent_now;
 
   assign request = filter_active ? filter_job_valid : sample_job_valid;
   assign request_u = filter_active ? filter_job_u : sample_job_u;
@@ -299,7 +321,6 @@ module ccu_sequencer
   end
 
   // status counters
-  logic [2:0] sent_count;
   logic       start_refused;
   logic       counting;
 
