@@ -1,7 +1,7 @@
 module ccu_lane
   import ccu_pkg::*;
 #(
-  parameter int OUTSTANDING_FINDS = 8
+  parameter int OUTSTANDING_FINDS = 12
 ) (
   input  logic               clk_core,
   input  logic               rst_n,

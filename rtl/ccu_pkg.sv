@@ -27,8 +27,8 @@ package ccu_pkg;
   // credits
   localparam int TAG_W = 4;
   localparam int JOB_CREDITS = 8;
-  localparam int XREQ_CREDITS = 4;
-  localparam int XRSP_CREDITS = 4;
+  localparam int XREQ_CREDITS = 8;
+  localparam int XRSP_CREDITS = 8;
   localparam int ROOT_CACHE_ENTRIES = 8;
 
   // lane
