@@ -240,8 +240,11 @@ Rules for packets into the block:
 - ``HIST_SEED`` 0 is taken as 1.
 - A STATUS_REQ is answered at any time, during a job too, with the values at the time the reply is
   built.
-- Packets out are whole and never interleaved. When a STATUS reply and a DONE are due together, their
-  order is free.
+- Packets out are whole and never interleaved. When a STATUS reply and a DONE are due together, the
+  DONE goes first.
+- A second STATUS_REQ holds the input (``fab_in_ready`` low) until the reply to the first has started,
+  so no request is lost.
+- ``MALFORMED`` saturates at ``0xFFFF``.
 
 Status fields
 -------------
@@ -314,31 +317,147 @@ Resets
    * - ``rst_core_n``
      - 20 ns
      - aborts the job and clears the core logic, the partitions, both fabric FIFOs and the packet
-       decoder and encoder; ``edge_ready`` and ``label_valid`` fall at the first ``clk_core`` edge,
-       and ``fab_in_ready`` and ``fab_out_valid`` at the first ``clk_fab`` edges after the reset has
-       crossed
+       decoder and encoder; ``MALFORMED`` and ``REJECTED`` are cleared
    * - ``rst_fab_n``
      - 20 ns
-     - clears the fabric side and both fabric FIFOs and aborts the core-side packet decoder and
-       encoder; a running job goes on, and its DONE packet is still sent
+     - clears the fabric side and both fabric FIFOs, and aborts the core-side packet decoder and
+       encoder; a running job goes on, and its DONE packet is still sent once the fabric side is back
    * - both
      - 20 ns
      - the block starts idle, with every counter 0
 
-Both resets are asserted asynchronously and released through a synchronizer in each clock domain.
-The minimum length holds with both clocks running.
+Both resets are synchronized into each clock domain on assertion and on release, so that every
+register and every port output changes only on an edge of its own clock. The minimum length holds with
+both clocks running. It is 16 cycles of the slower clock, against a need of about 8 ns: each port
+closes within four cycles of its own clock, the far side of each fabric FIFO clears its pointers within
+four more of its own, and both sides reopen only after both have cleared.
 
-No port takes a transfer while the logic behind it is in reset. Every valid and ready output changes
-only on a rising edge of its own clock. When a reset asserts, each port closes on an edge of its own
-clock, and the logic behind it enters reset one cycle later. When the reset ends, the logic leaves
-reset first and the port opens afterwards.
+No port takes a transfer while the logic behind it is in reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port outputs
+     - Closed by
+     - Closes
+   * - ``edge_ready``, ``label_valid``
+     - ``rst_core_n``
+     - at the second or third ``clk_core`` edge after the assertion
+   * - ``fab_in_ready``, ``fab_out_valid``
+     - ``rst_fab_n``, and ``rst_core_n`` synchronized into ``clk_fab``
+     - at the second or third ``clk_fab`` edge after the assertion
+
+The logic behind a port enters reset one cycle after the port closes. When the reset ends, the logic
+leaves reset first and the port opens afterwards, about four cycles after the release for the core
+ports and about seven ``clk_fab`` cycles for the fabric ports.
 
 After a core reset alone, the fabric side, which was not reset, keeps the packet framing. If an input
 packet was open when the reset asserted, its remaining beats up to the last flag are discarded, and
 the next packet is decoded normally. If no packet was open, the first beat after the reset is a
-header. If an output packet was open, the fabric side closes it with an ABORT beat.
+header. If an output packet was open, the fabric side closes it with one ABORT beat.
 
-After a fabric reset, the first beat taken on ``fab_in`` is a header.
+After a fabric reset, the first beat taken on ``fab_in`` is a header, and no ABORT is sent, because
+the fabric neighbour is reset by the same signal. A DONE packet that was in the output FIFO when the
+fabric reset asserted is lost with the FIFO, and one that was due is sent after the reset.
+
+Partition ports
+---------------
+
+``ccu_lane`` is placed four times. Every port is registered on both sides of the boundary, and all
+are timed on ``clk_core``. A credit output pulses once for each freed receive slot, and the sender
+starts with as many credits as the receiver has slots (8 on each port).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Function
+   * - ``clk_core``, ``rst_n``
+     - in
+     - 1 each
+     - clock, and a synchronous active-low reset driven by a register in the top
+   * - ``lane_id``
+     - in
+     - 2
+     - lane number, tied off in the top
+   * - ``job_valid``, ``job_u``, ``job_v``
+     - in
+     - 1, 32, 32
+     - link job for edge (u, v), u owned by this lane
+   * - ``job_credit``
+     - out
+     - 1
+     - a job slot was freed
+   * - ``xreq_out_valid``, ``_op``, ``_dest``, ``_addr``, ``_data``, ``_tag``
+     - out
+     - 1, 2, 2, 10, 32, 4
+     - request to lane ``_dest``: op 0 read, 1 compare-and-swap; ``_addr`` is ``{row, bank}``
+       (``v[11:2]``); ``_data`` is the new parent of a compare-and-swap, 0 for a read; ``_tag`` is the
+       requesting context
+   * - ``xreq_out_credit``
+     - in
+     - 1
+     - a crossbar slot for this lane's requests was freed
+   * - ``xreq_in_valid``, ``_op``, ``_src``, ``_addr``, ``_data``, ``_tag``
+     - in
+     - 1, 2, 2, 10, 32, 4
+     - request from lane ``_src`` to one of this lane's banks
+   * - ``xreq_in_credit``
+     - out
+     - 1
+     - a request slot was freed
+   * - ``xrsp_out_valid``, ``_dest``, ``_tag``, ``_data``, ``_ok``
+     - out
+     - 1, 2, 4, 32, 1
+     - response to the requesting lane and context: the parent read, or the parent found by a
+       compare-and-swap; ``_ok`` is 1 when a read found a root or a compare-and-swap succeeded
+   * - ``xrsp_out_credit``
+     - in
+     - 1
+     - a crossbar slot for this lane's responses was freed
+   * - ``xrsp_in_valid``, ``_tag``, ``_data``, ``_ok``
+     - in
+     - 1, 4, 32, 1
+     - response to one of this lane's contexts, always taken
+   * - ``xrsp_in_credit``
+     - out
+     - 1
+     - a response slot was freed
+   * - ``lkp_req_valid``, ``lkp_req_addr``
+     - in
+     - 1, 10
+     - lookup of the parent at ``{row, bank}``, at most one a cycle, no flow control
+   * - ``lkp_rsp_valid``, ``lkp_rsp_data``
+     - out
+     - 1, 32
+     - the parent, exactly 3 cycles after the request at the pins
+   * - ``ctl_cmd_valid``, ``ctl_cmd_phase``
+     - in
+     - 1, 3
+     - one-cycle phase command: 1 init, 2 sample, 3 compress, 5 filter, 6 final compress
+   * - ``ctl_base``, ``ctl_count``, ``ctl_dominant``
+     - in
+     - 32, 13, 32
+     - ``VERTEX_BASE``, ``VERTEX_COUNT`` and the dominant root, steady during a job
+   * - ``ctl_echo_phase``
+     - out
+     - 3
+     - the last phase command finished: init, compress and final compress when their work and
+       writes are done, sample and filter as soon as they are taken
+   * - ``ctl_retired``
+     - out
+     - 16
+     - links retired since the last phase command, updated in the same cycle as the echo
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 8, 8
+     - 8 scan chains, stitched after placement; ``scan_out`` is 0 in the RTL
+
+Only bits 11 to 0 of the vertex IDs on the job, request and response ports are used inside the
+partition, because every vertex of a tile shares ``VERTEX_BASE[31:12]``. Lookups take the SRAM port
+ahead of every request. Init takes it ahead of lookups, and the top sends no lookup during Init.
 
 Order where requests meet
 -------------------------
@@ -366,4 +485,4 @@ Order where requests meet
    * - a STATUS_REQ during a job
      - answered with the current values
    * - a STATUS reply and a DONE due together
-     - both are sent whole, in either order
+     - both are sent whole, the DONE first

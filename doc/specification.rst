@@ -150,12 +150,109 @@ lookups empty (S2), and then when every lane has echoed the command, each lane's
 its sent count and the crossbar is empty (R2). A busy flag seen across registered boundaries would read
 idle while the last job is still in flight.
 
+Latencies and buffers
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Cycles
+   * - lookup, lane input pins to lane output pins (fixed; lookups come first at the SRAM)
+     - 3
+   * - lookup round trip, requester's request register to the response at the crossbar
+     - 5 (at most 8 allowed)
+   * - local find hop (bank access, read stage, compare-and-steer)
+     - 3
+   * - remote find hop without contention (6 in the lanes, 3 in the crossbar each way)
+     - 12
+   * - credit round trip of a crossbar port
+     - about 7
+
+The job ports carry 8 credits and the crossbar request and response ports 8 each way, so that a
+sender is not held while its credits are in flight. Every receive buffer is as deep as the credits
+its sender starts with. Each bank has at most one compare-and-swap or lower-only write in flight.
+Its pending write drains ahead of new requests and is forwarded to reads of its row. Init takes the
+SRAM port ahead of lookups, which never arrive during Init.
+
 Sizing parameter
 ~~~~~~~~~~~~~~~~
 
 ``OUTSTANDING_FINDS`` is the number of find contexts in each lane. Architects accept 4 to 12. The
 default in ``ccu_lane`` is the value built, because the top instantiates the partition with no
-override.
+override. It is 12.
+
+The reference model (``model/ccu_model.py --cycles``) counts the phases on the workload graph for
+each value. Its estimate, with a remote hop of 10 cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``OUTSTANDING_FINDS``
+     - Sample
+     - Compress
+     - Final compress
+     - Total
+     - Margin to 30,000
+   * - 4
+     - 15,080
+     - 2,333
+     - 1,312
+     - 34,112
+     - -4,112
+   * - 5
+     - 12,303
+     - 1,963
+     - 1,180
+     - 30,833
+     - -833
+   * - 6
+     - 10,557
+     - 1,714
+     - 1,119
+     - 28,777
+     - 1,223
+   * - 8
+     - 8,378
+     - 1,427
+     - 1,104
+     - 26,296
+     - 3,704
+   * - 12
+     - 6,516
+     - 1,201
+     - 1,082
+     - 24,186
+     - 5,814
+
+The other phases take the same time at every value: Init 266, Histogram 2,062, Filter 12,020 (set by
+the stream at four edges a cycle) and Output 1,039. The smallest value that meets the requirement is
+6, with 4% margin. The margin rests on the remote hop: at 9 cycles the smallest value would be 5 with
+72 cycles to spare. The design is built at 12, which comes nearest the planned partition size, and
+the testbench's workload run measures 25,441 cycles at 12 (8 credits each way). At 8 contexts and 4
+credits it measured 28,223 cycles.
+
+Planned and measured size
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan estimated 24,000 cells for ``ccu_lane`` and 14,000 for the top's own logic. Synthesis gives
+9,103 cells for ``ccu_lane`` at 12 contexts (1,759 registers) and 23,201 for the top's own logic
+(9,021 registers), about 59,600 in all before clock tree, scan and hold buffers. The lane is smaller
+than planned because each context holds two 12-bit local vertex indices rather than 32-bit IDs, and
+because the bank controllers share one pending write. The top is larger because its receive buffers
+hold 8 messages for each of four sources in both switches, the filter keeps up to 8 lookups per
+lane and 4 waiting beats, and every status counter is 32 bits wide. No logic was added or removed to
+approach the estimates. The corrected planned sizes are 9,100 cells for the partition and 23,200 for
+the top's own logic, both below the specification's bars of 48,000 and 28,000.
+
+Known limits of performance
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Finds do not halve paths, so a graph whose sampled forest holds long chains (an ascending path of
+consecutive vertices, for example) takes time quadratic in the chain length. A path of 2,036
+vertices took over a million cycles. The requirement's workload has power-law degrees and is not
+affected. The histogram draws one candidate a cycle, so a tile of few vertices takes about
+``1024 x 4096 / VERTEX_COUNT`` cycles in that phase.
 
 Memories
 --------
@@ -217,9 +314,9 @@ FIFOs' Gray pointers and the reset synchronizers cross between them.
 Resets
 ------
 
-``rst_core_n`` and ``rst_fab_n`` are active low, asserted asynchronously and released through a
-synchronizer in their own domain. Each is also synchronized into the other domain, where it holds that
-side of both fabric FIFOs and the packet decoder or encoder in reset. Every register other than the
+``rst_core_n`` and ``rst_fab_n`` are active low and may be asserted at any time. Each is synchronized
+into both clock domains by two-stage synchronizers, on assertion and on release alike, so that every
+register and port output changes only on an edge of its own clock. Every register other than the
 synchronizer stages uses a synchronous reset, because the kit's scan flop has no asynchronous reset.
 A synchronous reset needs clock edges, so every clock gate opens while its domain's reset is asserted
 (R8).
@@ -231,10 +328,12 @@ ready and valid outputs (R10), which would change a handshake output at an arbit
 neighbour that keeps running. The fabric side keeps an input and an output packet-open bit, cleared
 only by ``rst_fab_n``, which restore packet framing after a core reset alone (S5, R9).
 
-The minimum length of each reset is 20 ns, 16 cycles of the slower clock. It covers two synchronizer
-stages into each domain, the port closing and the one-cycle delay of the logic reset, the FIFO pointer
-clear on both sides and the clock gates opening, with margin for the synchronizers' uncertainty of one
-cycle each.
+The minimum length of each reset is 20 ns, 16 cycles of the slower clock. The need is about 8 ns.
+Allowing three cycles of uncertainty for each synchronizer, a port closes within four cycles of its
+own clock. The far side of each fabric FIFO sees that close within three more of its own cycles and a
+register, so both sides have cleared their pointers within four cycles of each clock, 9 ns. The request
+must still be present at that edge, which needs a length of four core cycles and three fabric cycles.
+Neither side reopens before both have cleared.
 
 Yield-approved cell list
 ------------------------
@@ -264,8 +363,29 @@ facing west, each flush with the core edge on its back. Each bank has a 5 um hal
 partition's utilization is its standard-cell area over its core less the macros and their halos, and
 starts at 52%.
 
+The partition's outline follows from its synthesized cell area. The core area is the cell area
+(scan flops included) over 0.52, plus the macros and their halos. The height is held at its least
+value where that is larger than a 3:2 outline would give: two banks of 42 um stacked with a gap and a
+2 um halo, and a 14 um band of full-width rows along the south edge for the ports, rounded up to the
+2.16 um step at which rows, M4 tracks and the banks' pins line up. The width then gives 52%, in steps
+of 0.432 um. With 7,300 cells (the first synthesis, at 8 contexts) this gave 44.9 x 105.8 um, and
+the flow sizes the outline again from every new synthesis. The top is a 2:1 outline whose width is
+set by the row of partitions and the south band's logic, 362.9 x 181.4 um in the first placement.
+The channels are 10.044 um, a multiple of the 0.108 um grid, so that the partitions' pins stay on
+the top's tracks.
+
 The partition routes signals on M1 to M5. The top routes on M1 to M7, over the partitions on M6 and
 M7. M8 and M9 carry power only.
+
+Partition port budgets
+----------------------
+
+Every partition port is registered on both sides of the boundary, so a path across it starts at a
+register on one side and ends at a register on the other. The top's side takes 40% of the period
+(500 ps at 1.25 ns), which covers a register's clock-to-output and about 120 um of wire through a
+channel. The partition's constraints give each of its inputs and outputs that 500 ps as external
+delay, which leaves 750 ps less uncertainty inside the partition. In shift mode every port takes 40%
+of the 10 ns period.
 
 Clock tree
 ----------
