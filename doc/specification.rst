@@ -236,14 +236,17 @@ Planned and measured size
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The plan estimated 24,000 cells for ``ccu_lane`` and 14,000 for the top's own logic. Synthesis gives
-9,103 cells for ``ccu_lane`` at 12 contexts (1,759 registers) and 23,201 for the top's own logic
-(9,021 registers), about 59,600 in all before clock tree, scan and hold buffers. The lane is smaller
-than planned because each context holds two 12-bit local vertex indices rather than 32-bit IDs, and
-because the bank controllers share one pending write. The top is larger because its receive buffers
-hold 8 messages for each of four sources in both switches, the filter keeps up to 8 lookups per
-lane and 4 waiting beats, and every status counter is 32 bits wide. No logic was added or removed to
-approach the estimates. The corrected planned sizes are 9,100 cells for the partition and 23,200 for
-the top's own logic, both below the specification's bars of 48,000 and 28,000.
+8,869 cells for ``ccu_lane`` at 12 contexts (1,719 registers) and 20,136 for the top's own logic
+(7,421 registers), about 55,600 in all before clock tree, scan and hold buffers. The lane is smaller
+than planned because vertices inside the partition and across its boundary are 12-bit local indices
+rather than 32-bit IDs, and because the bank controllers share one pending write. The top is larger
+because its crossbar buffers hold 8 messages for each of four sources in both switches, the filter
+keeps up to 8 lookups per lane and 4 waiting beats, the fabric FIFOs and packet registers are
+64 bits wide, and every status counter is 32 bits wide. No logic was added or removed to approach
+the estimates. The corrected planned sizes are 8,900 cells for the partition and 20,100 for the top's
+own logic, both below the specification's bars of 48,000 and 28,000. These figures are from the
+synthesis of the commit that narrowed the partition's ports, with the partition as a black box at
+the top.
 
 Known limits of performance
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
