@@ -384,15 +384,15 @@ starts with as many credits as the receiver has slots (8 on each port).
      - lane number, tied off in the top
    * - ``job_valid``, ``job_u``, ``job_v``
      - in
-     - 1, 32, 32
-     - link job for edge (u, v), u owned by this lane
+     - 1, 12, 12
+     - link job for edge (u, v), as local indices, u owned by this lane
    * - ``job_credit``
      - out
      - 1
      - a job slot was freed
    * - ``xreq_out_valid``, ``_op``, ``_dest``, ``_addr``, ``_data``, ``_tag``
      - out
-     - 1, 2, 2, 10, 32, 4
+     - 1, 2, 2, 10, 12, 4
      - request to lane ``_dest``: op 0 read, 1 compare-and-swap; ``_addr`` is ``{row, bank}``
        (``v[11:2]``); ``_data`` is the new parent of a compare-and-swap, 0 for a read; ``_tag`` is the
        requesting context
@@ -402,7 +402,7 @@ starts with as many credits as the receiver has slots (8 on each port).
      - a crossbar slot for this lane's requests was freed
    * - ``xreq_in_valid``, ``_op``, ``_src``, ``_addr``, ``_data``, ``_tag``
      - in
-     - 1, 2, 2, 10, 32, 4
+     - 1, 2, 2, 10, 12, 4
      - request from lane ``_src`` to one of this lane's banks
    * - ``xreq_in_credit``
      - out
@@ -410,7 +410,7 @@ starts with as many credits as the receiver has slots (8 on each port).
      - a request slot was freed
    * - ``xrsp_out_valid``, ``_dest``, ``_tag``, ``_data``, ``_ok``
      - out
-     - 1, 2, 4, 32, 1
+     - 1, 2, 4, 12, 1
      - response to the requesting lane and context: the parent read, or the parent found by a
        compare-and-swap; ``_ok`` is 1 when a read found a root or a compare-and-swap succeeded
    * - ``xrsp_out_credit``
@@ -419,7 +419,7 @@ starts with as many credits as the receiver has slots (8 on each port).
      - a crossbar slot for this lane's responses was freed
    * - ``xrsp_in_valid``, ``_tag``, ``_data``, ``_ok``
      - in
-     - 1, 4, 32, 1
+     - 1, 4, 12, 1
      - response to one of this lane's contexts, always taken
    * - ``xrsp_in_credit``
      - out
@@ -439,8 +439,8 @@ starts with as many credits as the receiver has slots (8 on each port).
      - one-cycle phase command: 1 init, 2 sample, 3 compress, 5 filter, 6 final compress
    * - ``ctl_base``, ``ctl_count``, ``ctl_dominant``
      - in
-     - 32, 13, 32
-     - ``VERTEX_BASE``, ``VERTEX_COUNT`` and the dominant root, steady during a job
+     - 32, 13, 12
+     - ``VERTEX_BASE``, ``VERTEX_COUNT`` and the dominant root's local index, steady during a job
    * - ``ctl_echo_phase``
      - out
      - 3
@@ -455,8 +455,8 @@ starts with as many credits as the receiver has slots (8 on each port).
      - 1, 8, 8
      - 8 scan chains, stitched after placement; ``scan_out`` is 0 in the RTL
 
-Only bits 11 to 0 of the vertex IDs on the job, request and response ports are used inside the
-partition, because every vertex of a tile shares ``VERTEX_BASE[31:12]``. Lookups take the SRAM port
+Vertices cross the partition boundary as 12-bit local indices, because every vertex of a tile shares
+``VERTEX_BASE[31:12]``. Lookups return the parent as a 32-bit global ID. Lookups take the SRAM port
 ahead of every request. Init takes it ahead of lookups, and the top sends no lookup during Init.
 
 Order where requests meet

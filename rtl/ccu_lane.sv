@@ -8,15 +8,15 @@ module ccu_lane
   input  logic [1:0]         lane_id,
 
   input  logic               job_valid,
-  input  logic [ID_W-1:0]    job_u,
-  input  logic [ID_W-1:0]    job_v,
+  input  logic [LOCAL_W-1:0] job_u,
+  input  logic [LOCAL_W-1:0] job_v,
   output logic               job_credit,
 
   output logic               xreq_out_valid,
   output logic [1:0]         xreq_out_op,
   output logic [1:0]         xreq_out_dest,
   output logic [ADDR_W-1:0]  xreq_out_addr,
-  output logic [ID_W-1:0]    xreq_out_data,
+  output logic [LOCAL_W-1:0] xreq_out_data,
   output logic [TAG_W-1:0]   xreq_out_tag,
   input  logic               xreq_out_credit,
 
@@ -24,20 +24,20 @@ module ccu_lane
   input  logic [1:0]         xreq_in_op,
   input  logic [1:0]         xreq_in_src,
   input  logic [ADDR_W-1:0]  xreq_in_addr,
-  input  logic [ID_W-1:0]    xreq_in_data,
+  input  logic [LOCAL_W-1:0] xreq_in_data,
   input  logic [TAG_W-1:0]   xreq_in_tag,
   output logic               xreq_in_credit,
 
   output logic               xrsp_out_valid,
   output logic [1:0]         xrsp_out_dest,
   output logic [TAG_W-1:0]   xrsp_out_tag,
-  output logic [ID_W-1:0]    xrsp_out_data,
+  output logic [LOCAL_W-1:0] xrsp_out_data,
   output logic               xrsp_out_ok,
   input  logic               xrsp_out_credit,
 
   input  logic               xrsp_in_valid,
   input  logic [TAG_W-1:0]   xrsp_in_tag,
-  input  logic [ID_W-1:0]    xrsp_in_data,
+  input  logic [LOCAL_W-1:0] xrsp_in_data,
   input  logic               xrsp_in_ok,
   output logic               xrsp_in_credit,
 
@@ -50,7 +50,7 @@ module ccu_lane
   input  logic [2:0]         ctl_cmd_phase,
   input  logic [ID_W-1:0]    ctl_base,
   input  logic [COUNT_W-1:0] ctl_count,
-  input  logic [ID_W-1:0]    ctl_dominant,
+  input  logic [LOCAL_W-1:0] ctl_dominant,
   output logic [2:0]         ctl_echo_phase,
   output logic [15:0]        ctl_retired,
 
@@ -117,17 +117,17 @@ module ccu_lane
       lane <= lane_id;
       base_high <= ctl_base[ID_W-1:LOCAL_W];
       count <= ctl_count;
-      dominant <= ctl_dominant[LOCAL_W-1:0];
+      dominant <= ctl_dominant;
       command_valid <= ctl_cmd_valid;
       command_phase <= ctl_cmd_phase;
       job_in_valid <= job_valid;
-      job_in_u <= job_u[LOCAL_W-1:0];
-      job_in_v <= job_v[LOCAL_W-1:0];
+      job_in_u <= job_u;
+      job_in_v <= job_v;
       xreq_in_q_valid <= xreq_in_valid;
-      xreq_in_q <= {xreq_in_op, xreq_in_src, xreq_in_addr, xreq_in_data[LOCAL_W-1:0], xreq_in_tag};
+      xreq_in_q <= {xreq_in_op, xreq_in_src, xreq_in_addr, xreq_in_data, xreq_in_tag};
       xrsp_in_q_valid <= xrsp_in_valid;
       xrsp_in_q_tag <= xrsp_in_tag;
-      xrsp_in_q_data <= xrsp_in_data[LOCAL_W-1:0];
+      xrsp_in_q_data <= xrsp_in_data;
       xrsp_in_q_ok <= xrsp_in_ok;
       for (int bank = 0; bank < BANKS; bank++) begin
         lookup_bank[bank] <= lkp_req_valid && lkp_req_addr[1:0] == 2'(bank);
@@ -473,7 +473,7 @@ module ccu_lane
       xreq_out_op <= send_op;
       xreq_out_dest <= send_addr[1:0];
       xreq_out_addr <= send_addr[LOCAL_W-1:2];
-      xreq_out_data <= send_op == OP_CAS ? {base_high, send_data} : '0;
+      xreq_out_data <= send_op == OP_CAS ? send_data : '0;
       xreq_out_tag <= send_tag;
     end
   end
@@ -517,7 +517,7 @@ module ccu_lane
       xrsp_out_valid <= remote_read;
       xrsp_out_dest <= remote_read_src;
       xrsp_out_tag <= remote_read_tag;
-      xrsp_out_data <= bank_value[remote_read_bank];
+      xrsp_out_data <= bank_value[remote_read_bank][LOCAL_W-1:0];
       xrsp_out_ok <= bank_root[remote_read_bank];
       lkp_rsp_valid <= lookup_read;
       lkp_rsp_data <= bank_value[lookup_read_bank];

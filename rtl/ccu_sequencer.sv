@@ -51,8 +51,8 @@ module ccu_sequencer
   input  logic             xbar_empty,
 
   output logic [3:0]       lane_job_valid,
-  output logic [3:0][31:0] lane_job_u,
-  output logic [3:0][31:0] lane_job_v,
+  output logic [3:0][11:0] lane_job_u,
+  output logic [3:0][11:0] lane_job_v,
   input  logic [3:0]       lane_job_credit,
   output logic             ctl_cmd_valid,
   output logic [2:0]       ctl_cmd_phase,
@@ -310,8 +310,8 @@ module ccu_sequencer
       job <= {request_u[l][11:2], request_v[l]};
     end
 
-    assign lane_job_u[l] = {ctl_base[31:12], job[21:12], 2'(l)};
-    assign lane_job_v[l] = {ctl_base[31:12], job[11:0]};
+    assign lane_job_u[l] = {job[21:12], 2'(l)};
+    assign lane_job_v[l] = job[11:0];
 
     credit_never_underflows: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       send[l] |-> credit[l] != '0);

@@ -150,8 +150,8 @@ module ccu_top
   logic             xbar_empty;
 
   logic [3:0]       lane_job_valid;
-  logic [3:0][31:0] lane_job_u;
-  logic [3:0][31:0] lane_job_v;
+  logic [3:0][11:0] lane_job_u;
+  logic [3:0][11:0] lane_job_v;
   logic [3:0]       lane_job_credit;
   logic             ctl_cmd_valid;
   logic [2:0]       ctl_cmd_phase;
@@ -351,25 +351,25 @@ module ccu_top
   logic [3:0][1:0]        xreq_out_op;
   logic [3:0][1:0]        xreq_out_dest;
   logic [3:0][ADDR_W-1:0] xreq_out_addr;
-  logic [3:0][31:0]       xreq_out_data;
+  logic [3:0][11:0]       xreq_out_data;
   logic [3:0][TAG_W-1:0]  xreq_out_tag;
   logic [3:0]             xreq_out_credit;
   logic [3:0]             xreq_in_valid;
   logic [3:0][1:0]        xreq_in_op;
   logic [3:0][1:0]        xreq_in_src;
   logic [3:0][ADDR_W-1:0] xreq_in_addr;
-  logic [3:0][31:0]       xreq_in_data;
+  logic [3:0][11:0]       xreq_in_data;
   logic [3:0][TAG_W-1:0]  xreq_in_tag;
   logic [3:0]             xreq_in_credit;
   logic [3:0]             xrsp_out_valid;
   logic [3:0][1:0]        xrsp_out_dest;
   logic [3:0][TAG_W-1:0]  xrsp_out_tag;
-  logic [3:0][31:0]       xrsp_out_data;
+  logic [3:0][11:0]       xrsp_out_data;
   logic [3:0]             xrsp_out_ok;
   logic [3:0]             xrsp_out_credit;
   logic [3:0]             xrsp_in_valid;
   logic [3:0][TAG_W-1:0]  xrsp_in_tag;
-  logic [3:0][31:0]       xrsp_in_data;
+  logic [3:0][11:0]       xrsp_in_data;
   logic [3:0]             xrsp_in_ok;
   logic [3:0]             xrsp_in_credit;
   logic [3:0]             lkp_req_valid;
@@ -463,7 +463,7 @@ module ccu_top
       .ctl_cmd_phase(ctl_cmd_phase),
       .ctl_base(ctl_base),
       .ctl_count(ctl_count),
-      .ctl_dominant(ctl_dominant),
+      .ctl_dominant(ctl_dominant[11:0]),
       .ctl_echo_phase(lane_echo_phase[l]),
       .ctl_retired(lane_retired[l]),
       .scan_en(scan_en),

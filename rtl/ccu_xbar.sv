@@ -10,7 +10,7 @@ module ccu_xbar
   input  logic [LANES-1:0][1:0] xreq_out_op,
   input  logic [LANES-1:0][LANE_W-1:0] xreq_out_dest,
   input  logic [LANES-1:0][ADDR_W-1:0] xreq_out_addr,
-  input  logic [LANES-1:0][ID_W-1:0] xreq_out_data,
+  input  logic [LANES-1:0][LOCAL_W-1:0] xreq_out_data,
   input  logic [LANES-1:0][TAG_W-1:0] xreq_out_tag,
   output logic [LANES-1:0] xreq_out_credit,
 
@@ -19,7 +19,7 @@ module ccu_xbar
   output logic [LANES-1:0][1:0] xreq_in_op,
   output logic [LANES-1:0][LANE_W-1:0] xreq_in_src,
   output logic [LANES-1:0][ADDR_W-1:0] xreq_in_addr,
-  output logic [LANES-1:0][ID_W-1:0] xreq_in_data,
+  output logic [LANES-1:0][LOCAL_W-1:0] xreq_in_data,
   output logic [LANES-1:0][TAG_W-1:0] xreq_in_tag,
   input  logic [LANES-1:0] xreq_in_credit,
 
@@ -27,14 +27,14 @@ module ccu_xbar
   input  logic [LANES-1:0] xrsp_out_valid,
   input  logic [LANES-1:0][LANE_W-1:0] xrsp_out_dest,
   input  logic [LANES-1:0][TAG_W-1:0] xrsp_out_tag,
-  input  logic [LANES-1:0][ID_W-1:0] xrsp_out_data,
+  input  logic [LANES-1:0][LOCAL_W-1:0] xrsp_out_data,
   input  logic [LANES-1:0] xrsp_out_ok,
   output logic [LANES-1:0] xrsp_out_credit,
 
   // responses to the lanes
   output logic [LANES-1:0] xrsp_in_valid,
   output logic [LANES-1:0][TAG_W-1:0] xrsp_in_tag,
-  output logic [LANES-1:0][ID_W-1:0] xrsp_in_data,
+  output logic [LANES-1:0][LOCAL_W-1:0] xrsp_in_data,
   output logic [LANES-1:0] xrsp_in_ok,
   input  logic [LANES-1:0] xrsp_in_credit,
 
@@ -57,8 +57,8 @@ module ccu_xbar
   output logic xbar_empty
 );
 
-  localparam int REQUEST_W = 2 + ADDR_W + ID_W + TAG_W;
-  localparam int RESPONSE_W = TAG_W + ID_W + 1;
+  localparam int REQUEST_W = 2 + ADDR_W + LOCAL_W + TAG_W;
+  localparam int RESPONSE_W = TAG_W + LOCAL_W + 1;
 
   // request switch
   logic [LANES-1:0][REQUEST_W-1:0] request_in;
