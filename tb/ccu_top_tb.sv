@@ -787,15 +787,51 @@ module ccu_top_tb;
     return random_job(name, 1200 + random_below(1500), 1);
   endfunction
 
-  // many hooks at once on each group's highest vertex, from every lane
+  // many hooks at once on each group's highest vertex, from every lane, with hubs in every
+  // lane and bank
   function automatic tile_job star_job(string name);
     tile_job graph = new(name, random_base(), 2047, random_word());
-    for (int unsigned hub = 31; hub < graph.count; hub += 32) begin
-      for (int unsigned member = hub - 31; member < hub; member++) graph.add_local_pair(member, hub);
+    int unsigned first = 0;
+    int unsigned group = 0;
+    while (first + 28 < graph.count) begin
+      int unsigned hub = first + 28;
+      while (hub % 16 != (group * 7) % 16) hub++;
+      if (hub >= graph.count) break;
+      for (int unsigned member = first; member < hub; member++) graph.add_local_pair(member, hub);
+      if (first != 0) graph.add_local_pair(first, 0);
+      first = hub + 1;
+      group++;
     end
-    for (int unsigned member = 0; member < graph.count - 1; member++)
-      if (member != 0 && member % 32 == 0) graph.add_local_pair(member, 0);
+    for (int unsigned member = first; member < graph.count; member++) graph.add_local_pair(member, 0);
     graph.build();
+    return graph;
+  endfunction
+
+  // small components outside the dominant one, each joined to it by one pair whose entry is
+  // third in its own list and early in a dominant vertex's list. The dominant side's entry is
+  // dropped in Filter, so a lost hook stays lost. The roots of each quarter of the tile lie in
+  // one bank, where their hooks meet each other and the lookups of their runs. With partners,
+  // every other group of 16 has a partner in the next lane, whose link hooks the root from there.
+  function automatic tile_job filter_hook_job(string name, bit partners);
+    tile_job graph = new(name, random_base(), 4096, random_word());
+    int unsigned core[$];
+    for (int unsigned i = 0; i < 64; i++) core.push_back(i);
+    graph.add_tree(core);
+    foreach (core[i]) graph.fill_first_two(core[i], core);
+    for (int unsigned root = 64; root < graph.count - 16; root++) begin
+      int unsigned bank = (root >> 10) % 4;
+      int unsigned linked = root;
+      if ((root >> 2) % 4 != bank) continue;
+      if (partners && (root >> 4) % 2 == 1) begin
+        linked = (root & ~32'hF) + 16 + ((bank + 1) % 4) * 4 + (root + 1) % 4;
+        graph.add_local_pair(root, linked);
+      end
+      graph.add_arc(graph.vertex(root), graph.outside_vertex());
+      graph.add_arc(graph.vertex(linked), graph.outside_vertex());
+      graph.add_local_pair(linked, 1 + random_below(63));
+    end
+    graph.build();
+    if (graph.dominant != graph.vertex(0)) fail($sformatf("%s: graph does not make vertex 0 dominant", name));
     return graph;
   endfunction
 
@@ -1008,6 +1044,8 @@ module ccu_top_tb;
     run_job(last_job_idle_lane("last job to an idle lane"), 2500);
     run_job(stale_dominant_job("dominant root hooked in Filter"), 2500);
     run_job(same_bin_job("same-bin histogram roots"));
+    run_job(filter_hook_job("hooks in Filter beside lookups", 1'b0), 1500);
+    run_job(filter_hook_job("local and remote hooks in Filter beside lookups", 1'b1), 1500);
     status_check_idle("hooks: idle");
   endtask
 
