@@ -1269,6 +1269,10 @@ module ccu_top_tb;
 
   initial begin
     string period_text;
+
+    // the design's own assertions wait until both resets have acted, since a random start state
+    // holds arbitrary values until then
+    $assertoff;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", run_seed)) run_seed = 1;
     if ($value$plusargs("period_ns=%s", period_text)) core_period = period_text.atoreal();
@@ -1293,6 +1297,7 @@ module ccu_top_tb;
 
     // both resets from time 0, released in either order
     #(min_reset_ns + real'(random_below(5000)) / 1000.0);
+    $asserton;
     if (random_percent(50)) rst_core_n = 1'b1;
     else rst_fab_n = 1'b1;
     #(real'(random_below(3000)) / 1000.0);
