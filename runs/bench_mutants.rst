@@ -1,0 +1,43 @@
+Bench: mutant draws at both levels
+==================================
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic, and the bench must catch
+85% and 70% of them. The first draws, on the RTL with 12 find contexts and 8 credits, caught 21 of 30
+at ``ccu_lane`` (control 18 of 20) and 25 of 30 at ``ccu_top`` (control 17 of 20). Coverage of lines
+and branches was 100% at both levels, so the survivors sat in code that ran without its effect
+reaching a port.
+
+Three survivors changed a function that the specification fixes. Two let a second read-modify-write
+into a bank behind the first, and one moved the pending write to the row of a lookup that arrived
+just after a hook. Each loses a hook only when a lookup holds the pending write while another hook
+on a different row of the same bank follows. The hooks runs now carry a Filter case in which the
+roots of a quarter of the tile lie in one bank and are hooked, locally and from the next lane, while
+the filter's lookups hit that bank, and the star hubs cover all sixteen lane and bank positions. All
+three are caught, and a lost hook shows as a wrong label.
+
+==================================  ===================  ===================
+Draw                                before               after
+==================================  ===================  ===================
+``ccu_lane`` all modules            21 of 30 (70.0%)     23 of 30 (76.7%)
+``ccu_lane`` control                18 of 20             18 of 20
+``ccu_top`` all modules             25 of 30 (83.3%)     25 of 30 (83.3%)
+``ccu_top`` control                 17 of 20             18 of 20
+==================================  ===================  ===================
+
+The remaining survivors of the full draws change no output that the specification fixes, so both
+stay listed in ``signoff/pending``:
+
+- which remote results enter the root cache, and the cache's replacement pointer (lane 1, 17, 92;
+  top 7), which change only how soon a find ends;
+- round-robin order between contexts or between local and remote requests (lane 9, 15, 23; top 11);
+- a RAM enable held at 1, which adds idle reads that nothing uses (lane 24; top 29);
+- the staging buffer's ready threshold at 60 beats instead of 62 (top 24), which lowers
+  ``edge_ready`` two beats sooner;
+- a compare-and-swap result term read after the result is already taken (lane 11), a context
+  register whose reset the state machine repeats within two cycles (lane 102), and the reset of a
+  job-queue word that is always written before it is read (top 18), which no input reaches.
+
+One control survivor of the top does change function and is not caught: when lane 1's remote request
+queue is full with its write pointer at entry 5, the mutant overwrites the head. The queue fills only
+for a cycle or two a few times per run. A case that holds a lane's remote queue full across a stall
+is still needed, and is listed as a weakness of the bench.
