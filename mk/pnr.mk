@@ -9,7 +9,8 @@ LANE_PNR := build/ccu_lane/pnr
 TOP_PNR := build/ccu_top/pnr
 LANE_VIEWS := $(LANE_PNR)/ccu_lane.lef $(foreach corner,ss tt ff,$(LANE_PNR)/ccu_lane_$(corner).lib)
 
-.PHONY: pnr-lane pnr-top place-lane place-top views-lane picture-lane picture-top \
+.PHONY: pnr-lane pnr-top place-lane place-top cts-lane route-lane final-lane cts-top route-top final-top views-lane \
+  picture-lane picture-top \
   check-floorplan-lane check-floorplan-top test-check-floorplan
 
 LANE_NETLIST ?= build/ccu_lane/synth/ccu_lane.v
@@ -49,19 +50,58 @@ $(LANE_PNR)/3_place.odb $(LANE_PNR)/3_place.def $(LANE_PNR)/3_place.v &: $(LANE_
 	$(call pnr_stage,ccu_lane_3_place,flow/ccu_lane/place.tcl,$(LANE_PNR)/3_place.*,\
 	  PNR_DIR=$(LANE_PNR) PNR_INPUT=$< SDC=constraints/ccu_lane.func.sdc)
 
-# one corner per session, so that each view keeps its own clock-to-output
-$(LANE_PNR)/ccu_lane.lef $(LANE_PNR)/ccu_lane_ss.lib &: $(LANE_PNR)/3_place.odb $(LANE_SETUP) flow/ccu_lane/views.tcl $(LANE_SDC)
-	$(call pnr_stage,ccu_lane_views_ss,flow/ccu_lane/views.tcl,$(LANE_PNR)/ccu_lane.lef $(LANE_PNR)/ccu_lane_ss.lib,\
-	  PNR_DIR=$(LANE_PNR) PNR_INPUT=$< PNR_CORNER=ss SDC=constraints/ccu_lane.func.sdc)
+# clock tree, routing and the final database, on the stitched placement (mk/scan.mk), both corners loaded
+LANE_FINAL := build/ccu_lane/final
+LANE_LATE_ENV = PNR_DIR=$(LANE_PNR) PNR_CORNERS="ss ff" SDC=constraints/ccu_lane.func.sdc \
+  SHIFT_SDC=constraints/ccu_lane.shift.sdc
+LANE_MODES := $(LANE_SDC) constraints/ccu_lane.shift.sdc
 
-$(LANE_PNR)/ccu_lane_tt.lib $(LANE_PNR)/ccu_lane_ff.lib: $(LANE_PNR)/ccu_lane_%.lib: $(LANE_PNR)/3_place.odb $(LANE_SETUP) \
-    flow/ccu_lane/views.tcl $(LANE_SDC)
-	$(call pnr_stage,ccu_lane_views_$*,flow/ccu_lane/views.tcl,$@,\
-	  PNR_DIR=$(LANE_PNR) PNR_INPUT=$< PNR_CORNER=$* SDC=constraints/ccu_lane.func.sdc)
+$(LANE_PNR)/4_cts.odb $(LANE_PNR)/4_cts.def &: $(LANE_PNR)/3_place_scan.odb $(LANE_SETUP) flow/ccu_lane/cts.tcl $(LANE_MODES)
+	$(call pnr_stage,ccu_lane_4_cts,flow/ccu_lane/cts.tcl,$(LANE_PNR)/4_cts.*,$(LANE_LATE_ENV) PNR_INPUT=$<)
+
+$(LANE_PNR)/5_1_grt.odb $(LANE_PNR)/5_1_grt.def &: $(LANE_PNR)/4_cts.odb $(LANE_SETUP) flow/ccu_lane/grt.tcl $(LANE_MODES)
+	$(call pnr_stage,ccu_lane_5_1_grt,flow/ccu_lane/grt.tcl,$(LANE_PNR)/5_1_grt.*,$(LANE_LATE_ENV) PNR_INPUT=$<)
+
+$(LANE_PNR)/5_2_route.odb $(LANE_PNR)/5_2_route.def &: $(LANE_PNR)/5_1_grt.odb $(LANE_SETUP) flow/ccu_lane/route.tcl $(LANE_MODES)
+	$(call pnr_stage,ccu_lane_5_2_route,flow/ccu_lane/route.tcl,$(LANE_PNR)/5_2_route.*,$(LANE_LATE_ENV) PNR_INPUT=$<)
+
+$(LANE_FINAL)/ccu_lane.odb $(LANE_FINAL)/ccu_lane.def $(LANE_FINAL)/ccu_lane.v $(LANE_FINAL)/ccu_lane.spef &: \
+    $(LANE_PNR)/5_2_route.odb $(LANE_SETUP) flow/ccu_lane/final.tcl $(LANE_MODES)
+	$(call pnr_stage,ccu_lane_6_final,flow/ccu_lane/final.tcl,$(LANE_FINAL)/ccu_lane.*,\
+	  $(LANE_LATE_ENV) PNR_INPUT=$< PNR_FINAL=$(LANE_FINAL))
+
+# GDS: the routed DEF with the cells' layouts, the banks kept as boxes
+GDS_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY := fakeram.*
+
+$(LANE_FINAL)/ccu_lane.gds: $(LANE_FINAL)/ccu_lane.def scripts/stream_gds.py
+	python3 scripts/stream_gds.py --tech $(GDS_TECH) $(addprefix --lef ,$(GDS_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x32.lef) \
+	  $(addprefix --gds ,$(GDS_CELLS)) --allow-empty '$(GDS_ALLOW_EMPTY)' --top ccu_lane $< $@ > $@.log 2>&1 \
+	  || { cat $@.log; rm -f $@; exit 1; }
+	tail -1 $@.log
+
+# Views of the routed partition for the top, one corner per session, so that each view keeps its
+# own clock-to-output.
+LANE_VIEW_ENV = PNR_DIR=$(LANE_PNR) PNR_INPUT=$(LANE_FINAL)/ccu_lane.odb PNR_SPEF=$(LANE_FINAL)/ccu_lane.spef \
+  SDC=constraints/ccu_lane.func.sdc
+
+$(LANE_PNR)/ccu_lane.lef $(LANE_PNR)/ccu_lane_ss.lib &: $(LANE_FINAL)/ccu_lane.odb $(LANE_FINAL)/ccu_lane.spef \
+    $(LANE_SETUP) flow/ccu_lane/views.tcl $(LANE_SDC)
+	$(call pnr_stage,ccu_lane_views_ss,flow/ccu_lane/views.tcl,$(LANE_PNR)/ccu_lane.lef $(LANE_PNR)/ccu_lane_ss.lib,\
+	  $(LANE_VIEW_ENV) PNR_CORNER=ss)
+
+$(LANE_PNR)/ccu_lane_tt.lib $(LANE_PNR)/ccu_lane_ff.lib: $(LANE_PNR)/ccu_lane_%.lib: $(LANE_FINAL)/ccu_lane.odb \
+    $(LANE_FINAL)/ccu_lane.spef $(LANE_SETUP) flow/ccu_lane/views.tcl $(LANE_SDC)
+	$(call pnr_stage,ccu_lane_views_$*,flow/ccu_lane/views.tcl,$@,$(LANE_VIEW_ENV) PNR_CORNER=$*)
 
 place-lane: $(LANE_PNR)/3_place.def
+cts-lane: $(LANE_PNR)/4_cts.def
+route-lane: $(LANE_PNR)/5_2_route.def
+final-lane: $(LANE_FINAL)/ccu_lane.def $(LANE_FINAL)/ccu_lane.gds
 views-lane: $(LANE_VIEWS)
-pnr-lane: place-lane views-lane picture-lane check-floorplan-lane
+pnr-lane: place-lane final-lane views-lane picture-lane check-floorplan-lane
 
 # ccu_top, on the views of the placed partition
 TOP_SETUP := $(PNR_LIB) flow/ccu_top/setup.tcl $(DONT_USE_LIST) $(LANE_PNR)/ccu_lane.lef $(LANE_PNR)/ccu_lane_ss.lib
@@ -79,8 +119,39 @@ $(TOP_PNR)/2_pdn.odb $(TOP_PNR)/2_pdn.def &: $(TOP_PNR)/1_floorplan.odb $(TOP_SE
 $(TOP_PNR)/3_place.odb $(TOP_PNR)/3_place.def $(TOP_PNR)/3_place.v &: $(TOP_PNR)/2_pdn.odb $(TOP_SETUP) flow/ccu_top/place.tcl $(TOP_SDC)
 	$(call pnr_stage,ccu_top_3_place,flow/ccu_top/place.tcl,$(TOP_PNR)/3_place.*,$(TOP_ENV) PNR_INPUT=$<)
 
+# clock trees, routing and the final database, on the stitched placement, both corners loaded
+TOP_FINAL := build/ccu_top/final
+TOP_LATE_ENV = PNR_DIR=$(TOP_PNR) VIEWS_CCU_LANE=$(LANE_PNR) PNR_CORNERS="ss ff" SDC=constraints/ccu_top.func.sdc \
+  SHIFT_SDC=constraints/ccu_top.shift.sdc
+TOP_MODES := $(TOP_SDC) constraints/ccu_top.shift.sdc $(LANE_PNR)/ccu_lane_ff.lib
+
+$(TOP_PNR)/4_cts.odb $(TOP_PNR)/4_cts.def &: $(TOP_PNR)/3_place_scan.odb $(TOP_SETUP) flow/ccu_top/cts.tcl $(TOP_MODES)
+	$(call pnr_stage,ccu_top_4_cts,flow/ccu_top/cts.tcl,$(TOP_PNR)/4_cts.*,$(TOP_LATE_ENV) PNR_INPUT=$<)
+
+$(TOP_PNR)/5_1_grt.odb $(TOP_PNR)/5_1_grt.def &: $(TOP_PNR)/4_cts.odb $(TOP_SETUP) flow/ccu_top/grt.tcl $(TOP_MODES)
+	$(call pnr_stage,ccu_top_5_1_grt,flow/ccu_top/grt.tcl,$(TOP_PNR)/5_1_grt.*,$(TOP_LATE_ENV) PNR_INPUT=$<)
+
+$(TOP_PNR)/5_2_route.odb $(TOP_PNR)/5_2_route.def &: $(TOP_PNR)/5_1_grt.odb $(TOP_SETUP) flow/ccu_top/route.tcl $(TOP_MODES)
+	$(call pnr_stage,ccu_top_5_2_route,flow/ccu_top/route.tcl,$(TOP_PNR)/5_2_route.*,$(TOP_LATE_ENV) PNR_INPUT=$<)
+
+$(TOP_FINAL)/ccu_top.odb $(TOP_FINAL)/ccu_top.def $(TOP_FINAL)/ccu_top.v $(TOP_FINAL)/ccu_top.spef &: \
+    $(TOP_PNR)/5_2_route.odb $(TOP_SETUP) flow/ccu_top/final.tcl $(TOP_MODES)
+	$(call pnr_stage,ccu_top_6_final,flow/ccu_top/final.tcl,$(TOP_FINAL)/ccu_top.*,\
+	  $(TOP_LATE_ENV) PNR_INPUT=$< PNR_FINAL=$(TOP_FINAL))
+
+# the partitions' own layout comes from their GDS, the SRAMs stay boxes
+$(TOP_FINAL)/ccu_top.gds: $(TOP_FINAL)/ccu_top.def $(LANE_FINAL)/ccu_lane.gds $(LANE_PNR)/ccu_lane.lef scripts/stream_gds.py
+	python3 scripts/stream_gds.py --tech $(GDS_TECH) \
+	  $(addprefix --lef ,$(GDS_LEFS) $(foreach m,fakeram_256x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(m).lef) $(LANE_PNR)/ccu_lane.lef) \
+	  $(addprefix --gds ,$(GDS_CELLS) $(LANE_FINAL)/ccu_lane.gds) --allow-empty 'fake.*' --top ccu_top $< $@ > $@.log 2>&1 \
+	  || { cat $@.log; rm -f $@; exit 1; }
+	tail -1 $@.log
+
 place-top: $(TOP_PNR)/3_place.def
-pnr-top: place-top picture-top check-floorplan-top
+cts-top: $(TOP_PNR)/4_cts.def
+route-top: $(TOP_PNR)/5_2_route.def
+final-top: $(TOP_FINAL)/ccu_top.def $(TOP_FINAL)/ccu_top.gds
+pnr-top: place-top final-top picture-top check-floorplan-top
 
 # pictures for the documents, drawn by the open placer's viewer from the DEF without its nets, which
 # it need not read
@@ -122,3 +193,72 @@ test-check-floorplan: $(LANE_PNR)/1_floorplan.def $(LANE_PNR)/3_place.def script
 	  > build/test_floorplan/turned.txt; test $$? -eq 1
 	grep -q "has its pins on the .*, not facing the logic" build/test_floorplan/turned.txt
 	@echo "floorplan check refused the turned bank"
+
+# insertion delay, skew and timing across the levels, on the final netlists and parasitics
+FLAT := build/flat
+FLAT_INPUTS := $(TOP_FINAL)/ccu_top.v $(TOP_FINAL)/ccu_top.spef $(LANE_FINAL)/ccu_lane.v $(LANE_FINAL)/ccu_lane.spef \
+  scripts/flat_design.tcl
+FLAT_TIMER := sta -exit
+FLAT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLAT_TOP_NETLIST=$(TOP_FINAL)/ccu_top.v FLAT_TOP_SPEF=$(TOP_FINAL)/ccu_top.spef \
+  FLAT_PARTITION="ccu_lane $(LANE_FINAL)/ccu_lane.v $(LANE_FINAL)/ccu_lane.spef"
+
+.PHONY: check-insertion test-insertion check-flat-timing check-final-cells check-final-floorplan signoff
+
+check-insertion: $(FLAT_INPUTS) scripts/clock_insertion.tcl
+	@mkdir -p $(FLAT)
+	env $(FLAT_ENV) FLAT_SDC=constraints/ccu_top.func.sdc $(FLAT_TIMER) scripts/clock_insertion.tcl > $(FLAT)/insertion.log 2>&1 \
+	  || { grep -E "^(FAIL|CLOCK|Error)" $(FLAT)/insertion.log; tail -5 $(FLAT)/insertion.log; exit 1; }
+	grep -E "^clk_|^CLOCK" $(FLAT)/insertion.log
+
+# the check must refuse a latency limit set under the measured figure
+test-insertion: $(FLAT_INPUTS) scripts/clock_insertion.tcl
+	@mkdir -p $(FLAT)
+	env $(FLAT_ENV) FLAT_SDC=constraints/ccu_top.func.sdc INSERTION_MAX_PS=300 $(FLAT_TIMER) scripts/clock_insertion.tcl \
+	  > $(FLAT)/insertion_300.log 2>&1; test $$? -eq 1
+	grep -q "^CLOCK INSERTION FAIL" $(FLAT)/insertion_300.log
+	grep "^FAIL .*over 300.0" $(FLAT)/insertion_300.log | head -2
+	@echo "insertion check refused the 300 ps limit"
+
+check-flat-timing: $(FLAT_INPUTS) scripts/flat_timing.tcl
+	@mkdir -p $(FLAT)
+	status=0; for mode in func shift; do \
+	  env $(FLAT_ENV) FLAT_SDC=constraints/ccu_top.$$mode.sdc $(FLAT_TIMER) scripts/flat_timing.tcl > $(FLAT)/timing_$$mode.log 2>&1 \
+	    || status=1; \
+	  grep -E "^ccu_top|^FLAT|^FAIL|^Error" $(FLAT)/timing_$$mode.log; \
+	done; exit $$status
+
+# off-list cells and SLVT share of the final netlists
+check-final-cells: $(LANE_FINAL)/ccu_lane.v $(TOP_FINAL)/ccu_top.v build/cells/approved.txt
+	python3 scripts/check_cells.py --cells $(CELLS) --max-slvt $(SLVT_LIMIT) $(addprefix --macro ,$(LANE_MACROS)) \
+	  --report $(LANE_FINAL)/cell_check.rpt $(LANE_FINAL)/ccu_lane.v
+	python3 scripts/check_cells.py --cells $(CELLS) --max-slvt $(SLVT_LIMIT) $(addprefix --macro ,$(TOP_MACROS) ccu_lane) \
+	  --report $(TOP_FINAL)/cell_check.rpt $(TOP_FINAL)/ccu_top.v
+
+# floorplan targets and utilization of the routed levels
+check-final-floorplan: $(LANE_FINAL)/ccu_lane.def $(TOP_FINAL)/ccu_top.def scripts/check_floorplan.py
+	python3 scripts/check_floorplan.py --level ccu_lane --floorplan $(LANE_PNR)/1_floorplan.def \
+	  --placed $(LANE_FINAL)/ccu_lane.def --scan-exempt flow/ccu_lane/scan_exempt.txt --report $(LANE_FINAL)/check_floorplan.rpt
+	python3 scripts/check_floorplan.py --level ccu_top --floorplan $(TOP_PNR)/1_floorplan.def \
+	  --placed $(TOP_FINAL)/ccu_top.def --lef $(LANE_PNR)/ccu_lane.lef --scan-exempt flow/ccu_top/scan_exempt.txt \
+	  --report $(TOP_FINAL)/check_floorplan.rpt
+
+# Every level from a clean checkout to GDS, then the sign-off command on each level, one at a time,
+# and the project's own checks. Every step runs, and the target fails if any of them failed.
+SIGNOFF_JOBS := 4
+OWN_CHECKS := check-insertion test-insertion check-flat-timing check-scan-lane check-scan-top check-reset-x \
+  check-final-cells check-final-floorplan
+
+signoff:
+	$(MAKE) --no-print-directory final-lane views-lane
+	$(MAKE) --no-print-directory final-top
+	@mkdir -p build/signoff
+	status=0; \
+	for level in ccu_lane ccu_top; do \
+	  signoff run signoff/$$level.toml --out build/signoff/$$level -j $(SIGNOFF_JOBS) > build/signoff/$$level.log 2>&1 || status=1; \
+	  tail -1 build/signoff/$$level.log; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check LANE_SCAN_NETLIST=$(LANE_FINAL)/ccu_lane.v TOP_SCAN_NETLIST=$(TOP_FINAL)/ccu_top.v \
+	    || { status=1; echo "$$check FAILED"; }; \
+	done; \
+	exit $$status

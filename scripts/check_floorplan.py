@@ -396,17 +396,19 @@ def check(args, report):
         line = line.strip()
         if line and not line.startswith("#"):
             exempt.append(line.split()[0])
-    scanned = plain = 0
+    scanned = plain = lockups = 0
     for cell in placed["components"]:
         if cell["master"] not in registers:
             continue
         if cell["master"].startswith("SDF"):
             scanned += 1
+        elif cell["master"].startswith("DLL") and cell["name"].startswith("scan_lockup_"):
+            lockups += 1
         elif any(fnmatch.fnmatchcase(cell["name"], pattern) for pattern in exempt):
             plain += 1
         else:
             failures.append(f"register {cell['name']} is a {cell['master']}, not a scan flop")
-    report.append(f"registers: {scanned} scan flops, {plain} exempt")
+    report.append(f"registers: {scanned} scan flops, {plain} exempt, {lockups} lockup latches")
     if scanned == 0:
         failures.append("no scan flop in the placed design")
 

@@ -84,7 +84,14 @@ foreach term [[ord::get_db_block] getBTerms] {
   }
 }
 set_io_pin_constraint -pin_names $ports -region bottom:*
-place_pins -hor_layers M4 -ver_layers M3
+
+# Each strap pair drops a via stack onto the rail along the south edge, whose M3 would short a pin
+# below it, so no pin is placed within 0.4 um of a pair.
+set excluded {}
+for {set x $strap_offset} {$x < $width} {set x [expr {$x + $strap_pitch}]} {
+  lappend excluded -exclude bottom:[expr {max(0.0, $x - 0.4)}]-[expr {min($width, $x + 0.6)}]
+}
+place_pins -hor_layers M4 -ver_layers M3 {*}$excluded
 
 check_macros
 report_floorplan 1_floorplan

@@ -1,6 +1,7 @@
 source flow/lib/libraries.tcl
 source flow/lib/stages.tcl
 source flow/lib/floorplan.tcl
+source flow/lib/clock.tcl
 
 # libraries and design
 set design ccu_lane
@@ -15,7 +16,12 @@ set macro_halos {fakeram7_256x32 {pin 5.0 other 2.0}}
 set least_row_width 14.0
 set scan_exempt_list flow/ccu_lane/scan_exempt.txt
 
+# M5 supply straps, a VDD and VSS pair each pitch, which the grid and the pin placement share
+set strap_offset 0.3
+set strap_pitch 5.4
+
 # routing layers, once the floorplan has made tracks
+set top_routing_layer M5
 proc set_layers {} {
   set_routing_layers -signal M2-M5 -clock M4-M5
   set_global_routing_layer_adjustment M2-M5 0.25
@@ -24,6 +30,28 @@ if {[[ord::get_db_block] getRows] ne ""} {
   set_layers
 }
 
-# wire estimates
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
+# Wire estimates, again once scenes are added. Clock wires are priced on M5, where the tree is
+# routed, because the platform's default is the far higher resistance of the lower layers.
+proc set_wire_values {} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+}
+set_wire_values
+
+# clock tree: LVT buffers, the banks' clock pins hung on the register tree
+set macro_clock_pins {fakeram7_256x32 clk}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 30.0
+
+# Repair margins in ps. The hold margin covers the few ps by which flat timing reads the partition's
+# hold worse than the partition alone.
+set setup_margin 20.0
+set hold_margin 15.0
+
+# fill of each threshold voltage, and the cells that the netlists leave out
+set filler_cells {}
+foreach vt {L R SL} {
+  lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+set physical_cells [concat $filler_cells TAPCELL_ASAP7_75t_L]

@@ -1,12 +1,16 @@
 source flow/ccu_lane/setup.tcl
 
-# no input driving cells, or their delay enters every arc of the model
+# No input driving cells, or their delay enters every arc of the model. Clocks are propagated through
+# the routed tree, so the model carries the partition's own insertion delay.
 set no_port_drivers 1
+set ::clock_tree_built 1
 read_constraints $::env(SDC)
-estimate_parasitics -placement
+read_spef $::env(PNR_SPEF)
 write_timing_model -library_name ${design}_$corner -cell_name $design $::env(PNR_DIR)/${design}_$corner.lib
 
-# one abstract serves every corner
+# One abstract serves every corner. It keeps the real shapes within 1 um of the edge and closes the
+# rest. An abstract closed right up to the edge covered the pins too, and each wire into a pin was a
+# short.
 if {$corner eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers $::env(PNR_DIR)/$design.lef
+  write_abstract_lef -edge_detail 1.0 $::env(PNR_DIR)/$design.lef
 }

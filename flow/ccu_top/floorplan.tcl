@@ -122,12 +122,12 @@ foreach stage $stages orient {MY R0 MY R0} {
   set x [expr {$x + $stage_width + ($orient eq "MY" ? $stage_clearance : $stage_back)}]
 }
 
-# The crossbar's registers keep to a column under the middle channel, one partition wide, so that
-# its paths to the four partitions are alike. The histogram table stands on the south edge just east
-# of that column, its pins facing the crossbar and the histogram logic.
+# The crossbar is left to the placer under the partitions, whose ports it serves. Fenced to a column
+# one partition wide, and then two, its routes overflowed at the column's edge by up to 197%. The
+# histogram table stands on the south edge under the east partition, its pins facing
+# the crossbar and the histogram logic across a strip that takes their routes.
 set middle [expr {$width / 2}]
-set crossbar_half [expr {($lane_width + $channel) / 2}]
-set table_x [expr {ceil(($middle + $crossbar_half + 5.0) / 0.108) * 0.108}]
+set table_x [expr {ceil(($middle + $lane_width + $channel / 2 + 20.0) / 0.108) * 0.108}]
 place_macro -macro_name [[lindex $table 0] getName] -location [list $table_x 0] -orientation R0 -exact
 [lindex $table 0] setPlacementStatus FIRM
 
@@ -151,16 +151,6 @@ foreach inst $fabric_cells {
 }
 close_area 0 [dbu $band_bottom] [dbu $band_west] [dbu $height]
 close_area [dbu $band_east] [dbu $band_bottom] [dbu $width] [dbu $height]
-
-# crossbar column
-set region [odb::dbRegion_create $block crossbar]
-odb::dbBox_create $region [dbu [expr {$middle - $crossbar_half}]] 0 [dbu [expr {$middle + $crossbar_half}]] [dbu [expr {$lane_y - 2.0}]]
-set group [odb::dbGroup_create $region crossbar]
-foreach inst [$block getInsts] {
-  if {[string match u_xbar.* [$inst getName]]} {
-    $group addInst $inst
-  }
-}
 
 # taps and keep-outs
 # SRAM pins face east or west, so the x halo is the pin-side halo and the y halo the other one.
@@ -200,6 +190,13 @@ set_io_pin_constraint -pin_names $edge_ports -region bottom:0-[expr {$middle - 4
 set_io_pin_constraint -pin_names $label_ports -region bottom:[expr {$middle + 4.0}]-$width
 set_io_pin_constraint -pin_names $fabric_ports -region top:$band_west-$band_east
 set_io_pin_constraint -pin_names $scan_ports -region left:0-[expr {$lane_y - 2.0}]
+# Each M5 strap pair drops a via stack onto the rail along the south and north edges, whose M3
+# would short a pin below it, so no pin is placed within 0.4 um of a pair.
+for {set x $strap_offset} {$x < $width} {set x [expr {$x + $strap_pitch}]} {
+  foreach side {bottom top} {
+    lappend excluded -exclude $side:[expr {max(0.0, $x - 0.4)}]-[expr {min($width, $x + 0.6)}]
+  }
+}
 place_pins -hor_layers M4 -ver_layers M3 {*}$excluded
 
 check_macros

@@ -4,6 +4,8 @@ read_constraints $::env(SDC)
 check_constrained
 
 global_placement -timing_driven -density 0.60
+release_fences
+buffer_ports
 estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement

@@ -1,6 +1,7 @@
 source flow/lib/libraries.tcl
 source flow/lib/stages.tcl
 source flow/lib/floorplan.tcl
+source flow/lib/clock.tcl
 
 # libraries and design
 set design ccu_top
@@ -19,8 +20,13 @@ set macro_halos {
 set least_row_width 14.0
 set scan_exempt_list flow/ccu_top/scan_exempt.txt
 
+# M5 supply straps, a VDD and VSS pair each pitch, which the grid and the pin placement share
+set strap_offset 0.3
+set strap_pitch 5.4
+
 # routing layers, once the floorplan has made tracks
 # M6 and M7 cross the partitions, and M8 and M9 carry the supply mesh alone.
+set top_routing_layer M7
 proc set_layers {} {
   set_routing_layers -signal M2-M7 -clock M4-M7
   set_global_routing_layer_adjustment M2-M7 0.25
@@ -29,6 +35,35 @@ if {[[ord::get_db_block] getRows] ne ""} {
   set_layers
 }
 
-# wire estimates
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
+# Wire estimates, again once scenes are added. Clock wires are priced on M5, where the tree is
+# routed, because the platform's default is the far higher resistance of the lower layers.
+proc set_wire_values {} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+}
+set_wire_values
+
+# clock trees: LVT buffers, the SRAMs' clock pins hung on the register tree of clk_core
+set macro_clock_pins {fakeram_256x64 clk fakeregfile_64x64 {wclk rclk}}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 40.0
+
+# Both clocks reach their registers at the same insertion delay, near the 595 ps to which the
+# streamer and the fabric neighbours balance, so that no port meets a neighbour far apart (S3). The
+# target is the mean latency at SS, midway between early and late, and leaves room for derates and
+# skew under 595 ps at every sink. A chain of delay buffers at each clock port makes up the difference
+# that the trees leave.
+set clock_insertion_target 525.0
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+
+# Repair margins in ps
+set setup_margin 20.0
+set hold_margin 10.0
+
+# fill of each threshold voltage, and the cells that the netlists leave out
+set filler_cells {}
+foreach vt {L R SL} {
+  lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+set physical_cells [concat $filler_cells TAPCELL_ASAP7_75t_L]

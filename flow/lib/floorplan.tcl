@@ -212,3 +212,16 @@ proc report_floorplan {name} {
   }
   close $channel
 }
+
+# The legalizer keeps every cell outside a group out of its fence, so buffers for the fenced registers
+# would stand outside, far from their loads. Once global placement has set the fenced cells in place,
+# the fences go.
+proc release_fences {} {
+  set block [ord::get_db_block]
+  foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+  }
+}

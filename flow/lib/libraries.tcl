@@ -10,18 +10,36 @@ proc read_cell_views {macros} {
   }
 }
 
-proc read_timing_views {macros corner} {
+proc timing_view_files {macros corner} {
   set platform $::env(PLATFORM_DIR)
   set corner_tag [dict get {ss SS ff FF tt TT} $corner]
+  set files {}
   foreach vt {LVT RVT SLVT} {
     foreach group {AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120} {
       lassign [split $group _] family stamp
-      read_liberty $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${corner_tag}_nldm_${stamp}.lib.gz
+      lappend files $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${corner_tag}_nldm_${stamp}.lib.gz
     }
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner_tag}_nldm_220123.lib
+    lappend files $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner_tag}_nldm_220123.lib
   }
   foreach macro $macros {
-    read_liberty [macro_view $macro lib $corner]
+    lappend files [macro_view $macro lib $corner]
+  }
+  return $files
+}
+
+proc read_timing_views {macros corner} {
+  foreach file [timing_view_files $macros $corner] {
+    read_liberty $file
+  }
+}
+
+# one timing corner per entry of corners, each with its own libraries
+proc read_corner_views {macros corners} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach file [timing_view_files $macros $corner] {
+      read_liberty -corner $corner $file
+    }
   }
 }
 

@@ -169,11 +169,19 @@ if {[info exists scan_partition_master]} {
 set net_count 0
 set lockup_names {}
 dict for {chain elements} $chain_elements {
-  set previous [[$block findBTerm scan_in\[$chain\]] getNet]
-  if {$previous eq "NULL"} {
-    set previous [odb::dbNet_create $block scan_in\[$chain\]]
-    [$block findBTerm scan_in\[$chain\]] connect $previous
+  set in_net [[$block findBTerm scan_in\[$chain\]] getNet]
+  if {$in_net eq "NULL"} {
+    set in_net [odb::dbNet_create $block scan_in\[$chain\]]
+    [$block findBTerm scan_in\[$chain\]] connect $in_net
   }
+
+  # every port meets a buffer first
+  set buffer [odb::dbInst_create $block [$db findMaster $scan_buffer_master] scan_in_buffer_$chain]
+  [$buffer findITerm A] connect $in_net
+  set previous [odb::dbNet_create $block scan_in_net_$chain]
+  [$buffer findITerm Y] connect $previous
+  $buffer setLocation {*}[port_centre scan_in\[$chain\]]
+  $buffer setPlacementStatus PLACED
   set position 0
   foreach element $elements {
     lassign $element kind inst

@@ -1,4 +1,5 @@
 # PNR_INPUT is the synthesized netlist for the first stage and the previous stage's database after it
+# PNR_CORNERS, where set, loads several corners in one session (ss ff from the clock tree on)
 proc load_design {design macros corner} {
   set input $::env(PNR_INPUT)
   if {[file extension $input] eq ".v"} {
@@ -6,6 +7,9 @@ proc load_design {design macros corner} {
     read_timing_views $macros $corner
     read_verilog $input
     link_design $design
+  } elseif {[info exists ::env(PNR_CORNERS)]} {
+    read_corner_views $macros $::env(PNR_CORNERS)
+    read_db $input
   } else {
     read_timing_views $macros $corner
     read_db $input
@@ -23,9 +27,13 @@ proc report_file {name} {
 }
 
 # an object that the constraints name must exist, so an empty match stops the run
-proc read_constraints {sdc} {
+proc read_constraints {sdc {mode ""}} {
   utl::teeStringBegin
-  read_sdc $sdc
+  if {$mode eq ""} {
+    read_sdc $sdc
+  } else {
+    read_sdc -mode $mode $sdc
+  }
   set messages [utl::teeStringEnd]
   set unmatched [regexp -all -inline -line {^.*(not found|does nothing).*$} $messages]
   if {[llength $unmatched]} {
@@ -110,4 +118,29 @@ proc report_timing_summary {name} {
   report_wns >> $path
   report_worst_slack >> $path
   report_design_area >> $path
+}
+
+# Both modes at every loaded corner: func in the corners' own scenes, shift in scenes of its own.
+# Note that a clock gate whose test enable is held at 1 passes no clock edge in the timer, so shift
+# leaves the gated registers untimed. Their scan inputs are held in func, on the same tree.
+proc read_modes {design macros func shift} {
+  read_constraints $func func
+  read_constraints $shift shift
+  if {[llength [sta::scenes]] < 2 * [llength $::env(PNR_CORNERS)]} {
+    foreach corner $::env(PNR_CORNERS) {
+      define_scene shift_$corner -mode shift -liberty [timing_view_files $macros $corner]
+    }
+  }
+}
+
+proc report_scene_slack {name} {
+  set channel [open [report_file $name] w]
+  foreach scene [sta::scenes] {
+    puts $channel [format "%-9s setup %9.2f  tns %10.2f  hold %9.2f  hold tns %10.2f" [$scene name] \
+      [sta::format_time [sta::worst_slack_scene $scene max] 4] \
+      [sta::format_time [sta::total_negative_slack_scene_cmd $scene max] 4] \
+      [sta::format_time [sta::worst_slack_scene $scene min] 4] \
+      [sta::format_time [sta::total_negative_slack_scene_cmd $scene min] 4]]
+  }
+  close $channel
 }

@@ -1,0 +1,37 @@
+source flow/ccu_lane/setup.tcl
+
+read_modes $design $macro_masters $::env(SDC) $::env(SHIFT_SDC)
+set_wire_values
+
+# register tree of clk_core, banks hung on it afterwards
+set detached [detach_macro_clocks $macro_clock_pins]
+clock_tree_synthesis \
+  -buf_list $clock_buffers \
+  -root_buf $clock_root_buffer \
+  -max_skew $clock_max_skew \
+  -no_inverters
+attach_macro_clocks $detached $clock_root_buffer
+detailed_placement
+
+# port budgets from the built tree
+set ::clock_tree_built 1
+read_modes $design $macro_masters $::env(SDC) $::env(SHIFT_SDC)
+estimate_parasitics -placement
+report_clock_tree 4_cts_tree $macro_clock_pins
+report_scene_slack 4_cts_before_repair
+
+# setup, then hold in both modes at both corners
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+global_connect
+check_macros
+check_supplies
+estimate_parasitics -placement
+report_clock_tree 4_cts_tree $macro_clock_pins
+report_scene_slack 4_cts
+report_timing_summary 4_cts_timing
+save_stage 4_cts

@@ -1,0 +1,45 @@
+source flow/ccu_top/setup.tcl
+
+read_modes $design $macro_masters $::env(SDC) $::env(SHIFT_SDC)
+set_wire_values
+
+# A tree for each clock. The partitions are sinks at their own insertion delay, so the tree balances
+# the top's flops to the partitions' flops. The SRAMs are hung on the register tree afterwards.
+set detached [detach_macro_clocks $macro_clock_pins]
+clock_tree_synthesis \
+  -buf_list $clock_buffers \
+  -root_buf $clock_root_buffer \
+  -max_skew $clock_max_skew \
+  -no_inverters
+attach_macro_clocks $detached $clock_root_buffer
+detailed_placement
+
+# both clocks to the insertion target
+set ::clock_tree_built 1
+estimate_parasitics -placement
+foreach clock {clk_core clk_fab} {
+  delay_clock_root $clock ss $clock_insertion_target $clock_delay_buffer
+}
+detailed_placement
+
+# port budgets from the built trees
+read_modes $design $macro_masters $::env(SDC) $::env(SHIFT_SDC)
+estimate_parasitics -placement
+report_clock_tree 4_cts_tree $macro_clock_pins
+report_scene_slack 4_cts_before_repair
+
+# setup, then hold in both modes at both corners
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+global_connect
+check_macros
+check_supplies
+estimate_parasitics -placement
+report_clock_tree 4_cts_tree $macro_clock_pins
+report_scene_slack 4_cts
+report_timing_summary 4_cts_timing
+save_stage 4_cts

@@ -1,0 +1,21 @@
+source flow/ccu_top/setup.tcl
+
+set ::clock_tree_built 1
+read_modes $design $macro_masters $::env(SDC) $::env(SHIFT_SDC)
+set_wire_values
+
+detailed_route \
+  -output_drc [report_file 5_2_route_drc] \
+  -top_routing_layer $top_routing_layer \
+  -verbose 1
+
+# repair on the extracted wires, and route again what moved
+repair_routed_timing \
+  -setup_margin $setup_margin \
+  -hold_margin $hold_margin \
+  -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+report_scene_slack 5_2_route
+check_antennas -report_file [report_file 5_2_antenna]
+
+global_connect
+save_stage 5_2_route
