@@ -1,0 +1,27 @@
+name,figure,value
+ccu_lane,bench_workload_cycles,25441
+ccu_lane,cell_area_um2,1570.94
+ccu_lane,core_area_um2,5258.13
+ccu_lane,die_area_um2,5258.13
+ccu_lane,excepted_endpoints,0
+ccu_lane,exceptions,1
+ccu_lane,hold_slack_ns,0.015873
+ccu_lane,period_ns,1.25
+ccu_lane,power_mw,15.4799
+ccu_lane,setup_slack_ns,0.10758
+ccu_lane,synth_cells,8865
+ccu_lane,timed_endpoints,7512
+ccu_lane,wire_length_um,82524
+ccu_top,bench_workload_cycles,25441
+ccu_top,cell_area_um2,6249.08
+ccu_top,core_area_um2,65840.9
+ccu_top,die_area_um2,65840.9
+ccu_top,excepted_endpoints,608
+ccu_top,exceptions,9
+ccu_top,hold_slack_ns,0.012365
+ccu_top,max_delays_ns,1
+ccu_top,period_ns,1.25
+ccu_top,setup_slack_ns,0.133086
+ccu_top,synth_cells,23192
+ccu_top,timed_endpoints,38558
+ccu_top,wire_length_um,339065
