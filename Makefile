@@ -27,7 +27,7 @@ ci-steps:
 
 ci: $(CI_STEPS)
 
-SIGNOFF_FUNCTION := lock,design,bench
+SIGNOFF_FUNCTION := lock,design,bench,mutants
 
 function-lane:
 	signoff run signoff/ccu_lane.toml --only $(SIGNOFF_FUNCTION) -j 8 --out build/signoff_ci/ccu_lane
