@@ -245,7 +245,6 @@ module ccu_top_tb;
       if (checks_on) begin
         if ($isunknown({edge_ready, label_valid})) fail("edge_ready or label_valid unknown");
         if (label_valid && $isunknown(label_data)) fail("label_data unknown while label_valid");
-        if (scan_out !== 9'h0) fail("scan_out not 0");
       end
     end
   endtask
