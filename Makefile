@@ -3,8 +3,8 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 include mk/common.mk
--include tools/tools.mk
--include mk/*.mk
+include tools/tools.mk
+include mk/synth.mk mk/pnr.mk mk/scan.mk mk/model.mk mk/handoff.mk
 
 LEVELS := ccu_lane ccu_top
 
@@ -27,7 +27,7 @@ ci-steps:
 
 ci: $(CI_STEPS)
 
-SIGNOFF_FUNCTION := lock,design,bench,mutants
+SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 
 function-lane:
 	signoff run signoff/ccu_lane.toml --only $(SIGNOFF_FUNCTION) -j 8 --out build/signoff_ci/ccu_lane
