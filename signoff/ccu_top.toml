@@ -70,7 +70,8 @@ reason = "shift mode keeps the functional reset synchronizers, which are left ou
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_fabric_port.u_in_fifo.write_gray", "u_fabric_port.u_in_fifo.read_gray", "u_fabric_port.u_out_fifo.write_gray", "u_fabric_port.u_out_fifo.read_gray"]
-reason = "Gray-coded FIFO pointers, each bit through its own two-flop synchronizer"
+gated_by = ["u_reset_ctrl.fab_fifo_rst_n", "u_reset_ctrl.core_fifo_rst_n"]
+reason = "Gray-coded FIFO pointers, each bit through its own two-flop synchronizer; the FIFO side's own synchronous reset clears both stages"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -83,7 +84,21 @@ from = ["u_fabric_port.u_in_fifo.g_word*", "u_fabric_port.u_out_fifo.g_word*"]
 reason = "FIFO words, read only after the write pointer that covers them has crossed"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "g_lane*.u_lane/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after placement; the RTL ties scan_out low"
+reason = "scan flops are swapped in after the floorplan and stitched after placement; the RTL ties scan_out and the partitions' scan inputs low, and functional mode holds those inputs at 0 as the RTL does"
+
+# the scan chains cross each partition boundary behind a latch that is open while the clock is low
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches, one ahead of each partition on every top chain, hold the last top flop's value for half a cycle so that the chain survives the skew between the top and the partition"
+
+# a top chain leaves one partition and enters the next through a lockup latch
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["g_lane[*].u_lane.scan_out"]
+to = ["scan_lockup_*_*"]
+reason = "scan path from a partition's last scan flop into the lockup latch ahead of the next partition; it carries data only in shift mode, and in functional mode scan_en is 0 so no flop captures it"
