@@ -13,15 +13,15 @@ ccu_lane,synth_cells,8865
 ccu_lane,timed_endpoints,7512
 ccu_lane,wire_length_um,82524
 ccu_top,bench_workload_cycles,25441
-ccu_top,cell_area_um2,6249.08
-ccu_top,core_area_um2,65840.9
-ccu_top,die_area_um2,65840.9
+ccu_top,cell_area_um2,5334.98
+ccu_top,core_area_um2,58236
+ccu_top,die_area_um2,58236
 ccu_top,excepted_endpoints,608
 ccu_top,exceptions,9
-ccu_top,hold_slack_ns,0.012365
+ccu_top,hold_slack_ns,0.010087
 ccu_top,max_delays_ns,1
 ccu_top,period_ns,1.25
-ccu_top,setup_slack_ns,0.133086
-ccu_top,synth_cells,23192
-ccu_top,timed_endpoints,38558
-ccu_top,wire_length_um,339065
+ccu_top,setup_slack_ns,0.094283
+ccu_top,synth_cells,20038
+ccu_top,timed_endpoints,32158
+ccu_top,wire_length_um,297619

@@ -34,10 +34,25 @@ Insertion and skew are the project's own check, on the final netlists of both le
 partition's parasitics read at its four instances. Skew is the spread of the sinks' latencies taken
 midway between early and late, so the timer's derates do not count twice.
 
-The sign-off run of the first top failed only where the layout is not at fault: the lockup latches
-of the scan chains and the partitions' scan inputs behind them have no entry in the configuration,
-a reset gates the fabric FIFOs' pointer synchronizers between their stages, the testbench stops the
-workload on the final netlist because the stitched chains drive scan_out, and the gate-level runs
-and mutants fail on the register-transfer side. Power and IR drop of the top were therefore not
-measured. Placement, grid, routing, DRC, LVS, slack in both modes and corners, clocks and electrical
-checks passed.
+Both sign-off runs failed only where the layout is not at fault. The lockup latches of the scan
+chains have no entry in the configuration, a reset gates the fabric FIFOs' pointer synchronizers
+between their stages, and the stitched chains drove the partitions' scan inputs and the top's scan
+outputs where the RTL ties them to 0. The testbench therefore stopped the workload on the final
+netlist ("scan_out not 0"), so power and IR drop of the top were not measured, and equivalence found
+the partitions' 32 scan inputs changed. Placement, grid, routing, DRC, LVS, slack in both modes at
+SS, TT and FF, clocks, electrical checks and the partitions' views passed in both runs.
+
+==============================  ===============  ===============
+Sign-off figure                 target 510 ps    target 525 ps
+==============================  ===============  ===============
+setup slack, func SS (ns)       0.133            0.094
+hold slack, func FF (ns)        0.012            0.010
+hold slack, shift FF (ns)       0.012            0.010
+clk_core mean latency, SS (ns)  0.512            0.523
+clk_fab mean latency, SS (ns)   0.504            0.521
+register skew (ns)              0.081            0.075
+placed cells                    39042            33956
+cell area (um2)                 6249.1           5335.0
+die (um)                        362.88 x 181.44  341.28 x 170.64
+router and DRC violations       0                0
+==============================  ===============  ===============

@@ -6,6 +6,7 @@ check_constrained
 global_placement -timing_driven -density 0.60
 release_fences
 buffer_ports
+hold_port_buffers
 estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement

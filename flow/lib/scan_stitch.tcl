@@ -166,6 +166,8 @@ if {[info exists scan_partition_master]} {
 }
 
 # stitching
+set scan_enable_net [[$block findBTerm scan_en] getNet]
+set scan_gate_master AND2x2_ASAP7_75t_L
 set net_count 0
 set lockup_names {}
 dict for {chain elements} $chain_elements {
@@ -200,12 +202,31 @@ dict for {chain elements} $chain_elements {
     set pin [[$inst findITerm scan_in\[$chain\]] getBBox]
     $latch setLocation [$pin xMin] [$pin yMin]
     $latch setPlacementStatus PLACED
-    reconnect [$inst findITerm scan_in\[$chain\]] $crossing
+
+    # the partition's scan input is held at the RTL's 0 in func mode, as its scan output is
+    set gate [odb::dbInst_create $block [$db findMaster $scan_gate_master] scan_in_gate_${chain}_$position]
+    [$gate findITerm A] connect $crossing
+    [$gate findITerm B] connect $scan_enable_net
+    set gated [odb::dbNet_create $block ${latch_name}_gated]
+    [$gate findITerm Y] connect $gated
+    $gate setLocation [$pin xMin] [$pin yMin]
+    $gate setPlacementStatus PLACED
+    reconnect [$inst findITerm scan_in\[$chain\]] $gated
     dict set lockup_names $chain $inst $latch_name
     set previous [net_of [$inst findITerm scan_out\[$chain\]] scan_net_[incr net_count]]
   }
 
-  # The scan output keeps its port buffer if it has one, which then takes the chain's last net.
+  # The chain's end reaches the scan output through an AND with scan_en, so that in func mode the
+  # output keeps the 0 that the RTL ties it to and does not follow the last register.
+  set gate [odb::dbInst_create $block [$db findMaster $scan_gate_master] scan_out_gate_$chain]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_enable_net
+  set previous [odb::dbNet_create $block scan_out_net_$chain]
+  [$gate findITerm Y] connect $previous
+  $gate setLocation {*}[port_centre scan_out\[$chain\]]
+  $gate setPlacementStatus PLACED
+
+  # The scan output keeps its port buffer if it has one, which then takes the gate's net.
   set out_net [[$block findBTerm scan_out\[$chain\]] getNet]
   set driver [driver_of $out_net]
   if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {

@@ -144,3 +144,22 @@ proc report_scene_slack {name} {
   }
   close $channel
 }
+
+# Every data port meets a buffer first. Later repairs took a synchronizer's first stage off the
+# buffer of rst_core_n and onto the port itself, so the nets between ports and their buffers are
+# kept from repair. The scan ports are left out, because repair builds the tree of scan_en from its
+# port and the scan stitch connects the chains' ends.
+proc hold_port_buffers {} {
+  set nets {}
+  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    if {[string match scan_* [get_name $port]]} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $port]
+    if {$net ne ""} {
+      lappend nets $net
+    }
+  }
+  set_dont_touch $nets
+  puts "port nets kept from repair: [llength $nets]"
+}
