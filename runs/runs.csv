@@ -8,3 +8,4 @@ top-3,ccu_top,5_2_route (1665 violations),,,,52,1665,,router log,top_partition_a
 top-4,ccu_top,GDS and sign-off,0.133,0.000,0.012,34,0,6249.1,sign-off,top_routed.rst
 top-5,ccu_top,GDS and sign-off (recorded),0.094,0.000,0.010,20,0,5335.0,sign-off,top_routed.rst
 top-6,ccu_top,GDS and sign-off (FAIL: ir 19.0%, port buffer, untimed lockup inputs),0.054,0.000,0.011,,0,5309.7,sign-off,top_routed.rst
+lane-4,ccu_lane,GDS and sign-off (OPEN: mutants),0.095,0.000,0.016,,0,1571.2,sign-off,lane_twelve_contexts.rst
