@@ -5,6 +5,9 @@ source flow/ccu_lane/setup.tcl
 set no_port_drivers 1
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
+# The functional SDC holds scan_en at 0. The views leave it free, so that they keep the arcs from the
+# clock to scan_out through the last scan flops, which time the top's lockup latches in both modes.
+unset_case_analysis [get_ports scan_en]
 read_spef $::env(PNR_SPEF)
 write_timing_model -library_name ${design}_$corner -cell_name $design $::env(PNR_DIR)/${design}_$corner.lib
 
