@@ -410,6 +410,16 @@ macros' M4 supply pins and are the partition's supply pins. The top adds M6 stra
 partitions' M5 pins and an M7, M8 and M9 mesh. The 3% static drop is shared between the levels, because
 their drops add: 1% inside the partition and 2% in the top (R13).
 
+The top is fed from bumps on M9. Each rail has a bump every 43.2 um in x and in y, and the VDD and
+VSS bumps form a checkerboard whose nearest neighbours are about 30 um apart. A pad is 16 um square
+and centred on an M9 strap of its own net. M9 is thin (0.4 Ohm a square), so the drop analysis feeds
+each pad at nine points, 2 um apart along the strap under it, and not at one point (R13). The M8 and
+M9 straps are 2 um wide, the widest the layers allow, at a pitch of 10.8 um for each rail, and run to
+the die edge so that bump rows cover the south and north bands. ``scripts/bump_sources.py`` writes the
+feed points from the top's final layout into its sign-off configuration. The staging and histogram
+RAMs get M5 straps at a 1.08 um pitch over them, which puts vias onto their M4 supply stripes every
+1.08 um in place of every 5.4 um.
+
 Scan and clock gating
 ---------------------
 

@@ -13,8 +13,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $strap_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 2.0
+# M9 is thin, so the bump straps take the layer's widest width at half the earlier pitch, and run
+# to the die's edge so that the bump rows reach the south band's staging logic and the north band.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 10.8 -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 10.8 -offset 2.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -27,9 +29,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells ccu_lane -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid partitions -layers {M5 M6}
 
-# SRAMs: the M5 straps pass over them and drop onto their M4 supply stripes
+# SRAMs: dense M5 straps drop onto every M4 supply stripe. The core grid's M5 pitch left two straps
+# a rail over a staging RAM, and its supply pin then dropped 13 mV below the cells beside it.
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram_256x64 fakeregfile_64x64} -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
 
 pdngen
 check_supplies
