@@ -202,7 +202,7 @@ FLAT_TIMER := sta -exit
 FLAT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLAT_TOP_NETLIST=$(TOP_FINAL)/ccu_top.v FLAT_TOP_SPEF=$(TOP_FINAL)/ccu_top.spef \
   FLAT_PARTITION="ccu_lane $(LANE_FINAL)/ccu_lane.v $(LANE_FINAL)/ccu_lane.spef"
 
-.PHONY: check-insertion test-insertion check-flat-timing check-final-cells check-final-floorplan signoff
+.PHONY: check-insertion test-insertion check-flat-timing check-final-cells check-final-floorplan check-bumps test-bumps signoff
 
 check-insertion: $(FLAT_INPUTS) scripts/clock_insertion.tcl
 	@mkdir -p $(FLAT)
@@ -242,11 +242,22 @@ check-final-floorplan: $(LANE_FINAL)/ccu_lane.def $(TOP_FINAL)/ccu_top.def scrip
 	  --placed $(TOP_FINAL)/ccu_top.def --lef $(LANE_PNR)/ccu_lane.lef --scan-exempt flow/ccu_top/scan_exempt.txt \
 	  --report $(TOP_FINAL)/check_floorplan.rpt
 
+# the top's bump feed points against its final straps
+check-bumps: $(TOP_FINAL)/ccu_top.def scripts/bump_sources.py
+	python3 scripts/bump_sources.py --check --source-name $< $< signoff/ccu_top.bumps.toml
+
+# the check must refuse feed points that a strap no longer carries
+test-bumps: $(TOP_FINAL)/ccu_top.def scripts/bump_sources.py
+	@mkdir -p build/tests
+	sed 's/"M9", 5.000,/"M9", 5.500,/' signoff/ccu_top.bumps.toml > build/tests/moved_bumps.toml
+	! python3 scripts/bump_sources.py --check --source-name $< $< build/tests/moved_bumps.toml
+	@echo "bump check refused the moved feed points"
+
 # Every level from a clean checkout to GDS, then the sign-off command on each level, one at a time,
 # and the project's own checks. Every step runs, and the target fails if any of them failed.
 SIGNOFF_JOBS := 4
 OWN_CHECKS := check-insertion test-insertion check-flat-timing check-scan-lane check-scan-top check-reset-x \
-  check-final-cells check-final-floorplan
+  check-final-cells check-final-floorplan check-bumps test-bumps
 
 signoff:
 	$(MAKE) --no-print-directory final-lane views-lane
