@@ -94,11 +94,3 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches, one ahead of each partition on every top chain, hold the last top flop's value for half a cycle so that the chain survives the skew between the top and the partition"
-
-# a top chain leaves one partition and enters the next through a lockup latch
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["g_lane[*].u_lane.scan_out"]
-to = ["scan_lockup_*_*"]
-reason = "scan path from a partition's last scan flop into the lockup latch ahead of the next partition; it carries data only in shift mode, and in functional mode scan_en is 0 so no flop captures it"
