@@ -63,7 +63,9 @@ hooks.
 
 A find follows parent pointers until it reads a vertex whose parent is itself. Each lane keeps a cache
 of eight confirmed roots, cleared at every phase command, and a find that reads a cached root as a
-parent ends there without reading that root's entry. In a link phase an entry can be stale, which is
+parent ends there without reading that root's entry. A root that a read confirms enters the cache
+before the confirming context starts its next find, and stays until the next phase command or until
+eight newer roots have entered. In a link phase an entry can be stale, which is
 safe: a hook on a stale root fails its compare-and-swap, and a parent set to a stale root still points
 to a smaller ID in the same component. In the Filter phase alone the lanes also take the dominant root
 as a known root. The dominant root can itself be hooked during Filter, so it is ignored in the final
@@ -126,7 +128,9 @@ The lanes and the crossbar use two networks. Requests (find reads and hooks) tra
 responses on the other. Every response goes to a context that reserved its slot when it sent the
 request, so responses always drain, the banks always make progress and the request network cannot
 deadlock. Each bank serves, in priority order, lookups from the top, then local and remote requests in
-round robin. The job, crossbar request and crossbar response ports use credit flow control with
+round robin. While a local request and the head of the remote queue both wait for a bank that has no
+lookup, initialization write or pending write, the bank alternates between them, so each gets at
+least every other access. The job, crossbar request and crossbar response ports use credit flow control with
 receive buffers as deep as the credits the sender starts with, because a ready that crosses two
 registers arrives after the sender has launched more (R5). Lookups have no flow control. A bank always
 takes a lookup, and the top always takes its response.

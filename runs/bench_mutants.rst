@@ -41,3 +41,50 @@ One control survivor of the top does change function and is not caught: when lan
 queue is full with its write pointer at entry 5, the mutant overwrites the head. The queue fills only
 for a cycle or two a few times per run. A case that holds a lane's remote queue full across a stall
 is still needed, and is listed as a weakness of the bench.
+
+Second round
+------------
+
+A second bench, ``tb/ccu_lane_tb.sv``, drives ``ccu_lane`` alone at its partition ports and plays the
+other three lanes, the crossbar and the sequencer. It is declared as an extra bench of the partition,
+which counts for the coverage and mutant checks but not at a release. Its checks follow two
+statements of the specification (Function, Architecture). No find reads a root's entry more than one
+remote hop (12 cycles) after that root was confirmed, in a Compress phase with at most eight roots.
+Under a steady flood of remote reads into one bank while local links walk a 12-deep chain in it, the
+24 local links retire within twice the time that alternation allows (2,352 cycles, against 1,181
+measured), and the remote side gets at least one answer every four cycles. Run alone against all 150
+drawn lane mutants, the lane bench failed on 100 of them.
+
+The top bench's ``hooks`` runs start with a case in which lanes 0, 2 and 3 send finds to hubs in
+bank 0 of lane 1 while Filter lookups hold that bank busy, so that lane 1's remote request queue sits
+full with its head waiting about a dozen times a job. Control survivor 93 now hangs both ``hooks``
+runs.
+
+==================================  ===================  ===================
+Draw                                first round          second round
+==================================  ===================  ===================
+``ccu_lane`` all modules            23 of 30 (76.7%)     27 of 30 (90.0%)
+``ccu_lane`` control                18 of 20             19 of 20
+``ccu_top`` all modules             25 of 30 (83.3%)     25 of 30 (83.3%)
+``ccu_top`` control                 18 of 20             19 of 20
+==================================  ===================  ===================
+
+Without the extra bench, which a release does not count, the partition stays at 23 of 30. The
+survivors that remain:
+
+- lane 9, round-robin order among the contexts of one bank, which the specification leaves free;
+- lane 11, a term of ``found`` that matters only for a compare-and-swap response, which ``hooked``
+  has already taken when it succeeds and which carries no root when it fails;
+- lane 24 and top 29, a RAM enable held at 1, whose extra reads nothing uses;
+- lane 102 and top 18, resets of a register that is always written before it is read;
+- top 7, the reset value of the root cache's replacement pointer, which only rotates which entry
+  fills first, since a search covers every entry;
+- top 11, the crossbar's round-robin mask, and top 24, the staging buffer's ready threshold, which
+  change only timing at the ports, where the specification fixes neither;
+- top 90 (control), a pop of the fabric output FIFO during an abort, which cannot fire because both
+  sides of that FIFO are cleared before the abort loads and nothing can queue a packet before the
+  fabric input opens.
+
+The 12 runs of the top bench simulate 935 us in all (915 us before), about 30 s of simulator time on
+a lightly loaded machine. Under a load average of about 11 a mutant run measured 40 s, at the
+bench's limit.

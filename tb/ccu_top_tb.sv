@@ -834,6 +834,31 @@ module ccu_top_tb;
     return graph;
   endfunction
 
+  // each block of 512 vertices opens with 64 whose lane 0, 2 and 3 vertices form a tree and link in
+  // Filter to hubs in bank 0 of lane 1. It ends with pairs of lone vertices in that bank, whose
+  // lookups take the bank in every cycle while the finds into it still arrive. Lane 1's remote
+  // request queue then stays full with its head waiting, about a dozen times a job.
+  function automatic tile_job lane_stall_job(string name);
+    tile_job graph = new(name, random_base(), 4096, random_word());
+    for (int unsigned first = 0; first < graph.count; first += 512) begin
+      int unsigned members[$];
+      int unsigned hubs[$];
+      for (int unsigned member = first; member < first + 64; member++) begin
+        if (member % 4 != 1) members.push_back(member);
+        else if (member % 16 == 1) hubs.push_back(member);
+      end
+      graph.add_tree(members);
+      foreach (members[i]) begin
+        graph.add_local_pair(members[i], hubs[i % hubs.size()]);
+        graph.add_local_pair(members[i], hubs[(i + 1) % hubs.size()]);
+      end
+      for (int unsigned source = first + 65; source + 16 < first + 512; source += 32)
+        graph.add_local_pair(source, source + 16);
+    end
+    graph.build();
+    return graph;
+  endfunction
+
   // chains of consecutive vertices, or scrambled within each chain
   function automatic tile_job chain_job(string name, int unsigned count, int unsigned length, bit scrambled);
     tile_job graph = new(name, random_base(), count, random_word());
@@ -1036,6 +1061,7 @@ module ccu_top_tb;
     label_ready_percent = 100;
     fab_out_ready_percent = 100;
     fab_in_gap_percent = 0;
+    run_job(lane_stall_job("lookups holding the bank of remote finds"));
     run_job(star_job("star into each group's highest vertex"));
     run_job(chain_job("ascending chains", 601, 40, 1'b0));
     run_job(chain_job("scrambled chains", 1999, 96, 1'b1));
