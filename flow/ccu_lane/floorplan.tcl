@@ -88,8 +88,9 @@ set_io_pin_constraint -pin_names $ports -region bottom:*
 # Each strap pair drops a via stack onto the rail along the south edge, whose M3 would short a pin
 # below it, so no pin is placed within 0.4 um of a pair.
 set excluded {}
+set pair_width [expr {2 * $strap_width + 0.072}]
 for {set x $strap_offset} {$x < $width} {set x [expr {$x + $strap_pitch}]} {
-  lappend excluded -exclude bottom:[expr {max(0.0, $x - 0.4)}]-[expr {min($width, $x + 0.6)}]
+  lappend excluded -exclude bottom:[expr {max(0.0, $x - 0.4)}]-[expr {min($width, $x + $pair_width + 0.3)}]
 }
 place_pins -hor_layers M4 -ver_layers M3 {*}$excluded
 

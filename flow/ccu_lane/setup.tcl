@@ -19,6 +19,7 @@ set scan_exempt_list flow/ccu_lane/scan_exempt.txt
 # M5 supply straps, a VDD and VSS pair each pitch, which the grid and the pin placement share
 set strap_offset 0.3
 set strap_pitch 5.4
+set strap_width 0.312
 
 # routing layers, once the floorplan has made tracks
 set top_routing_layer M5
