@@ -249,7 +249,8 @@ check-bumps: $(TOP_FINAL)/ccu_top.def scripts/bump_sources.py
 # the check must refuse feed points that a strap no longer carries
 test-bumps: $(TOP_FINAL)/ccu_top.def scripts/bump_sources.py
 	@mkdir -p build/tests
-	sed 's/"M9", 5.000,/"M9", 5.500,/' signoff/ccu_top.bumps.toml > build/tests/moved_bumps.toml
+	sed '0,/"M9", [0-9.]*,/s//"M9", 0.500,/' signoff/ccu_top.bumps.toml > build/tests/moved_bumps.toml
+	! cmp -s signoff/ccu_top.bumps.toml build/tests/moved_bumps.toml
 	! python3 scripts/bump_sources.py --check --source-name $< $< build/tests/moved_bumps.toml
 	@echo "bump check refused the moved feed points"
 
