@@ -9,3 +9,12 @@ top-4,ccu_top,GDS and sign-off,0.133,0.000,0.012,34,0,6249.1,sign-off,top_routed
 top-5,ccu_top,GDS and sign-off (recorded),0.094,0.000,0.010,20,0,5335.0,sign-off,top_routed.rst
 top-6,ccu_top,GDS and sign-off (FAIL: ir 19.0%, port buffer, untimed lockup inputs),0.054,0.000,0.011,,0,5309.7,sign-off,top_routed.rst
 lane-4,ccu_lane,GDS and sign-off (OPEN: mutants),0.095,0.000,0.016,,0,1571.2,sign-off,lane_twelve_contexts.rst
+top-7,ccu_top,GDS and sign-off --only ir (FAIL: 3.24% VDD; 5.07% VSS),0.122,0.000,0.012,17,0,,flow final report,top_bump_feed.rst
+top-8,ccu_top,GDS and sign-off --only ir (1.39% VDD; 1.35% VSS; partitions drew no current),0.122,0.000,0.012,20,0,,flow final report,top_bump_feed.rst
+lane-5,ccu_lane,GDS and sign-off (recorded; OPEN: mutants),0.156,0.000,0.015,1,0,1613.3,sign-off,flop_vt.rst
+top-9,ccu_top,GDS and sign-off (recorded; FAIL: ir 2.36%),0.111,0.000,0.012,23,0,5492.1,sign-off,flop_vt.rst
+top-10,ccu_top,GDS and sign-off --only ir (FAIL: 2.11% VDD),,,,,,,flow final report,top_bump_feed.rst
+top-11,ccu_top,GDS and sign-off --only ir (FAIL: 2.05% VDD),,,,,,,flow final report,top_bump_feed.rst
+top-12,ccu_top,GDS and sign-off --only ir (1.13% VDD; 1.01% VSS),0.120,0.000,0.012,39,0,,flow final report,top_bump_feed.rst
+lane-6,ccu_lane,GDS and sign-off (recorded; PASS),0.144,0.000,0.016,1,0,1623.3,sign-off,lane_signoff_pass.rst
+top-13,ccu_top,GDS and sign-off (recorded; OPEN: mutants),0.121,0.000,0.012,39,0,5610.7,sign-off,top_signoff_open.rst

@@ -1,27 +1,28 @@
 name,figure,value
 ccu_lane,bench_workload_cycles,25441
-ccu_lane,cell_area_um2,1570.94
+ccu_lane,cell_area_um2,1623.32
 ccu_lane,core_area_um2,5258.13
 ccu_lane,die_area_um2,5258.13
 ccu_lane,excepted_endpoints,0
 ccu_lane,exceptions,1
-ccu_lane,hold_slack_ns,0.015873
+ccu_lane,hold_slack_ns,0.015517
 ccu_lane,period_ns,1.25
-ccu_lane,power_mw,15.4799
-ccu_lane,setup_slack_ns,0.10758
+ccu_lane,power_mw,15.5736
+ccu_lane,setup_slack_ns,0.144109
 ccu_lane,synth_cells,8865
-ccu_lane,timed_endpoints,7512
-ccu_lane,wire_length_um,82524
+ccu_lane,timed_endpoints,7504
+ccu_lane,wire_length_um,82884.5
 ccu_top,bench_workload_cycles,25441
-ccu_top,cell_area_um2,5334.98
+ccu_top,cell_area_um2,5610.75
 ccu_top,core_area_um2,58236
 ccu_top,die_area_um2,58236
 ccu_top,excepted_endpoints,608
 ccu_top,exceptions,9
-ccu_top,hold_slack_ns,0.010087
+ccu_top,hold_slack_ns,0.012155
 ccu_top,max_delays_ns,1
 ccu_top,period_ns,1.25
-ccu_top,setup_slack_ns,0.094283
-ccu_top,synth_cells,20038
-ccu_top,timed_endpoints,32158
-ccu_top,wire_length_um,297619
+ccu_top,power_mw,93.0403
+ccu_top,setup_slack_ns,0.120933
+ccu_top,synth_cells,20010
+ccu_top,timed_endpoints,32117
+ccu_top,wire_length_um,303995
