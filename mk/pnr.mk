@@ -157,7 +157,7 @@ pnr-top: place-top final-top picture-top check-floorplan-top
 # it need not read
 define picture_recipe
 	@mkdir -p $(@D)
-	sed '/^NETS /,/^END NETS/d' $< > $@.def
+	sed '/^NETS /,/^END NETS/d; /^ *- FILLER_/d; /^ *- TAPCELL_/d' $< > $@.def
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$@.def PICTURE_PNG=$(abspath $@).full.png \
 	  PICTURE_LEFS="$(1)" $(OPENROAD) -no_init -exit scripts/picture.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	magick $@.full.png -resize 600x $@

@@ -8,10 +8,10 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# cells, macros and blockages without the supply grid
+# cells and macros, without the supply grid or the blockages, whose hatching hid the partitions
 set options {}
 foreach {control value} {
-  Layers/* false Instances/* true Misc/Instances/Names false Misc/Instances/Pins false
+  Layers/* false Instances/* true Blockages/* false Misc/Instances/Names false Misc/Instances/Pins false
 } {
   lappend options -display_option [list $control $value]
 }
