@@ -53,3 +53,9 @@ bump feed points against the final straps        match
 
 The flat hold slack at FF, 11.5 ps, is 0.7 ps below the 12.2 ps that sign-off reads from the partition's
 views. Mutant survivors are listed in ``runs/bench_mutants.rst``.
+
+``make signoff`` on a clean clone of the commit that recorded these runs, with an empty build
+folder, rebuilt both levels from synthesis to GDS and gave the same verdicts: ``ccu_lane`` ``SIGNOFF
+PASS`` (28 passed, ``record`` among them) and ``ccu_top`` ``SIGNOFF OPEN`` (29 passed, ``record``
+among them; open: mutants). Every one of the project's own checks passed there, with the same
+insertion figures (558.3 ps at SS, 329.7 ps at FF).
