@@ -88,3 +88,36 @@ survivors that remain:
 The 12 runs of the top bench simulate 935 us in all (915 us before), about 30 s of simulator time on
 a lightly loaded machine. Under a load average of about 11 a mutant run measured 40 s, at the
 bench's limit.
+
+Third look at the top's survivors
+---------------------------------
+
+A mutant-only run of the top (``signoff run signoff/ccu_top.toml --only mutants``, on the frozen RTL
+and the bench of the second round) drew the same 30 and 20 mutants and gave the same verdicts: 25 of
+30 caught, 19 of 20 in control. Each of the five survivors was then run through all 12 bench runs
+with the sign-off's mutated build, and every line the bench prints (per job: beats, vertices, cycles
+and the status counters) was compared with the run without a mutant:
+
+==========  ==========================================================  =======================
+Survivor    change                                                      runs whose print differs
+==========  ==========================================================  =======================
+7           replacement pointer of lane 2's root cache loads 4, not 0,  none of 12
+            on a phase command
+11          mask bit of source 1 at the request crossbar's arbiter of   12 of 12 (timing only)
+            lane 2 set after a cycle without requests
+18          job-queue entry 6 of lane 3 not cleared in reset            none of 12
+24          staging ready threshold 60 beats, not 62                    2 of 12 (timing only)
+29          histogram table enable held at 1                            none of 12
+==========  ==========================================================  =======================
+
+Survivors 7, 18 and 29 change nothing that the bench prints in any run. Survivor 11 changes only job
+times: the workload takes 25,326 cycles instead of 25,441, so it is faster, and every label and
+counter is the same. Survivor 24 changes only the timing of ``edge_ready`` where the staging buffers
+fill, in a heavy Sample pass: one random tile takes 14,368 cycles instead of 14,300, and the core
+reset run, whose resets land at a different point of the job, draws different tiles after it. The
+specification bounds the workload at 30,000 cycles and the filter at one beat a cycle in pass 2
+(both met with either mutant), and fixes no cycle count that these differences break. No test written
+from the specification was found that catches them, so the top's draw stays open at 25 of 30.
+
+In the same mutant-only run the 12 runs without a mutant took 27.8 s of simulator wall time
+together, with nothing else running on the machine.

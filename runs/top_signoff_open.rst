@@ -59,3 +59,12 @@ folder, rebuilt both levels from synthesis to GDS and gave the same verdicts: ``
 PASS`` (28 passed, ``record`` among them) and ``ccu_top`` ``SIGNOFF OPEN`` (29 passed, ``record``
 among them; open: mutants). Every one of the project's own checks passed there, with the same
 insertion figures (558.3 ps at SS, 329.7 ps at FF).
+
+Repeat on a new machine
+-----------------------
+
+On a machine with an empty build folder, the flow rebuilt both levels from synthesis to GDS, and the
+whole sign-off runs were repeated on the same commit and tool versions. ``ccu_lane`` ended ``SIGNOFF
+PASS`` (28 passed) and ``ccu_top`` ``SIGNOFF OPEN`` (29 passed; open: mutants), and the ``record``
+check of each found every figure equal to ``runs/signoff.csv``: for the top, setup slack 0.121 ns,
+hold slack 0.012 ns, 20,010 synthesized cells and 5,610.7 um2 of cell area.
