@@ -113,11 +113,12 @@ Survivor    change                                                      runs who
 Survivors 7, 18 and 29 change nothing that the bench prints in any run. Survivor 11 changes only job
 times: the workload takes 25,326 cycles instead of 25,441, so it is faster, and every label and
 counter is the same. Survivor 24 changes only the timing of ``edge_ready`` where the staging buffers
-fill (the mutated bound matters only with 60 or more beats stored): one random tile takes 14,368 cycles instead of 14,300, and the core
-reset run, whose resets land at a different point of the job, draws different tiles after it. The
-specification bounds the workload at 30,000 cycles and the filter at one beat a cycle in pass 2
-(both met with either mutant), and fixes no cycle count that these differences break. No test written
-from the specification was found that catches them, so the top's draw stays open at 25 of 30.
+fill, since the mutated bound matters only with 60 or more beats stored: one random tile takes
+14,368 cycles instead of 14,300, and the core reset run, whose resets land at a different point of
+the job, draws different tiles after it. The specification bounds the workload at 30,000 cycles and
+asks the filter for four edges a cycle; with either mutant the workload's pass 2 still takes one
+beat a cycle. It fixes no cycle count that these differences break. No test written from the
+specification was found that catches them, so the top's draw stays open at 25 of 30.
 
 In the same mutant-only run the 12 runs without a mutant took 27.8 s of simulator wall time
 together, with nothing else running on the machine.
