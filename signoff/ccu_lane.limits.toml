@@ -25,3 +25,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.300]
+
+# outline frozen with the RTL: 49.68 x 105.84 um, the core that gives 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 5260

@@ -57,3 +57,8 @@ output_ns = [0.0, 0.45]
 [[goal]]
 figure = "bench_workload_cycles"
 max = 30000
+
+# outline frozen with the RTL: the 2:1 rectangle of 341.28 x 170.64 um around the row of partitions
+[[goal]]
+figure = "die_area_um2"
+max = 58240
