@@ -50,3 +50,11 @@ early-top: synth-top
 # the README's picture, drawn from the top's final layout
 doc/images/ccu_top.png: build/ccu_top/final/ccu_top.def build/ccu_lane/pnr/ccu_lane.lef scripts/picture.tcl
 	$(call picture_recipe,$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef build/ccu_lane/pnr/ccu_lane.lef)
+
+# placed cells of the final layouts by class, against the synthesized counts
+.PHONY: report-cell-classes
+report-cell-classes: build/ccu_lane/final/ccu_lane.def build/ccu_top/final/ccu_top.def
+	python3 scripts/cell_classes.py build/ccu_lane/final/ccu_lane.def $(addprefix --macro ,$(LANE_MACROS)) \
+	  --synthesized $$(python3 scripts/cell_classes.py --count-netlist build/ccu_lane/synth/ccu_lane.v)
+	python3 scripts/cell_classes.py build/ccu_top/final/ccu_top.def $(addprefix --macro ,$(TOP_MACROS) ccu_lane) \
+	  --synthesized $$(python3 scripts/cell_classes.py --count-netlist build/ccu_top/synth/ccu_top.v)
