@@ -69,10 +69,43 @@ def components(path):
     return found
 
 
+def hold_sinks(netlist):
+    """Pins at the end of hold-buffer chains, by the kind of pin they are."""
+    text = open(netlist).read()
+    info = {}
+    loads = {}
+    for master, name, body in re.findall(r"^\s*(\S+)\s+(\S+)\s*\((.*?)\);", text, re.M | re.S):
+        pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", body)}
+        info[name] = (master, pins)
+        for pin, net in pins.items():
+            if pin not in ("Y", "Q", "QN"):
+                loads.setdefault(net, []).append((name, pin))
+    kinds = {}
+    for name, (master, pins) in info.items():
+        if not name.startswith("hold"):
+            continue
+        if "Y" not in pins:
+            sys.exit(f"{netlist}: hold buffer {name} has no output pin")
+        for load, pin in loads.get(pins["Y"], []):
+            if load.startswith("hold"):
+                continue
+            family = info[load][0].split("_ASAP7")[0]
+            if family.startswith(("SDF", "DFF")):
+                kind = "scan input (SI)" if pin == "SI" else f"register pin {pin}"
+            else:
+                kind = f"{family} pin {pin}"
+            kinds[kind] = kinds.get(kind, 0) + 1
+    buffers = sum(1 for name in info if name.startswith("hold"))
+    print(f"hold buffers {buffers}, chain ends {sum(kinds.values())}")
+    for kind, count in sorted(kinds.items(), key=lambda item: -item[1]):
+        print(f"  {kind:40s} {count:6d}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", nargs="?")
     parser.add_argument("--count-netlist", metavar="VERILOG", help="print the standard cells of a netlist and stop")
+    parser.add_argument("--hold-sinks", metavar="VERILOG", help="print the pins that hold buffers serve and stop")
     parser.add_argument("--macro", action="append", default=[], help="master of a macro or hardened block")
     parser.add_argument("--synthesized", type=int, help="cells of the synthesized netlist, for the growth column")
     args = parser.parse_args()
@@ -81,6 +114,9 @@ def main():
         if not cells:
             sys.exit(f"{args.count_netlist}: no standard cells found")
         print(len(cells))
+        return
+    if args.hold_sinks:
+        hold_sinks(args.hold_sinks)
         return
     if not args.def_file:
         parser.error("a DEF file is needed")
