@@ -11,6 +11,9 @@ PNR := laypnr
 PNR_THREADS ?= 6
 PNR_RUN = $(PNR) -exit -no_init -threads $(PNR_THREADS)
 
+# hooks of the placer's own commands, each sourced by a stage that names it in its environment
+PNR_ROUTE_REPAIR := tools/hooks/route_repair.tcl
+
 # simulation
 SIM := poppy
 SIM_RUN = $(SIM) sim

@@ -1,0 +1,6 @@
+# Repair on the extracted wires, and route again what moved. The margins are those of the level's
+# setup.tcl.
+repair_routed_timing \
+  -setup_margin $setup_margin \
+  -hold_margin $hold_margin \
+  -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
