@@ -50,7 +50,8 @@ $(LANE_PNR)/3_place.odb $(LANE_PNR)/3_place.def $(LANE_PNR)/3_place.v &: $(LANE_
 	$(call pnr_stage,ccu_lane_3_place,flow/ccu_lane/place.tcl,$(LANE_PNR)/3_place.*,\
 	  PNR_DIR=$(LANE_PNR) PNR_INPUT=$< SDC=constraints/ccu_lane.func.sdc)
 
-# clock tree, routing and the final database, on the stitched placement (mk/scan.mk), both corners loaded
+# Clock tree, routing and the final database, on the stitched placement (mk/scan.mk), both corners
+# loaded. The route stage sources the repair hook that tools/tools.mk names.
 LANE_FINAL := build/ccu_lane/final
 LANE_LATE_ENV = PNR_DIR=$(LANE_PNR) PNR_CORNERS="ss ff" SDC=constraints/ccu_lane.func.sdc \
   SHIFT_SDC=constraints/ccu_lane.shift.sdc
@@ -62,8 +63,10 @@ $(LANE_PNR)/4_cts.odb $(LANE_PNR)/4_cts.def &: $(LANE_PNR)/3_place_scan.odb $(LA
 $(LANE_PNR)/5_1_grt.odb $(LANE_PNR)/5_1_grt.def &: $(LANE_PNR)/4_cts.odb $(LANE_SETUP) flow/ccu_lane/grt.tcl $(LANE_MODES)
 	$(call pnr_stage,ccu_lane_5_1_grt,flow/ccu_lane/grt.tcl,$(LANE_PNR)/5_1_grt.*,$(LANE_LATE_ENV) PNR_INPUT=$<)
 
-$(LANE_PNR)/5_2_route.odb $(LANE_PNR)/5_2_route.def &: $(LANE_PNR)/5_1_grt.odb $(LANE_SETUP) flow/ccu_lane/route.tcl $(LANE_MODES)
-	$(call pnr_stage,ccu_lane_5_2_route,flow/ccu_lane/route.tcl,$(LANE_PNR)/5_2_route.*,$(LANE_LATE_ENV) PNR_INPUT=$<)
+$(LANE_PNR)/5_2_route.odb $(LANE_PNR)/5_2_route.def &: $(LANE_PNR)/5_1_grt.odb $(LANE_SETUP) flow/ccu_lane/route.tcl $(LANE_MODES) \
+    $(PNR_ROUTE_REPAIR)
+	$(call pnr_stage,ccu_lane_5_2_route,flow/ccu_lane/route.tcl,$(LANE_PNR)/5_2_route.*,\
+	  $(LANE_LATE_ENV) PNR_INPUT=$< ROUTE_REPAIR_HOOK=$(PNR_ROUTE_REPAIR))
 
 $(LANE_FINAL)/ccu_lane.odb $(LANE_FINAL)/ccu_lane.def $(LANE_FINAL)/ccu_lane.v $(LANE_FINAL)/ccu_lane.spef &: \
     $(LANE_PNR)/5_2_route.odb $(LANE_SETUP) flow/ccu_lane/final.tcl $(LANE_MODES)
@@ -131,8 +134,10 @@ $(TOP_PNR)/4_cts.odb $(TOP_PNR)/4_cts.def &: $(TOP_PNR)/3_place_scan.odb $(TOP_S
 $(TOP_PNR)/5_1_grt.odb $(TOP_PNR)/5_1_grt.def &: $(TOP_PNR)/4_cts.odb $(TOP_SETUP) flow/ccu_top/grt.tcl $(TOP_MODES)
 	$(call pnr_stage,ccu_top_5_1_grt,flow/ccu_top/grt.tcl,$(TOP_PNR)/5_1_grt.*,$(TOP_LATE_ENV) PNR_INPUT=$<)
 
-$(TOP_PNR)/5_2_route.odb $(TOP_PNR)/5_2_route.def &: $(TOP_PNR)/5_1_grt.odb $(TOP_SETUP) flow/ccu_top/route.tcl $(TOP_MODES)
-	$(call pnr_stage,ccu_top_5_2_route,flow/ccu_top/route.tcl,$(TOP_PNR)/5_2_route.*,$(TOP_LATE_ENV) PNR_INPUT=$<)
+$(TOP_PNR)/5_2_route.odb $(TOP_PNR)/5_2_route.def &: $(TOP_PNR)/5_1_grt.odb $(TOP_SETUP) flow/ccu_top/route.tcl $(TOP_MODES) \
+    $(PNR_ROUTE_REPAIR)
+	$(call pnr_stage,ccu_top_5_2_route,flow/ccu_top/route.tcl,$(TOP_PNR)/5_2_route.*,\
+	  $(TOP_LATE_ENV) PNR_INPUT=$< ROUTE_REPAIR_HOOK=$(PNR_ROUTE_REPAIR))
 
 $(TOP_FINAL)/ccu_top.odb $(TOP_FINAL)/ccu_top.def $(TOP_FINAL)/ccu_top.v $(TOP_FINAL)/ccu_top.spef &: \
     $(TOP_PNR)/5_2_route.odb $(TOP_SETUP) flow/ccu_top/final.tcl $(TOP_MODES)

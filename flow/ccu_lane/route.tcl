@@ -10,10 +10,7 @@ detailed_route \
   -verbose 1
 
 # repair on the extracted wires, and route again what moved
-repair_routed_timing \
-  -setup_margin $setup_margin \
-  -hold_margin $hold_margin \
-  -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+source $::env(ROUTE_REPAIR_HOOK)
 report_scene_slack 5_2_route
 check_antennas -report_file [report_file 5_2_antenna]
 
