@@ -9,9 +9,16 @@ LANE_PNR := build/ccu_lane/pnr
 TOP_PNR := build/ccu_top/pnr
 LANE_VIEWS := $(LANE_PNR)/ccu_lane.lef $(foreach corner,ss tt ff,$(LANE_PNR)/ccu_lane_$(corner).lib)
 
-.PHONY: pnr-lane pnr-top place-lane place-top cts-lane route-lane final-lane cts-top route-top final-top views-lane \
+.PHONY: pnr-lane pnr-top place-lane place-top cts-lane route-lane eco-lane final-lane cts-top route-top eco-top final-top \
+  views-lane \
   picture-lane picture-top \
   check-floorplan-lane check-floorplan-top test-check-floorplan
+
+# The ECO stage repairs the routed database on extracted wires, and only where a margin or a limit
+# is missed. The kept registers, clock trees and port nets are then compared with the routed layout,
+# and a change refuses the stage's database. $(1) the level's folder, $(2) the level
+eco_kept_check = python3 scripts/check_eco.py $(1)/5_2_route.def $(1)/5_3_eco.def --report $(1)/reports/5_3_eco_kept.rpt \
+  || { rm -f $(1)/5_3_eco.odb build/stamps/$(2)_5_3_eco.sha; exit 1; }
 
 LANE_NETLIST ?= build/ccu_lane/synth/ccu_lane.v
 TOP_NETLIST ?= build/ccu_top/synth/ccu_top.v
@@ -68,8 +75,13 @@ $(LANE_PNR)/5_2_route.odb $(LANE_PNR)/5_2_route.def &: $(LANE_PNR)/5_1_grt.odb $
 	$(call pnr_stage,ccu_lane_5_2_route,flow/ccu_lane/route.tcl,$(LANE_PNR)/5_2_route.*,\
 	  $(LANE_LATE_ENV) PNR_INPUT=$< ROUTE_REPAIR_HOOK=$(PNR_ROUTE_REPAIR))
 
+$(LANE_PNR)/5_3_eco.odb $(LANE_PNR)/5_3_eco.def $(LANE_PNR)/5_3_eco.v &: $(LANE_PNR)/5_2_route.odb $(LANE_PNR)/5_2_route.def \
+    $(LANE_SETUP) flow/ccu_lane/eco.tcl $(LANE_MODES) scripts/check_eco.py
+	$(call pnr_stage,ccu_lane_5_3_eco,flow/ccu_lane/eco.tcl,$(LANE_PNR)/5_3_eco.*,$(LANE_LATE_ENV) PNR_INPUT=$<)
+	$(call eco_kept_check,$(LANE_PNR),ccu_lane)
+
 $(LANE_FINAL)/ccu_lane.odb $(LANE_FINAL)/ccu_lane.def $(LANE_FINAL)/ccu_lane.v $(LANE_FINAL)/ccu_lane.spef &: \
-    $(LANE_PNR)/5_2_route.odb $(LANE_SETUP) flow/ccu_lane/final.tcl $(LANE_MODES)
+    $(LANE_PNR)/5_3_eco.odb $(LANE_SETUP) flow/ccu_lane/final.tcl $(LANE_MODES)
 	$(call pnr_stage,ccu_lane_6_final,flow/ccu_lane/final.tcl,$(LANE_FINAL)/ccu_lane.*,\
 	  $(LANE_LATE_ENV) PNR_INPUT=$< PNR_FINAL=$(LANE_FINAL))
 
@@ -102,6 +114,7 @@ $(LANE_PNR)/ccu_lane_tt.lib $(LANE_PNR)/ccu_lane_ff.lib: $(LANE_PNR)/ccu_lane_%.
 place-lane: $(LANE_PNR)/3_place.def
 cts-lane: $(LANE_PNR)/4_cts.def
 route-lane: $(LANE_PNR)/5_2_route.def
+eco-lane: $(LANE_PNR)/5_3_eco.def
 final-lane: $(LANE_FINAL)/ccu_lane.def $(LANE_FINAL)/ccu_lane.gds
 views-lane: $(LANE_VIEWS)
 pnr-lane: place-lane final-lane views-lane picture-lane check-floorplan-lane
@@ -139,8 +152,13 @@ $(TOP_PNR)/5_2_route.odb $(TOP_PNR)/5_2_route.def &: $(TOP_PNR)/5_1_grt.odb $(TO
 	$(call pnr_stage,ccu_top_5_2_route,flow/ccu_top/route.tcl,$(TOP_PNR)/5_2_route.*,\
 	  $(TOP_LATE_ENV) PNR_INPUT=$< ROUTE_REPAIR_HOOK=$(PNR_ROUTE_REPAIR))
 
+$(TOP_PNR)/5_3_eco.odb $(TOP_PNR)/5_3_eco.def $(TOP_PNR)/5_3_eco.v &: $(TOP_PNR)/5_2_route.odb $(TOP_PNR)/5_2_route.def \
+    $(TOP_SETUP) flow/ccu_top/eco.tcl $(TOP_MODES) scripts/check_eco.py
+	$(call pnr_stage,ccu_top_5_3_eco,flow/ccu_top/eco.tcl,$(TOP_PNR)/5_3_eco.*,$(TOP_LATE_ENV) PNR_INPUT=$<)
+	$(call eco_kept_check,$(TOP_PNR),ccu_top)
+
 $(TOP_FINAL)/ccu_top.odb $(TOP_FINAL)/ccu_top.def $(TOP_FINAL)/ccu_top.v $(TOP_FINAL)/ccu_top.spef &: \
-    $(TOP_PNR)/5_2_route.odb $(TOP_SETUP) flow/ccu_top/final.tcl $(TOP_MODES)
+    $(TOP_PNR)/5_3_eco.odb $(TOP_SETUP) flow/ccu_top/final.tcl $(TOP_MODES)
 	$(call pnr_stage,ccu_top_6_final,flow/ccu_top/final.tcl,$(TOP_FINAL)/ccu_top.*,\
 	  $(TOP_LATE_ENV) PNR_INPUT=$< PNR_FINAL=$(TOP_FINAL))
 
@@ -155,6 +173,7 @@ $(TOP_FINAL)/ccu_top.gds: $(TOP_FINAL)/ccu_top.def $(LANE_FINAL)/ccu_lane.gds $(
 place-top: $(TOP_PNR)/3_place.def
 cts-top: $(TOP_PNR)/4_cts.def
 route-top: $(TOP_PNR)/5_2_route.def
+eco-top: $(TOP_PNR)/5_3_eco.def
 final-top: $(TOP_FINAL)/ccu_top.def $(TOP_FINAL)/ccu_top.gds
 pnr-top: place-top final-top picture-top check-floorplan-top
 
@@ -239,6 +258,22 @@ check-final-cells: $(LANE_FINAL)/ccu_lane.v $(TOP_FINAL)/ccu_top.v build/cells/a
 	python3 scripts/check_cells.py --cells $(CELLS) --max-slvt $(SLVT_LIMIT) $(addprefix --macro ,$(TOP_MACROS) ccu_lane) \
 	  --report $(TOP_FINAL)/cell_check.rpt $(TOP_FINAL)/ccu_top.v
 
+.PHONY: test-eco-kept
+
+# The kept check must refuse a routed lane with one register turned to RVT and one piece of a clock
+# net's wiring taken away.
+test-eco-kept: $(LANE_PNR)/5_2_route.def scripts/check_eco.py
+	@mkdir -p build/test_eco_kept
+	awk '/^COMPONENTS/ { components = 1 } components && !swapped && / SDFHx[0-9]+_ASAP7_75t_L / { sub(/_ASAP7_75t_L /, "_ASAP7_75t_R "); swapped = 1 } \
+	  /^NETS/ { nets = 1 } nets && /USE CLOCK/ { clock = 1 } clock && !cut && /^ *NEW / { cut = 1; next } { print }' \
+	  $< > build/test_eco_kept/changed.def
+	! cmp -s $< build/test_eco_kept/changed.def
+	python3 scripts/check_eco.py $< build/test_eco_kept/changed.def > build/test_eco_kept/run.txt; test $$? -eq 1
+	grep -q "changed master SDFHx[0-9]*_ASAP7_75t_L -> SDFHx[0-9]*_ASAP7_75t_R" build/test_eco_kept/run.txt
+	grep -q "clock net .* changed wiring" build/test_eco_kept/run.txt
+	grep -q "^ECO KEPT FAIL" build/test_eco_kept/run.txt
+	@echo "kept check refused the changed register and clock wire"
+
 # floorplan targets and utilization of the routed levels
 check-final-floorplan: $(LANE_FINAL)/ccu_lane.def $(TOP_FINAL)/ccu_top.def scripts/check_floorplan.py
 	python3 scripts/check_floorplan.py --level ccu_lane --floorplan $(LANE_PNR)/1_floorplan.def \
@@ -263,7 +298,7 @@ test-bumps: $(TOP_FINAL)/ccu_top.def scripts/bump_sources.py
 # and the project's own checks. Every step runs, and the target fails if any of them failed.
 SIGNOFF_JOBS := 4
 OWN_CHECKS := check-insertion test-insertion check-flat-timing check-scan-lane check-scan-top check-reset-x \
-  check-final-cells check-final-floorplan check-bumps test-bumps
+  check-final-cells test-eco-kept check-final-floorplan check-bumps test-bumps
 
 signoff:
 	$(MAKE) --no-print-directory final-lane views-lane

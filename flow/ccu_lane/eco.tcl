@@ -1,0 +1,58 @@
+source flow/ccu_lane/setup.tcl
+source flow/lib/eco.tcl
+
+set ::clock_tree_built 1
+read_modes $design $macro_masters $::env(SDC) $::env(SHIFT_SDC)
+set_wire_values
+
+# extracted parasitics at both corners, in both modes
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+set spef $::env(PNR_DIR)/5_3_eco.spef
+extract_parasitics -ext_model_file $rules
+write_spef $spef
+read_spef $spef
+report_scene_slack 5_3_eco_before
+set slacks_before [scene_slacks]
+set before [layout_snapshot]
+
+set kept [keep_from_repair]
+set misses [repair_misses $slacks_before $setup_margin $hold_margin]
+
+# Repair runs only where a margin or a limit is missed, so that a layout that meets them all is not
+# routed again.
+if {[llength $misses]} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+
+  # new and resized cells are legalized around the rest
+  set locked [lock_unchanged [lindex $before 0]]
+  detailed_placement
+  unlock $locked
+  check_placement
+
+  # reroute what changed
+  clear_changed_wires $before
+  global_route -end_incremental -congestion_report_file [report_file 5_3_eco_congestion]
+  detailed_route \
+    -output_drc [report_file 5_3_eco_drc] \
+    -top_routing_layer $top_routing_layer \
+    -verbose 1
+  set antenna_violations [check_antennas -report_file [report_file 5_3_eco_antenna]]
+  if {$antenna_violations > 0} {
+    error "$antenna_violations antenna violations after the ECO route"
+  }
+}
+
+extract_parasitics -ext_model_file $rules
+write_spef $spef
+read_spef $spef
+report_scene_slack 5_3_eco
+report_eco_changes 5_3_eco_changes $before [layout_snapshot] $slacks_before [scene_slacks] $misses $kept \
+  [list $setup_margin $hold_margin]
+release_kept $kept
+
+global_connect
+save_stage 5_3_eco
+write_verilog -remove_cells $physical_cells $::env(PNR_DIR)/5_3_eco.v
