@@ -64,13 +64,13 @@ LANE_LATE_ENV = PNR_DIR=$(LANE_PNR) PNR_CORNERS="ss ff" SDC=constraints/ccu_lane
   SHIFT_SDC=constraints/ccu_lane.shift.sdc
 LANE_MODES := $(LANE_SDC) constraints/ccu_lane.shift.sdc
 
-$(LANE_PNR)/4_cts.odb $(LANE_PNR)/4_cts.def &: $(LANE_PNR)/3_place_scan.odb $(LANE_SETUP) flow/ccu_lane/cts.tcl $(LANE_MODES)
+$(LANE_PNR)/4_cts.odb $(LANE_PNR)/4_cts.def $(LANE_PNR)/4_cts.v &: $(LANE_PNR)/3_place_scan.odb $(LANE_SETUP) flow/ccu_lane/cts.tcl $(LANE_MODES)
 	$(call pnr_stage,ccu_lane_4_cts,flow/ccu_lane/cts.tcl,$(LANE_PNR)/4_cts.*,$(LANE_LATE_ENV) PNR_INPUT=$<)
 
-$(LANE_PNR)/5_1_grt.odb $(LANE_PNR)/5_1_grt.def &: $(LANE_PNR)/4_cts.odb $(LANE_SETUP) flow/ccu_lane/grt.tcl $(LANE_MODES)
+$(LANE_PNR)/5_1_grt.odb $(LANE_PNR)/5_1_grt.def $(LANE_PNR)/5_1_grt.v &: $(LANE_PNR)/4_cts.odb $(LANE_SETUP) flow/ccu_lane/grt.tcl $(LANE_MODES)
 	$(call pnr_stage,ccu_lane_5_1_grt,flow/ccu_lane/grt.tcl,$(LANE_PNR)/5_1_grt.*,$(LANE_LATE_ENV) PNR_INPUT=$<)
 
-$(LANE_PNR)/5_2_route.odb $(LANE_PNR)/5_2_route.def &: $(LANE_PNR)/5_1_grt.odb $(LANE_SETUP) flow/ccu_lane/route.tcl $(LANE_MODES) \
+$(LANE_PNR)/5_2_route.odb $(LANE_PNR)/5_2_route.def $(LANE_PNR)/5_2_route.v &: $(LANE_PNR)/5_1_grt.odb $(LANE_SETUP) flow/ccu_lane/route.tcl $(LANE_MODES) \
     $(PNR_ROUTE_REPAIR)
 	$(call pnr_stage,ccu_lane_5_2_route,flow/ccu_lane/route.tcl,$(LANE_PNR)/5_2_route.*,\
 	  $(LANE_LATE_ENV) PNR_INPUT=$< ROUTE_REPAIR_HOOK=$(PNR_ROUTE_REPAIR))
@@ -141,13 +141,13 @@ TOP_LATE_ENV = PNR_DIR=$(TOP_PNR) VIEWS_CCU_LANE=$(LANE_PNR) PNR_CORNERS="ss ff"
   SHIFT_SDC=constraints/ccu_top.shift.sdc
 TOP_MODES := $(TOP_SDC) constraints/ccu_top.shift.sdc $(LANE_PNR)/ccu_lane_ff.lib
 
-$(TOP_PNR)/4_cts.odb $(TOP_PNR)/4_cts.def &: $(TOP_PNR)/3_place_scan.odb $(TOP_SETUP) flow/ccu_top/cts.tcl $(TOP_MODES)
+$(TOP_PNR)/4_cts.odb $(TOP_PNR)/4_cts.def $(TOP_PNR)/4_cts.v &: $(TOP_PNR)/3_place_scan.odb $(TOP_SETUP) flow/ccu_top/cts.tcl $(TOP_MODES)
 	$(call pnr_stage,ccu_top_4_cts,flow/ccu_top/cts.tcl,$(TOP_PNR)/4_cts.*,$(TOP_LATE_ENV) PNR_INPUT=$<)
 
-$(TOP_PNR)/5_1_grt.odb $(TOP_PNR)/5_1_grt.def &: $(TOP_PNR)/4_cts.odb $(TOP_SETUP) flow/ccu_top/grt.tcl $(TOP_MODES)
+$(TOP_PNR)/5_1_grt.odb $(TOP_PNR)/5_1_grt.def $(TOP_PNR)/5_1_grt.v &: $(TOP_PNR)/4_cts.odb $(TOP_SETUP) flow/ccu_top/grt.tcl $(TOP_MODES)
 	$(call pnr_stage,ccu_top_5_1_grt,flow/ccu_top/grt.tcl,$(TOP_PNR)/5_1_grt.*,$(TOP_LATE_ENV) PNR_INPUT=$<)
 
-$(TOP_PNR)/5_2_route.odb $(TOP_PNR)/5_2_route.def &: $(TOP_PNR)/5_1_grt.odb $(TOP_SETUP) flow/ccu_top/route.tcl $(TOP_MODES) \
+$(TOP_PNR)/5_2_route.odb $(TOP_PNR)/5_2_route.def $(TOP_PNR)/5_2_route.v &: $(TOP_PNR)/5_1_grt.odb $(TOP_SETUP) flow/ccu_top/route.tcl $(TOP_MODES) \
     $(PNR_ROUTE_REPAIR)
 	$(call pnr_stage,ccu_top_5_2_route,flow/ccu_top/route.tcl,$(TOP_PNR)/5_2_route.*,\
 	  $(TOP_LATE_ENV) PNR_INPUT=$< ROUTE_REPAIR_HOOK=$(PNR_ROUTE_REPAIR))
@@ -258,7 +258,48 @@ check-final-cells: $(LANE_FINAL)/ccu_lane.v $(TOP_FINAL)/ccu_top.v build/cells/a
 	python3 scripts/check_cells.py --cells $(CELLS) --max-slvt $(SLVT_LIMIT) $(addprefix --macro ,$(TOP_MACROS) ccu_lane) \
 	  --report $(TOP_FINAL)/cell_check.rpt $(TOP_FINAL)/ccu_top.v
 
-.PHONY: test-eco-kept
+# off-list cells and SLVT share of every netlist of each level, one line each, from synthesis to the
+# final database
+LANE_STAGE_NETLISTS := synth:$(LANE_NETLIST) 3_place:$(LANE_PNR)/3_place.v 3_place_scan:$(LANE_PNR)/3_place_scan.v \
+  4_cts:$(LANE_PNR)/4_cts.v 5_1_grt:$(LANE_PNR)/5_1_grt.v 5_2_route:$(LANE_PNR)/5_2_route.v \
+  5_3_eco:$(LANE_PNR)/5_3_eco.v final:$(LANE_FINAL)/ccu_lane.v
+TOP_STAGE_NETLISTS := synth:$(TOP_NETLIST) 3_place:$(TOP_PNR)/3_place.v 3_place_scan:$(TOP_PNR)/3_place_scan.v \
+  4_cts:$(TOP_PNR)/4_cts.v 5_1_grt:$(TOP_PNR)/5_1_grt.v 5_2_route:$(TOP_PNR)/5_2_route.v \
+  5_3_eco:$(TOP_PNR)/5_3_eco.v final:$(TOP_FINAL)/ccu_top.v
+stage_netlists = $(foreach entry,$(1),$(word 2,$(subst :, ,$(entry))))
+
+# $(1) level, $(2) its macros, $(3) its stage:netlist entries
+define stage_cells
+	@for entry in $(3); do \
+	  stage=$${entry%%:*}; \
+	  python3 scripts/check_cells.py --cells $(CELLS) --max-slvt $(SLVT_LIMIT) $(addprefix --macro ,$(2)) \
+	    --summary "$$(printf '%-9s %-12s' $(1) $$stage)" --report build/stage_cells/$(1)_$$stage.rpt $${entry#*:} \
+	    || echo $(1) $$stage >> build/stage_cells/failed; \
+	done
+endef
+
+.PHONY: check-stage-cells test-stage-cells test-eco-kept
+
+check-stage-cells: $(call stage_netlists,$(LANE_STAGE_NETLISTS) $(TOP_STAGE_NETLISTS)) $(CELLS)/approved.txt \
+    scripts/check_cells.py
+	@mkdir -p build/stage_cells
+	@rm -f build/stage_cells/failed
+	$(call stage_cells,ccu_lane,$(LANE_MACROS),$(LANE_STAGE_NETLISTS))
+	$(call stage_cells,ccu_top,$(TOP_MACROS) ccu_lane,$(TOP_STAGE_NETLISTS))
+	@! test -e build/stage_cells/failed || { echo "failed: $$(paste -sd, build/stage_cells/failed)"; exit 1; }
+
+# the target must refuse the lane's ECO netlist with one cell turned to the SRAM flavour
+test-stage-cells: $(LANE_PNR)/5_3_eco.v $(CELLS)/approved.txt scripts/check_cells.py
+	@mkdir -p build/test_stage_cells
+	sed '0,/ INVx2_ASAP7_75t_L /s// INVx2_ASAP7_75t_SRAM /' $< > build/test_stage_cells/off_list.v
+	! cmp -s $< build/test_stage_cells/off_list.v
+	$(MAKE) --no-print-directory check-stage-cells TOP_STAGE_NETLISTS= \
+	  LANE_STAGE_NETLISTS="5_2_route:$(LANE_PNR)/5_2_route.v 5_3_eco:build/test_stage_cells/off_list.v" \
+	  > build/test_stage_cells/run.txt 2>&1; test $$? -ne 0
+	grep -Eq "^ccu_lane +5_2_route +cells +[0-9]+ +off-list +0 .* PASS$$" build/test_stage_cells/run.txt
+	grep -Eq "^ccu_lane +5_3_eco +cells +[0-9]+ +off-list +1 .* FAIL$$" build/test_stage_cells/run.txt
+	grep -q "^failed: ccu_lane 5_3_eco$$" build/test_stage_cells/run.txt
+	@echo "stage cell check refused the off-list cell"
 
 # The kept check must refuse a routed lane with one register turned to RVT and one piece of a clock
 # net's wiring taken away.
@@ -298,7 +339,7 @@ test-bumps: $(TOP_FINAL)/ccu_top.def scripts/bump_sources.py
 # and the project's own checks. Every step runs, and the target fails if any of them failed.
 SIGNOFF_JOBS := 4
 OWN_CHECKS := check-insertion test-insertion check-flat-timing check-scan-lane check-scan-top check-reset-x \
-  check-final-cells test-eco-kept check-final-floorplan check-bumps test-bumps
+  check-final-cells check-stage-cells test-stage-cells test-eco-kept check-final-floorplan check-bumps test-bumps
 
 signoff:
 	$(MAKE) --no-print-directory final-lane views-lane

@@ -8,6 +8,10 @@ physical cells and macros left out, and must not exceed the limit.
 
 A netlist fails on any off-list cell, an SLVT share over the limit, a missing
 file, a statement that cannot be read, no top module or no cell at all.
+
+With --summary LABEL, the output is one line per netlist (the label, the cell
+count, the off-list count, the SLVT share and the verdict), and the full
+report goes only to --report.
 """
 
 import argparse
@@ -202,7 +206,8 @@ def check(path, approved, physical, macros, top_name, limit):
     else:
         lines.append("  off-list cells 0")
     lines.append("  FAIL" if failed else "  PASS")
-    return failed, lines
+    summary = f"cells {logic:6d}  off-list {sum(off_list.values()):4d}  SLVT {share:5.1f}%"
+    return failed, lines, summary
 
 
 def main():
@@ -213,6 +218,7 @@ def main():
     parser.add_argument("--top", help="top module, when the netlist holds several unused modules")
     parser.add_argument("--max-slvt", type=float, default=32.0, help="SLVT share limit in percent")
     parser.add_argument("--report", type=Path, help="also write the report here")
+    parser.add_argument("--summary", metavar="LABEL", help="print one line per netlist, led by this label")
     args = parser.parse_args()
 
     macros = set(args.macro or DEFAULT_MACROS)
@@ -227,14 +233,18 @@ def main():
         try:
             if not path.is_file():
                 raise NetlistError("missing")
-            bad, lines = check(path, approved, physical, macros, args.top, args.max_slvt)
+            bad, lines, summary = check(path, approved, physical, macros, args.top, args.max_slvt)
+            summary = f"{summary}  {'FAIL' if bad else 'PASS'}"
         except (NetlistError, OSError, RecursionError) as error:
-            bad, lines = True, [f"{path}: FAIL {error}"]
+            bad, lines, summary = True, [f"{path}: FAIL {error}"], f"FAIL {path}: {error}"
         failed |= bad
         report.extend(lines)
+        if args.summary:
+            print(f"{args.summary}  {summary}")
     report.append("CELL CHECK FAIL" if failed else "CELL CHECK PASS")
     text = "\n".join(report) + "\n"
-    sys.stdout.write(text)
+    if not args.summary:
+        sys.stdout.write(text)
     if args.report:
         args.report.parent.mkdir(parents=True, exist_ok=True)
         args.report.write_text(text)

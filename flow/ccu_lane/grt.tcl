@@ -29,3 +29,4 @@ report_clock_tree 5_1_grt_tree $macro_clock_pins
 report_scene_slack 5_1_grt
 report_timing_summary 5_1_grt_timing
 save_stage 5_1_grt
+write_verilog -remove_cells $physical_cells $::env(PNR_DIR)/5_1_grt.v

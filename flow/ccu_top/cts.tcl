@@ -43,3 +43,4 @@ report_clock_tree 4_cts_tree $macro_clock_pins
 report_scene_slack 4_cts
 report_timing_summary 4_cts_timing
 save_stage 4_cts
+write_verilog -remove_cells $physical_cells $::env(PNR_DIR)/4_cts.v

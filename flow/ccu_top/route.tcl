@@ -16,3 +16,4 @@ check_antennas -report_file [report_file 5_2_antenna]
 
 global_connect
 save_stage 5_2_route
+write_verilog -remove_cells $physical_cells $::env(PNR_DIR)/5_2_route.v
