@@ -18,3 +18,8 @@ top-11,ccu_top,GDS and sign-off --only ir (FAIL: 2.05% VDD),,,,,,,flow final rep
 top-12,ccu_top,GDS and sign-off --only ir (1.13% VDD; 1.01% VSS),0.120,0.000,0.012,39,0,,flow final report,top_bump_feed.rst
 lane-6,ccu_lane,GDS and sign-off (recorded; PASS),0.144,0.000,0.016,1,0,1623.3,sign-off,lane_signoff_pass.rst
 top-13,ccu_top,GDS and sign-off (recorded; OPEN: mutants),0.121,0.000,0.012,39,0,5610.7,sign-off,top_signoff_open.rst
+lane-7,ccu_lane,5_2_route (repair from the tools hook; DEF identical to before),0.134,0.000,0.016,1,0,1623.3,flow route report,eco_stage.rst
+top-14,ccu_top,5_2_route (repair from the tools hook; DEF identical to before),0.120,0.000,0.012,39,0,5610.7,flow route report,eco_stage.rst
+lane-8,ccu_lane,5_3_eco trial with a 22 ps hold margin (scratch folder; kept check FAIL: scan_in[4] rewired),0.134,0.000,0.023,,0,,flow ECO report,eco_stage.rst
+lane-9,ccu_lane,GDS and sign-off --only slack and electrical (ECO stage repaired nothing),0.144,0.000,0.016,1,0,1623.3,sign-off,eco_stage.rst
+top-15,ccu_top,GDS and sign-off --only slack and electrical (ECO stage repaired nothing),0.121,0.000,0.012,39,0,5610.7,sign-off,eco_stage.rst
