@@ -9,9 +9,16 @@ LANE_PNR := build/ccu_lane/pnr
 TOP_PNR := build/ccu_top/pnr
 LANE_VIEWS := $(LANE_PNR)/ccu_lane.lef $(foreach corner,ss tt ff,$(LANE_PNR)/ccu_lane_$(corner).lib)
 
-.PHONY: pnr-lane pnr-top place-lane place-top cts-lane route-lane final-lane cts-top route-top final-top views-lane \
+.PHONY: pnr-lane pnr-top place-lane place-top cts-lane route-lane eco-lane final-lane cts-top route-top eco-top final-top \
+  views-lane \
   picture-lane picture-top \
   check-floorplan-lane check-floorplan-top test-check-floorplan
+
+# The ECO stage repairs the routed database on extracted wires, and only where a margin or a limit
+# is missed. The kept registers, clock trees and port nets are then compared with the routed layout,
+# and a change refuses the stage's database. $(1) the level's folder, $(2) the level
+eco_kept_check = python3 scripts/check_eco.py $(1)/5_2_route.def $(1)/5_3_eco.def --report $(1)/reports/5_3_eco_kept.rpt \
+  || { rm -f $(1)/5_3_eco.odb build/stamps/$(2)_5_3_eco.sha; exit 1; }
 
 LANE_NETLIST ?= build/ccu_lane/synth/ccu_lane.v
 TOP_NETLIST ?= build/ccu_top/synth/ccu_top.v
@@ -50,23 +57,31 @@ $(LANE_PNR)/3_place.odb $(LANE_PNR)/3_place.def $(LANE_PNR)/3_place.v &: $(LANE_
 	$(call pnr_stage,ccu_lane_3_place,flow/ccu_lane/place.tcl,$(LANE_PNR)/3_place.*,\
 	  PNR_DIR=$(LANE_PNR) PNR_INPUT=$< SDC=constraints/ccu_lane.func.sdc)
 
-# clock tree, routing and the final database, on the stitched placement (mk/scan.mk), both corners loaded
+# Clock tree, routing and the final database, on the stitched placement (mk/scan.mk), both corners
+# loaded. The route stage sources the repair hook that tools/tools.mk names.
 LANE_FINAL := build/ccu_lane/final
 LANE_LATE_ENV = PNR_DIR=$(LANE_PNR) PNR_CORNERS="ss ff" SDC=constraints/ccu_lane.func.sdc \
   SHIFT_SDC=constraints/ccu_lane.shift.sdc
 LANE_MODES := $(LANE_SDC) constraints/ccu_lane.shift.sdc
 
-$(LANE_PNR)/4_cts.odb $(LANE_PNR)/4_cts.def &: $(LANE_PNR)/3_place_scan.odb $(LANE_SETUP) flow/ccu_lane/cts.tcl $(LANE_MODES)
+$(LANE_PNR)/4_cts.odb $(LANE_PNR)/4_cts.def $(LANE_PNR)/4_cts.v &: $(LANE_PNR)/3_place_scan.odb $(LANE_SETUP) flow/ccu_lane/cts.tcl $(LANE_MODES)
 	$(call pnr_stage,ccu_lane_4_cts,flow/ccu_lane/cts.tcl,$(LANE_PNR)/4_cts.*,$(LANE_LATE_ENV) PNR_INPUT=$<)
 
-$(LANE_PNR)/5_1_grt.odb $(LANE_PNR)/5_1_grt.def &: $(LANE_PNR)/4_cts.odb $(LANE_SETUP) flow/ccu_lane/grt.tcl $(LANE_MODES)
+$(LANE_PNR)/5_1_grt.odb $(LANE_PNR)/5_1_grt.def $(LANE_PNR)/5_1_grt.v &: $(LANE_PNR)/4_cts.odb $(LANE_SETUP) flow/ccu_lane/grt.tcl $(LANE_MODES)
 	$(call pnr_stage,ccu_lane_5_1_grt,flow/ccu_lane/grt.tcl,$(LANE_PNR)/5_1_grt.*,$(LANE_LATE_ENV) PNR_INPUT=$<)
 
-$(LANE_PNR)/5_2_route.odb $(LANE_PNR)/5_2_route.def &: $(LANE_PNR)/5_1_grt.odb $(LANE_SETUP) flow/ccu_lane/route.tcl $(LANE_MODES)
-	$(call pnr_stage,ccu_lane_5_2_route,flow/ccu_lane/route.tcl,$(LANE_PNR)/5_2_route.*,$(LANE_LATE_ENV) PNR_INPUT=$<)
+$(LANE_PNR)/5_2_route.odb $(LANE_PNR)/5_2_route.def $(LANE_PNR)/5_2_route.v &: $(LANE_PNR)/5_1_grt.odb $(LANE_SETUP) flow/ccu_lane/route.tcl $(LANE_MODES) \
+    $(PNR_ROUTE_REPAIR)
+	$(call pnr_stage,ccu_lane_5_2_route,flow/ccu_lane/route.tcl,$(LANE_PNR)/5_2_route.*,\
+	  $(LANE_LATE_ENV) PNR_INPUT=$< ROUTE_REPAIR_HOOK=$(PNR_ROUTE_REPAIR))
+
+$(LANE_PNR)/5_3_eco.odb $(LANE_PNR)/5_3_eco.def $(LANE_PNR)/5_3_eco.v &: $(LANE_PNR)/5_2_route.odb $(LANE_PNR)/5_2_route.def \
+    $(LANE_SETUP) flow/ccu_lane/eco.tcl $(LANE_MODES) scripts/check_eco.py
+	$(call pnr_stage,ccu_lane_5_3_eco,flow/ccu_lane/eco.tcl,$(LANE_PNR)/5_3_eco.*,$(LANE_LATE_ENV) PNR_INPUT=$<)
+	$(call eco_kept_check,$(LANE_PNR),ccu_lane)
 
 $(LANE_FINAL)/ccu_lane.odb $(LANE_FINAL)/ccu_lane.def $(LANE_FINAL)/ccu_lane.v $(LANE_FINAL)/ccu_lane.spef &: \
-    $(LANE_PNR)/5_2_route.odb $(LANE_SETUP) flow/ccu_lane/final.tcl $(LANE_MODES)
+    $(LANE_PNR)/5_3_eco.odb $(LANE_SETUP) flow/ccu_lane/final.tcl $(LANE_MODES)
 	$(call pnr_stage,ccu_lane_6_final,flow/ccu_lane/final.tcl,$(LANE_FINAL)/ccu_lane.*,\
 	  $(LANE_LATE_ENV) PNR_INPUT=$< PNR_FINAL=$(LANE_FINAL))
 
@@ -99,6 +114,7 @@ $(LANE_PNR)/ccu_lane_tt.lib $(LANE_PNR)/ccu_lane_ff.lib: $(LANE_PNR)/ccu_lane_%.
 place-lane: $(LANE_PNR)/3_place.def
 cts-lane: $(LANE_PNR)/4_cts.def
 route-lane: $(LANE_PNR)/5_2_route.def
+eco-lane: $(LANE_PNR)/5_3_eco.def
 final-lane: $(LANE_FINAL)/ccu_lane.def $(LANE_FINAL)/ccu_lane.gds
 views-lane: $(LANE_VIEWS)
 pnr-lane: place-lane final-lane views-lane picture-lane check-floorplan-lane
@@ -125,17 +141,24 @@ TOP_LATE_ENV = PNR_DIR=$(TOP_PNR) VIEWS_CCU_LANE=$(LANE_PNR) PNR_CORNERS="ss ff"
   SHIFT_SDC=constraints/ccu_top.shift.sdc
 TOP_MODES := $(TOP_SDC) constraints/ccu_top.shift.sdc $(LANE_PNR)/ccu_lane_ff.lib
 
-$(TOP_PNR)/4_cts.odb $(TOP_PNR)/4_cts.def &: $(TOP_PNR)/3_place_scan.odb $(TOP_SETUP) flow/ccu_top/cts.tcl $(TOP_MODES)
+$(TOP_PNR)/4_cts.odb $(TOP_PNR)/4_cts.def $(TOP_PNR)/4_cts.v &: $(TOP_PNR)/3_place_scan.odb $(TOP_SETUP) flow/ccu_top/cts.tcl $(TOP_MODES)
 	$(call pnr_stage,ccu_top_4_cts,flow/ccu_top/cts.tcl,$(TOP_PNR)/4_cts.*,$(TOP_LATE_ENV) PNR_INPUT=$<)
 
-$(TOP_PNR)/5_1_grt.odb $(TOP_PNR)/5_1_grt.def &: $(TOP_PNR)/4_cts.odb $(TOP_SETUP) flow/ccu_top/grt.tcl $(TOP_MODES)
+$(TOP_PNR)/5_1_grt.odb $(TOP_PNR)/5_1_grt.def $(TOP_PNR)/5_1_grt.v &: $(TOP_PNR)/4_cts.odb $(TOP_SETUP) flow/ccu_top/grt.tcl $(TOP_MODES)
 	$(call pnr_stage,ccu_top_5_1_grt,flow/ccu_top/grt.tcl,$(TOP_PNR)/5_1_grt.*,$(TOP_LATE_ENV) PNR_INPUT=$<)
 
-$(TOP_PNR)/5_2_route.odb $(TOP_PNR)/5_2_route.def &: $(TOP_PNR)/5_1_grt.odb $(TOP_SETUP) flow/ccu_top/route.tcl $(TOP_MODES)
-	$(call pnr_stage,ccu_top_5_2_route,flow/ccu_top/route.tcl,$(TOP_PNR)/5_2_route.*,$(TOP_LATE_ENV) PNR_INPUT=$<)
+$(TOP_PNR)/5_2_route.odb $(TOP_PNR)/5_2_route.def $(TOP_PNR)/5_2_route.v &: $(TOP_PNR)/5_1_grt.odb $(TOP_SETUP) flow/ccu_top/route.tcl $(TOP_MODES) \
+    $(PNR_ROUTE_REPAIR)
+	$(call pnr_stage,ccu_top_5_2_route,flow/ccu_top/route.tcl,$(TOP_PNR)/5_2_route.*,\
+	  $(TOP_LATE_ENV) PNR_INPUT=$< ROUTE_REPAIR_HOOK=$(PNR_ROUTE_REPAIR))
+
+$(TOP_PNR)/5_3_eco.odb $(TOP_PNR)/5_3_eco.def $(TOP_PNR)/5_3_eco.v &: $(TOP_PNR)/5_2_route.odb $(TOP_PNR)/5_2_route.def \
+    $(TOP_SETUP) flow/ccu_top/eco.tcl $(TOP_MODES) scripts/check_eco.py
+	$(call pnr_stage,ccu_top_5_3_eco,flow/ccu_top/eco.tcl,$(TOP_PNR)/5_3_eco.*,$(TOP_LATE_ENV) PNR_INPUT=$<)
+	$(call eco_kept_check,$(TOP_PNR),ccu_top)
 
 $(TOP_FINAL)/ccu_top.odb $(TOP_FINAL)/ccu_top.def $(TOP_FINAL)/ccu_top.v $(TOP_FINAL)/ccu_top.spef &: \
-    $(TOP_PNR)/5_2_route.odb $(TOP_SETUP) flow/ccu_top/final.tcl $(TOP_MODES)
+    $(TOP_PNR)/5_3_eco.odb $(TOP_SETUP) flow/ccu_top/final.tcl $(TOP_MODES)
 	$(call pnr_stage,ccu_top_6_final,flow/ccu_top/final.tcl,$(TOP_FINAL)/ccu_top.*,\
 	  $(TOP_LATE_ENV) PNR_INPUT=$< PNR_FINAL=$(TOP_FINAL))
 
@@ -150,6 +173,7 @@ $(TOP_FINAL)/ccu_top.gds: $(TOP_FINAL)/ccu_top.def $(LANE_FINAL)/ccu_lane.gds $(
 place-top: $(TOP_PNR)/3_place.def
 cts-top: $(TOP_PNR)/4_cts.def
 route-top: $(TOP_PNR)/5_2_route.def
+eco-top: $(TOP_PNR)/5_3_eco.def
 final-top: $(TOP_FINAL)/ccu_top.def $(TOP_FINAL)/ccu_top.gds
 pnr-top: place-top final-top picture-top check-floorplan-top
 
@@ -234,6 +258,63 @@ check-final-cells: $(LANE_FINAL)/ccu_lane.v $(TOP_FINAL)/ccu_top.v build/cells/a
 	python3 scripts/check_cells.py --cells $(CELLS) --max-slvt $(SLVT_LIMIT) $(addprefix --macro ,$(TOP_MACROS) ccu_lane) \
 	  --report $(TOP_FINAL)/cell_check.rpt $(TOP_FINAL)/ccu_top.v
 
+# off-list cells and SLVT share of every netlist of each level, one line each, from synthesis to the
+# final database
+LANE_STAGE_NETLISTS := synth:$(LANE_NETLIST) 3_place:$(LANE_PNR)/3_place.v 3_place_scan:$(LANE_PNR)/3_place_scan.v \
+  4_cts:$(LANE_PNR)/4_cts.v 5_1_grt:$(LANE_PNR)/5_1_grt.v 5_2_route:$(LANE_PNR)/5_2_route.v \
+  5_3_eco:$(LANE_PNR)/5_3_eco.v final:$(LANE_FINAL)/ccu_lane.v
+TOP_STAGE_NETLISTS := synth:$(TOP_NETLIST) 3_place:$(TOP_PNR)/3_place.v 3_place_scan:$(TOP_PNR)/3_place_scan.v \
+  4_cts:$(TOP_PNR)/4_cts.v 5_1_grt:$(TOP_PNR)/5_1_grt.v 5_2_route:$(TOP_PNR)/5_2_route.v \
+  5_3_eco:$(TOP_PNR)/5_3_eco.v final:$(TOP_FINAL)/ccu_top.v
+stage_netlists = $(foreach entry,$(1),$(word 2,$(subst :, ,$(entry))))
+
+# $(1) level, $(2) its macros, $(3) its stage:netlist entries
+define stage_cells
+	@for entry in $(3); do \
+	  stage=$${entry%%:*}; \
+	  python3 scripts/check_cells.py --cells $(CELLS) --max-slvt $(SLVT_LIMIT) $(addprefix --macro ,$(2)) \
+	    --summary "$$(printf '%-9s %-12s' $(1) $$stage)" --report build/stage_cells/$(1)_$$stage.rpt $${entry#*:} \
+	    || echo $(1) $$stage >> build/stage_cells/failed; \
+	done
+endef
+
+.PHONY: check-stage-cells test-stage-cells test-eco-kept
+
+check-stage-cells: $(call stage_netlists,$(LANE_STAGE_NETLISTS) $(TOP_STAGE_NETLISTS)) $(CELLS)/approved.txt \
+    scripts/check_cells.py
+	@mkdir -p build/stage_cells
+	@rm -f build/stage_cells/failed
+	$(call stage_cells,ccu_lane,$(LANE_MACROS),$(LANE_STAGE_NETLISTS))
+	$(call stage_cells,ccu_top,$(TOP_MACROS) ccu_lane,$(TOP_STAGE_NETLISTS))
+	@! test -e build/stage_cells/failed || { echo "failed: $$(paste -sd, build/stage_cells/failed)"; exit 1; }
+
+# the target must refuse the lane's ECO netlist with one cell turned to the SRAM flavour
+test-stage-cells: $(LANE_PNR)/5_3_eco.v $(CELLS)/approved.txt scripts/check_cells.py
+	@mkdir -p build/test_stage_cells
+	sed '0,/ INVx2_ASAP7_75t_L /s// INVx2_ASAP7_75t_SRAM /' $< > build/test_stage_cells/off_list.v
+	! cmp -s $< build/test_stage_cells/off_list.v
+	$(MAKE) --no-print-directory check-stage-cells TOP_STAGE_NETLISTS= \
+	  LANE_STAGE_NETLISTS="5_2_route:$(LANE_PNR)/5_2_route.v 5_3_eco:build/test_stage_cells/off_list.v" \
+	  > build/test_stage_cells/run.txt 2>&1; test $$? -ne 0
+	grep -Eq "^ccu_lane +5_2_route +cells +[0-9]+ +off-list +0 .* PASS$$" build/test_stage_cells/run.txt
+	grep -Eq "^ccu_lane +5_3_eco +cells +[0-9]+ +off-list +1 .* FAIL$$" build/test_stage_cells/run.txt
+	grep -q "^failed: ccu_lane 5_3_eco$$" build/test_stage_cells/run.txt
+	@echo "stage cell check refused the off-list cell"
+
+# The kept check must refuse a routed lane with one register turned to RVT and one piece of a clock
+# net's wiring taken away.
+test-eco-kept: $(LANE_PNR)/5_2_route.def scripts/check_eco.py
+	@mkdir -p build/test_eco_kept
+	awk '/^COMPONENTS/ { components = 1 } components && !swapped && / SDFHx[0-9]+_ASAP7_75t_L / { sub(/_ASAP7_75t_L /, "_ASAP7_75t_R "); swapped = 1 } \
+	  /^NETS/ { nets = 1 } nets && /USE CLOCK/ { clock = 1 } clock && !cut && /^ *NEW / { cut = 1; next } { print }' \
+	  $< > build/test_eco_kept/changed.def
+	! cmp -s $< build/test_eco_kept/changed.def
+	python3 scripts/check_eco.py $< build/test_eco_kept/changed.def > build/test_eco_kept/run.txt; test $$? -eq 1
+	grep -q "changed master SDFHx[0-9]*_ASAP7_75t_L -> SDFHx[0-9]*_ASAP7_75t_R" build/test_eco_kept/run.txt
+	grep -q "clock net .* changed wiring" build/test_eco_kept/run.txt
+	grep -q "^ECO KEPT FAIL" build/test_eco_kept/run.txt
+	@echo "kept check refused the changed register and clock wire"
+
 # floorplan targets and utilization of the routed levels
 check-final-floorplan: $(LANE_FINAL)/ccu_lane.def $(TOP_FINAL)/ccu_top.def scripts/check_floorplan.py
 	python3 scripts/check_floorplan.py --level ccu_lane --floorplan $(LANE_PNR)/1_floorplan.def \
@@ -258,7 +339,7 @@ test-bumps: $(TOP_FINAL)/ccu_top.def scripts/bump_sources.py
 # and the project's own checks. Every step runs, and the target fails if any of them failed.
 SIGNOFF_JOBS := 4
 OWN_CHECKS := check-insertion test-insertion check-flat-timing check-scan-lane check-scan-top check-reset-x \
-  check-final-cells check-final-floorplan check-bumps test-bumps
+  check-final-cells check-stage-cells test-stage-cells test-eco-kept check-final-floorplan check-bumps test-bumps
 
 signoff:
 	$(MAKE) --no-print-directory final-lane views-lane
