@@ -337,17 +337,21 @@ test-bumps: $(TOP_FINAL)/ccu_top.def scripts/bump_sources.py
 
 # Every level from a clean checkout to GDS, then the sign-off command on each level, one at a time,
 # and the project's own checks. Every step runs, and the target fails if any of them failed.
-SIGNOFF_JOBS := 4
+SIGNOFF_JOBS ?= 8
+# a release judges every check with the main testbench alone and allows no open item; add --record to
+# renew runs/signoff.csv
+SIGNOFF_FLAGS ?= --release
 OWN_CHECKS := check-insertion test-insertion check-flat-timing check-scan-lane check-scan-top check-reset-x \
   check-final-cells check-stage-cells test-stage-cells test-eco-kept check-final-floorplan check-bumps test-bumps
 
 signoff:
 	$(MAKE) --no-print-directory final-lane views-lane
 	$(MAKE) --no-print-directory final-top
+	$(MAKE) --no-print-directory handoff
 	@mkdir -p build/signoff
 	status=0; \
 	for level in ccu_lane ccu_top; do \
-	  signoff run signoff/$$level.toml --out build/signoff/$$level -j $(SIGNOFF_JOBS) > build/signoff/$$level.log 2>&1 || status=1; \
+	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) --out build/signoff/$$level -j $(SIGNOFF_JOBS) > build/signoff/$$level.log 2>&1 || status=1; \
 	  tail -1 build/signoff/$$level.log; \
 	done; \
 	for check in $(OWN_CHECKS); do \

@@ -7,7 +7,7 @@ top-2,ccu_top,5_1_grt (failed),0.018,0.000,0.010,13203,,,flow after CTS repair,t
 top-3,ccu_top,5_2_route (1665 violations),,,,52,1665,,router log,top_partition_abstract.rst
 top-4,ccu_top,GDS and sign-off,0.133,0.000,0.012,34,0,6249.1,sign-off,top_routed.rst
 top-5,ccu_top,GDS and sign-off (recorded),0.094,0.000,0.010,20,0,5335.0,sign-off,top_routed.rst
-top-6,ccu_top,GDS and sign-off (FAIL: ir 19.0%, port buffer, untimed lockup inputs),0.054,0.000,0.011,,0,5309.7,sign-off,top_routed.rst
+top-6,ccu_top,"GDS and sign-off (FAIL: ir 19.0%, port buffer, untimed lockup inputs)",0.054,0.000,0.011,,0,5309.7,sign-off,top_routed.rst
 lane-4,ccu_lane,GDS and sign-off (OPEN: mutants),0.095,0.000,0.016,,0,1571.2,sign-off,lane_twelve_contexts.rst
 top-7,ccu_top,GDS and sign-off --only ir (FAIL: 3.24% VDD; 5.07% VSS),0.122,0.000,0.012,17,0,,flow final report,top_bump_feed.rst
 top-8,ccu_top,GDS and sign-off --only ir (1.39% VDD; 1.35% VSS; partitions drew no current),0.122,0.000,0.012,20,0,,flow final report,top_bump_feed.rst
