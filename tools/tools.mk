@@ -23,3 +23,7 @@ SIM_TOP_RUN = $(SIM) sim --threads 2 -nospecify --top $(1)
 EQUIV_TOOL := eqcheck
 EQUIV_THREADS := 4
 EQUIV_JOB := tools/eqcheck.sh
+
+# hand-off views: the layout tool writes its name and libraries into the first lines of every LEF,
+# Liberty and SDC, and the hand-off copies leave them out
+VIEW_STAMP_STRIP := sed '1,2{/^\(\# \|\/\* \)\(generated-by\|libraries\):/d}'
