@@ -1,26 +1,147 @@
-# hand-off views of the block for chip integration, from the final layouts of both levels
+# hand-off to chip integration, from the final layouts of both levels
 
 HANDOFF := build/handoff
-TOP_VIEW_ENV = PNR_DIR=$(HANDOFF) VIEWS_CCU_LANE=$(LANE_PNR) PNR_INPUT=$(TOP_FINAL)/ccu_top.odb \
+HANDOFF_LANE := $(HANDOFF)/ccu_lane
+HANDOFF_MODES := func shift
+
+.PHONY: handoff handoff-views check-handoff-sdc test-check-handoff-sdc check-handoff-timing test-check-handoff-timing
+
+# views of the top, one corner per session, so that each view keeps its own clock-to-output
+TOP_VIEW_ENV = PNR_DIR=$(TOP_PNR) VIEWS_CCU_LANE=$(LANE_PNR) PNR_INPUT=$(TOP_FINAL)/ccu_top.odb \
   PNR_SPEF=$(TOP_FINAL)/ccu_top.spef SDC=constraints/ccu_top.func.sdc
 TOP_VIEW_INPUTS = $(TOP_FINAL)/ccu_top.odb $(TOP_FINAL)/ccu_top.spef $(TOP_SETUP) flow/ccu_top/views.tcl $(TOP_SDC)
 
-.PHONY: handoff
-
-# one corner per session, so that each view keeps its own clock-to-output
-$(HANDOFF)/ccu_top.lef $(HANDOFF)/ccu_top_ss.lib &: $(TOP_VIEW_INPUTS)
-	$(call pnr_stage,ccu_top_views_ss,flow/ccu_top/views.tcl,$(HANDOFF)/ccu_top.lef $(HANDOFF)/ccu_top_ss.lib,\
+$(TOP_PNR)/ccu_top.lef $(TOP_PNR)/ccu_top_ss.lib &: $(TOP_VIEW_INPUTS)
+	$(call pnr_stage,ccu_top_views_ss,flow/ccu_top/views.tcl,$(TOP_PNR)/ccu_top.lef $(TOP_PNR)/ccu_top_ss.lib,\
 	  $(TOP_VIEW_ENV) PNR_CORNER=ss)
 
-$(HANDOFF)/ccu_top_tt.lib $(HANDOFF)/ccu_top_ff.lib: $(HANDOFF)/ccu_top_%.lib: $(TOP_VIEW_INPUTS) $(LANE_PNR)/ccu_lane_%.lib
+$(TOP_PNR)/ccu_top_tt.lib $(TOP_PNR)/ccu_top_ff.lib: $(TOP_PNR)/ccu_top_%.lib: $(TOP_VIEW_INPUTS) $(LANE_PNR)/ccu_lane_%.lib
 	$(call pnr_stage,ccu_top_views_$*,flow/ccu_top/views.tcl,$@,$(TOP_VIEW_ENV) PNR_CORNER=$*)
 
-HANDOFF_VIEWS := $(HANDOFF)/ccu_top.lef $(foreach corner,ss tt ff,$(HANDOFF)/ccu_top_$(corner).lib)
+# SDC of each level and mode, from a session loaded as the final stage is
+$(LANE_PNR)/ccu_lane.func.sdc $(LANE_PNR)/ccu_lane.shift.sdc &: $(LANE_FINAL)/ccu_lane.odb $(LANE_FINAL)/ccu_lane.spef \
+    $(LANE_SETUP) flow/ccu_lane/sdc.tcl $(LANE_MODES)
+	$(call pnr_stage,ccu_lane_sdc,flow/ccu_lane/sdc.tcl,$(LANE_PNR)/ccu_lane.func.sdc $(LANE_PNR)/ccu_lane.shift.sdc,\
+	  $(LANE_LATE_ENV) PNR_INPUT=$(LANE_FINAL)/ccu_lane.odb PNR_SPEF=$(LANE_FINAL)/ccu_lane.spef)
 
-handoff: $(HANDOFF_VIEWS) $(TOP_FINAL)/ccu_top.gds $(LANE_FINAL)/ccu_lane.gds $(LANE_VIEWS)
-	mkdir -p $(HANDOFF)/ccu_lane $(HANDOFF)/constraints
-	cp $(TOP_FINAL)/ccu_top.gds $(TOP_FINAL)/ccu_top.v $(TOP_FINAL)/ccu_top.spef $(HANDOFF)/
-	cp $(LANE_FINAL)/ccu_lane.gds $(LANE_FINAL)/ccu_lane.v $(LANE_FINAL)/ccu_lane.spef $(LANE_VIEWS) $(HANDOFF)/ccu_lane/
-	cp constraints/*.sdc $(HANDOFF)/constraints/
-	cp scripts/yield_cells.py scripts/check_cells.py $(HANDOFF)/
-	ls -l $(HANDOFF) $(HANDOFF)/ccu_lane
+$(TOP_PNR)/ccu_top.func.sdc $(TOP_PNR)/ccu_top.shift.sdc &: $(TOP_FINAL)/ccu_top.odb $(TOP_FINAL)/ccu_top.spef \
+    $(TOP_SETUP) flow/ccu_top/sdc.tcl $(TOP_MODES)
+	$(call pnr_stage,ccu_top_sdc,flow/ccu_top/sdc.tcl,$(TOP_PNR)/ccu_top.func.sdc $(TOP_PNR)/ccu_top.shift.sdc,\
+	  $(TOP_LATE_ENV) PNR_INPUT=$(TOP_FINAL)/ccu_top.odb PNR_SPEF=$(TOP_FINAL)/ccu_top.spef)
+
+# the text views that views/ holds, and the layout, netlist and parasitics of each level
+HANDOFF_TEXT_TOP := ccu_top.lef $(foreach corner,ss tt ff,ccu_top_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),ccu_top.$(mode).sdc)
+HANDOFF_TEXT_LANE := ccu_lane.lef $(foreach corner,ss tt ff,ccu_lane_$(corner).lib) \
+  $(foreach mode,$(HANDOFF_MODES),ccu_lane.$(mode).sdc)
+HANDOFF_TEXT := $(HANDOFF_TEXT_TOP) $(addprefix ccu_lane/,$(HANDOFF_TEXT_LANE))
+HANDOFF_LAYOUT := $(addprefix $(HANDOFF)/ccu_top.,gds v spef) $(addprefix $(HANDOFF_LANE)/ccu_lane.,gds v spef)
+HANDOFF_SCRIPTS := $(HANDOFF)/scripts/yield_cells.py $(HANDOFF)/scripts/check_cells.py
+HANDOFF_FILES := $(addprefix $(HANDOFF)/,$(HANDOFF_TEXT)) $(HANDOFF_LAYOUT) $(HANDOFF_SCRIPTS) $(HANDOFF)/README.rst
+
+define copy_view
+	@mkdir -p $(@D)
+	$(VIEW_STAMP_STRIP) $< > $@
+endef
+
+$(addprefix $(HANDOFF)/,$(HANDOFF_TEXT_TOP)): $(HANDOFF)/%: $(TOP_PNR)/%
+	$(copy_view)
+
+$(addprefix $(HANDOFF_LANE)/,$(HANDOFF_TEXT_LANE)): $(HANDOFF_LANE)/%: $(LANE_PNR)/%
+	$(copy_view)
+
+$(addprefix $(HANDOFF)/ccu_top.,gds v spef): $(HANDOFF)/%: $(TOP_FINAL)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(addprefix $(HANDOFF_LANE)/ccu_lane.,gds v spef): $(HANDOFF_LANE)/%: $(LANE_FINAL)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/scripts/%.py: scripts/%.py
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/README.rst: views/README.rst
+	cp $< $@
+
+# files that an earlier hand-off left and this one no longer holds are removed
+HANDOFF_NAMES := $(HANDOFF_FILES:$(HANDOFF)/%=%)
+
+handoff: $(HANDOFF_FILES)
+	@cd $(HANDOFF) && for file in $$(find . -type f | sed 's|^\./||'); do \
+	  case " $(HANDOFF_NAMES) " in *" $$file "*) ;; *) echo "removed $$file"; rm -f $$file ;; esac; \
+	done; find . -mindepth 1 -type d -empty -delete
+	@cd $(HANDOFF) && ls -l $(HANDOFF_NAMES)
+
+# The committed views are renewed from the hand-off only by this target, so that sign-off's rebuilt
+# check sees a commit whose views differ from the ones just built.
+handoff-views: $(addprefix $(HANDOFF)/,$(HANDOFF_TEXT))
+	@mkdir -p views/ccu_lane
+	for view in $(HANDOFF_TEXT); do cp $(HANDOFF)/$$view views/$$view; done
+
+# Each hand-off SDC is read in the open timer with its level's netlist and Liberty alone, the top
+# with the partition's hand-off views.
+HANDOFF_CHECK := build/handoff_check
+LANE_ALONE_ENV = ALONE_NETLIST=$(HANDOFF_LANE)/ccu_lane.v ALONE_TOP=ccu_lane ALONE_MACROS="$(LANE_MACROS)"
+TOP_ALONE_ENV = ALONE_NETLIST=$(HANDOFF)/ccu_top.v ALONE_TOP=ccu_top ALONE_MACROS="$(TOP_MACROS)" \
+  ALONE_VIEWS="ss $(HANDOFF_LANE)/ccu_lane_ss.lib ff $(HANDOFF_LANE)/ccu_lane_ff.lib"
+
+# $(1) SDC, $(2) its level's environment, $(3) log
+check_alone = env PLATFORM_DIR=$(PLATFORM_DIR) ALONE_SDC=$(1) $(2) $(FLAT_TIMER) scripts/check_sdc_alone.tcl > $(3) 2>&1 \
+  || status=1; grep -E "^(ccu_|FAIL|SDC ALONE|Error)" $(3) || { tail -5 $(3); status=1; };
+
+check-handoff-sdc: $(HANDOFF_FILES) scripts/check_sdc_alone.tcl
+	@mkdir -p $(HANDOFF_CHECK)
+	status=0; $(foreach mode,$(HANDOFF_MODES),\
+	  $(call check_alone,$(HANDOFF_LANE)/ccu_lane.$(mode).sdc,$(LANE_ALONE_ENV),$(HANDOFF_CHECK)/alone_lane_$(mode).log) \
+	  $(call check_alone,$(HANDOFF)/ccu_top.$(mode).sdc,$(TOP_ALONE_ENV),$(HANDOFF_CHECK)/alone_top_$(mode).log)) \
+	exit $$status
+
+# the check must refuse the project's own SDC, which sources the helper, and a port that the netlist lacks
+test-check-handoff-sdc: $(HANDOFF_FILES) scripts/check_sdc_alone.tcl
+	@mkdir -p $(HANDOFF_CHECK)/tests
+	env PLATFORM_DIR=$(PLATFORM_DIR) ALONE_SDC=constraints/ccu_lane.func.sdc $(LANE_ALONE_ENV) $(FLAT_TIMER) \
+	  scripts/check_sdc_alone.tcl > $(HANDOFF_CHECK)/tests/sourced.log 2>&1; test $$? -eq 1
+	grep "^FAIL a source command" $(HANDOFF_CHECK)/tests/sourced.log
+	sed 's/get_ports {scan_en}/get_ports {scan_enable}/' $(HANDOFF_LANE)/ccu_lane.func.sdc > $(HANDOFF_CHECK)/tests/ccu_lane.func.sdc
+	! cmp -s $(HANDOFF_LANE)/ccu_lane.func.sdc $(HANDOFF_CHECK)/tests/ccu_lane.func.sdc
+	env PLATFORM_DIR=$(PLATFORM_DIR) ALONE_SDC=$(HANDOFF_CHECK)/tests/ccu_lane.func.sdc $(LANE_ALONE_ENV) $(FLAT_TIMER) \
+	  scripts/check_sdc_alone.tcl > $(HANDOFF_CHECK)/tests/renamed.log 2>&1; test $$? -eq 1
+	grep "^FAIL read_sdc: .*scan_enable" $(HANDOFF_CHECK)/tests/renamed.log
+	@echo "standalone SDC check refused the sourced helper and the unknown port"
+
+# Flat timing of the hand-off folder alone, run inside it, against that of the build tree. The logs
+# keep the timer's exit status, and the comparison fails on any figure that differs or is missing.
+HANDOFF_FLAT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLAT_TOP_NETLIST=ccu_top.v FLAT_TOP_SPEF=ccu_top.spef \
+  FLAT_PARTITION="ccu_lane ccu_lane/ccu_lane.v ccu_lane/ccu_lane.spef"
+HANDOFF_FLAT_INPUTS := $(HANDOFF_LAYOUT) scripts/flat_timing.tcl scripts/flat_design.tcl
+HANDOFF_FLAT_BUILD := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECK)/build_$(mode).log)
+HANDOFF_FLAT_HANDOFF := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECK)/handoff_$(mode).log)
+
+$(HANDOFF_FLAT_BUILD): $(HANDOFF_CHECK)/build_%.log: $(FLAT_INPUTS) scripts/flat_timing.tcl constraints/ccu_top.%.sdc $(TOP_SDC)
+	@mkdir -p $(@D)
+	env $(FLAT_ENV) FLAT_SDC=constraints/ccu_top.$*.sdc $(FLAT_TIMER) scripts/flat_timing.tcl > $@ 2>&1; echo "exit $$?" >> $@
+
+$(HANDOFF_FLAT_HANDOFF): $(HANDOFF_CHECK)/handoff_%.log: $(HANDOFF)/ccu_top.%.sdc $(HANDOFF_FLAT_INPUTS)
+	@mkdir -p $(@D)
+	cd $(HANDOFF) && env $(HANDOFF_FLAT_ENV) FLAT_SDC=ccu_top.$*.sdc $(FLAT_TIMER) $(abspath scripts/flat_timing.tcl) \
+	  > $(abspath $@) 2>&1; echo "exit $$?" >> $@
+
+check-handoff-timing: $(HANDOFF_FLAT_BUILD) $(HANDOFF_FLAT_HANDOFF) scripts/compare_flat_timing.py
+	set -o pipefail; python3 scripts/compare_flat_timing.py --names "build tree" "hand-off" \
+	  --reference $(HANDOFF_FLAT_BUILD) --candidate $(HANDOFF_FLAT_HANDOFF) | tee $(HANDOFF_CHECK)/comparison.txt
+
+# the comparison must refuse the hand-off's func SDC with clk_core at 1.2 ns
+HANDOFF_PERIOD_SDC := $(HANDOFF_CHECK)/tests/period/ccu_top.func.sdc
+
+test-check-handoff-timing: $(HANDOFF_CHECK)/handoff_func.log $(HANDOFF_FLAT_INPUTS) scripts/compare_flat_timing.py
+	@mkdir -p $(dir $(HANDOFF_PERIOD_SDC))
+	sed 's/^create_clock -name clk_core -period 1250.0000 /create_clock -name clk_core -period 1200.0000 /' \
+	  $(HANDOFF)/ccu_top.func.sdc > $(HANDOFF_PERIOD_SDC)
+	! cmp -s $(HANDOFF)/ccu_top.func.sdc $(HANDOFF_PERIOD_SDC)
+	cd $(HANDOFF) && env $(HANDOFF_FLAT_ENV) FLAT_SDC=$(abspath $(HANDOFF_PERIOD_SDC)) $(FLAT_TIMER) \
+	  $(abspath scripts/flat_timing.tcl) > $(abspath $(HANDOFF_CHECK)/tests/period.log) 2>&1; true
+	python3 scripts/compare_flat_timing.py --names "hand-off" "period 1.2 ns" --reference $(HANDOFF_CHECK)/handoff_func.log \
+	  --candidate $(HANDOFF_CHECK)/tests/period.log > $(HANDOFF_CHECK)/tests/period.txt; test $$? -eq 1
+	grep "^FAIL func ss setup" $(HANDOFF_CHECK)/tests/period.txt
+	@echo "flat timing comparison refused the 1.2 ns period"
