@@ -125,7 +125,7 @@ $(HANDOFF_FLAT_BUILD): $(HANDOFF_CHECK)/build_%.log: $(FLAT_INPUTS) scripts/flat
 $(HANDOFF_FLAT_HANDOFF): $(HANDOFF_CHECK)/handoff_%.log: $(HANDOFF)/ccu_top.%.sdc $(HANDOFF_FLAT_INPUTS)
 	@mkdir -p $(@D)
 	cd $(HANDOFF) && env $(HANDOFF_FLAT_ENV) FLAT_SDC=ccu_top.$*.sdc $(FLAT_TIMER) $(abspath scripts/flat_timing.tcl) \
-	  > $(abspath $@) 2>&1; echo "exit $$?" >> $@
+	  > $(abspath $@) 2>&1; echo "exit $$?" >> $(abspath $@)
 
 check-handoff-timing: $(HANDOFF_FLAT_BUILD) $(HANDOFF_FLAT_HANDOFF) scripts/compare_flat_timing.py
 	set -o pipefail; python3 scripts/compare_flat_timing.py --names "build tree" "hand-off" \
