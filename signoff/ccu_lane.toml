@@ -54,3 +54,28 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 what = "unread_input"
 names = ["ctl_base[0]", "ctl_base[1]", "ctl_base[2]", "ctl_base[3]", "ctl_base[4]", "ctl_base[5]", "ctl_base[6]", "ctl_base[7]", "ctl_base[8]", "ctl_base[9]", "ctl_base[10]", "ctl_base[11]"]
 reason = "VERTEX_BASE is a multiple of 4096, so bits 11 to 0 of the tile base are zero and the partition reads only bits 31 to 12"
+
+# hand-off views, committed under views/ by make handoff-views
+[[rebuilt]]
+committed = "views/ccu_lane/ccu_lane.lef"
+built = "build/handoff/ccu_lane/ccu_lane.lef"
+
+[[rebuilt]]
+committed = "views/ccu_lane/ccu_lane_ss.lib"
+built = "build/handoff/ccu_lane/ccu_lane_ss.lib"
+
+[[rebuilt]]
+committed = "views/ccu_lane/ccu_lane_tt.lib"
+built = "build/handoff/ccu_lane/ccu_lane_tt.lib"
+
+[[rebuilt]]
+committed = "views/ccu_lane/ccu_lane_ff.lib"
+built = "build/handoff/ccu_lane/ccu_lane_ff.lib"
+
+[[rebuilt]]
+committed = "views/ccu_lane/ccu_lane.func.sdc"
+built = "build/handoff/ccu_lane/ccu_lane.func.sdc"
+
+[[rebuilt]]
+committed = "views/ccu_lane/ccu_lane.shift.sdc"
+built = "build/handoff/ccu_lane/ccu_lane.shift.sdc"

@@ -94,3 +94,28 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches, one ahead of each partition on every top chain, hold the last top flop's value for half a cycle so that the chain survives the skew between the top and the partition"
+
+# hand-off views, committed under views/ by make handoff-views
+[[rebuilt]]
+committed = "views/ccu_top.lef"
+built = "build/handoff/ccu_top.lef"
+
+[[rebuilt]]
+committed = "views/ccu_top_ss.lib"
+built = "build/handoff/ccu_top_ss.lib"
+
+[[rebuilt]]
+committed = "views/ccu_top_tt.lib"
+built = "build/handoff/ccu_top_tt.lib"
+
+[[rebuilt]]
+committed = "views/ccu_top_ff.lib"
+built = "build/handoff/ccu_top_ff.lib"
+
+[[rebuilt]]
+committed = "views/ccu_top.func.sdc"
+built = "build/handoff/ccu_top.func.sdc"
+
+[[rebuilt]]
+committed = "views/ccu_top.shift.sdc"
+built = "build/handoff/ccu_top.shift.sdc"
