@@ -118,9 +118,9 @@ HANDOFF_FLAT_INPUTS := $(HANDOFF_LAYOUT) scripts/flat_timing.tcl scripts/flat_de
 HANDOFF_FLAT_BUILD := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECK)/build_$(mode).log)
 HANDOFF_FLAT_HANDOFF := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECK)/handoff_$(mode).log)
 
-$(HANDOFF_FLAT_BUILD): $(HANDOFF_CHECK)/build_%.log: $(FLAT_INPUTS) scripts/flat_timing.tcl constraints/ccu_top.%.sdc $(TOP_SDC)
+$(HANDOFF_FLAT_BUILD): $(HANDOFF_CHECK)/build_%.log: $(FLAT_INPUTS) scripts/flat_timing.tcl $(TOP_PNR)/ccu_top.%.sdc
 	@mkdir -p $(@D)
-	env $(FLAT_ENV) FLAT_SDC=constraints/ccu_top.$*.sdc $(FLAT_TIMER) scripts/flat_timing.tcl > $@ 2>&1; echo "exit $$?" >> $@
+	env $(FLAT_ENV) FLAT_SDC=$(TOP_PNR)/ccu_top.$*.sdc $(FLAT_TIMER) scripts/flat_timing.tcl > $@ 2>&1; echo "exit $$?" >> $@
 
 $(HANDOFF_FLAT_HANDOFF): $(HANDOFF_CHECK)/handoff_%.log: $(HANDOFF)/ccu_top.%.sdc $(HANDOFF_FLAT_INPUTS)
 	@mkdir -p $(@D)

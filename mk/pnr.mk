@@ -243,10 +243,13 @@ test-insertion: $(FLAT_INPUTS) scripts/clock_insertion.tcl
 	grep "^FAIL .*over 300.0" $(FLAT)/insertion_300.log | head -2
 	@echo "insertion check refused the 300 ps limit"
 
-check-flat-timing: $(FLAT_INPUTS) scripts/flat_timing.tcl
+# The top's SDC as its final session resolved it: port budgets count from the register that the
+# top's own session picks as latency reference, as an integrator's timer with the partition's
+# abstract must. Read flat, the project's SDC would pick a partition register instead.
+check-flat-timing: $(FLAT_INPUTS) scripts/flat_timing.tcl $(TOP_PNR)/ccu_top.func.sdc $(TOP_PNR)/ccu_top.shift.sdc
 	@mkdir -p $(FLAT)
 	status=0; for mode in func shift; do \
-	  env $(FLAT_ENV) FLAT_SDC=constraints/ccu_top.$$mode.sdc $(FLAT_TIMER) scripts/flat_timing.tcl > $(FLAT)/timing_$$mode.log 2>&1 \
+	  env $(FLAT_ENV) FLAT_SDC=$(TOP_PNR)/ccu_top.$$mode.sdc $(FLAT_TIMER) scripts/flat_timing.tcl > $(FLAT)/timing_$$mode.log 2>&1 \
 	    || status=1; \
 	  grep -E "^ccu_top|^FLAT|^FAIL|^Error" $(FLAT)/timing_$$mode.log; \
 	done; exit $$status

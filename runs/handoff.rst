@@ -78,6 +78,17 @@ SS, so every session resolves its own reference and the figures of each stand on
 SDC. The hand-off SDC fixes the reference of the final session, and an integrator's flat run gives
 the hand-off column.
 
+The flat check of the build tree (``make check-flat-timing``) and the build-tree side of this
+comparison now read the top's SDC as its final session wrote it (``build/ccu_top/pnr/ccu_top.*.sdc``),
+because a timer that sees the partitions through their abstract can only count from a top register.
+That reference is 6.3 ps later at SS, so it is the stricter of the two. On the build of 2026-12-23
+(the layouts of ``lane-6`` and ``top-13`` with the ECO stage, which changed nothing) every figure then
+agrees::
+
+   func   ss     setup           120.20 / 0.00          120.20 / 0.00  yes
+   func   ff     setup           294.07 / 0.00          294.07 / 0.00  yes
+   FLAT TIMING COMPARISON PASS
+
 ``make test-check-handoff-timing`` showed the comparison refusing the hand-off func SDC with
 ``clk_core`` at 1.2 ns (``FAIL func ss setup: 120.20 / 0.00 against 70.20 / 0.00 ps``), compared with
 the hand-off's own run so that only the period differs.
@@ -96,9 +107,8 @@ and the period of ``views/ccu_top.func.sdc`` changed, each failed 1 of 6::
 Open and unchecked
 ------------------
 
-* Functional setup of the flat run differs between the build tree and the hand-off, as above, and
-  ``check-handoff-timing`` fails. Either the flat check reads the resolved SDC of the top, or the
-  recorded flat figures (+126.5 and +296.2 ps) are read as those of the project's SDC alone.
+* The flat figures recorded before (+126.5 ps at SS and +296.2 ps at FF in functional setup) are those
+  of the project's SDC read flat. They are replaced by +120.2 and +294.1 ps from the resolved SDC.
 * The hand-off SDC sets the port drivers with ``-library asap7sc7p5t_INVBUF_LVT_SS_nldm_211120``, so a
   timer must have the kit's SS library of that name loaded.
 * The SRAMs are boxes in both GDS files, and no SRAM layout or Liberty goes with the hand-off. The
