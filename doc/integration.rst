@@ -1,0 +1,535 @@
+Chard-CCU integration
+=====================
+
+Chard-CCU is delivered as the hard block ``ccu_top``, which contains four placed copies of the
+hardened partition ``ccu_lane``. The chip sees ``ccu_top`` alone. It connects the block's pins at
+its edges, feeds its supply through bumps on its M9 straps, clocks it with ``clk_core`` (800 MHz)
+and ``clk_fab`` (1.0 GHz), and times it with the views and constraints listed under Hand-off files.
+Ports, packets and the reset behaviour at the pins are given in the interface document (Chard-CCU
+interface). This manual gives what the chip needs beyond them.
+
+Figures name the run that made them: the whole sign-off runs ``lane-6`` and ``top-13`` of
+``runs/runs.csv``, or the reading of the hand-off views and ports recorded in
+``runs/top_ports.rst``. The SRAM macros have typical Liberty only, and timing derates them by 10%
+at every corner. Every timing figure in this manual rests on those views and is an estimate, and
+so are power and static drop, which rest on the macro powers that the specification states.
+
+Outline and orientation
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Size (um)
+     - Origin and orientation
+     - From
+   * - ``ccu_top``
+     - 341.28 x 170.64
+     - origin at the south-west corner, R0 as delivered
+     - floorplan of ``top-13``
+   * - ``ccu_lane``
+     - 49.68 x 105.84
+     - four instances in ``ccu_top``, each R0
+     - floorplan of ``lane-6`` and ``top-13``
+
+The block was built and signed off in R0 only. Its signal pins lie on M3 on the south and north
+edges and on M4 on the west edge. MX, MY and R180 keep each pin on a layer of its own track
+direction, and a rotation by 90 degrees does not, so it must not be used. Edges in this manual are
+those of R0.
+
+.. figure:: images/ccu_top.png
+   :width: 600
+   :alt: final layout of ccu_top, cells and macros only
+
+   Final layout of ``top-13``, north up. The four partitions stand in a row, the top's logic with
+   the staging and histogram RAMs lies in the south band, and the ``clk_fab`` logic in a band on
+   the north edge.
+
+The partitions stand 10.044 um apart, and their lower edges lie at y = 49.68 um. The channels
+between them, and the strips of 56.16 um (west) and 56.27 um (east) beside the outer two, hold no
+cell. The top routes over the partitions on M6 and M7 only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Lower-left corner (um)
+     - Orientation
+     - Pins
+   * - ``g_lane[0].u_lane``
+     - 56.160, 49.680
+     - R0
+     - south edge, M3
+   * - ``g_lane[1].u_lane``
+     - 115.884, 49.680
+     - R0
+     - south edge, M3
+   * - ``g_lane[2].u_lane``
+     - 175.608, 49.680
+     - R0
+     - south edge, M3
+   * - ``g_lane[3].u_lane``
+     - 235.332, 49.680
+     - R0
+     - south edge, M3
+
+The staging RAMs (``fakeregfile_64x64``) stand on the south edge between x = 24.1 and 109.8 um,
+and the histogram table (``fakeram_256x64``) at x = 245.4 um.
+
+Pins
+----
+
+``ccu_top`` has 545 signal pins (``runs/top_ports.rst``). Each pin on the south and north edges is
+an M3 shape 0.018 um wide and 0.037 um deep. Each scan pin on the west edge is an M4 shape
+0.084 um deep and 0.024 um high. Positions are the pin centres along the edge, from the
+south-west corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Position (um)
+   * - south
+     - M3
+     - ``edge_data[255:0]``, ``edge_valid``, ``edge_ready``
+     - x = 15.06 to 118.45
+   * - south
+     - M3
+     - ``clk_core``, ``rst_core_n``
+     - x = 168.705 and 172.593
+   * - south
+     - M3
+     - ``label_ready``, ``label_valid``, ``label_data[127:0]``
+     - x = 198.30 to 273.54
+   * - north
+     - M3
+     - ``clk_fab``, ``rst_fab_n``
+     - x = 182.385 and 190.305
+   * - north
+     - M3
+     - ``fab_in_*``, ``fab_out_*`` (134 pins)
+     - x = 120.97 to 218.31
+   * - west
+     - M4
+     - ``scan_en``, ``scan_in[8:0]``, ``scan_out[8:0]``
+     - y = 0.88 to 47.63
+
+The south edge holds 390 pins and the north edge 136. The east edge has none. The LEF gives the
+exact shape of every pin. Every stream and fabric port meets a buffer inside the block. Each port
+was signed off with a BUFx4_ASAP7_75t_L driver and a 10 fF load.
+
+Routing layers and keep-outs
+----------------------------
+
+``ccu_top`` routes signals on M2 to M7 and carries its supply mesh on M8 and M9, which hold no
+signal. The partitions route on M2 to M5. The LEF of ``ccu_top`` obstructs M1 to M9 over the whole
+outline, so the chip must route no wire across the block on any layer. Signals reach the pins from
+outside the outline, on M3 at the south and north edges and on M4 at the west edge. The block's M8
+and M9 straps reach its edges, so the chip's own M8 and M9 mesh must stay outside the outline.
+
+Supplies and bumps
+------------------
+
+The block has one supply pair, VDD and VSS, with no power domain or switch. The views are
+characterized at 0.63 V (SS), 0.70 V (TT) and 0.77 V (FF), and drop is given against 0.70 V. Inside, the partitions' M5 straps
+(0.312 um wide at 5.4 um) are their supply pins, which the top's M6 straps (0.576 um) cross. The
+top adds M7 straps and the M8 and M9 straps, each 2 um wide at 5.4 um per rail.
+
+The LEF gives VDD and VSS only as the ends of their straps at the die edge. The chip feeds the
+block through bumps on the M9 straps in the pattern below, which ``scripts/bump_sources.py`` writes
+from the final DEF into ``signoff/ccu_top.bumps.toml``. ``make check-bumps`` compares the two, and
+it matched on the final layout of ``top-13`` (``runs/top_ports.rst``). The bump positions must be
+taken from that file, because the abstract does not show the straps under them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Pads
+     - Pad centres, x (um)
+     - Pad centres, y (um)
+   * - VDD
+     - 32
+     - 4.7 to 307.1 in steps of 43.2
+     - 9.72, 52.92, 96.12, 139.32
+   * - VSS
+     - 32
+     - 23.6 to 326.0 in steps of 43.2
+     - 31.32, 74.52, 117.72, 160.92
+
+Each pad is 16 um square and centred on an M9 strap of its own net. The two rails form a
+checkerboard whose nearest pads are 28.7 um apart. The drop analysis feeds each pad at nine points
+2 um apart along the strap's centre line, 288 points a rail.
+
+The specification shares the 3% static drop between the levels, because their drops add: 1% in
+the partition and 2% in the top (Chard-CCU specification, Power grid). The analysis takes the bumps
+as ideal supplies, so the drop in the package and the chip's bump network is not included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - VDD
+     - VSS
+     - Run
+   * - ``ccu_lane``
+     - 1%
+     - 0.25% (1.75 mV)
+     - 0.29% (2.04 mV)
+     - ``lane-6``
+   * - ``ccu_top``
+     - 2%
+     - 1.13% (7.93 mV)
+     - 1.01% (7.06 mV)
+     - ``top-13``
+   * - both levels
+     - 3%
+     - 1.38%
+     - 1.30%
+     - ``lane-6``, ``top-13``
+
+The partition's drop is read with ideal supplies on its ten M5 pins of each rail. The top's is read
+from the bumps with each partition drawing the 15.57 mW of ``lane-6``. The whole block draws
+93.0 mW in the sustained workload at TT (``top-13``). These figures are estimates, because the
+macro powers are stated, not characterized.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk_core``
+     - south, x = 168.705 um
+     - 1.25 ns (func), 10 ns (shift)
+     - 37.5 ps (func), 300 ps (shift)
+     - 10 ps
+   * - ``clk_fab``
+     - north, x = 182.385 um
+     - 1.0 ns (func), 10 ns (shift)
+     - 30 ps (func), 300 ps (shift)
+     - 10 ps
+
+The clocks are asynchronous to each other. Only the fabric FIFOs' Gray pointers and the reset
+synchronizers cross between them, each bounded to 1.0 ns without clock latency.
+
+The memory streamer, on the edge and label streams, and the fabric neighbours balance their trees
+to 595 ps on the chip's clock spine. Both clocks of the block are built to the same insertion
+target, so that every port register stands just ahead of that figure at SS. A chain of BUFx4
+delay buffers at each clock pin (11 on ``clk_core``, 15 on ``clk_fab``) makes up what the trees
+leave. The insertion check also bounds the port registers from below at 495 ps at SS.
+
+Latency at the port registers is given midway between the early and late arrival, as the port
+budgets count it (``runs/top_ports.rst``, on the final netlists of ``top-13``, estimates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port registers
+     - SS, midway (ps)
+     - SS, late (ps)
+     - FF, midway (ps)
+     - FF, late (ps)
+   * - ``clk_core``
+     - edge stream, 293
+     - 510.9 to 520.5
+     - 544.2 to 556.2
+     - 298.3 to 306.6
+     - 317.5 to 326.6
+   * - ``clk_core``
+     - label stream, 1,045
+     - 501.1 to 518.3
+     - 533.5 to 553.1
+     - 286.7 to 302.3
+     - 304.7 to 322.3
+   * - ``clk_fab``
+     - fabric port, 145
+     - 517.7 to 521.3
+     - 549.6 to 553.7
+     - 298.0 to 301.8
+     - 315.8 to 320.3
+
+At SS the port registers of ``clk_core`` stand 74.5 to 93.9 ps ahead of 595 ps, and those of
+``clk_fab`` 73.7 to 77.3 ps. Over all sinks, partition registers and SRAM clock pins included, the
+latest arrival is 558.3 ps at SS and 329.7 ps at FF for ``clk_core``, with a skew of 48.8 and
+33.4 ps, and 560.7 and 331.9 ps for ``clk_fab``, with a skew of 7.9 and 13.4 ps (``make
+check-insertion``, ``top-13``). Sign-off reads the mean arrival over each clock's registers as
+510.9 ps (SS) and 303.2 ps (FF) for ``clk_core``, and 520.9 and 312.0 ps for ``clk_fab``
+(``top-13``). The latency of the neighbours at FF is not known here, so the gap at FF was not
+measured.
+
+Port budgets
+~~~~~~~~~~~~
+
+Each budget is the external delay at the port, counted from the block's mean clock arrival at its
+registers. It holds in both directions of a stream, its ready included. Every minimum delay is
+0 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - func
+     - shift
+   * - ``edge_*``
+     - ``clk_core``
+     - 500 ps
+     - 4.0 ns
+   * - ``label_*``
+     - ``clk_core``
+     - 625 ps
+     - 4.0 ns
+   * - ``fab_*``
+     - ``clk_fab``
+     - 450 ps
+     - 4.0 ns
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``
+     - ``clk_core``
+     - 500 ps
+     - 4.0 ns
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - ``clk_fab``
+     - 400 ps
+     - 4.0 ns
+   * - ``rst_core_n``, ``rst_fab_n``
+     - none
+     - at most 1.0 ns to the synchronizers, no hold check
+     - as func
+
+Slack left inside the block beyond each budget, flat across the levels (``runs/top_ports.rst``,
+estimates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Interface
+     - Setup at SS, in / out (ps)
+     - Hold at FF, in / out (ps)
+   * - func
+     - edge
+     - 217.9 / 313.7
+     - 32.9 / 107.7
+   * - func
+     - label
+     - 126.5 / 145.9
+     - 37.0 / 51.4
+   * - func
+     - fabric
+     - 126.7 / 223.8
+     - 18.1 / 48.5
+   * - shift
+     - edge, label, fabric
+     - 5,202.6 or more
+     - 13.4 (``fab_in_data``) or more
+   * - shift
+     - scan
+     - 5,350.4 / 4,971.8
+     - 46.2 / 224.9
+
+Because the budgets count from the block's mean arrival, a neighbour whose clock reaches its
+registers later than the block's must count the difference in its share. At SS a neighbour at
+595 ps stands 84.1 ps after the mean of ``clk_core`` and 74.1 ps after that of ``clk_fab``. That
+delays the neighbour's launch into the block, which the input setup slack covers (126.5 ps and
+126.7 ps at the least), and its capture of the block's outputs, which the output hold slack at SS
+covers (121.1 ps for labels, 120.6 ps for the fabric port and 225.5 ps for ``edge_ready``). At FF
+the output hold slack is 51.4 ps for labels and 48.5 ps for the fabric port, so a neighbour clock
+more than 48.5 ps behind the block's mean at FF needs hold repair on the chip's side.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_fab_n`` are active low and may be asserted at any time, each
+independently of the other. Each must stay asserted for at least 20 ns with both clocks running,
+because every register other than the synchronizer stages has a synchronous reset and the
+synchronizer stages have none. The four-state check holds both resets for 20 ns and finds no unknown
+control output after them (``make check-reset-x``), and a 2 ns reset fails it (``make
+test-reset-x``).
+
+Each reset is synchronized into both clocks by two-stage synchronizers, on assertion and on
+release. In each domain the order is the same: the port closes, the logic enters reset one cycle
+later, and on release the logic leaves reset before the port opens. The partitions' reset is a
+register driven by the core reset, so the partitions enter and leave reset one ``clk_core`` cycle
+after the top's core logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Core logic, partitions and stream ports
+     - Fabric FIFOs
+     - Fabric logic and ports
+   * - ``rst_core_n`` alone
+     - Reset. The job is aborted, and ``MALFORMED`` and ``REJECTED`` are cleared.
+     - Both sides are cleared.
+     - The ports close while the FIFOs clear. The logic keeps running and keeps packet framing,
+       and an open output packet is closed with one ABORT beat.
+   * - ``rst_fab_n`` alone
+     - Not reset. A running job goes on, and the core-side decoder and encoder are aborted.
+     - Both sides are cleared.
+     - Reset. A DONE packet still in the FIFO is lost, and one that was due is sent afterwards.
+   * - both
+     - Reset.
+     - Both sides are cleared.
+     - Reset. The block starts idle with every counter 0.
+
+``edge_ready`` and ``label_valid`` close at the second or third ``clk_core`` edge after the
+assertion, and ``fab_in_ready`` and ``fab_out_valid`` at the second or third ``clk_fab`` edge after
+either reset asserts. After the release the core ports open about four ``clk_core`` cycles later
+and the fabric ports about seven ``clk_fab`` cycles later. Each side of a fabric FIFO clears its
+pointers only after the other side has closed, and neither side reopens before both have cleared.
+
+Scan and test mode
+------------------
+
+Test mode is entered with ``scan_en`` at 1. It selects the scan path of every scanned register,
+opens every clock gate through its test enable, and lets the scan outputs and the partitions' scan
+inputs pass, which are held at 0 in func mode. Both clocks shift at 100 MHz (10 ns). The shift
+check drives both clocks from one 100 MHz source with both resets asserted and ``scan_en`` at 1.
+While ``scan_en`` is 1 the stream and fabric outputs follow the scanned port registers, so the
+neighbours must ignore them.
+
+Every register is scanned except the 44 synchronizer stages of the top. The kit's scan flop has
+only an inverted output, so a chain of an odd number of flops inverts. Chains 0 to 7 run through a
+segment of the top's ``clk_core`` registers and then through chain k of each partition from west
+to east. A lockup latch (DLLx1_ASAP7_75t_L on ``clk_core``, open while the clock is low) stands
+ahead of each partition on each of these chains, 32 in all. Chain 8 holds the ``clk_fab``
+registers, so no chain crosses clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Top registers
+     - Partition registers
+     - Length
+     - Inverts
+   * - 0 to 2
+     - ``clk_core``
+     - 837
+     - 4 x 215
+     - 1,697
+     - yes
+   * - 3 to 6
+     - ``clk_core``
+     - 838
+     - 4 x 215
+     - 1,698
+     - no
+   * - 7
+     - ``clk_core``
+     - 838
+     - 4 x 214
+     - 1,694
+     - no
+   * - 8
+     - ``clk_fab``
+     - 676
+     -
+     - 676
+     - no
+
+The lengths are those of the shift simulation on the final netlists of ``top-13`` (``make
+check-scan-top``), which passed with every register in place. A full load takes 1,698 shift
+cycles, 17 us at 100 MHz. No capture pattern was generated or simulated, and fault coverage was not
+measured.
+
+SRAM views
+----------
+
+``fakeram7_256x32`` (in each partition), ``fakeregfile_64x64`` and ``fakeram_256x64`` have
+typical Liberty only. Timing reads that view at SS and FF with derates of 0.90 and 1.10, so the
+Liberty views of both levels, the slack, the insertion and port latency figures and the port
+slack in this manual are estimates. The macros have no layout. They are empty cells of those names
+in the GDS and black boxes in DRC and LVS, so the chip must merge their layout and check them
+with it.
+
+Hand-off files
+--------------
+
+``make handoff`` builds every file below into ``build/handoff/`` from the final layouts, rebuilding
+any stage whose inputs have changed. The released set is built from the commit named here:
+
+release 1.0: commit to be named at release
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+     - Built by
+   * - ``ccu_top.gds``
+     - final layout of the top with the four partitions merged from ``ccu_lane.gds`` and the SRAMs
+       as empty cells
+     - ``make final-top`` (``scripts/stream_gds.py`` on the final DEF)
+   * - ``ccu_top.lef``
+     - abstract: outline, pins, supply strap ends, obstructions on M1 to M9
+     - ``make handoff`` (``flow/ccu_top/views.tcl`` at SS)
+   * - ``ccu_top_ss.lib``, ``ccu_top_tt.lib``, ``ccu_top_ff.lib``
+     - timing model of the top at each corner, from its routed netlist and parasitics and the
+       partition's view of the same corner, func mode, propagated clocks
+     - ``make handoff`` (``flow/ccu_top/views.tcl``, one session a corner)
+   * - ``ccu_top.v``, ``ccu_top.spef``
+     - final netlist of the top, with ``ccu_lane`` as an instantiated block, and its parasitics
+     - ``make final-top`` (``flow/ccu_top/final.tcl``)
+   * - ``ccu_lane/ccu_lane.gds``
+     - final layout of the partition with the banks as empty cells
+     - ``make final-lane`` (``scripts/stream_gds.py``)
+   * - ``ccu_lane/ccu_lane.lef``
+     - abstract of the partition, obstructions on M1 to M5
+     - ``make views-lane`` (``flow/ccu_lane/views.tcl`` at SS)
+   * - ``ccu_lane/ccu_lane_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing model of the partition at each corner, written with ``scan_en`` free
+     - ``make views-lane`` (``flow/ccu_lane/views.tcl``, one session a corner)
+   * - ``ccu_lane/ccu_lane.v``, ``ccu_lane/ccu_lane.spef``
+     - final netlist of the partition and its parasitics
+     - ``make final-lane`` (``flow/ccu_lane/final.tcl``)
+   * - ``constraints/<level>.<mode>.sdc``
+     - stand-alone SDC of ``ccu_lane`` and ``ccu_top`` in ``func`` and ``shift``, whose text is
+       also committed under ``views/``
+     - ``make handoff``
+   * - ``yield_cells.py``, ``check_cells.py``
+     - the cell-list script and the netlist check, copied from ``scripts/``
+     - ``make handoff``
+
+``yield_cells.py --out DIR`` builds the yield-approved list from the kit's Liberty files
+(``approved.txt``, ``dont_use.txt``, ``physical.txt``). ``check_cells.py --cells DIR --max-slvt 32
+--macro NAME NETLIST`` fails on any off-list cell or an SLVT share over 32%. On the final netlist
+of the top it finds no off-list cell and 2.5% SLVT (``top-13``).
+
+For flat timing the chip reads ``ccu_top.v`` with ``ccu_lane.v``, and each partition's SPEF at its
+four instances, as ``scripts/flat_design.tcl`` does. The Liberty of ``ccu_top`` is written in func
+mode, so ``scan_en`` and ``scan_out`` have no arc in it, and shift timing of the block must be read
+from the netlists and SPEF with the shift constraints. The view writer leaves out path exceptions
+with ``-through`` or ``-to``, so the model may be too tight on the clock crossings.
+
+Known limits
+------------
+
+- Finds do not halve paths, because a late halving write could raise a parent that a compress
+  write had lowered (Chard-CCU specification, Function). A graph whose sampled forest holds long
+  chains takes time quadratic in the chain length: a path of 2,036 vertices took over a million
+  cycles. The workload of the requirement takes 25,441 cycles (``top-13``).
+- The top's static drop is read with each partition's current entered along the row through its
+  centre and leaving through the nearest M6 crossings, which is pessimistic
+  (``runs/top_bump_feed.rst``). Current density is not checked by sign-off and was not checked.
+- Power, static drop and every timing figure rest on stated macro powers and typical-only SRAM
+  views and are estimates. The SRAMs have no layout to check.
+- The kit has no antenna rules, so antennas were not checked.
+- The abstract of ``ccu_top`` shows the supply only at the strap ends, so the bumps must be placed
+  from the bump pattern above.
+- At the time of writing the top is not signed off: its whole run ``top-13`` ends ``SIGNOFF OPEN``
+  on the mutant draw alone, 25 of 30 caught against 26, as ``signoff/pending`` lists. The partition
+  is signed off (``lane-6``, ``SIGNOFF PASS``).
