@@ -33,9 +33,8 @@ Outline and orientation
      - four instances in ``ccu_top``, each R0
      - floorplan of ``lane-6`` and ``top-13``
 
-The block was built and signed off in R0 only. Its signal pins lie on M3 on the south and north
-edges and on M4 on the west edge. MX, MY and R180 keep each pin on a layer of its own track
-direction, and a rotation by 90 degrees does not, so it must not be used. Edges in this manual are
+The block was built and signed off in R0 only, and no other orientation was checked. Its signal
+pins lie on M3 on the south and north edges and on M4 on the west edge. Edges in this manual are
 those of R0.
 
 .. figure:: images/ccu_top.png
@@ -496,13 +495,19 @@ release 1.0: commit to be named at release
    * - ``ccu_lane/ccu_lane.v``, ``ccu_lane/ccu_lane.spef``
      - final netlist of the partition and its parasitics
      - ``make final-lane`` (``flow/ccu_lane/final.tcl``)
-   * - ``constraints/<level>.<mode>.sdc``
-     - stand-alone SDC of ``ccu_lane`` and ``ccu_top`` in ``func`` and ``shift``, whose text is
-       also committed under ``views/``
+   * - ``ccu_top.func.sdc``, ``ccu_top.shift.sdc``, ``ccu_lane/ccu_lane.func.sdc``,
+       ``ccu_lane/ccu_lane.shift.sdc``
+     - stand-alone SDC of each level and mode, written by the final timing session with every clock,
+       latency reference and port budget resolved, and read back alone by ``make check-handoff-sdc``
+     - ``make handoff`` (``flow/ccu_*/sdc.tcl``)
+   * - ``scripts/yield_cells.py``, ``scripts/check_cells.py``, ``README.rst``
+     - the cell-list script and the netlist check, and the usage of both
      - ``make handoff``
-   * - ``yield_cells.py``, ``check_cells.py``
-     - the cell-list script and the netlist check, copied from ``scripts/``
-     - ``make handoff``
+
+The LEF, Liberty and SDC of both levels are also committed under ``views/``. ``make handoff-views``
+renews them from ``build/handoff/``, and sign-off's ``rebuilt`` check compares the committed files
+with the ones just built. ``make check-handoff-timing`` runs the flat timing script inside
+``build/handoff/`` on its own files and fails unless every slack equals that of the build tree.
 
 ``yield_cells.py --out DIR`` builds the yield-approved list from the kit's Liberty files
 (``approved.txt``, ``dont_use.txt``, ``physical.txt``). ``check_cells.py --cells DIR --max-slvt 32

@@ -4,7 +4,7 @@ HANDOFF := build/handoff
 HANDOFF_LANE := $(HANDOFF)/ccu_lane
 HANDOFF_MODES := func shift
 
-.PHONY: handoff handoff-views check-handoff-sdc test-check-handoff-sdc check-handoff-timing test-check-handoff-timing
+.PHONY: handoff handoff-views report-ports check-handoff-sdc test-check-handoff-sdc check-handoff-timing test-check-handoff-timing
 
 # views of the top, one corner per session, so that each view keeps its own clock-to-output
 TOP_VIEW_ENV = PNR_DIR=$(TOP_PNR) VIEWS_CCU_LANE=$(LANE_PNR) PNR_INPUT=$(TOP_FINAL)/ccu_top.odb \
@@ -145,3 +145,15 @@ test-check-handoff-timing: $(HANDOFF_CHECK)/handoff_func.log $(HANDOFF_FLAT_INPU
 	  --candidate $(HANDOFF_CHECK)/tests/period.log > $(HANDOFF_CHECK)/tests/period.txt; test $$? -eq 1
 	grep "^FAIL func ss setup" $(HANDOFF_CHECK)/tests/period.txt
 	@echo "flat timing comparison refused the 1.2 ns period"
+
+# latency of the port registers and slack left beyond each port budget, for the integration manual,
+# with the project's constraints read flat
+report-ports: $(FLAT_INPUTS) scripts/port_latency.tcl scripts/port_slack.tcl $(TOP_SDC) constraints/ccu_top.shift.sdc
+	@mkdir -p $(FLAT)
+	env $(FLAT_ENV) FLAT_SDC=constraints/ccu_top.func.sdc $(FLAT_TIMER) scripts/port_latency.tcl > $(FLAT)/port_latency.log 2>&1 \
+	  || { tail -5 $(FLAT)/port_latency.log; exit 1; }
+	for mode in func shift; do \
+	  env $(FLAT_ENV) FLAT_SDC=constraints/ccu_top.$$mode.sdc FLAT_MODE=$$mode $(FLAT_TIMER) scripts/port_slack.tcl \
+	    > $(FLAT)/port_slack_$$mode.log 2>&1 || { tail -5 $(FLAT)/port_slack_$$mode.log; exit 1; }; \
+	done
+	grep -h -E "^(PORT|SLACK)" $(FLAT)/port_latency.log $(FLAT)/port_slack_func.log $(FLAT)/port_slack_shift.log

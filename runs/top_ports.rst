@@ -16,7 +16,7 @@ interface, the flops in the fanout of its input ports and the fanin of its outpu
 ``scripts/clock_insertion.tcl`` does. It printed the early and late arrival of the rising edge at
 each flop's clock pin (``report_arrival -scene ss|ff``) and the midway value between them::
 
-   sta -threads 2 -exit port_latency.tcl    (PLATFORM_DIR and FLAT_* as in make check-insertion)
+   make report-ports    (scripts/port_latency.tcl, then scripts/port_slack.tcl in each mode)
 
    PORT clk_core edge ss: 293 registers, early 477.4 to 485.6, late 544.2 to 556.2, midway 510.9 to 520.5, mean midway 515.9 ps
    PORT clk_core edge ff: 293 registers, early 279.1 to 286.6, late 317.5 to 326.6, midway 298.3 to 306.6, mean midway 302.6 ps
@@ -88,3 +88,17 @@ the Liberty text:
 Not measured: the latency of the neighbours at FF, shift-mode latency at the port registers
 (sign-off reads the same means in both modes), and timing with characterized SRAM views, which
 do not exist.
+
+With the hand-off SDC
+---------------------
+
+``make report-ports`` reads the project's constraints, as the figures above do. Read with the top's
+SDC as its final session resolved it (``build/ccu_top/pnr/ccu_top.*.sdc``, the hand-off SDC), the
+label input's setup slack at SS is 120.2 ps instead of 126.5 ps, because that SDC counts the budget
+from a register of the top that the clock reaches 6.3 ps later (``runs/handoff.rst``).
+
+The same reading of the resolved shift SDC found no path from ``edge_valid`` at SS, even with
+``report_checks -unconstrained``, where the project's shift SDC finds one to the staging clock gate
+(5,202.6 ps). The two files differ only in the resolved budgets and the place of
+``set_case_analysis``. The cause was not traced, so an integrator's shift timing of the edge inputs
+with the hand-off SDC is unconfirmed.
