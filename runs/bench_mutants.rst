@@ -122,3 +122,93 @@ specification was found that catches them, so the top's draw stays open at 25 of
 
 In the same mutant-only run the 12 runs without a mutant took 27.8 s of simulator wall time
 together, with nothing else running on the machine.
+
+Monitors at the partition ports
+-------------------------------
+
+A release counts the top bench alone, which catches 23 of the partition's 30 drawn mutants. The
+partition bench's checks were therefore written as a monitor that a ``bind`` attaches to every
+``ccu_lane`` inside the top bench, reading only the partition's ports. In Compress and Final compress
+of a tile with at most eight roots, a context must never read a root again after its own read
+confirmed it, and no context reads a root more than 24 cycles after it was confirmed (one remote hop
+and a turn of all 12 contexts at the send arbiter) while crossbar request credits remain. A second
+monitor, bound to every SRAM macro, held each macro disabled at its clock edges while the block is
+idle. The ``hooks`` runs gained a tile of eight hubs, in which one vertex in sixteen hangs off a hub
+in another lane, so that every lane's walks come back to each remote root long after its first read.
+
+With the monitors, the bench check passed and every run printed that the four monitors ran, for
+example in ``hooks`` seed 1:
+
+.. code-block:: text
+
+   monitors: 4 partitions, 5956 remote reads checked in compress; 21 SRAMs, 680 idle cycles checked
+
+The design check of the same run (``bench-bind-1``, ``signoff run signoff/ccu_lane.toml --only
+design,bench``) refuses a bench that binds into the design:
+
+.. code-block:: text
+
+   FAIL  design       13 of 14 items passed, 4 s
+           fail bench/inside: 4 places where the bench reaches inside the design:
+           tb/ccu_lane_monitor.sv:103 bind ccu_lane, tb/ccu_ram_monitor.sv:22 bind fakeram7_256x32, ...
+
+Sign-off counts a bind as reaching inside the design, so the monitors were not committed. No other
+route lets the top bench see a partition's ports without reaching inside ``dut``.
+
+Before they were taken out, the monitors were run against the sign-off's own mutated builds of the
+last whole runs, rebuilt with the monitors, in all 12 runs of the top bench. They caught lane
+mutants 1, 17 and 92 with the root cache rules and lane 24 with the idle rule, which would have
+brought the partition to 26 of 30 and 19 of 20 with the top bench alone. Lane 9, 15 and 23 were not
+caught. Top 29, the histogram table's enable held at 1, was not caught either, because that table's
+clock is gated off while the block is idle, so the held enable never meets a clock edge.
+
+Counts with the bench as committed
+----------------------------------
+
+Neither level changed. ``signoff run --release`` refuses ``--only`` (``SIGNOFF ERROR: a release runs
+every check: drop --only``), so the runs ``bench-rel-1`` (``ccu_lane``) and ``bench-rel-2``
+(``ccu_top``) ran ``--only design,bench,coverage,mutants`` without it, and the counts of the top bench
+alone are read from the run column of ``mutants.csv``. Sign-off prints the same figure for the
+partition (``all: 76.7% by the design's own bench alone, which is what binds at a release``).
+Coverage stayed at 100% of lines and branches, and every run passed with no mutant.
+
+==================================  ===================  ===================
+Draw, top bench alone               before               ``bench-rel-1``, ``bench-rel-2``
+==================================  ===================  ===================
+``ccu_lane`` all modules            23 of 30             23 of 30
+``ccu_lane`` control                18 of 20             18 of 20
+``ccu_top`` all modules             25 of 30             25 of 30
+``ccu_top`` control                 19 of 20             19 of 20
+==================================  ===================  ===================
+
+Both levels stay below their bar of 26 of 30 over all modules, and both meet 14 of 20 in control.
+With the partition bench counted, ``bench-rel-1`` caught 27 of 30 and 19 of 20. The survivors of
+the top bench alone, with their reasons:
+
+- lane 1, 17 and 92 (control), which keep some confirmed roots out of the root cache, and top 7,
+  which starts the cache's replacement pointer at entry 4 after a phase command, change only how
+  soon a find ends. The first three are caught at the partition's ports by the partition bench.
+  Top 7 changes nothing that any port shows, since a cleared cache fills in the same order from
+  any entry;
+- lane 9, 15 and 23, the order between contexts and between local and remote requests at a bank,
+  and top 11, the crossbar's round-robin mask, change only timing, which the top's ports do not fix;
+- lane 24 and top 29, an SRAM enable held at 1, add reads that nothing uses;
+- top 24, the staging buffer's ready threshold at 60 beats against 62, lowers ``edge_ready`` two
+  beats early only while the sampler or filter is held, which no port shows the state of;
+- lane 11 reads a term of ``found`` only on a compare-and-swap response, which ``hooked`` has
+  already taken, so no input reaches it;
+- lane 102 and top 18 drop the reset of a register that is always written before it is read;
+- top 90 (control) pops the fabric output FIFO during an abort, which cannot happen, because both
+  sides of that FIFO are cleared before the abort loads.
+
+Bench time
+----------
+
+The 12 runs of the top bench took 24.1 s of simulator wall time together in ``bench-rel-1`` and
+24.6 s in ``bench-rel-2`` (load average about 3), and 27.1 s in ``bench-bind-1`` with the monitors and
+the eight-hub tile. A profile of the ``hooks``
+run (``perf record`` on the bench binary) puts 43% of the time in the simulator's scheduler: 18.8%
+in the active region, 14.0% in evaluating its triggers and 10.2% in the nonblocking region. The
+bench wakes at two unrelated clocks and again 0.1 ns after each of their edges to drive inputs, so
+every core cycle holds several time steps that each evaluate the whole design. Nothing was changed
+for time, so the margin to the 40 s limit under load is unchanged and stays open.
