@@ -18,16 +18,26 @@ $(TOP_PNR)/ccu_top.lef $(TOP_PNR)/ccu_top_ss.lib &: $(TOP_VIEW_INPUTS)
 $(TOP_PNR)/ccu_top_tt.lib $(TOP_PNR)/ccu_top_ff.lib: $(TOP_PNR)/ccu_top_%.lib: $(TOP_VIEW_INPUTS) $(LANE_PNR)/ccu_lane_%.lib
 	$(call pnr_stage,ccu_top_views_$*,flow/ccu_top/views.tcl,$@,$(TOP_VIEW_ENV) PNR_CORNER=$*)
 
-# SDC of each level and mode, from a session loaded as the final stage is
-$(LANE_PNR)/ccu_lane.func.sdc $(LANE_PNR)/ccu_lane.shift.sdc &: $(LANE_FINAL)/ccu_lane.odb $(LANE_FINAL)/ccu_lane.spef \
-    $(LANE_SETUP) flow/ccu_lane/sdc.tcl $(LANE_MODES)
-	$(call pnr_stage,ccu_lane_sdc,flow/ccu_lane/sdc.tcl,$(LANE_PNR)/ccu_lane.func.sdc $(LANE_PNR)/ccu_lane.shift.sdc,\
-	  $(LANE_LATE_ENV) PNR_INPUT=$(LANE_FINAL)/ccu_lane.odb PNR_SPEF=$(LANE_FINAL)/ccu_lane.spef)
+# SDC of each level and mode, resolved by the open timer on the level's final netlist, parasitics and
+# Liberty alone, one mode a session
+LANE_WRITE_ENV = ALONE_NETLIST=$(LANE_FINAL)/ccu_lane.v ALONE_SPEF=$(LANE_FINAL)/ccu_lane.spef ALONE_TOP=ccu_lane \
+  ALONE_MACROS="$(LANE_MACROS)"
+TOP_WRITE_ENV = ALONE_NETLIST=$(TOP_FINAL)/ccu_top.v ALONE_SPEF=$(TOP_FINAL)/ccu_top.spef ALONE_TOP=ccu_top \
+  ALONE_MACROS="$(TOP_MACROS)" ALONE_VIEWS="ss $(LANE_PNR)/ccu_lane_ss.lib ff $(LANE_PNR)/ccu_lane_ff.lib"
+ALONE_SCRIPTS := scripts/alone_design.tcl scripts/write_sdc_alone.tcl
 
-$(TOP_PNR)/ccu_top.func.sdc $(TOP_PNR)/ccu_top.shift.sdc &: $(TOP_FINAL)/ccu_top.odb $(TOP_FINAL)/ccu_top.spef \
-    $(TOP_SETUP) flow/ccu_top/sdc.tcl $(TOP_MODES)
-	$(call pnr_stage,ccu_top_sdc,flow/ccu_top/sdc.tcl,$(TOP_PNR)/ccu_top.func.sdc $(TOP_PNR)/ccu_top.shift.sdc,\
-	  $(TOP_LATE_ENV) PNR_INPUT=$(TOP_FINAL)/ccu_top.odb PNR_SPEF=$(TOP_FINAL)/ccu_top.spef)
+define write_sdc_recipe
+	env PLATFORM_DIR=$(PLATFORM_DIR) ALONE_SDC=$(1) ALONE_OUT=$@ $(2) $(FLAT_TIMER) scripts/write_sdc_alone.tcl > $@.log 2>&1 \
+	  || { tail -5 $@.log; rm -f $@; exit 1; }
+endef
+
+$(LANE_PNR)/ccu_lane.%.sdc: $(LANE_FINAL)/ccu_lane.v $(LANE_FINAL)/ccu_lane.spef constraints/ccu_lane.%.sdc constraints/ccu_lane.sdc \
+    $(ALONE_SCRIPTS)
+	$(call write_sdc_recipe,constraints/ccu_lane.$*.sdc,$(LANE_WRITE_ENV))
+
+$(TOP_PNR)/ccu_top.%.sdc: $(TOP_FINAL)/ccu_top.v $(TOP_FINAL)/ccu_top.spef constraints/ccu_top.%.sdc constraints/ccu_top.sdc \
+    $(LANE_PNR)/ccu_lane_ss.lib $(LANE_PNR)/ccu_lane_ff.lib $(ALONE_SCRIPTS)
+	$(call write_sdc_recipe,constraints/ccu_top.$*.sdc,$(TOP_WRITE_ENV))
 
 # the text views that views/ holds, and the layout, netlist and parasitics of each level
 HANDOFF_TEXT_TOP := ccu_top.lef $(foreach corner,ss tt ff,ccu_top_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),ccu_top.$(mode).sdc)
@@ -86,19 +96,26 @@ LANE_ALONE_ENV = ALONE_NETLIST=$(HANDOFF_LANE)/ccu_lane.v ALONE_TOP=ccu_lane ALO
 TOP_ALONE_ENV = ALONE_NETLIST=$(HANDOFF)/ccu_top.v ALONE_TOP=ccu_top ALONE_MACROS="$(TOP_MACROS)" \
   ALONE_VIEWS="ss $(HANDOFF_LANE)/ccu_lane_ss.lib ff $(HANDOFF_LANE)/ccu_lane_ff.lib"
 
-# $(1) SDC, $(2) its level's environment, $(3) log
-check_alone = env PLATFORM_DIR=$(PLATFORM_DIR) ALONE_SDC=$(1) $(2) $(FLAT_TIMER) scripts/check_sdc_alone.tcl > $(3) 2>&1 \
+# Ports that a mode leaves untimed by design. In func, scan_en at 0 holds every scan_out low. In
+# shift, scan_en at 1 deselects the data inputs of the scan flops, which are all that edge_data
+# reaches, and the chains' first and last flops may sit behind clock gates whose test enable is held
+# at 1, through which the open timer passes no edge (sign-off times those paths).
+ALONE_CONSTANT_func := scan_out*
+ALONE_CONSTANT_shift := edge_data* scan_in* scan_out*
+
+# $(1) SDC, $(2) its level's environment, $(3) log, $(4) mode
+check_alone = env PLATFORM_DIR=$(PLATFORM_DIR) ALONE_SDC=$(1) ALONE_CONSTANT="$(ALONE_CONSTANT_$(4))" $(2) $(FLAT_TIMER) scripts/check_sdc_alone.tcl > $(3) 2>&1 \
   || status=1; grep -E "^(ccu_|FAIL|SDC ALONE|Error)" $(3) || { tail -5 $(3); status=1; };
 
-check-handoff-sdc: $(HANDOFF_FILES) scripts/check_sdc_alone.tcl
+check-handoff-sdc: $(HANDOFF_FILES) scripts/check_sdc_alone.tcl scripts/alone_design.tcl
 	@mkdir -p $(HANDOFF_CHECK)
 	status=0; $(foreach mode,$(HANDOFF_MODES),\
-	  $(call check_alone,$(HANDOFF_LANE)/ccu_lane.$(mode).sdc,$(LANE_ALONE_ENV),$(HANDOFF_CHECK)/alone_lane_$(mode).log) \
-	  $(call check_alone,$(HANDOFF)/ccu_top.$(mode).sdc,$(TOP_ALONE_ENV),$(HANDOFF_CHECK)/alone_top_$(mode).log)) \
+	  $(call check_alone,$(HANDOFF_LANE)/ccu_lane.$(mode).sdc,$(LANE_ALONE_ENV),$(HANDOFF_CHECK)/alone_lane_$(mode).log,$(mode)) \
+	  $(call check_alone,$(HANDOFF)/ccu_top.$(mode).sdc,$(TOP_ALONE_ENV),$(HANDOFF_CHECK)/alone_top_$(mode).log,$(mode))) \
 	exit $$status
 
 # the check must refuse the project's own SDC, which sources the helper, and a port that the netlist lacks
-test-check-handoff-sdc: $(HANDOFF_FILES) scripts/check_sdc_alone.tcl
+test-check-handoff-sdc: $(HANDOFF_FILES) scripts/check_sdc_alone.tcl scripts/alone_design.tcl scripts/alone_design.tcl
 	@mkdir -p $(HANDOFF_CHECK)/tests
 	env PLATFORM_DIR=$(PLATFORM_DIR) ALONE_SDC=constraints/ccu_lane.func.sdc $(LANE_ALONE_ENV) $(FLAT_TIMER) \
 	  scripts/check_sdc_alone.tcl > $(HANDOFF_CHECK)/tests/sourced.log 2>&1; test $$? -eq 1
@@ -108,7 +125,13 @@ test-check-handoff-sdc: $(HANDOFF_FILES) scripts/check_sdc_alone.tcl
 	env PLATFORM_DIR=$(PLATFORM_DIR) ALONE_SDC=$(HANDOFF_CHECK)/tests/ccu_lane.func.sdc $(LANE_ALONE_ENV) $(FLAT_TIMER) \
 	  scripts/check_sdc_alone.tcl > $(HANDOFF_CHECK)/tests/renamed.log 2>&1; test $$? -eq 1
 	grep "^FAIL read_sdc: .*scan_enable" $(HANDOFF_CHECK)/tests/renamed.log
-	@echo "standalone SDC check refused the sourced helper and the unknown port"
+	sed -E 's/-reference_pin \[get_pins \{[^}]*\}\]/-reference_pin [get_pins {u_label_out.g_slot[1].stored[100]$$_DFF_P_\/CLK}]/' \
+	  $(HANDOFF)/ccu_top.shift.sdc > $(HANDOFF_CHECK)/tests/ccu_top.shift.sdc
+	! cmp -s $(HANDOFF)/ccu_top.shift.sdc $(HANDOFF_CHECK)/tests/ccu_top.shift.sdc
+	env PLATFORM_DIR=$(PLATFORM_DIR) ALONE_SDC=$(HANDOFF_CHECK)/tests/ccu_top.shift.sdc ALONE_CONSTANT="$(ALONE_CONSTANT_shift)" \
+	  $(TOP_ALONE_ENV) $(FLAT_TIMER) scripts/check_sdc_alone.tcl > $(HANDOFF_CHECK)/tests/gated_reference.log 2>&1; test $$? -eq 1
+	grep -o "^FAIL [0-9]* ports untimed" $(HANDOFF_CHECK)/tests/gated_reference.log
+	@echo "standalone SDC check refused the sourced helper, the unknown port and the gated latency reference"
 
 # Flat timing of the hand-off folder alone, run inside it, against that of the build tree. The logs
 # keep the timer's exit status, and the comparison fails on any figure that differs or is missing.

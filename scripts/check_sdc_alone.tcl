@@ -3,19 +3,8 @@
 # message while it is read. ALONE_SDC, ALONE_NETLIST, ALONE_TOP, ALONE_MACROS (kit SRAMs by name),
 # ALONE_VIEWS (Liberty files of hardened blocks, ss first) and PLATFORM_DIR come from make.
 
-proc require {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    error "$name is not set"
-  }
-  return $::env($name)
-}
-
-set platform [require PLATFORM_DIR]
+source [file join [file dirname [info script]] alone_design.tcl]
 set sdc [require ALONE_SDC]
-set netlist [require ALONE_NETLIST]
-set top [require ALONE_TOP]
-set macros [expr {[info exists ::env(ALONE_MACROS)] ? $::env(ALONE_MACROS) : ""}]
-set views [expr {[info exists ::env(ALONE_VIEWS)] ? $::env(ALONE_VIEWS) : ""}]
 
 # the file's text
 set channel [open $sdc]
@@ -36,27 +25,6 @@ if {![regexp {(?n)^create_clock } $text]} {
   lappend failures "no create_clock"
 }
 
-# the level at SS and FF, kit cells and SRAMs, hardened blocks by their views
-define_corners ss ff
-foreach corner {ss ff} {
-  set tag [dict get {ss SS ff FF} $corner]
-  foreach vt {LVT RVT SLVT} {
-    foreach group {AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120} {
-      lassign [split $group _] family stamp
-      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${tag}_nldm_${stamp}.lib.gz
-    }
-    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
-  }
-  foreach macro $macros {
-    read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
-  }
-}
-foreach {corner view} $views {
-  read_liberty -corner $corner $view
-}
-read_verilog $netlist
-link_design $top
-
 if {[catch {with_output_to_variable messages [list read_sdc $sdc]} error]} {
   lappend failures "read_sdc stopped: $error"
 } else {
@@ -64,6 +32,30 @@ if {[catch {with_output_to_variable messages [list read_sdc $sdc]} error]} {
     if {$line ne ""} {
       lappend failures "read_sdc: $line"
     }
+  }
+}
+# every data port must be timed by the file alone, but for those that ALONE_CONSTANT names (held by the
+# mode's case analysis) and scan_en itself
+if {![llength $failures]} {
+  set constant [expr {[info exists ::env(ALONE_CONSTANT)] ? $::env(ALONE_CONSTANT) : ""}]
+  set untimed {}
+  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set name [get_name $port]
+    set held [expr {$name eq "scan_en"}]
+    foreach pattern $constant {
+      if {[string match $pattern $name]} {
+        set held 1
+      }
+    }
+    if {$held} {
+      continue
+    }
+    if {[get_property $port slack_max] eq "INF"} {
+      lappend untimed $name
+    }
+  }
+  if {[llength $untimed]} {
+    lappend failures "[llength $untimed] ports untimed: $untimed"
   }
 }
 puts "[file tail $sdc]: [llength [all_clocks]] clocks, [llength [all_inputs]] inputs, [llength [all_outputs]] outputs"
