@@ -306,8 +306,10 @@ registers. It holds in both directions of a stream, its ready included. Every mi
      - at most 1.0 ns to the synchronizers, no hold check
      - as func
 
-Slack left inside the block beyond each budget, flat across the levels (``runs/top_ports.rst``,
-estimates):
+Slack left inside the block beyond each budget, flat across the levels, with the project's
+constraints (``runs/top_ports.rst``, estimates). Read with the hand-off SDC, whose budgets count from
+a register that the clock reaches later, flat functional setup at SS is +115.2 ps
+(``runs/handoff.rst``), so the label and fabric inputs keep less than the table shows:
 
 .. list-table::
    :header-rows: 1

@@ -79,15 +79,39 @@ SDC. The hand-off SDC fixes the reference of the final session, and an integrato
 the hand-off column.
 
 The flat check of the build tree (``make check-flat-timing``) and the build-tree side of this
-comparison now read the top's SDC as its final session wrote it (``build/ccu_top/pnr/ccu_top.*.sdc``),
+comparison now read the top's hand-off SDC as written for that build (``build/ccu_top/pnr/ccu_top.*.sdc``),
 because a timer that sees the partitions through their abstract can only count from a top register.
-That reference is 6.3 ps later at SS, so it is the stricter of the two. On the build of 2026-12-23
-(the layouts of ``lane-6`` and ``top-13`` with the ECO stage, which changed nothing) every figure then
-agrees::
 
-   func   ss     setup           120.20 / 0.00          120.20 / 0.00  yes
-   func   ff     setup           294.07 / 0.00          294.07 / 0.00  yes
+Shift-mode SDC without timed ports
+----------------------------------
+
+Reading the port slack for the integration manual (``make report-ports``) with the hand-off shift SDC
+found no path from any port. The placer's session had chosen
+``u_label_out.g_slot[1].stored[100]$_DFF_P_/CLK`` as latency reference for both modes. That register
+sits behind a clock gate, and with ``scan_en`` at 1 OpenSTA passes no edge through a gate whose test
+enable is held at 1, so every budget that counted from it was dropped. The placer's own timer clocks
+the register, which hid the fault. ``check-handoff-sdc`` then read each file with
+``check_setup``-style port slacks and refused it::
+
+   FAIL 540 ports untimed, first edge_valid fab_in_last fab_in_valid fab_out_ready label_ready
+   SDC ALONE FAIL
+
+Each hand-off SDC is now written by OpenSTA (``scripts/write_sdc_alone.tcl``) from one mode's
+constraints, read with the level's final netlist, parasitics and Liberty alone, so the reference is a
+register that this timer clocks in that mode (``u_xbar.u_response.g_source[2].g_slot[3].held[9]`` for
+``clk_core`` in func). The check now fails on an untimed data port, apart from those that a mode
+leaves untimed by design, which ``mk/handoff.mk`` lists with their reason. ``make
+test-check-handoff-sdc`` shows it refusing a shift SDC whose reference was moved back behind the gate
+(``FAIL 266 ports untimed``). On the build of 2026-12-23 all four files pass, and the flat timing of
+the hand-off folder equals that of the build tree in every figure::
+
+   func   ss     setup           115.20 / 0.00          115.20 / 0.00  yes
+   func   ff     setup           296.23 / 0.00          296.23 / 0.00  yes
+   shift  ff     hold             11.51 / 0.00           11.51 / 0.00  yes
    FLAT TIMING COMPARISON PASS
+
+Flat functional setup at SS reads +115.2 ps with the hand-off SDC, against +126.5 ps with the
+project's SDC read flat. The worst path was not compared between the two readings.
 
 ``make test-check-handoff-timing`` showed the comparison refusing the hand-off func SDC with
 ``clk_core`` at 1.2 ns (``FAIL func ss setup: 120.20 / 0.00 against 70.20 / 0.00 ps``), compared with
@@ -108,7 +132,10 @@ Open and unchecked
 ------------------
 
 * The flat figures recorded before (+126.5 ps at SS and +296.2 ps at FF in functional setup) are those
-  of the project's SDC read flat. They are replaced by +120.2 and +294.1 ps from the resolved SDC.
+  of the project's SDC read flat. With the hand-off SDC they are +115.2 and +296.2 ps.
+* In shift mode the hand-off check leaves ``edge_data`` and the scan ports out, as ``mk/handoff.mk``
+  states. OpenSTA leaves registers behind clock gates untimed in that mode, and only sign-off times
+  them.
 * The hand-off SDC sets the port drivers with ``-library asap7sc7p5t_INVBUF_LVT_SS_nldm_211120``, so a
   timer must have the kit's SS library of that name loaded.
 * The SRAMs are boxes in both GDS files, and no SRAM layout or Liberty goes with the hand-off. The

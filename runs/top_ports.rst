@@ -92,13 +92,10 @@ do not exist.
 With the hand-off SDC
 ---------------------
 
-``make report-ports`` reads the project's constraints, as the figures above do. Read with the top's
-SDC as its final session resolved it (``build/ccu_top/pnr/ccu_top.*.sdc``, the hand-off SDC), the
-label input's setup slack at SS is 120.2 ps instead of 126.5 ps, because that SDC counts the budget
-from a register of the top that the clock reaches 6.3 ps later (``runs/handoff.rst``).
+``make report-ports`` reads the project's constraints, as the figures above do. The hand-off SDC
+counts the budgets from a register that OpenSTA clocks in each mode, and gives flat functional setup
+of +115.2 ps at SS where the project's SDC read flat gives +126.5 ps (``runs/handoff.rst``). The slack
+per interface was not read again with the hand-off SDC.
 
-The same reading of the resolved shift SDC found no path from ``edge_valid`` at SS, even with
-``report_checks -unconstrained``, where the project's shift SDC finds one to the staging clock gate
-(5,202.6 ps). The two files differ only in the resolved budgets and the place of
-``set_case_analysis``. The cause was not traced, so an integrator's shift timing of the edge inputs
-with the hand-off SDC is unconfirmed.
+A first reading with the placer's shift SDC found no path from any port, which led to the hand-off
+SDC being written by OpenSTA instead (``runs/handoff.rst``).
