@@ -341,11 +341,12 @@ test-bumps: $(TOP_FINAL)/ccu_top.def scripts/bump_sources.py
 # Every level from a clean checkout to GDS, then the sign-off command on each level, one at a time,
 # and the project's own checks. Every step runs, and the target fails if any of them failed.
 SIGNOFF_JOBS ?= 8
-# a release judges every check with the main testbench alone and allows no open item; add --record to
-# renew runs/signoff.csv
+# a release judges every check with the main testbench alone and allows no open item; runs/signoff.csv
+# is renewed by a run of its own with --record, which a release refuses
 SIGNOFF_FLAGS ?= --release
 OWN_CHECKS := check-insertion test-insertion check-flat-timing check-scan-lane check-scan-top check-reset-x \
-  check-final-cells check-stage-cells test-stage-cells test-eco-kept check-final-floorplan check-bumps test-bumps
+  check-final-cells check-stage-cells test-stage-cells test-eco-kept check-final-floorplan check-bumps test-bumps \
+  check-handoff-sdc test-check-handoff-sdc check-handoff-timing test-check-handoff-timing
 
 signoff:
 	$(MAKE) --no-print-directory final-lane views-lane
