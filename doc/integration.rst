@@ -463,7 +463,7 @@ Hand-off files
 ``make handoff`` builds every file below into ``build/handoff/`` from the final layouts, rebuilding
 any stage whose inputs have changed. The released set is built from the commit named here:
 
-release 1.0: commit to be named at release
+Release 1.0 is built from commit f790daa (runs ``lane-10`` and ``top-16``, ``runs/release_1_0.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -537,6 +537,7 @@ Known limits
 - The kit has no antenna rules, so antennas were not checked.
 - The abstract of ``ccu_top`` shows the supply only at the strap ends, so the bumps must be placed
   from the bump pattern above.
-- At the time of writing the top is not signed off: its whole run ``top-13`` ends ``SIGNOFF OPEN``
-  on the mutant draw alone, 25 of 30 caught against 26, as ``signoff/pending`` lists. The partition
-  is signed off (``lane-6``, ``SIGNOFF PASS``).
+- Neither level is signed off under the release bars. In the release runs ``lane-10`` and
+  ``top-16`` every check passes except the mutant draw counted with the top's testbench alone
+  (``ccu_lane`` 23 of 30, ``ccu_top`` 25 of 30, against 26), and the top's ``levels`` check, which
+  follows from the partition's result (``runs/release_1_0.rst``).

@@ -23,3 +23,7 @@ top-14,ccu_top,5_2_route (repair from the tools hook; DEF identical to before),0
 lane-8,ccu_lane,5_3_eco trial with a 22 ps hold margin (scratch folder; kept check FAIL: scan_in[4] rewired),0.134,0.000,0.023,,0,,flow ECO report,eco_stage.rst
 lane-9,ccu_lane,GDS and sign-off --only slack and electrical (ECO stage repaired nothing),0.144,0.000,0.016,1,0,1623.3,sign-off,eco_stage.rst
 top-15,ccu_top,GDS and sign-off --only slack and electrical (ECO stage repaired nothing),0.121,0.000,0.012,39,0,5610.7,sign-off,eco_stage.rst
+bench-rel-1,ccu_lane,"sign-off --only design,bench,coverage,mutants (main bench alone 23 of 30; partition monitors not committed)",,,,,,,sign-off,bench_mutants.rst
+bench-rel-2,ccu_top,"sign-off --only design,bench,coverage,mutants (25 of 30)",,,,,,,sign-off,bench_mutants.rst
+lane-10,ccu_lane,"release 1.0: GDS and sign-off --release (FAIL: mutants 23 of 30)",0.144,0.000,0.016,1,0,1623.3,sign-off,release_1_0.rst
+top-16,ccu_top,"release 1.0: GDS and sign-off --release (FAIL: mutants 25 of 30, levels)",0.121,0.000,0.012,39,0,5610.7,sign-off,release_1_0.rst
