@@ -191,14 +191,26 @@ module ccu_top_tb;
     end
   endtask
 
+  // The fabric logic uses rising edges alone, so clk_fab falls on a clk_core edge where one lies
+  // within a quarter period of mid-cycle. Every time step evaluates the whole design, and this saves
+  // most of the steps that a falling edge of its own would cost. Inputs are driven at falling edges
+  // for the same reason.
   task automatic fab_clock();
+    realtime rise;
+    realtime fall;
+    realtime half_core;
     #(fab_phase);
+    #(fab_period / 2.0);
     forever begin
-      #(fab_period / 2.0);
-      fab_rise_time = $realtime;
+      rise = $realtime;
+      fab_rise_time = rise;
       clk_fab = 1'b1;
-      #(fab_period / 2.0);
+      half_core = core_period / 2.0;
+      fall = $ceil((rise + fab_period / 4.0) / half_core - 0.0001) * half_core;
+      if (fall > rise + 3.0 * fab_period / 4.0) fall = rise + fab_period / 2.0;
+      #(fall - rise);
       clk_fab = 1'b0;
+      #(rise + fab_period - $realtime);
     end
   endtask
 
@@ -306,7 +318,7 @@ module ccu_top_tb;
         end
       end
 
-      #(DRIVE_DELAY);
+      @(negedge clk_fab);
       if (!rst_fab_n) begin
         fab_queue.delete();
         host_packet_open = 1'b0;
@@ -404,7 +416,7 @@ module ccu_top_tb;
       held_epoch = reset_epoch;
       if (fab_out_valid === 1'b1 && fab_out_ready) parse_out_beat(fab_out_data, fab_out_last);
 
-      #(DRIVE_DELAY);
+      @(negedge clk_fab);
       if (!rst_fab_n) fab_out_ready = 1'b0;
       else if (fab_out_pause_at >= 0 && out_position >= fab_out_pause_at) fab_out_ready = 1'b0;
       else fab_out_ready = random_percent(fab_out_ready_percent);
@@ -424,7 +436,7 @@ module ccu_top_tb;
         fail($sformatf("edge_ready high outside pass 1 and pass 2 (beats taken %0d)", edges_taken));
       if (taken && in_window) edge_beat_taken();
 
-      #(DRIVE_DELAY);
+      @(negedge clk_core);
       if (edge_restart) begin
         edge_restart = 1'b0;
         edge_valid = 1'b0;
@@ -487,7 +499,7 @@ module ccu_top_tb;
         fail($sformatf("label_valid high with no label beat due (beats taken %0d of %0d)", labels_taken, label_beats));
       if (label_valid === 1'b1 && label_ready && due) label_beat_taken(label_data);
 
-      #(DRIVE_DELAY);
+      @(negedge clk_core);
       label_ready = random_percent(label_ready_percent);
     end
   endtask
