@@ -871,6 +871,45 @@ module ccu_top_tb;
     return graph;
   endfunction
 
+  // Vertex 5L is the root of lane L's vertices, and each index that differs from it in one clear
+  // bit is a near parent, which joins that root only in Filter. In final compress each child of a
+  // near parent then reads a parent one bit from a cached root. In each round of 32 vertices of a
+  // lane, eight lone roots come first and evict the lane's root from the cache, three vertices under
+  // it bring it back one slot further on, and 21 children follow. Over 32 rounds every slot of
+  // every lane's cache holds the root while children in each bank read parents one bit from it, in
+  // each of the bits clear in 5L, so that a root compare that loses a bit leaves a wrong label.
+  function automatic tile_job near_root_job(string name);
+    tile_job graph = new(name, random_base(), 4096, random_word());
+    int unsigned bit_order[4][5] = '{'{0, 1, 2, 3, 4}, '{5, 0, 1, 2, 3}, '{6, 7, 8, 9, 10}, '{11, 6, 7, 8, 9}};
+    int unsigned near[int unsigned];
+    for (int unsigned lane = 0; lane < 4; lane++) begin
+      for (int unsigned power = 0; power < 12; power++) begin
+        if (!((5 * lane) & (1 << power))) near[5 * lane + (1 << power)] = 5 * lane;
+      end
+    end
+
+    for (int unsigned round = 0; round < 32; round++) begin
+      for (int unsigned lane = 0; lane < 4; lane++) begin
+        for (int unsigned slot = 8; slot < 32; slot++) begin
+          int unsigned index = 128 * round + 4 * slot + lane;
+          int unsigned child = slot - 11;
+          int unsigned power;
+          if (near.exists(index) || index <= 5 * lane) continue;
+          if (slot < 11) begin
+            graph.add_local_pair(index, 5 * lane);
+            continue;
+          end
+          power = bit_order[round / 8][child % 5];
+          while ((5 * lane) & (1 << power) || 5 * lane + (1 << power) >= index) power = (power + 11) % 12;
+          graph.add_local_pair(index, 5 * lane + (1 << power));
+        end
+      end
+    end
+    foreach (near[parent]) graph.add_local_pair(parent, near[parent]);
+    graph.build();
+    return graph;
+  endfunction
+
   // chains of consecutive vertices, or scrambled within each chain
   function automatic tile_job chain_job(string name, int unsigned count, int unsigned length, bit scrambled);
     tile_job graph = new(name, random_base(), count, random_word());
@@ -1075,6 +1114,7 @@ module ccu_top_tb;
     fab_in_gap_percent = 0;
     run_job(lane_stall_job("lookups holding the bank of remote finds"));
     run_job(star_job("star into each group's highest vertex"));
+    run_job(near_root_job("parents one bit from a cached root"));
     run_job(chain_job("ascending chains", 601, 40, 1'b0));
     run_job(chain_job("scrambled chains", 1999, 96, 1'b1));
     label_ready_percent = 70;
