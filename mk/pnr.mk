@@ -281,7 +281,7 @@ define stage_cells
 	done
 endef
 
-.PHONY: check-stage-cells test-stage-cells test-eco-kept
+.PHONY: check-stage-cells test-stage-cells test-eco-kept test-eco-rules
 
 check-stage-cells: $(call stage_netlists,$(LANE_STAGE_NETLISTS) $(TOP_STAGE_NETLISTS)) $(CELLS)/approved.txt \
     scripts/check_cells.py
@@ -318,6 +318,13 @@ test-eco-kept: $(LANE_PNR)/5_2_route.def scripts/check_eco.py
 	grep -q "^ECO KEPT FAIL" build/test_eco_kept/run.txt
 	@echo "kept check refused the changed register and clock wire"
 
+# The rule check of the ECO stage must refuse a routed lane with one buffer laid on another.
+test-eco-rules: $(LANE_PNR)/5_2_route.odb $(LANE_SETUP) tests/eco/rules.tcl
+	@mkdir -p build/test_eco_rules
+	env PLATFORM_DIR=$(PLATFORM_DIR) DONT_USE_LIST=$(DONT_USE_LIST) PNR_DIR=build/test_eco_rules PNR_INPUT=$< \
+	  $(PNR_RUN) tests/eco/rules.tcl > build/test_eco_rules/run.txt 2>&1 || { tail -20 build/test_eco_rules/run.txt; exit 1; }
+	grep "^rule check refused" build/test_eco_rules/run.txt
+
 # floorplan targets and utilization of the routed levels
 check-final-floorplan: $(LANE_FINAL)/ccu_lane.def $(TOP_FINAL)/ccu_top.def scripts/check_floorplan.py
 	python3 scripts/check_floorplan.py --level ccu_lane --floorplan $(LANE_PNR)/1_floorplan.def \
@@ -345,7 +352,7 @@ SIGNOFF_JOBS ?= 8
 # is renewed by a run of its own with --record, which a release refuses
 SIGNOFF_FLAGS ?= --release
 OWN_CHECKS := check-insertion test-insertion check-flat-timing check-scan-lane check-scan-top check-reset-x \
-  check-final-cells check-stage-cells test-stage-cells test-eco-kept check-final-floorplan check-bumps test-bumps \
+  check-final-cells check-stage-cells test-stage-cells test-eco-kept test-eco-rules check-final-floorplan check-bumps test-bumps \
   check-handoff-sdc test-check-handoff-sdc check-handoff-timing test-check-handoff-timing
 
 signoff:

@@ -1,6 +1,13 @@
 source flow/ccu_lane/setup.tcl
 source flow/lib/eco.tcl
 
+# a trial can raise the stage's margins through the environment, the level's own stay as set
+foreach {name variable} {ECO_SETUP_MARGIN setup_margin ECO_HOLD_MARGIN hold_margin} {
+  if {[info exists ::env($name)]} {
+    set $variable $::env($name)
+  }
+}
+
 set ::clock_tree_built 1
 read_modes $design $macro_masters $::env(SDC) $::env(SHIFT_SDC)
 set_wire_values
@@ -21,6 +28,7 @@ set misses [repair_misses $slacks_before $setup_margin $hold_margin]
 # Repair runs only where a margin or a limit is missed, so that a layout that meets them all is not
 # routed again.
 if {[llength $misses]} {
+  set violations_before [rule_violations 5_3_eco_rules_before]
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $setup_margin
@@ -34,11 +42,21 @@ if {[llength $misses]} {
 
   # reroute what changed
   clear_changed_wires $before
+  set held [hold_wiring [concat [dict get $kept clock_nets] [dict get $kept port_nets]]]
   global_route -end_incremental -congestion_report_file [report_file 5_3_eco_congestion]
   detailed_route \
     -output_drc [report_file 5_3_eco_drc] \
     -top_routing_layer $top_routing_layer \
     -verbose 1
+  while {[llength [set eased [ease_blockages held]]]} {
+    puts "non-default spacing eased on [llength $eased] held nets and layers: [join $eased {, }]"
+    detailed_route \
+      -output_drc [report_file 5_3_eco_drc] \
+      -top_routing_layer $top_routing_layer \
+      -verbose 1
+  }
+  release_wiring $held
+  check_new_violations $violations_before 5_3_eco_rules
   set antenna_violations [check_antennas -report_file [report_file 5_3_eco_antenna]]
   if {$antenna_violations > 0} {
     error "$antenna_violations antenna violations after the ECO route"
