@@ -50,7 +50,9 @@ other cell, and rerouted 1,799 nets with no router violation. Hold at FF rose fr
      port net scan_in[4] changed wiring
 
 The router rewires neighbours of the nets it routes, dont_touch or not. Until kept nets are held
-off its way, a stage that does repair will stop at this check.
+off its way, a stage that does repair will stop at this check. The record "Both levels: the ECO stage holds the
+clock and port nets as routed" finds a resized port buffer behind this refusal and holds the kept
+nets off the router's way.
 
 ``make check-stage-cells`` now runs the cell-list check on every netlist. The clock tree, global
 route and route stages write theirs for it, and their databases stay as they were. Every netlist

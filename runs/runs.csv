@@ -27,3 +27,7 @@ bench-rel-1,ccu_lane,"sign-off --only design,bench,coverage,mutants (main bench 
 bench-rel-2,ccu_top,"sign-off --only design,bench,coverage,mutants (25 of 30)",,,,,,,sign-off,bench_mutants.rst
 lane-10,ccu_lane,"release 1.0: GDS and sign-off --release (FAIL: mutants 23 of 30)",0.144,0.000,0.016,1,0,1623.3,sign-off,release_1_0.rst
 top-16,ccu_top,"release 1.0: GDS and sign-off --release (FAIL: mutants 25 of 30, levels)",0.121,0.000,0.012,39,0,5610.7,sign-off,release_1_0.rst
+lane-11,ccu_lane,"5_3_eco trial with a 22 ps hold margin, kept wiring held (scratch folder; kept check PASS), final, GDS and sign-off --only routing,drc,slack,electrical",0.144,0.000,0.022,,0,,sign-off,eco_hold_wiring.rst
+top-17,ccu_top,"5_3_eco trial with a 22 ps hold margin, kept wiring held (scratch folder; kept check PASS, no new router violation)",0.120,0.000,0.022,,187,,flow ECO report,eco_hold_wiring.rst
+lane-12,ccu_lane,5_3_eco at the committed margins (layout unchanged),0.134,0.000,0.016,,0,,flow ECO report,eco_hold_wiring.rst
+top-18,ccu_top,5_3_eco at the committed margins (layout unchanged),0.120,0.000,0.012,,187,,flow ECO report,eco_hold_wiring.rst
