@@ -875,9 +875,10 @@ module ccu_top_tb;
   // bit is a near parent, which joins that root only in Filter. In final compress each child of a
   // near parent then reads a parent one bit from a cached root. In each round of 32 vertices of a
   // lane, eight lone roots come first and evict the lane's root from the cache, three vertices under
-  // it bring it back one slot further on, and 21 children follow. Over 32 rounds every slot of
-  // every lane's cache holds the root while children in each bank read parents one bit from it, in
-  // each of the bits clear in 5L, so that a root compare that loses a bit leaves a wrong label.
+  // it bring it back one slot further on, and 21 children follow. Over 32 rounds the root moves
+  // through every slot of each lane's cache while children in each bank read parents one bit from
+  // it, in the bits clear in 5L, so that a root compare that loses one of these bits, in most banks
+  // and slots, leaves a wrong label.
   function automatic tile_job near_root_job(string name);
     tile_job graph = new(name, random_base(), 4096, random_word());
     int unsigned bit_order[4][5] = '{'{0, 1, 2, 3, 4}, '{5, 0, 1, 2, 3}, '{6, 7, 8, 9, 10}, '{11, 6, 7, 8, 9}};
