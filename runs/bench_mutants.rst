@@ -212,3 +212,84 @@ in the active region, 14.0% in evaluating its triggers and 10.2% in the nonblock
 bench wakes at two unrelated clocks and again 0.1 ns after each of their edges to drive inputs, so
 every core cycle holds several time steps that each evaluate the whole design. Nothing was changed
 for time, so the margin to the 40 s limit under load is unchanged and stays open.
+
+Port traces of the survivors
+----------------------------
+
+A third attempt looked for any effect of the survivors at the top's ports. The top bench was built
+with the sign-off's mutated models of the release runs, and a trace added for this study printed
+every output port of ``ccu_top`` at each rising edge of its clock, in every cycle, valid or not, in
+all 12 runs. Each survivor's trace was compared with the trace of the same build without a mutant.
+
+==============  ===========================================================  ====================
+Survivor        change                                                       runs whose ports
+                                                                             differ
+==============  ===========================================================  ====================
+lane 11         a term of ``found`` held at 1 in context 2                   none of 12
+lane 24         bank 3's SRAM enable held at 1                               none of 12
+lane 102        a context register's reset dropped                           none of 12
+top 7           root-cache replacement pointer loads 4 after a phase command none of 12
+top 18          a job-queue word's reset dropped                             none of 12
+top 29          the histogram table's enable held at 1                       none of 12
+lane 1, 17, 92  remote confirmations kept out of the root cache              12 of 12 (timing)
+top 11          the crossbar arbiter's mask bit of source 1 held at 1        12 of 12 (timing)
+top 24          staging ready threshold at 60 beats, not 62                  12 of 12 (timing)
+==============  ===========================================================  ====================
+
+Six survivors change no port in any cycle, idle data included, so no test at the ports can catch
+them in these runs. In the others the first port to differ is ``edge_ready``, a cycle or more
+earlier or later, and every label and counter stays the same. Lane survivors 1, 9, 15, 17, 23 and
+92, run through all 12 runs, change the workload's 25,441 cycles by -0.73% to +0.38%. Single jobs
+change by up to 4% either way before the shifted timing changes the bench's later random draws. The
+specification bounds the workload at 30,000 cycles and fixes no cycle count closer than that, so no
+check written from it tells these mutants apart from the design, and none was added.
+
+Two other routes were examined and not taken. Assertions in the RTL do not reach the mutant runs,
+because sign-off simulates each drawn level from its own rewritten model, which has no assertions
+(``mutants/mutated.v``). The partition bench's checks also need the tile's number of roots, which
+only the bench knows. A bench that binds monitors to the partitions is refused by the design check
+(see "Monitors at the partition ports" above).
+
+After three attempts the partition stays at 23 of 30 and the top at 25 of 30 with the top bench
+alone. Both levels meet the control bar. The top's miss stays in ``signoff/pending``, and the
+partition's is listed in the README, since a run without the release bars counts the partition
+bench and passes.
+
+Bench time and a survivor of the faster bench
+---------------------------------------------
+
+Every time step of the simulation evaluates the whole design, mostly in the region that computes
+the gated clocks, so the steps themselves cost the time. The bench had four kinds: both edges of
+both clocks, and a step 0.1 ns after each rising edge in which it drove inputs. It now drives inputs
+at falling edges, and ``clk_fab`` falls on a ``clk_core`` edge where one lies within a quarter period
+of mid-cycle. Periods are unchanged, and the fabric logic uses rising edges alone.
+
+================================================  ============  ============
+12 runs of the top bench, simulator wall time      before        after
+================================================  ============  ============
+least of three rounds, nothing else running       27.9 s        21.7 s
+sign-off's bench figure (``rtl_simulation_s``)    24.1 s        19.8 s
+================================================  ============  ============
+
+The sign-off figures are those of ``bench-rel-1`` (load average about 3) and ``bench-fast-3``,
+which ran beside ``bench-fast-4`` (load average about 4).
+
+The new drive times moved the bench's random draws, and one mutant of the top that had been caught
+only by chance, in ``reset_both`` seed 2, survived (``bench-fast-2``, 24 of 30). It inverts bit 1 of
+the value that bank 2 of lane 0 compares with entry 7 of the root cache, so a parent two IDs above
+a cached root counts as that root. The ``hooks`` runs gained a job in which, in final compress,
+children in every lane and bank read parents one bit from a cached root, while lone roots move
+that root through the cache's slots. A probe of the job (not committed) counted 985 of the 1,280
+combinations of lane, bank, bit and slot that the job aims at in ``hooks`` seed 1. The mutant now
+fails both ``hooks`` runs with a wrong label, and the counts are those of the release again:
+
+==================================  ==================  ==================  ==================
+Draw, top bench alone               ``bench-rel-1/2``   ``bench-fast-1/2``  ``bench-fast-3/4``
+==================================  ==================  ==================  ==================
+``ccu_lane`` all modules            23 of 30            23 of 30            23 of 30
+``ccu_lane`` control                18 of 20            18 of 20            18 of 20
+``ccu_top`` all modules             25 of 30            24 of 30            25 of 30
+``ccu_top`` control                 19 of 20            19 of 20            19 of 20
+==================================  ==================  ==================  ==================
+
+With the partition bench counted, the partition catches 27 of 30 and 19 of 20 in each run.

@@ -31,3 +31,7 @@ lane-11,ccu_lane,"5_3_eco trial with a 22 ps hold margin, kept wiring held (scra
 top-17,ccu_top,"5_3_eco trial with a 22 ps hold margin, kept wiring held (scratch folder; kept check PASS, no new router violation)",0.120,0.000,0.022,,187,,flow ECO report,eco_hold_wiring.rst
 lane-12,ccu_lane,5_3_eco at the committed margins (layout unchanged),0.134,0.000,0.016,,0,,flow ECO report,eco_hold_wiring.rst
 top-18,ccu_top,5_3_eco at the committed margins (layout unchanged),0.120,0.000,0.012,,187,,flow ECO report,eco_hold_wiring.rst
+bench-fast-1,ccu_lane,"sign-off --only design,bench,coverage,mutants, bench with falling-edge drives (23 of 30 main bench alone)",,,,,,,sign-off,bench_mutants.rst
+bench-fast-2,ccu_top,"sign-off --only design,bench,coverage,mutants, bench with falling-edge drives (24 of 30; survivor 12)",,,,,,,sign-off,bench_mutants.rst
+bench-fast-3,ccu_lane,"sign-off --only design,bench,coverage,mutants, bench with the near-root job (23 of 30 main bench alone)",,,,,,,sign-off,bench_mutants.rst
+bench-fast-4,ccu_top,"sign-off --only design,bench,coverage,mutants, bench with the near-root job (25 of 30)",,,,,,,sign-off,bench_mutants.rst
