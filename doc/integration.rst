@@ -463,7 +463,7 @@ Hand-off files
 ``make handoff`` builds every file below into ``build/handoff/`` from the final layouts, rebuilding
 any stage whose inputs have changed. The released set is built from the commit named here:
 
-Release 1.0 is built from commit f790daa (runs ``lane-10`` and ``top-16``, ``runs/release_1_0.rst``).
+Release 1.1 is built from commit be34c54 (runs ``lane-13`` and ``top-19``, ``runs/release_1_1.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -35,3 +35,5 @@ bench-fast-1,ccu_lane,"sign-off --only design,bench,coverage,mutants, bench with
 bench-fast-2,ccu_top,"sign-off --only design,bench,coverage,mutants, bench with falling-edge drives (24 of 30; survivor 12)",,,,,,,sign-off,bench_mutants.rst
 bench-fast-3,ccu_lane,"sign-off --only design,bench,coverage,mutants, bench with the near-root job (23 of 30 main bench alone)",,,,,,,sign-off,bench_mutants.rst
 bench-fast-4,ccu_top,"sign-off --only design,bench,coverage,mutants, bench with the near-root job (25 of 30)",,,,,,,sign-off,bench_mutants.rst
+lane-13,ccu_lane,"release 1.1: GDS and sign-off --release (FAIL: mutants 23 of 30)",0.144,0.000,0.016,1,0,1623.3,sign-off,release_1_1.rst
+top-19,ccu_top,"release 1.1: GDS and sign-off --release (FAIL: mutants 25 of 30, levels)",0.121,0.000,0.012,39,0,5610.7,sign-off,release_1_1.rst
