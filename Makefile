@@ -47,9 +47,11 @@ early-lane: place-ci-lane
 early-top: synth-top
 	signoff run signoff/ccu_top.toml --early build/ccu_top/synth/ccu_top.v --out build/signoff_ci/ccu_top.early
 
-# the README's picture, drawn from the top's final layout
-doc/images/ccu_top.png: build/ccu_top/final/ccu_top.def build/ccu_lane/pnr/ccu_lane.lef scripts/picture.tcl
-	$(call picture_recipe,$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef build/ccu_lane/pnr/ccu_lane.lef)
+# the README's picture, drawn from the merged GDS of the top: placed cells, memories and partitions
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+doc/images/ccu_top.png: build/ccu_top/final/ccu_top.gds scripts/gds_picture.py
+	$(KLAYOUT_PYTHON) scripts/gds_picture.py $< $@ --partitions ccu_lane \
+	  --macro-lefs $(addprefix $(PLATFORM_DIR)/lef/,fakeram7_256x32.lef fakeram_256x64.lef fakeregfile_64x64.lef)
 
 # placed cells of the final layouts by class, against the synthesized counts
 .PHONY: report-cell-classes
