@@ -26,39 +26,15 @@
     "sync": true
   },
   "bench": {
-    "top": "ccu_top_tb",
+    "top": "ccu_lane_tb",
     "files": [
-      "rtl/ccu_async_fifo.sv",
-      "rtl/ccu_edge_classify.sv",
-      "rtl/ccu_edge_stage.sv",
-      "rtl/ccu_event_counter.sv",
-      "rtl/ccu_fabric_decoder.sv",
-      "rtl/ccu_fabric_encoder.sv",
-      "rtl/ccu_fabric_port.sv",
-      "rtl/ccu_filter.sv",
-      "rtl/ccu_hist_ram.sv",
-      "rtl/ccu_histogram.sv",
-      "rtl/ccu_label_out.sv",
-      "rtl/ccu_link_dispatch.sv",
-      "rtl/ccu_reset_ctrl.sv",
-      "rtl/ccu_sampler.sv",
-      "rtl/ccu_sequencer.sv",
-      "rtl/ccu_stage_ram.sv",
-      "rtl/ccu_sync.sv",
-      "rtl/ccu_tile_check.sv",
-      "rtl/ccu_top.sv",
-      "rtl/ccu_xbar.sv",
-      "rtl/ccu_xbar_switch.sv",
-      "sim/fakeram_256x64.sv",
-      "sim/fakeregfile_64x64.sv",
       "tb/ccu_tb_pkg.sv",
-      "tb/ccu_top_tb.sv"
+      "tb/ccu_lane_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases/workload"
     ],
-    "instance": "dut.g_lane[0].u_lane",
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
@@ -66,12 +42,10 @@
       "+test=random +seed=3",
       "+test=hooks +seed=1",
       "+test=hooks +seed=2",
-      "+test=packets +seed=1",
-      "+test=reset_core +seed=1",
-      "+test=reset_core +seed=2",
-      "+test=reset_fab +seed=1",
-      "+test=reset_both +seed=1",
-      "+test=reset_both +seed=2"
+      "+test=rules +seed=1",
+      "+test=reset +seed=1",
+      "+test=reset +seed=2",
+      "+test=reset +seed=3"
     ],
     "timescale": "1ns/1ps"
   },

@@ -10,12 +10,6 @@ gds = "build/ccu_lane/final/ccu_lane.gds"
 name = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.sv"]
 
-# the partition alone at its ports, with the other lanes, the crossbar and the sequencer played by the bench
-[[extra_bench]]
-top = "ccu_lane_tb"
-files = ["tb/ccu_lane_tb.sv"]
-plusargs = ["+test=lane +seed=1"]
-
 [[mode]]
 name = "func"
 sdc = ["constraints/ccu_lane.func.sdc"]
