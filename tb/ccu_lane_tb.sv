@@ -160,6 +160,7 @@ module ccu_lane_tb;
   int unsigned credit_delay_spread = 0;
   int unsigned background_lookup_percent = 0;
   bit background_held = 1'b0;
+  int lookup_bank = -1;
   bit foreign_on = 1'b1;
 
   // parents of the other lanes' vertices, as their banks hold them
@@ -478,10 +479,10 @@ module ccu_lane_tb;
       if (xrsp_out_data != request.vertex)
         fail($sformatf("hook of %03h succeeded but returned parent %03h, not the root it found", request.vertex,
                        xrsp_out_data));
-      if (known[request.vertex] != request.vertex &&
-          !(previous[request.vertex] == request.vertex && request.issued <= changed_cycle[request.vertex]))
-        fail($sformatf("hook of %03h under %03h succeeded, but its parent was %03h (%s)", request.vertex, request.data,
-                       known[request.vertex], BANK_PIPELINE));
+      // a root is hooked once in a link phase, whatever the timing
+      if (known[request.vertex] != request.vertex)
+        fail($sformatf("hook of %03h under %03h succeeded after it was hooked under %03h (%s)", request.vertex,
+                       request.data, known[request.vertex], BANK_PIPELINE));
       previous[request.vertex] = request.vertex;
       known[request.vertex] = request.data;
       changed_cycle[request.vertex] = core_cycle;
@@ -663,7 +664,7 @@ module ccu_lane_tb;
     if (flood_on && request_queue.size() == 0) flood_request();
     if (background_lookup_percent != 0 && !background_held && lookup_queue.size() == 0 &&
         random_percent(background_lookup_percent))
-      lookup_queue.push_back('{own_vertex(random_below(4), random_below(256)), -1});
+      lookup_queue.push_back('{own_vertex(lookup_bank < 0 ? random_below(4) : lookup_bank, random_below(256)), -1});
   endfunction
 
   // one falling edge: every input of the partition is driven here
@@ -1243,8 +1244,43 @@ module ccu_lane_tb;
     endcase
   endtask
 
+  // the three other lanes and this one link roots of this lane at once, so that their hooks reach
+  // one bank within a few cycles of each other while lookups hold its port. Even rounds hook one
+  // root from every lane, odd rounds a different root from each.
+  task automatic run_hook_bursts();
+    int unsigned percent = background_lookup_percent;
+    start_tile(random_base(), 4096);
+    command(PH_SAMPLE);
+    for (int unsigned round = 0; round < 48; round++) begin
+      int unsigned bank = round % 4;
+      int unsigned k = 0;
+      longint unsigned limit = core_cycle + PHASE_CYCLES_MAX;
+      lookup_bank = bank;
+      background_lookup_percent = round % 3 == 0 ? 0 : 40 * (round % 3);
+      for (int unsigned source = 0; source < 4; source++) begin
+        bit [11:0] root = own_vertex(bank, 255 - (round % 2 == 0 ? round : 64 + 4 * round + source));
+        if (source == lane) begin
+          if (round % 8 != 7) dispatch(root, {8'(200 + round), 2'(bank), lane + 2'd1});
+        end else begin
+          dispatch({8'(3 * round + k), 2'(bank), 2'(source)}, root);
+          k++;
+        end
+      end
+      while (job_queue.size() != 0 || ctl_retired != jobs_sent || !crossbar_empty()) begin
+        @(sampled);
+        if (core_cycle > limit) fail($sformatf("hook burst %0d not drained (%s)", round, COMPLETION));
+      end
+    end
+    lookup_bank = -1;
+    background_lookup_percent = percent;
+    wait_link_phase();
+    check_forest("hook bursts");
+  endtask
+
   task automatic run_hooks();
     response_delay_min = 4;
+    response_delay_spread = 3;
+    run_hook_bursts();
     response_delay_spread = 6;
     credit_delay_spread = 3;
     background_lookup_percent = 60;
