@@ -459,6 +459,21 @@ Vertices cross the partition boundary as 12-bit local indices, because every ver
 ``VERTEX_BASE[31:12]``. Lookups return the parent as a 32-bit global ID. Lookups take the SRAM port
 ahead of every request. Init takes it ahead of lookups, and the top sends no lookup during Init.
 
+A compare-and-swap that succeeds returns the parent that it found, which is the root itself, with
+``_ok`` 1. One that fails returns the current parent, which is smaller than the root, with ``_ok`` 0.
+Responses on ``xrsp_out`` keep no fixed order between requests, and the crossbar delivers them by
+``_dest`` and ``_tag``. In a link phase the only parent write is a hook, so a parent that is not a
+root keeps its value until the next compress phase, and a root is hooked at most once in the phase.
+``ctl_retired`` counts links only, so it is 0 at the echo of Init, Compress and Final compress.
+
+``rst_n`` is low for at least 16 cycles, the specification's 20 ns. The outputs take their reset
+values at the first clock edge with ``rst_n`` low. Every valid and credit output is then low and
+``ctl_echo_phase`` and ``ctl_retired`` are 0, and they stay so after the reset until the next command
+or request arrives. No slot freed before the reset is credited after it, because the top and the
+other lanes are reset together and start again with 8 credits on every port. The banks keep their
+contents through the reset, so a lookup before the next Init returns a stale parent, in its usual
+slot. A phase command or a lookup can arrive in the first cycle after ``rst_n`` rises.
+
 Order where requests meet
 -------------------------
 
