@@ -30,6 +30,7 @@ module ccu_lane_tb;
   localparam string COMPLETION = "specification, Phase completion";
   localparam string LATENCIES = "specification, Latencies and buffers";
   localparam string RESETS = "specification, Resets";
+  localparam string PORTS = "interface, Partition ports";
 
   logic clk_core = 1'b0;
   logic rst_n = 1'b0;
@@ -161,6 +162,7 @@ module ccu_lane_tb;
   int unsigned background_lookup_percent = 0;
   bit background_held = 1'b0;
   int lookup_bank = -1;
+  int unsigned lookup_period = 0;
   bit foreign_on = 1'b1;
 
   // parents of the other lanes' vertices, as their banks hold them
@@ -258,7 +260,7 @@ module ccu_lane_tb;
     longint unsigned limit = core_cycle + PHASE_CYCLES_MAX;
     while (!lookup_value.exists(id)) begin
       @(sampled);
-      if (core_cycle > limit) fail("lookup never answered");
+      if (core_cycle > limit) fail($sformatf("lookup never answered (%s)", PORTS));
     end
     value = lookup_value[id];
     lookup_value.delete(id);
@@ -315,15 +317,15 @@ module ccu_lane_tb;
     if (lane_request_credits == 0)
       fail($sformatf("xreq_out request sent with no credit left (%s)", ARCHITECTURE));
     lane_request_credits--;
-    if (xreq_out_dest == lane) fail($sformatf("request for own vertex %03h sent to the crossbar", vertex));
-    if (xreq_out_tag >= CONTEXTS) fail($sformatf("request tag %0d names no context", xreq_out_tag));
+    if (xreq_out_dest == lane) fail($sformatf("request for own vertex %03h sent to the crossbar (%s)", vertex, PORTS));
+    if (xreq_out_tag >= CONTEXTS) fail($sformatf("request tag %0d names no context (%s)", xreq_out_tag, PORTS));
     response.due = later(response_delay_min, response_delay_spread);
     response.tag = xreq_out_tag;
     response.vertex = vertex;
     response.root_read = 1'b0;
     case (xreq_out_op)
       OP_READ: begin
-        if (xreq_out_data != 0) fail("read request with nonzero data");
+        if (xreq_out_data != 0) fail($sformatf("read request with nonzero data (%s)", PORTS));
         remote_reads++;
         check_remote_read(xreq_out_tag, vertex);
         response.data = parent[vertex];
@@ -338,7 +340,7 @@ module ccu_lane_tb;
         response.data = parent[vertex];
         if (response.ok) parent[vertex] = xreq_out_data;
       end
-      default: fail($sformatf("request op %0d on the crossbar", xreq_out_op));
+      default: fail($sformatf("request op %0d on the crossbar (%s)", xreq_out_op, PORTS));
     endcase
     responses.push_back(response);
     request_credit_due.push_back(later(1, credit_delay_spread));
@@ -467,18 +469,19 @@ module ccu_lane_tb;
     lane_response_credits--;
     response_credit_due.push_back(later(1, credit_delay_spread));
     if (!outstanding.exists(key))
-      fail($sformatf("response to lane %0d tag %0d, which has no request outstanding", xrsp_out_dest, xrsp_out_tag));
+      fail($sformatf("response to lane %0d tag %0d, which has no request outstanding (%s)", xrsp_out_dest,
+                     xrsp_out_tag, PORTS));
     request = outstanding[key];
     outstanding.delete(key);
     remote_responses++;
     if (request.op == OP_READ) begin
       observe(request.vertex, xrsp_out_data, request.issued, $sformatf("read from lane %0d", request.source));
       if (xrsp_out_ok != (xrsp_out_data == request.vertex))
-        fail($sformatf("read of %03h returned %03h with ok %0d", request.vertex, xrsp_out_data, xrsp_out_ok));
+        fail($sformatf("read of %03h returned %03h with ok %0d (%s)", request.vertex, xrsp_out_data, xrsp_out_ok, PORTS));
     end else if (xrsp_out_ok) begin
       if (xrsp_out_data != request.vertex)
-        fail($sformatf("hook of %03h succeeded but returned parent %03h, not the root it found", request.vertex,
-                       xrsp_out_data));
+        fail($sformatf("hook of %03h succeeded but returned parent %03h, not the root it found (%s)", request.vertex,
+                       xrsp_out_data, PORTS));
       // a root is hooked once in a link phase, whatever the timing
       if (known[request.vertex] != request.vertex)
         fail($sformatf("hook of %03h under %03h succeeded after it was hooked under %03h (%s)", request.vertex,
@@ -584,12 +587,12 @@ module ccu_lane_tb;
 
     if ($isunknown({job_credit, xreq_out_valid, xreq_in_credit, xrsp_out_valid, xrsp_in_credit, lkp_rsp_valid,
                     ctl_echo_phase, ctl_retired}))
-      fail("a valid, credit or control output is unknown");
+      fail($sformatf("a valid, credit or control output is unknown (%s)", PORTS));
     if (xreq_out_valid && $isunknown({xreq_out_op, xreq_out_dest, xreq_out_addr, xreq_out_data, xreq_out_tag}))
-      fail("xreq_out fields unknown while valid");
+      fail($sformatf("xreq_out fields unknown while valid (%s)", PORTS));
     if (xrsp_out_valid && $isunknown({xrsp_out_dest, xrsp_out_tag, xrsp_out_data, xrsp_out_ok}))
-      fail("xrsp_out fields unknown while valid");
-    if (lkp_rsp_valid && $isunknown(lkp_rsp_data)) fail("lkp_rsp_data unknown while valid");
+      fail($sformatf("xrsp_out fields unknown while valid (%s)", PORTS));
+    if (lkp_rsp_valid && $isunknown(lkp_rsp_data)) fail($sformatf("lkp_rsp_data unknown while valid (%s)", PORTS));
 
     if (quiet_after_reset) begin
       if ({xreq_out_valid, xrsp_out_valid, lkp_rsp_valid, job_credit, xreq_in_credit, xrsp_in_credit} != 6'b0)
@@ -636,7 +639,7 @@ module ccu_lane_tb;
       end
     end
     if (echo_seen && phase_command != PH_IDLE) begin
-      if (ctl_retired < retired_seen) fail($sformatf("retired count fell from %0d to %0d", retired_seen, ctl_retired));
+      if (ctl_retired < retired_seen) fail($sformatf("retired count fell from %0d to %0d (%s)", retired_seen, ctl_retired, PORTS));
       if (ctl_retired > jobs_sent)
         fail($sformatf("%0d links retired, only %0d sent (%s)", ctl_retired, jobs_sent, COMPLETION));
       retired_seen = ctl_retired;
@@ -649,7 +652,7 @@ module ccu_lane_tb;
         fail($sformatf("no lookup response %0d cycles after the request (%s)", LOOKUP_LATENCY, LATENCIES));
       if (lookup.id != -3) begin
         if (lkp_rsp_data[31:12] != base[31:12])
-          fail($sformatf("lookup of %03h returned %08h, outside the tile", lookup.vertex, lkp_rsp_data));
+          fail($sformatf("lookup of %03h returned %08h, outside the tile (%s)", lookup.vertex, lkp_rsp_data, PORTS));
         observe(lookup.vertex, lkp_rsp_data[11:0], lookup.issued, "lookup");
       end
       if (lookup.id >= 0) lookup_value[lookup.id] = lkp_rsp_data[11:0];
@@ -662,7 +665,10 @@ module ccu_lane_tb;
     if (xrsp_out_valid) take_lane_response();
     if (foreign_on) foreign_step();
     if (flood_on && request_queue.size() == 0) flood_request();
-    if (background_lookup_percent != 0 && !background_held && lookup_queue.size() == 0 &&
+    if (lookup_period != 0) begin
+      if (core_cycle % lookup_period != 0 && lookup_queue.size() == 0)
+        lookup_queue.push_back('{own_vertex(lookup_bank, random_below(256)), -1});
+    end else if (background_lookup_percent != 0 && !background_held && lookup_queue.size() == 0 &&
         random_percent(background_lookup_percent))
       lookup_queue.push_back('{own_vertex(lookup_bank < 0 ? random_below(4) : lookup_bank, random_below(256)), -1});
   endfunction
@@ -925,7 +931,7 @@ module ccu_lane_tb;
                        values[v], FUNCTION));
       while (values[vertex] != vertex) begin
         vertex = values[vertex];
-        if (++steps > 4096) fail($sformatf("%s: parents of %03h form a loop", where, v));
+        if (++steps > 4096) fail($sformatf("%s: parents of %03h form a loop (%s)", where, v, FUNCTION));
       end
       if (vertex != component_of(v))
         fail($sformatf("%s: vertex %03h has root %03h, expected %03h (%s)", where, v, vertex, component_of(v),
@@ -1061,8 +1067,8 @@ module ccu_lane_tb;
       end
     end
     if ({base[31:12], dominant} != graph.dominant)
-      fail($sformatf("%s: dominant root %03h from the lookups, the tile gives %08h", graph.name, dominant,
-                     graph.dominant));
+      fail($sformatf("%s: dominant root %03h from the lookups, the tile gives %08h (%s)", graph.name, dominant,
+                     graph.dominant, FUNCTION));
   endtask
 
   task automatic output_labels(tile_job graph);
@@ -1072,7 +1078,7 @@ module ccu_lane_tb;
       bit [11:0] label;
       wait_lookup(ids[i], label);
       if ({base[31:12], label} != graph.label[v])
-        fail($sformatf("%s: label of %03h is %03h, expected %08h", graph.name, v, label, graph.label[v]));
+        fail($sformatf("%s: label of %03h is %03h, expected %08h (%s)", graph.name, v, label, graph.label[v], FUNCTION));
     end
   endtask
 
@@ -1175,6 +1181,34 @@ module ccu_lane_tb;
     return graph;
   endfunction
 
+  // small components outside the dominant one, each joined to it by one pair whose entry is third
+  // in its own list and early in a dominant vertex's list, so that it is linked only in Filter and a
+  // lost hook stays lost. The roots of each quarter of the tile lie in one bank, where their hooks
+  // meet each other and the lookups of their runs. With partners, every other group of 16 has a
+  // partner in the next lane, whose link hooks the root from there.
+  function automatic tile_job filter_hook_job(string name, bit partners);
+    tile_job graph = new(name, random_base(), 4096, random_word());
+    int unsigned core[$];
+    for (int unsigned i = 0; i < 64; i++) core.push_back(i);
+    graph.add_tree(core);
+    foreach (core[i]) graph.fill_first_two(core[i], core);
+    for (int unsigned root = 64; root < graph.count - 16; root++) begin
+      int unsigned bank = (root >> 10) % 4;
+      int unsigned linked = root;
+      if ((root >> 2) % 4 != bank) continue;
+      if (partners && (root >> 4) % 2 == 1) begin
+        linked = (root & ~32'hF) + 16 + ((bank + 1) % 4) * 4 + (root + 1) % 4;
+        graph.add_local_pair(root, linked);
+      end
+      graph.add_arc(graph.vertex(root), graph.outside_vertex());
+      graph.add_arc(graph.vertex(linked), graph.outside_vertex());
+      graph.add_local_pair(linked, 1 + random_below(63));
+    end
+    graph.build();
+    if (graph.dominant != graph.vertex(0)) fail($sformatf("%s: graph does not make vertex 0 dominant", name));
+    return graph;
+  endfunction
+
   // runs
 
   bit [255:0] file_beats[0:16383];
@@ -1245,34 +1279,38 @@ module ccu_lane_tb;
   endtask
 
   // the three other lanes and this one link roots of this lane at once, so that their hooks reach
-  // one bank within a few cycles of each other while lookups hold its port. Even rounds hook one
-  // root from every lane, odd rounds a different root from each.
+  // one bank within a few cycles of each other while lookups hold its port for a few cycles at a
+  // time. Even rounds hook one root from every lane, odd rounds a different root from each, and
+  // this lane adds links between pairs of its own roots in that bank.
   task automatic run_hook_bursts();
-    int unsigned percent = background_lookup_percent;
+    int unsigned next_row = 0;
     start_tile(random_base(), 4096);
     command(PH_SAMPLE);
-    for (int unsigned round = 0; round < 48; round++) begin
+    for (int unsigned round = 0; round < 96; round++) begin
       int unsigned bank = round % 4;
       int unsigned k = 0;
       longint unsigned limit = core_cycle + PHASE_CYCLES_MAX;
+      bit [11:0] shared = own_vertex(bank, 255 - round / 4);
       lookup_bank = bank;
-      background_lookup_percent = round % 3 == 0 ? 0 : 40 * (round % 3);
+      lookup_period = round % 3 == 0 ? 0 : 3 + random_below(4);
       for (int unsigned source = 0; source < 4; source++) begin
-        bit [11:0] root = own_vertex(bank, 255 - (round % 2 == 0 ? round : 64 + 4 * round + source));
-        if (source == lane) begin
-          if (round % 8 != 7) dispatch(root, {8'(200 + round), 2'(bank), lane + 2'd1});
-        end else begin
-          dispatch({8'(3 * round + k), 2'(bank), 2'(source)}, root);
-          k++;
-        end
+        bit [11:0] root = round % 2 == 0 ? shared : own_vertex(bank, 200 - 3 * (round / 4) - k);
+        if (source == lane) continue;
+        dispatch({8'(3 * (round / 4) + k), 2'(bank), 2'(source)}, root);
+        k++;
       end
+      for (int unsigned pair = 0; pair < 1 + round % 3; pair++) begin
+        dispatch(own_vertex(bank, 120 - next_row % 110), own_vertex(bank, 119 - next_row % 110));
+        next_row += 2;
+      end
+      if (round % 2 == 0) dispatch(shared, {8'(200 + round / 4), 2'(bank), lane + 2'd1});
       while (job_queue.size() != 0 || ctl_retired != jobs_sent || !crossbar_empty()) begin
         @(sampled);
         if (core_cycle > limit) fail($sformatf("hook burst %0d not drained (%s)", round, COMPLETION));
       end
     end
     lookup_bank = -1;
-    background_lookup_percent = percent;
+    lookup_period = 0;
     wait_link_phase();
     check_forest("hook bursts");
   endtask
@@ -1288,6 +1326,9 @@ module ccu_lane_tb;
     run_job(chain_job(run_seed % 2 ? "ascending chains" : "scrambled chains", 600, 30, run_seed % 2 == 0));
     background_lookup_percent = 20;
     run_job(stale_dominant_job("dominant root hooked in Filter"));
+    background_lookup_percent = 0;
+    run_job(filter_hook_job("hooks in Filter beside lookups", 1'b0));
+    run_job(filter_hook_job("local and remote hooks in Filter beside lookups", 1'b1));
   endtask
 
   // every vertex of this lane hangs under one of eight roots in other lanes. In Compress each walk
