@@ -827,9 +827,12 @@ module ccu_lane_tb;
   // the partition's reset is synchronous, from a register in the top, so it is driven like any
   // other input; the other lanes and the crossbar are reset with it, and a first access can be
   // queued for the first cycle after it
-  task automatic lane_reset(int unsigned cycles, bit [2:0] first_command = PH_IDLE, int first_lookups = 0);
+  task automatic lane_reset(int unsigned cycles, bit [2:0] first_command = PH_IDLE, int first_lookups = 0,
+                            bit [31:0] tile_base = base, int unsigned tile_count = count);
     reset_remaining = cycles;
+    background_held = 1'b1;
     @(sampled);
+    set_tile(tile_base, tile_count);
     while (reset_remaining != 0) @(sampled);
     pending_command = first_command;
     for (int i = 0; i < first_lookups; i++) lookup_queue.push_back('{own_vertex(random_below(4), random_below(256)), -3});
@@ -939,15 +942,11 @@ module ccu_lane_tb;
     end
   endtask
 
-  // after a compress phase every parent is the root
-  task automatic check_roots(string where);
+  // after Init and each compress phase every parent is known to be its root, so each lookup of
+  // the sweep is held to it as it returns
+  task automatic check_roots();
     bit [11:0] values[4096];
     read_lane_parents(values);
-    for (int unsigned v = 0; v < 4096; v++) begin
-      if (values[v] != component_of(v))
-        fail($sformatf("%s: parent of %03h is %03h, expected its root %03h (%s)", where, v, values[v],
-                       component_of(v), FUNCTION));
-    end
   endtask
 
   // a job of one graph tile, played as the top and the other lanes play it
@@ -970,7 +969,10 @@ module ccu_lane_tb;
     return id[31:12] == base[31:12] && {20'h0, id[11:0]} < count;
   endfunction
 
+  // lookups of the last tile end before its base changes
   task automatic start_tile(bit [31:0] tile_base, int unsigned tile_count);
+    background_held = 1'b1;
+    while (lookup_queue.size() != 0 || lookups_due.size() != 0) @(sampled);
     set_tile(tile_base, tile_count);
     command(PH_INIT);
     wait_echo(PH_INIT);
@@ -984,8 +986,11 @@ module ccu_lane_tb;
     int decisions[$];
     bit [23:0] pending[$];
     int unsigned next = 0;
+    longint unsigned limit = core_cycle + PHASE_CYCLES_MAX;
 
     while (next < edges.size() || pending.size() != 0) begin
+      if (core_cycle > limit)
+        fail($sformatf("link pass stalled with %0d of %0d edges taken (%s)", next, edges.size(), COMPLETION));
       // one beat a cycle, while the job queue is short
       if (next < edges.size() && pending.size() < 32 && job_queue.size() < 8) begin
         for (int unsigned slot = 0; slot < 4 && next < edges.size(); slot++) begin
@@ -1095,7 +1100,7 @@ module ccu_lane_tb;
     links_here = 0;
     if (init_sent) wait_echo(PH_INIT);
     else start_tile(graph.base, graph.count);
-    if (checks) check_roots({graph.name, ": Init"});
+    if (checks) check_roots();
 
     command(PH_SAMPLE);
     link_pass(graph.pass1, 1'b0, 12'h0);
@@ -1105,7 +1110,7 @@ module ccu_lane_tb;
     command(PH_COMPRESS);
     queue_walks();
     wait_compress_phase(PH_COMPRESS);
-    if (checks) check_roots({graph.name, ": Compress"});
+    if (checks) check_roots();
 
     histogram(graph, dominant);
 
@@ -1117,7 +1122,7 @@ module ccu_lane_tb;
     command(PH_FINAL);
     queue_walks();
     wait_compress_phase(PH_FINAL);
-    if (checks) check_roots({graph.name, ": Final compress"});
+    if (checks) check_roots();
 
     output_labels(graph);
     $display("%s: lane %0d, %0d vertices, %0d links here, %0d cycles", graph.name, lane, count, links_here,
@@ -1263,19 +1268,28 @@ module ccu_lane_tb;
     $display("FIGURE cycles %0d", core_cycle - job_start_cycle);
   endtask
 
+  // graphs and settings are drawn from the seed before any traffic, since the traffic draws numbers
+  // of its own whose count depends on the timing
+  function automatic void graph_seed();
+    random_seed(run_seed * 32'h0101_0101 + test_name.len() * 7919 + test_name.getc(0) + 32'h1000);
+  endfunction
+
   task automatic run_random();
+    tile_job graphs[2];
+    graph_seed();
     job_gap_percent = random_below(30);
     lookup_gap_percent = random_below(50);
     response_delay_min = 4 + random_below(4);
     response_delay_spread = random_below(16);
     credit_delay_spread = random_below(8);
     background_lookup_percent = 10 + random_below(30);
-    run_job(random_job("random tile, count not a multiple of 4", 1001 + 2 * random_below(500), 3));
+    graphs[0] = random_job("random tile, count not a multiple of 4", 1001 + 2 * random_below(500), 3);
     case (run_seed % 3)
-      0: run_job(random_job("random tile, small count", 61 + random_below(60), 6));
-      1: run_job(random_job("random tile, full size", 4096, 2));
-      default: run_job(random_job("random tile, dense", 600 + random_below(100), 8));
+      0: graphs[1] = random_job("random tile, small count", 61 + random_below(60), 6);
+      1: graphs[1] = random_job("random tile, full size", 4096, 2);
+      default: graphs[1] = random_job("random tile, dense", 600 + random_below(100), 8);
     endcase
+    foreach (graphs[i]) run_job(graphs[i]);
   endtask
 
   // the three other lanes and this one link roots of this lane at once, so that their hooks reach
@@ -1316,19 +1330,24 @@ module ccu_lane_tb;
   endtask
 
   task automatic run_hooks();
+    tile_job graphs[5];
+    int unsigned lookup_percent[5] = '{60, 60, 20, 0, 0};
+    graph_seed();
+    graphs[0] = star_job("hooks from every lane on a few roots", 200 + random_below(100));
+    graphs[1] = chain_job(run_seed % 2 ? "ascending chains" : "scrambled chains", 600, 30, run_seed % 2 == 0);
+    graphs[2] = stale_dominant_job("dominant root hooked in Filter");
+    graphs[3] = filter_hook_job("hooks in Filter beside lookups", 1'b0);
+    graphs[4] = filter_hook_job("local and remote hooks in Filter beside lookups", 1'b1);
+
     response_delay_min = 4;
     response_delay_spread = 3;
     run_hook_bursts();
     response_delay_spread = 6;
     credit_delay_spread = 3;
-    background_lookup_percent = 60;
-    run_job(star_job("hooks from every lane on a few roots", 200 + random_below(100)));
-    run_job(chain_job(run_seed % 2 ? "ascending chains" : "scrambled chains", 600, 30, run_seed % 2 == 0));
-    background_lookup_percent = 20;
-    run_job(stale_dominant_job("dominant root hooked in Filter"));
-    background_lookup_percent = 0;
-    run_job(filter_hook_job("hooks in Filter beside lookups", 1'b0));
-    run_job(filter_hook_job("local and remote hooks in Filter beside lookups", 1'b1));
+    foreach (graphs[i]) begin
+      background_lookup_percent = lookup_percent[i];
+      run_job(graphs[i]);
+    end
   endtask
 
   // every vertex of this lane hangs under one of eight roots in other lanes. In Compress each walk
@@ -1360,7 +1379,7 @@ module ccu_lane_tb;
     wait_compress_phase(PH_COMPRESS);
     cache_check = 1'b0;
     $display("root cache, round %0d: %0d remote reads in Compress for 256 walks", round, remote_reads - reads_before);
-    check_roots("root cache: Compress");
+    check_roots();
   endtask
 
   // a chain in each bank, then for each bank in turn a flood of remote reads into it while local
@@ -1428,42 +1447,54 @@ module ccu_lane_tb;
   // the partition's reset at its minimum length in the middle of traffic, and an Init command in
   // the first cycle after it
   task automatic run_reset();
-    tile_job graph;
+    tile_job interrupted[3];
+    tile_job restarted[3];
+    int unsigned wait_cycles[3];
+    bit [1:0] next_lane[3];
+    int unsigned first_lookups[3];
+    graph_seed();
+    foreach (interrupted[round]) begin
+      interrupted[round] = random_job($sformatf("reset in traffic, round %0d", round), 1500 + random_below(2000), 3);
+      restarted[round] = random_job($sformatf("after reset, round %0d", round), 200 + random_below(800), 3);
+      wait_cycles[round] = random_below(1500);
+      next_lane[round] = 2'(random_below(4));
+      first_lookups[round] = 1 + random_below(4);
+    end
+
     response_delay_spread = 8;
     credit_delay_spread = 4;
     background_lookup_percent = 30;
     for (int unsigned round = 0; round < 3; round++) begin
       int unsigned stop = (round + run_seed) % 3;
-      graph = random_job($sformatf("reset in traffic, round %0d", round), 1500 + random_below(2000), 3);
+      tile_job graph = interrupted[round];
       fork
         begin
           fork
             run_job(graph);
           join_none
           case (stop)
-            0: wait_core(300 + random_below(1500));
+            0: wait_core(300 + wait_cycles[round]);
             1: begin
               while (phase_command != PH_FILTER) @(sampled);
-              wait_core(random_below(400));
+              wait_core(wait_cycles[round] % 400);
             end
             default: begin
               while (phase_command != PH_FINAL) @(sampled);
-              wait_core(random_below(40));
+              wait_core(wait_cycles[round] % 40);
             end
           endcase
           disable fork;
         end
       join
       $display("reset in phase %0d at cycle %0d", phase_command, core_cycle);
-      lane = 2'(random_below(4));
-      graph = random_job($sformatf("after reset, round %0d", round), 200 + random_below(800), 3);
+      lane = next_lane[round];
+      graph = restarted[round];
       if (stop == 2) begin
-        lane_reset(RESET_CYCLES, PH_IDLE, 1 + random_below(4));
+        lane_reset(RESET_CYCLES, PH_IDLE, first_lookups[round]);
         wait_core(8);
         run_job(graph);
       end else begin
-        set_tile(graph.base, graph.count);
-        lane_reset(RESET_CYCLES, PH_INIT);
+        lane_reset(RESET_CYCLES, PH_INIT, 0, graph.base, graph.count);
         run_job(graph, 1'b1, 1'b1);
       end
     end
