@@ -159,6 +159,7 @@ module ccu_lane_tb;
   int unsigned response_delay_min = REMOTE_DELAY;
   int unsigned response_delay_spread = 0;
   int unsigned credit_delay_spread = 0;
+  int unsigned credit_delay_min = 1;
   int unsigned background_lookup_percent = 0;
   bit background_held = 1'b0;
   int lookup_bank = -1;
@@ -343,7 +344,7 @@ module ccu_lane_tb;
       default: fail($sformatf("request op %0d on the crossbar (%s)", xreq_out_op, PORTS));
     endcase
     responses.push_back(response);
-    request_credit_due.push_back(later(1, credit_delay_spread));
+    request_credit_due.push_back(later(credit_delay_min, credit_delay_spread));
   endfunction
 
   // the other three lanes: their find contexts, each with one request into this lane at a time
@@ -467,7 +468,7 @@ module ccu_lane_tb;
     if (lane_response_credits == 0)
       fail($sformatf("xrsp_out response sent with no credit left (%s)", ARCHITECTURE));
     lane_response_credits--;
-    response_credit_due.push_back(later(1, credit_delay_spread));
+    response_credit_due.push_back(later(credit_delay_min, credit_delay_spread));
     if (!outstanding.exists(key))
       fail($sformatf("response to lane %0d tag %0d, which has no request outstanding (%s)", xrsp_out_dest,
                      xrsp_out_tag, PORTS));
@@ -1125,7 +1126,7 @@ module ccu_lane_tb;
     if (checks) check_roots();
 
     output_labels(graph);
-    $display("%s: lane %0d, %0d vertices, %0d links here, %0d cycles", graph.name, lane, count, links_here,
+    $display("%s: base %08h, lane %0d, %0d vertices, %0d links here, %0d cycles", graph.name, base, lane, count, links_here,
              core_cycle - job_start_cycle);
   endtask
 
@@ -1135,8 +1136,17 @@ module ccu_lane_tb;
     return {12'(random_word()), 8'(random_word()), 12'h0};
   endfunction
 
+  // the simulator passes 0 for a function call among the arguments of new() in a declaration, so
+  // the base is drawn first
+  function automatic tile_job new_tile(string name, int unsigned vertices);
+    bit [31:0] tile_base = random_base();
+    tile_job graph;
+    graph = new(name, tile_base, vertices, random_word());
+    return graph;
+  endfunction
+
   function automatic tile_job random_job(string name, int unsigned vertices, int unsigned density);
-    tile_job graph = new(name, random_base(), vertices, random_word());
+    tile_job graph = new_tile(name, vertices);
     graph.random_graph(60 + random_below(30), vertices / 2 * density, vertices / 40, vertices / 30, vertices / 100);
     graph.build();
     return graph;
@@ -1144,7 +1154,7 @@ module ccu_lane_tb;
 
   // many edges into a few vertices, so that hooks from this lane and the others meet on one root
   function automatic tile_job star_job(string name, int unsigned vertices);
-    tile_job graph = new(name, random_base(), vertices, random_word());
+    tile_job graph = new_tile(name, vertices);
     int unsigned hubs[4];
     foreach (hubs[i]) hubs[i] = vertices - 1 - random_below(8);
     for (int unsigned v = 0; v < vertices; v++) begin
@@ -1156,7 +1166,7 @@ module ccu_lane_tb;
   endfunction
 
   function automatic tile_job chain_job(string name, int unsigned vertices, int unsigned length, bit scrambled);
-    tile_job graph = new(name, random_base(), vertices, random_word());
+    tile_job graph = new_tile(name, vertices);
     int unsigned members[$];
     for (int unsigned v = 0; v < vertices; v++) begin
       members.push_back(v);
@@ -1172,7 +1182,7 @@ module ccu_lane_tb;
 
   // the dominant root is hooked under a smaller root in Filter, so it is no label
   function automatic tile_job stale_dominant_job(string name);
-    tile_job graph = new(name, random_base(), 3001, random_word());
+    tile_job graph = new_tile(name, 3001);
     int unsigned main_group[$];
     int unsigned side_path[$];
     for (int unsigned i = 5; i < graph.count; i++) if (i < 50 || i > 52) main_group.push_back(i);
@@ -1192,7 +1202,7 @@ module ccu_lane_tb;
   // meet each other and the lookups of their runs. With partners, every other group of 16 has a
   // partner in the next lane, whose link hooks the root from there.
   function automatic tile_job filter_hook_job(string name, bit partners);
-    tile_job graph = new(name, random_base(), 4096, random_word());
+    tile_job graph = new_tile(name, 4096);
     int unsigned core[$];
     for (int unsigned i = 0; i < 64; i++) core.push_back(i);
     graph.add_tree(core);
@@ -1289,7 +1299,12 @@ module ccu_lane_tb;
       1: graphs[1] = random_job("random tile, full size", 4096, 2);
       default: graphs[1] = random_job("random tile, dense", 600 + random_below(100), 8);
     endcase
-    foreach (graphs[i]) run_job(graphs[i]);
+    run_job(graphs[0]);
+
+    // the crossbar holds its credits back, so that the lane runs out of them on both ports
+    credit_delay_min = 24;
+    run_job(graphs[1]);
+    credit_delay_min = 1;
   endtask
 
   // the three other lanes and this one link roots of this lane at once, so that their hooks reach
