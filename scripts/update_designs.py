@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 """Refresh the RTL file lists of designs/ccu_lane.json and designs/ccu_top.json.
 
-The partition's files are ccu_pkg.sv and every module below ccu_lane. Its bench
-takes the rest of the RTL, the top's macro models and the testbench. The top
-takes all of the RTL. Other keys are left as they are. With --check, nothing is
+The partition's files are ccu_pkg.sv and every module below ccu_lane, and its
+bench is its own testbench at the partition's ports. The top takes all of the
+RTL and the top's testbench. Other keys are left as they are. With --check, nothing is
 written and the exit code is 1 if a list is out of date.
 """
 
@@ -14,7 +14,7 @@ import sys
 from pathlib import Path
 
 PACKAGE = "rtl/ccu_pkg.sv"
-TOP_MODELS = ["sim/fakeram_256x64.sv", "sim/fakeregfile_64x64.sv"]
+LANE_BENCH = ["tb/ccu_tb_pkg.sv", "tb/ccu_lane_tb.sv"]
 BENCH = ["tb/ccu_tb_pkg.sv", "tb/ccu_top_tb.sv"]
 INSTANCE = re.compile(r"^\s*(ccu_\w+)\s+(?:#\s*\(|\w+\s*\()", re.M)
 COMMENT = re.compile(r"//[^\n]*|/\*.*?\*/", re.S)
@@ -50,7 +50,6 @@ def main():
         return 1
     every = [PACKAGE] + [str(p) for p in sources if str(p) != PACKAGE]
     lane = [PACKAGE] + sorted(f"rtl/{m}.sv" for m in below("ccu_lane", graph))
-    rest = [f for f in every if f not in lane]
 
     stale = False
     for name in ("ccu_lane", "ccu_top"):
@@ -58,7 +57,7 @@ def main():
         design = json.loads(path.read_text())
         if name == "ccu_lane":
             design["files"] = lane
-            design["bench"]["files"] = rest + TOP_MODELS + BENCH
+            design["bench"]["files"] = LANE_BENCH
         else:
             design["files"] = every
             design["bench"]["files"] = BENCH
