@@ -135,7 +135,7 @@ Supplies and bumps
 The block has one supply pair, VDD and VSS, with no power domain or switch. The views are
 characterized at 0.63 V (SS), 0.70 V (TT) and 0.77 V (FF), and drop is given against 0.70 V. Inside, the partitions' M5 straps
 (0.312 um wide at 5.4 um) are their supply pins, which the top's M6 straps (0.576 um) cross. The
-top adds M7 straps and the M8 and M9 straps, each 2 um wide at 5.4 um per rail.
+top adds M7 straps and the M8 and M9 straps, each 1.7 um wide at 5.4 um per rail, 1 um apart.
 
 The LEF gives VDD and VSS only as the ends of their straps at the die edge. The chip feeds the
 block through bumps on the M9 straps in the pattern below, which ``scripts/bump_sources.py`` writes

@@ -418,7 +418,8 @@ The top is fed from bumps on M9. Each rail has a bump every 43.2 um in x and in 
 VSS bumps form a checkerboard whose nearest neighbours are about 30 um apart. A pad is 16 um square
 and centred on an M9 strap of its own net. M9 is thin (0.4 Ohm a square), so the drop analysis feeds
 each pad at nine points, 2 um apart along the strap under it, and not at one point (R13). The M8 and
-M9 straps are 2 um wide, the widest the layers allow, at a pitch of 5.4 um for each rail, and run to
+M9 straps are 1.7 um wide at a pitch of 5.4 um for each rail, which leaves the 1 um that the
+technology LEF asks between straps of 1 um or more along a run of 1.8 um, and they run to
 the die edge so that bump rows cover the south and north bands. Each partition draws about 15 mW
 through the vias where the top's M6 straps cross its M5 supply pins, so the partition's straps are
 0.312 um wide and the top's M6 straps 0.576 um, for more cuts at each crossing. ``scripts/bump_sources.py`` writes the

@@ -15,10 +15,13 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pit
 # straps are twice their first width, for more cuts at each crossing.
 add_pdn_stripe -grid core -layer M6 -width 0.576 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 1.0
-# M9 is thin, so the bump straps take the layer's widest width, nearly fill M8 and M9, and run to
-# the die's edge so that the bump rows reach the south band's staging logic and the north band.
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 0.7 -pitch 5.4 -offset 2.0 -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 0.7 -pitch 5.4 -offset 2.0 -extend_to_boundary
+# M9 is thin, so the bump straps nearly fill M8 and M9, and run to the die's edge so that the bump
+# rows reach the south band's staging logic and the north band. Straps 1 um wide or more need 1 um
+# of spacing over a parallel run of 1.8 um (the technology LEF's spacing table for M8 and M9).
+# The straps are therefore 1.7 um wide on the centre lines of the earlier 2 um straps, and the bump
+# points stay where they were.
+add_pdn_stripe -grid core -layer M8 -width 1.7 -spacing 1.0 -pitch 5.4 -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 1.7 -spacing 1.0 -pitch 5.4 -offset 2.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
