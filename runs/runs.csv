@@ -39,4 +39,6 @@ lane-13,ccu_lane,"release 1.1: GDS and sign-off --release (FAIL: mutants 23 of 3
 top-19,ccu_top,"release 1.1: GDS and sign-off --release (FAIL: mutants 25 of 30, levels)",0.121,0.000,0.012,39,0,5610.7,sign-off,release_1_1.rst
 lane-14,ccu_lane,"make signoff of 418bb3a repeated from an empty build folder (FAIL: mutants 23 of 30; bench 27.4 s)",0.144,0.000,0.016,1,0,1623.3,sign-off,top_strap_spacing.rst
 top-20,ccu_top,"make signoff of 418bb3a repeated from an empty build folder (FAIL: mutants 25 of 30, levels; bench 29.5 s; router's own count 187 strap markers)",0.121,0.000,0.012,39,0,5610.7,sign-off,top_strap_spacing.rst
-top-21,ccu_top,"M8 and M9 straps 1.7 um wide and 1 um apart: GDS and sign-off --only placement to clocks (10 passed; router's own count 0)",0.121,0.000,0.012,39,0,5610.4,sign-off,top_strap_spacing.rst
+top-21,ccu_top,"M8 and M9 straps 1.7 um wide with the offset moved by 0.15 um: GDS (router's own count 0); sign-off stopped, since the straps' centre lines moved off the bump points (make check-bumps failed)",,,,39,,,router,top_strap_spacing.rst
+top-22,ccu_top,"M8 and M9 straps 1.7 um wide and 1 um apart on the old centre lines: GDS and sign-off --only placement to clocks (10 passed; router's own count 0)",0.121,0.000,0.012,39,0,5610.4,sign-off,top_strap_spacing.rst
+top-23,ccu_top,"top-22's layout: sign-off --only power,ir, again without the partition's own run (power 30.7 mW, partitions left out)",,,,,,,sign-off,top_strap_spacing.rst

@@ -29,7 +29,9 @@ kit's technology LEF, so the fix is in the strap definition.
 
 The straps are now 1.7 um wide and 1 um apart, at the same pitch and on the same centre lines
 (``flow/ccu_top/pdn.tcl``), so the bump feed points of ``signoff/ccu_top.bumps.toml`` stay on them
-unchanged (``make check-bumps`` matches). The M8 to M9 vias take 15 by 15 cuts where they took 17
+unchanged (``make check-bumps`` matches). In pdngen the offset places the strap's centre line, so
+the first trial (``top-21``), which moved the offset to keep the strap's edge, moved every centre
+line by 0.15 um and failed ``make check-bumps``. The M8 to M9 vias take 15 by 15 cuts where they took 17
 by 18, and the M7 to M8 vias 22 by 7 where they took 26 by 7.
 
 ==========================================  ===============  ===============
@@ -43,8 +45,8 @@ standard-cell area                          5,610.7 um2      5,610.4 um2
 ==========================================  ===============  ===============
 
 The left column is ``top-20``, a whole sign-off of release 1.1 repeated on this machine, and the
-right column is ``top-21`` (layout trial with these straps and sign-off's placement, grid, routing,
+right column is ``top-22`` (layout trial with these straps and sign-off's placement, grid, routing,
 power, IR, DRC, slack, clock and electrical checks, all passing). The trial's IR figure is not
 comparable, because its sign-off ran without the partition's own run and so left the four
-partitions' 62 mW out of the drop. The static drop with these straps is that of the release 1.2
+partitions' 62 mW out of the drop (``top-23``, 30.7 mW in all against 93.0 mW in ``top-20``). The static drop with these straps is that of the release 1.2
 runs (``runs/release_1_2.rst``).
