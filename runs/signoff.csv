@@ -1,5 +1,5 @@
 name,figure,value
-ccu_lane,bench_workload_cycles,25441
+ccu_lane,bench_cycles,33642
 ccu_lane,cell_area_um2,1623.32
 ccu_lane,core_area_um2,5258.13
 ccu_lane,die_area_um2,5258.13
@@ -7,7 +7,7 @@ ccu_lane,excepted_endpoints,0
 ccu_lane,exceptions,1
 ccu_lane,hold_slack_ns,0.015517
 ccu_lane,period_ns,1.25
-ccu_lane,power_mw,15.5736
+ccu_lane,power_mw,16.2595
 ccu_lane,setup_slack_ns,0.144109
 ccu_lane,synth_cells,8865
 ccu_lane,timed_endpoints,7504
