@@ -293,3 +293,86 @@ Draw, top bench alone               ``bench-rel-1/2``   ``bench-fast-1/2``  ``be
 ==================================  ==================  ==================  ==================
 
 With the partition bench counted, the partition catches 27 of 30 and 19 of 20 in each run.
+
+Partition bench
+---------------
+
+The top bench alone catches 23 of the partition's 30 drawn mutants (``lane-13``, and again in
+``lane-14``), because it sees a ``ccu_lane`` only through the top's ports. ``tb/ccu_lane_tb.sv`` is
+now the partition's own bench, named in ``designs/ccu_lane.json``, and the extra bench entry is gone
+from ``signoff/ccu_lane.toml``. The top bench stays the bench of ``ccu_top``, whose draw covers the
+partition's RTL where it stands.
+
+The bench drives ``ccu_lane`` alone at its ports and plays the top (phase commands, filter and
+histogram lookups, label read-out), the crossbar (credits in both directions, responses in any
+order) and the other three lanes. Those lanes run the same graph with twelve find contexts each, so
+their finds read this lane's banks and their hooks land there, and their own banks answer this
+lane's remote requests. The checks follow the specification and the partition port tables of the
+interface document, and each failure message names the section that it checks. Lookups are held
+to exactly 3 cycles and to the parent that the bench knows at that point, with the old value still
+accepted from a request that entered before the change was seen. Remote responses are held to the
+same rule, a root may be hooked only once in a link phase at any timing, and credits may not exceed
+what was granted on any port. The echo and the retired count are checked after every command.
+After each link phase every chain must fall to the smallest vertex of its component, and after Init
+and each compress phase every parent must be its root. The root cache and alternation checks of the
+earlier partition bench are kept in the ``rules`` run. Three ``reset`` runs reset the partition
+alone for 16 cycles in mid-traffic, with an Init or a lookup in the first cycle after the reset
+ends. The interface document gained what these checks needed and the port tables left open: what
+a hook response returns, the order of responses, parents during a link phase, the retired count
+outside link phases, and the outputs and credits through and after the partition's reset.
+
+The draw is unchanged. Counts with one bench alone:
+
+==================================  ============================  ============================
+Draw                                before, top bench alone       after, partition bench alone
+                                    (``lane-14``)                 (``lane-tb-5``)
+==================================  ============================  ============================
+``ccu_lane`` all modules            23 of 30 (76.7%)              27 of 30 (90.0%)
+``ccu_lane`` control                18 of 20                      19 of 20
+lines and branches covered          100%, 100%                    100% (365), 100% (127)
+bench figure (``rtl_simulation_s``)  27.4 s (12 runs)              4.25 s (10 runs)
+==================================  ============================  ============================
+
+Every mutant that the top bench caught or hung is caught by the partition bench. It also catches
+lane 1, 15, 17 and 23 and control 92, which the top bench missed. ``lane-tb-8`` passes every run on
+the synthesized and the final netlist from three random starts and from all ones, and the ten runs
+took 5.0 s with a load average of about 16 (``lane-tb-9``).
+
+Survivors, four of those that the top bench leaves:
+
+- lane 9, the round-robin order among the local requesters of one bank, which the specification
+  leaves free and which changes only timing;
+- lane 11, a term of ``found`` read only on a compare-and-swap response, which ``hooked`` has already
+  taken when it succeeds and which carries no root when it fails;
+- lane 24, an SRAM enable held at 1, whose extra reads nothing uses;
+- control 102, the reset of a context's ``op`` register, which is always written before it is read.
+
+Lane 0 and lane 20, the bank that lets a second read-modify-write past its pending write, were
+missed by hooks from all four lanes onto roots of one bank. The Filter case in which a quarter of
+the tile's roots lie in one bank and are hooked beside the filter's lookups catches them, and a
+lost hook fails the forest check after Filter. Lane 2, the response credit counter stuck high,
+needs the crossbar to hold its credits back, which the second job of each ``random`` run does for
+24 cycles.
+
+Each check was seen to fail at least once, through a mutant or through a scratch copy of the bench
+that corrupts one sampled output (an extra or lost credit pulse, a late or extra lookup response, a
+wrong echo, retired count, destination, tag, data or ``_ok``, an echo five cycles late, a wrong
+expected label or dominant root). The checks for unknown outputs can fail only in a four-state
+simulator, and one did there with a job credit forced to X.
+
+The ``workload`` run replays lane 0's share of the workload graph and takes 33,642 cycles against
+25,441 for the whole block, because the bench dispatches edges at its own pace. The partition's
+power on it is 16.26 mW (``lane-15``) against 15.57 mW under the top's workload (``lane-14``), 4.4%
+more. The bench's other lanes use neither a root cache nor the dominant root, so the remote traffic
+into the partition is somewhat heavier than in the top's workload.
+
+Not checked: the order in which a bank's remote queue is served, the round-robin order among local
+contexts, and an exact echo delay. The bench allows a Sample or Filter echo four cycles after the
+command, a bound that the interface document does not state. Where the order is free, the lookup
+check accepts the old value for any request that entered before the bench saw the change, and the
+bench sees local hooks late, so a late change is judged leniently.
+
+Writing this bench exposed a weakness of the top bench. A call among the arguments of ``new()`` in
+a declaration (``tile_job graph = new(name, random_base(), ...)``) got 0 from the simulator in a
+small test case, so the top bench's random tiles probably all start at base 0, and the lookups'
+tile bits go untested there. The partition bench draws its bases before ``new()``.

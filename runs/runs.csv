@@ -42,3 +42,13 @@ top-20,ccu_top,"make signoff of 418bb3a repeated from an empty build folder (FAI
 top-21,ccu_top,"M8 and M9 straps 1.7 um wide with the offset moved by 0.15 um: GDS (router's own count 0); sign-off stopped, since the straps' centre lines moved off the bump points (make check-bumps failed)",,,,39,,,router,top_strap_spacing.rst
 top-22,ccu_top,"M8 and M9 straps 1.7 um wide and 1 um apart on the old centre lines: GDS and sign-off --only placement to clocks (10 passed; router's own count 0)",0.121,0.000,0.012,39,0,5610.4,sign-off,top_strap_spacing.rst
 top-23,ccu_top,"top-22's layout: sign-off --only power,ir, again without the partition's own run (power 30.7 mW, partitions left out)",,,,,,,sign-off,top_strap_spacing.rst
+lane-tb-1,ccu_lane,"sign-off --only design,bench,coverage,mutants with the partition's own bench, first version (26 of 30, 19 of 20; bench 4.3 s)",,,,,,,sign-off,bench_mutants.rst
+lane-tb-2,ccu_lane,"sign-off --only design,bench,coverage,mutants, hook bursts onto one bank's roots (26 of 30, 19 of 20)",,,,,,,sign-off,bench_mutants.rst
+lane-tb-3,ccu_lane,"sign-off --only design,bench,coverage,mutants, the top bench's Filter hook graphs (27 of 30, 19 of 20)",,,,,,,sign-off,bench_mutants.rst
+lane-tb-4,ccu_lane,"sign-off --only design,bench,coverage,mutants, races removed for the four-state simulator (26 of 30, 19 of 20)",,,,,,,sign-off,bench_mutants.rst
+lane-tb-5,ccu_lane,"sign-off --only design,bench,coverage,mutants, random tile bases and held crossbar credits (27 of 30, 19 of 20; coverage 100%; bench 4.25 s)",,,,,,,sign-off,bench_mutants.rst
+lane-tb-6,ccu_lane,"sign-off --only gatesim, bench of lane-tb-1 (20 of 20 passed)",,,,,,,sign-off,bench_mutants.rst
+lane-tb-7,ccu_lane,"sign-off --only gatesim, bench of lane-tb-4 (20 of 20 passed)",,,,,,,sign-off,bench_mutants.rst
+lane-tb-8,ccu_lane,"sign-off --only gatesim, bench of lane-tb-5 (20 of 20 passed)",,,,,,,sign-off,bench_mutants.rst
+lane-tb-9,ccu_lane,"sign-off --only bench at a load average of about 16 (bench 5.0 s)",,,,,,,sign-off,bench_mutants.rst
+lane-15,ccu_lane,"sign-off --record --only bench,power on the partition's own bench (workload 33,642 cycles, 16.26 mW)",,,,,,,sign-off,bench_mutants.rst
