@@ -52,3 +52,4 @@ lane-tb-7,ccu_lane,"sign-off --only gatesim, bench of lane-tb-4 (20 of 20 passed
 lane-tb-8,ccu_lane,"sign-off --only gatesim, bench of lane-tb-5 (20 of 20 passed)",,,,,,,sign-off,bench_mutants.rst
 lane-tb-9,ccu_lane,"sign-off --only bench at a load average of about 16 (bench 5.0 s)",,,,,,,sign-off,bench_mutants.rst
 lane-15,ccu_lane,"sign-off --record --only bench,power on the partition's own bench (workload 33,642 cycles, 16.26 mW)",,,,,,,sign-off,bench_mutants.rst
+lane-tb-10,ccu_lane,"sign-off --only design,bench,coverage,mutants,gatesim, histogram seeds drawn before new() (27 of 30, 19 of 20; gatesim 20 of 20; bench 3.97 s)",,,,,,,sign-off,bench_mutants.rst

@@ -1136,12 +1136,13 @@ module ccu_lane_tb;
     return {12'(random_word()), 8'(random_word()), 12'h0};
   endfunction
 
-  // the simulator passes 0 for a function call among the arguments of new() in a declaration, so
-  // the base is drawn first
+  // the simulator passes 0 for a function call among the arguments of new(), so the base and the
+  // histogram seed are drawn first
   function automatic tile_job new_tile(string name, int unsigned vertices);
     bit [31:0] tile_base = random_base();
+    bit [31:0] tile_seed = random_word();
     tile_job graph;
-    graph = new(name, tile_base, vertices, random_word());
+    graph = new(name, tile_base, vertices, tile_seed);
     return graph;
   endfunction
 
