@@ -214,12 +214,6 @@ module ccu_top_tb;
     end
   endtask
 
-  task automatic watchdog();
-    forever begin
-      @(posedge clk_core);
-      if (core_cycle > run_cycles_max) fail($sformatf("watchdog: run passed %0d cycles", run_cycles_max));
-    end
-  endtask
 
   // outputs move only on their own clock
 
@@ -235,54 +229,48 @@ module ccu_top_tb;
 
   // port closing
 
-  task automatic core_port_monitor();
-    forever begin
-      @(posedge clk_core);
-      if (!rst_core_n) begin
-        core_low_edges++;
-        core_edges_since_reset = 0;
-      end else begin
-        core_low_edges = 0;
-        if (core_edges_since_reset < 1000) core_edges_since_reset++;
-      end
-
-      if (core_low_edges >= CLOSE_EDGES || (rst_core_n && core_port_was_closed)) begin
-        if (edge_ready !== 1'b0 || label_valid !== 1'b0)
-          fail($sformatf("edge_ready %b label_valid %b at clk_core edge %0d of rst_core_n, expected both low",
-                         edge_ready, label_valid, core_low_edges));
-      end
-      core_port_was_closed = core_low_edges >= CLOSE_EDGES;
-
-      if (core_low_edges >= CLOSE_EDGES && fab_low_edges_own >= CLOSE_EDGES) checks_on = 1'b1;
-      if (checks_on) begin
-        if ($isunknown({edge_ready, label_valid})) fail("edge_ready or label_valid unknown");
-        if (label_valid && $isunknown(label_data)) fail("label_data unknown while label_valid");
-      end
+  function automatic void core_port_check();
+    if (!rst_core_n) begin
+      core_low_edges++;
+      core_edges_since_reset = 0;
+    end else begin
+      core_low_edges = 0;
+      if (core_edges_since_reset < 1000) core_edges_since_reset++;
     end
-  endtask
 
-  task automatic fab_port_monitor();
+    if (core_low_edges >= CLOSE_EDGES || (rst_core_n && core_port_was_closed)) begin
+      if (edge_ready !== 1'b0 || label_valid !== 1'b0)
+        fail($sformatf("edge_ready %b label_valid %b at clk_core edge %0d of rst_core_n, expected both low",
+                       edge_ready, label_valid, core_low_edges));
+    end
+    core_port_was_closed = core_low_edges >= CLOSE_EDGES;
+
+    if (core_low_edges >= CLOSE_EDGES && fab_low_edges_own >= CLOSE_EDGES) checks_on = 1'b1;
+    if (checks_on) begin
+      if ($isunknown({edge_ready, label_valid})) fail("edge_ready or label_valid unknown");
+      if (label_valid && $isunknown(label_data)) fail("label_data unknown while label_valid");
+    end
+  endfunction
+
+  function automatic void fab_port_check();
     bit must_close;
-    forever begin
-      @(posedge clk_fab);
-      fab_low_edges_own = rst_fab_n ? 0 : fab_low_edges_own + 1;
-      fab_low_edges_core = rst_core_n ? 0 : fab_low_edges_core + 1;
+    fab_low_edges_own = rst_fab_n ? 0 : fab_low_edges_own + 1;
+    fab_low_edges_core = rst_core_n ? 0 : fab_low_edges_core + 1;
 
-      must_close = fab_low_edges_own >= CLOSE_EDGES || fab_low_edges_core >= CLOSE_EDGES;
-      if (must_close || (rst_fab_n && rst_core_n && fab_port_was_closed)) begin
-        if (fab_in_ready !== 1'b0 || fab_out_valid !== 1'b0)
-          fail($sformatf("fab_in_ready %b fab_out_valid %b at clk_fab edge %0d of rst_fab_n, %0d of rst_core_n, expected both low",
-                         fab_in_ready, fab_out_valid, fab_low_edges_own, fab_low_edges_core));
-      end
-      fab_port_was_closed = must_close;
-
-      if (checks_on) begin
-        if ($isunknown({fab_in_ready, fab_out_valid})) fail("fab_in_ready or fab_out_valid unknown");
-        if (fab_out_valid && $isunknown({fab_out_last, fab_out_data}))
-          fail("fab_out_data or fab_out_last unknown while fab_out_valid");
-      end
+    must_close = fab_low_edges_own >= CLOSE_EDGES || fab_low_edges_core >= CLOSE_EDGES;
+    if (must_close || (rst_fab_n && rst_core_n && fab_port_was_closed)) begin
+      if (fab_in_ready !== 1'b0 || fab_out_valid !== 1'b0)
+        fail($sformatf("fab_in_ready %b fab_out_valid %b at clk_fab edge %0d of rst_fab_n, %0d of rst_core_n, expected both low",
+                       fab_in_ready, fab_out_valid, fab_low_edges_own, fab_low_edges_core));
     end
-  endtask
+    fab_port_was_closed = must_close;
+
+    if (checks_on) begin
+      if ($isunknown({fab_in_ready, fab_out_valid})) fail("fab_in_ready or fab_out_valid unknown");
+      if (fab_out_valid && $isunknown({fab_out_last, fab_out_data}))
+        fail("fab_out_data or fab_out_last unknown while fab_out_valid");
+    end
+  endfunction
 
   // fabric host, input side
 
@@ -299,44 +287,43 @@ module ccu_top_tb;
     push_beat({32'h0, seed}, 1'b1, marker);
   endfunction
 
-  task automatic fabric_driver();
-    bit taken;
-    host_beat_t beat;
-    forever begin
-      @(posedge clk_fab);
-      taken = fab_in_valid && fab_in_ready;
-      if (taken && fab_queue.size() != 0) begin
-        beat = fab_queue.pop_front();
-        host_packet_open = !beat.last;
-        if (beat.marker == MARK_START) begin
-          start_cycle = core_cycle;
-          job_started = 1'b1;
-        end
-        if (beat.marker == MARK_STATUS) begin
-          status_request_cycle = core_cycle;
-          status_request_taken = 1'b1;
-        end
-      end
+  bit fab_in_taken = 1'b0;
 
-      @(negedge clk_fab);
-      if (!rst_fab_n) begin
-        fab_queue.delete();
-        host_packet_open = 1'b0;
-        fab_in_valid = 1'b0;
-        fab_in_last = 1'b0;
-      end else if (taken || !fab_in_valid) begin
-        if (fab_queue.size() != 0 && !random_percent(fab_in_gap_percent)) begin
-          fab_in_valid = 1'b1;
-          fab_in_data = fab_queue[0].data;
-          fab_in_last = fab_queue[0].last;
-        end else begin
-          fab_in_valid = 1'b0;
-          fab_in_data = {random_word(), random_word()};
-          fab_in_last = random_percent(50);
-        end
+  function automatic void fabric_take();
+    host_beat_t beat;
+    fab_in_taken = fab_in_valid && fab_in_ready;
+    if (fab_in_taken && fab_queue.size() != 0) begin
+      beat = fab_queue.pop_front();
+      host_packet_open = !beat.last;
+      if (beat.marker == MARK_START) begin
+        start_cycle = core_cycle;
+        job_started = 1'b1;
+      end
+      if (beat.marker == MARK_STATUS) begin
+        status_request_cycle = core_cycle;
+        status_request_taken = 1'b1;
       end
     end
-  endtask
+  endfunction
+
+  function automatic void fabric_drive();
+    if (!rst_fab_n) begin
+      fab_queue.delete();
+      host_packet_open = 1'b0;
+      fab_in_valid = 1'b0;
+      fab_in_last = 1'b0;
+    end else if (fab_in_taken || !fab_in_valid) begin
+      if (fab_queue.size() != 0 && !random_percent(fab_in_gap_percent)) begin
+        fab_in_valid = 1'b1;
+        fab_in_data = fab_queue[0].data;
+        fab_in_last = fab_queue[0].last;
+      end else begin
+        fab_in_valid = 1'b0;
+        fab_in_data = {random_word(), random_word()};
+        fab_in_last = random_percent(50);
+      end
+    end
+  endfunction
 
   // counters may be updated a few cycles after a packet is taken
   task automatic settle();
@@ -401,63 +388,61 @@ module ccu_top_tb;
     end
   endfunction
 
-  task automatic fabric_monitor();
-    bit held = 1'b0;
-    bit [64:0] held_beat;
-    int unsigned held_epoch;
-    forever begin
-      @(posedge clk_fab);
-      if (held && held_epoch == reset_epoch && rst_core_n && rst_fab_n &&
-          {fab_out_valid, fab_out_last, fab_out_data} !== {1'b1, held_beat})
-        fail($sformatf("fab_out beat %016h last %0d was offered and not taken, then valid %b beat %016h last %0d",
-                       held_beat[63:0], held_beat[64], fab_out_valid, fab_out_data, fab_out_last));
-      held = fab_out_valid === 1'b1 && !fab_out_ready && rst_core_n && rst_fab_n;
-      held_beat = {fab_out_last, fab_out_data};
-      held_epoch = reset_epoch;
-      if (fab_out_valid === 1'b1 && fab_out_ready) parse_out_beat(fab_out_data, fab_out_last);
+  bit out_held = 1'b0;
+  bit [64:0] out_held_beat;
+  int unsigned out_held_epoch;
 
-      @(negedge clk_fab);
-      if (!rst_fab_n) fab_out_ready = 1'b0;
-      else if (fab_out_pause_at >= 0 && out_position >= fab_out_pause_at) fab_out_ready = 1'b0;
-      else fab_out_ready = random_percent(fab_out_ready_percent);
-    end
-  endtask
+  function automatic void fabric_out_sample();
+    if (out_held && out_held_epoch == reset_epoch && rst_core_n && rst_fab_n &&
+        {fab_out_valid, fab_out_last, fab_out_data} !== {1'b1, out_held_beat})
+      fail($sformatf("fab_out beat %016h last %0d was offered and not taken, then valid %b beat %016h last %0d",
+                     out_held_beat[63:0], out_held_beat[64], fab_out_valid, fab_out_data, fab_out_last));
+    out_held = fab_out_valid === 1'b1 && !fab_out_ready && rst_core_n && rst_fab_n;
+    out_held_beat = {fab_out_last, fab_out_data};
+    out_held_epoch = reset_epoch;
+    if (fab_out_valid === 1'b1 && fab_out_ready) parse_out_beat(fab_out_data, fab_out_last);
+  endfunction
+
+  function automatic void fabric_ready_drive();
+    if (!rst_fab_n) fab_out_ready = 1'b0;
+    else if (fab_out_pause_at >= 0 && out_position >= fab_out_pause_at) fab_out_ready = 1'b0;
+    else fab_out_ready = random_percent(fab_out_ready_percent);
+  endfunction
 
   // edge stream
 
-  task automatic edge_driver();
-    bit taken;
-    bit in_window;
-    forever begin
-      @(posedge clk_core);
-      taken = edge_valid && edge_ready === 1'b1;
-      in_window = job_active && job_started && edges_taken < job.pass1_beats + job.pass2_beats;
-      if (edge_ready === 1'b1 && !in_window && core_edges_since_reset >= CLOSE_EDGES)
-        fail($sformatf("edge_ready high outside pass 1 and pass 2 (beats taken %0d)", edges_taken));
-      if (taken && in_window) edge_beat_taken();
+  bit edge_taken_now = 1'b0;
 
-      @(negedge clk_core);
-      if (edge_restart) begin
-        edge_restart = 1'b0;
+  function automatic void edge_sample();
+    bit in_window;
+    edge_taken_now = edge_valid && edge_ready === 1'b1;
+    in_window = job_active && job_started && edges_taken < job.pass1_beats + job.pass2_beats;
+    if (edge_ready === 1'b1 && !in_window && core_edges_since_reset >= CLOSE_EDGES)
+      fail($sformatf("edge_ready high outside pass 1 and pass 2 (beats taken %0d)", edges_taken));
+    if (edge_taken_now && in_window) edge_beat_taken();
+  endfunction
+
+  function automatic void edge_drive();
+    if (edge_restart) begin
+      edge_restart = 1'b0;
+      edge_valid = 1'b0;
+    end
+    if (!job_active && rst_core_n) begin
+      edge_queue.delete();
+      edge_valid = 1'b0;
+    end else if (!job_active) begin
+      // a streamer that was not reset goes on offering its beat
+    end else if (edge_taken_now || !edge_valid) begin
+      if (edge_queue.size() != 0 &&
+          (edges_taken == job.pass1_beats || !random_percent(edge_gap_percent))) begin
+        edge_valid = 1'b1;
+        edge_data = edge_queue[0];
+      end else begin
         edge_valid = 1'b0;
-      end
-      if (!job_active && rst_core_n) begin
-        edge_queue.delete();
-        edge_valid = 1'b0;
-      end else if (!job_active) begin
-        // a streamer that was not reset goes on offering its beat
-      end else if (taken || !edge_valid) begin
-        if (edge_queue.size() != 0 &&
-            (edges_taken == job.pass1_beats || !random_percent(edge_gap_percent))) begin
-          edge_valid = 1'b1;
-          edge_data = edge_queue[0];
-        end else begin
-          edge_valid = 1'b0;
-          edge_data = {8{random_word()}};
-        end
+        edge_data = {8{random_word()}};
       end
     end
-  endtask
+  endfunction
 
   function automatic void edge_beat_taken();
     void'(edge_queue.pop_front());
@@ -479,30 +464,26 @@ module ccu_top_tb;
 
   // label stream
 
-  task automatic label_monitor();
-    bit held = 1'b0;
-    bit [127:0] held_data;
-    int unsigned held_epoch;
+  bit label_held = 1'b0;
+  bit [127:0] label_held_data;
+  int unsigned label_held_epoch;
+
+  function automatic void label_sample();
     bit due;
-    forever begin
-      @(posedge clk_core);
-      if (held && held_epoch == reset_epoch && rst_core_n && (label_valid !== 1'b1 || label_data !== held_data))
-        fail($sformatf("label beat %032h was offered and not taken, then label_valid %b beat %032h",
-                       held_data, label_valid, label_data));
-      held = label_valid === 1'b1 && !label_ready && rst_core_n;
-      held_data = label_data;
-      held_epoch = reset_epoch;
+    if (label_held && label_held_epoch == reset_epoch && rst_core_n &&
+        (label_valid !== 1'b1 || label_data !== label_held_data))
+      fail($sformatf("label beat %032h was offered and not taken, then label_valid %b beat %032h",
+                     label_held_data, label_valid, label_data));
+    label_held = label_valid === 1'b1 && !label_ready && rst_core_n;
+    label_held_data = label_data;
+    label_held_epoch = reset_epoch;
 
-      due = job_active && job_started && edges_taken == job.pass1_beats + job.pass2_beats
-            && labels_taken < label_beats;
-      if (label_valid === 1'b1 && !due && core_edges_since_reset >= CLOSE_EDGES)
-        fail($sformatf("label_valid high with no label beat due (beats taken %0d of %0d)", labels_taken, label_beats));
-      if (label_valid === 1'b1 && label_ready && due) label_beat_taken(label_data);
-
-      @(negedge clk_core);
-      label_ready = random_percent(label_ready_percent);
-    end
-  endtask
+    due = job_active && job_started && edges_taken == job.pass1_beats + job.pass2_beats
+          && labels_taken < label_beats;
+    if (label_valid === 1'b1 && !due && core_edges_since_reset >= CLOSE_EDGES)
+      fail($sformatf("label_valid high with no label beat due (beats taken %0d of %0d)", labels_taken, label_beats));
+    if (label_valid === 1'b1 && label_ready && due) label_beat_taken(label_data);
+  endfunction
 
   function automatic void label_beat_taken(bit [127:0] data);
     for (int unsigned slot = 0; slot < 4; slot++) begin
@@ -1343,6 +1324,31 @@ module ccu_top_tb;
     status_check_idle("reset_both: end");
   endtask
 
+  // checks and drivers at each clock edge, as plain processes rather than forked loops
+
+  always @(posedge clk_core) begin
+    if (core_cycle > run_cycles_max) fail($sformatf("watchdog: run passed %0d cycles", run_cycles_max));
+    core_port_check();
+    edge_sample();
+    label_sample();
+  end
+
+  always @(negedge clk_core) begin
+    edge_drive();
+    label_ready = random_percent(label_ready_percent);
+  end
+
+  always @(posedge clk_fab) begin
+    fab_port_check();
+    fabric_take();
+    fabric_out_sample();
+  end
+
+  always @(negedge clk_fab) begin
+    fabric_drive();
+    fabric_ready_drive();
+  end
+
   // test sequence
 
   initial begin
@@ -1364,13 +1370,6 @@ module ccu_top_tb;
     fork
       core_clock();
       fab_clock();
-      watchdog();
-      core_port_monitor();
-      fab_port_monitor();
-      fabric_driver();
-      fabric_monitor();
-      edge_driver();
-      label_monitor();
     join_none
 
     // both resets from time 0, released in either order
