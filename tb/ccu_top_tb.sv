@@ -5,7 +5,6 @@ module ccu_top_tb;
   import ccu_tb_pkg::*;
 
   localparam real MIN_RESET_CYCLES = 16.0;
-  localparam real DRIVE_DELAY = 0.1;
   localparam int unsigned CLOSE_EDGES = 4;
   localparam longint unsigned CYCLES_TOLERANCE = 12;
   localparam longint unsigned INIT_CYCLES_MIN = 256;
@@ -548,7 +547,7 @@ module ccu_top_tb;
   // cycle; a fabric reset holds the host too, which then offers it on release
   task automatic start_during_reset(tile_job next);
     while (rst_core_n && rst_fab_n) @(posedge clk_fab);
-    if (!rst_fab_n) while (!rst_fab_n) #(DRIVE_DELAY);
+    if (!rst_fab_n) wait (rst_fab_n);
     else repeat (CLOSE_EDGES + 1) @(posedge clk_fab);
     start_job(next);
     while (reset_busy) @(posedge clk_fab);
@@ -777,6 +776,22 @@ module ccu_top_tb;
 
   function automatic tile_job small_job(string name);
     return random_job(name, 1200 + random_below(1500), 1);
+  endfunction
+
+  // A job after a reset only has to start in the first open cycle and give the right results.
+  // One vertex in eight is linked, in a random tree with an out-of-tile arc, so the phases that
+  // every job runs take most of its time. Near 2,400 vertices those are shortest, because
+  // Histogram takes 1,024 samples from 4,096 IDs and Compress and Output grow with the count.
+  function automatic tile_job light_job(string name);
+    int unsigned count = 2048 + random_below(768);
+    tile_job graph = new(name, random_base(), count, random_word());
+    int unsigned members[$];
+    for (int unsigned i = 0; i < graph.count; i++) if (random_percent(12)) members.push_back(i);
+    graph.shuffle(members);
+    graph.add_tree(members);
+    graph.add_arc(graph.vertex(random_below(graph.count)), graph.outside_vertex(), random_below(3));
+    graph.build();
+    return graph;
   endfunction
 
   // many hooks at once on each group's highest vertex, from every lane, with hubs in every
@@ -1094,17 +1109,22 @@ module ccu_top_tb;
     label_ready_percent = 100;
     fab_out_ready_percent = 100;
     fab_in_gap_percent = 0;
-    run_job(lane_stall_job("lookups holding the bank of remote finds"));
-    run_job(star_job("star into each group's highest vertex"));
-    run_job(near_root_job("parents one bit from a cached root"));
-    run_job(chain_job("ascending chains", 601, 40, 1'b0));
-    run_job(chain_job("scrambled chains", 1999, 96, 1'b1));
-    label_ready_percent = 70;
-    run_job(last_job_idle_lane("last job to an idle lane"), 2500);
-    run_job(stale_dominant_job("dominant root hooked in Filter"), 2500);
-    run_job(same_bin_job("same-bin histogram roots"));
-    run_job(filter_hook_job("hooks in Filter beside lookups", 1'b0), 1500);
-    run_job(filter_hook_job("local and remote hooks in Filter beside lookups", 1'b1), 1500);
+    // each seed runs half of the jobs, which are built the same way for every seed
+    if (run_seed % 2 == 1) begin
+      run_job(star_job("star into each group's highest vertex"));
+      run_job(chain_job("ascending chains", 601, 40, 1'b0));
+      run_job(chain_job("scrambled chains", 1999, 96, 1'b1));
+      label_ready_percent = 70;
+      run_job(last_job_idle_lane("last job to an idle lane"), 2500);
+      run_job(stale_dominant_job("dominant root hooked in Filter"), 2500);
+    end else begin
+      run_job(lane_stall_job("lookups holding the bank of remote finds"));
+      run_job(near_root_job("parents one bit from a cached root"));
+      label_ready_percent = 70;
+      run_job(same_bin_job("same-bin histogram roots"));
+      run_job(filter_hook_job("hooks in Filter beside lookups", 1'b0), 1500);
+      run_job(filter_hook_job("local and remote hooks in Filter beside lookups", 1'b1), 1500);
+    end
     status_check_idle("hooks: idle");
   endtask
 
@@ -1208,14 +1228,16 @@ module ccu_top_tb;
     push_beat({32'h0201_0000, 32'h0200_0000}, 1'b0);
     push_beat({8'h02, 56'h0}, 1'b1);
     status_check_idle("core reset with an input packet open");
-    run_job(small_job("after core reset in Sample"), 1500);
+    run_job(light_job("after core reset in Sample"), 1500);
 
     // an output packet cut in Compress or Histogram, then other phases, each reset
     // followed by a START in the first cycle after it
+    // the Filter and Final compress of a light job are too short for a reset to land in them
     phases = run_seed % 2 == 1 ? '{3, 7, 1} : '{4, 6, 5};
     foreach (phases[p]) begin
-      graph = p == 0 ? heavy_job($sformatf("heavy job, core reset in phase %0d", phases[p]))
-                     : small_job($sformatf("core reset in phase %0d", phases[p]));
+      if (p == 0) graph = heavy_job($sformatf("heavy job, core reset in phase %0d", phases[p]));
+      else if (phases[p] == 5 || phases[p] == 6) graph = small_job($sformatf("core reset in phase %0d", phases[p]));
+      else graph = light_job($sformatf("core reset in phase %0d", phases[p]));
       start_job(graph);
       if (phases[p] == 7) begin
         while (labels_taken < 10) @(posedge clk_core);
@@ -1234,7 +1256,7 @@ module ccu_top_tb;
       fork
         pulse_reset(1'b1, 1'b0, reset_offset(count++), min_reset_ns + real'(random_below(8)));
       join_none
-      start_during_reset(small_job($sformatf("START at the end of core reset in phase %0d", phases[p])));
+      start_during_reset(light_job($sformatf("START at the end of core reset in phase %0d", phases[p])));
       fab_out_pause_at = -1;
       finish_job();
       if (p == 0 && abort_count != 1) fail("no ABORT beat closed the packet cut by the core reset");
@@ -1255,7 +1277,7 @@ module ccu_top_tb;
     push_beat({32'd4096, 32'h0001_0000}, 1'b0);
     wait_fabric_sent();
     pulse_reset(1'b0, 1'b1, reset_offset(count++), min_reset_ns);
-    run_job(small_job("START at the end of fabric reset, input packet cut"), 2000);
+    run_job(light_job("START at the end of fabric reset, input packet cut"), 2000);
 
     // output packet cut in Sample, the job goes on
     graph = random_job("job through fabric resets", 4096, 3);
@@ -1279,12 +1301,12 @@ module ccu_top_tb;
     status_check_idle("reset_fab: after the job");
 
     // fabric reset in Output
-    graph = small_job("fabric reset in Output");
+    graph = light_job("fabric reset in Output");
     start_job(graph);
     while (labels_taken < 20) @(posedge clk_core);
     pulse_reset(1'b0, 1'b1, reset_offset(count++), min_reset_ns);
     finish_job();
-    run_job(small_job("after fabric reset in Output"), 2000);
+    run_job(light_job("after fabric reset in Output"), 2000);
   endtask
 
   // both resets at the minimum length
@@ -1301,7 +1323,7 @@ module ccu_top_tb;
     wait_core(random_below(6000));
     pulse_reset(1'b1, 1'b1, reset_offset(count++), min_reset_ns);
     status_check_idle("both resets at a random point");
-    run_job(small_job("after both resets at a random point"));
+    run_job(light_job("after both resets at a random point"));
 
     // each cycle of a START, or of a STATUS_REQ and its reply, crossing between the clocks
     for (int unsigned delay = 0; delay < 7; delay++) begin
@@ -1318,7 +1340,7 @@ module ccu_top_tb;
       fork
         pulse_reset(1'b1, 1'b1, reset_offset(count++), min_reset_ns, 1'b1);
       join_none
-      start_during_reset(small_job($sformatf("START at the end of both resets, cut after %0d cycles", delay)));
+      start_during_reset(light_job($sformatf("START at the end of both resets, cut after %0d cycles", delay)));
       finish_job();
     end
     status_check_idle("reset_both: end");
