@@ -780,10 +780,10 @@ module ccu_top_tb;
 
   // A job after a reset only has to start in the first open cycle and give the right results.
   // One vertex in eight is linked, in a random tree with an out-of-tile arc, so the phases that
-  // every job runs take most of its time. Near 2,400 vertices those are shortest, because
+  // every job runs take most of its time. Near 1,800 vertices those are shortest, because
   // Histogram takes 1,024 samples from 4,096 IDs and Compress and Output grow with the count.
   function automatic tile_job light_job(string name);
-    int unsigned count = 2048 + random_below(768);
+    int unsigned count = 1536 + random_below(512);
     tile_job graph = new(name, random_base(), count, random_word());
     int unsigned members[$];
     for (int unsigned i = 0; i < graph.count; i++) if (random_percent(12)) members.push_back(i);
@@ -1171,7 +1171,7 @@ module ccu_top_tb;
     status_check_idle("packets: bad STARTs");
 
     // header bits ignored, START while busy, malformed packet during a job
-    graph = random_job("header bits set, START and junk while busy", 2222, 2);
+    graph = light_job("header bits set, START and junk while busy");
     graph.seed = 0;
     graph.build();
     start_job(graph, 1'b1);
@@ -1232,11 +1232,11 @@ module ccu_top_tb;
 
     // an output packet cut in Compress or Histogram, then other phases, each reset
     // followed by a START in the first cycle after it
-    // the Filter and Final compress of a light job are too short for a reset to land in them
+    // the Filter of a light job is too short for a reset to land in it
     phases = run_seed % 2 == 1 ? '{3, 7, 1} : '{4, 6, 5};
     foreach (phases[p]) begin
       if (p == 0) graph = heavy_job($sformatf("heavy job, core reset in phase %0d", phases[p]));
-      else if (phases[p] == 5 || phases[p] == 6) graph = small_job($sformatf("core reset in phase %0d", phases[p]));
+      else if (phases[p] == 5) graph = small_job($sformatf("core reset in phase %0d", phases[p]));
       else graph = light_job($sformatf("core reset in phase %0d", phases[p]));
       start_job(graph);
       if (phases[p] == 7) begin
