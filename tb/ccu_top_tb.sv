@@ -780,8 +780,8 @@ module ccu_top_tb;
 
   // A job after a reset only has to start in the first open cycle and give the right results.
   // One vertex in eight is linked, in a random tree with an out-of-tile arc, so the phases that
-  // every job runs take most of its time. Near 1,800 vertices those are shortest, because
-  // Histogram takes 1,024 samples from 4,096 IDs and Compress and Output grow with the count.
+  // every job runs take most of its time. Histogram takes 1,024 samples from 4,096 IDs and grows
+  // as the count falls, while Compress and Output grow with the count.
   function automatic tile_job light_job(string name);
     int unsigned count = 1536 + random_below(512);
     tile_job graph = new(name, random_base(), count, random_word());
@@ -1346,7 +1346,7 @@ module ccu_top_tb;
     status_check_idle("reset_both: end");
   endtask
 
-  // checks and drivers at each clock edge, as plain processes rather than forked loops
+  // checks and drivers, one process for each clock edge
 
   always @(posedge clk_core) begin
     if (core_cycle > run_cycles_max) fail($sformatf("watchdog: run passed %0d cycles", run_cycles_max));
