@@ -783,8 +783,11 @@ module ccu_top_tb;
   // every job runs take most of its time. Histogram takes 1,024 samples from 4,096 IDs and grows
   // as the count falls, while Compress and Output grow with the count.
   function automatic tile_job light_job(string name);
+    // the simulator passes 0 for a call among the arguments of new(), so they are drawn first
     int unsigned count = 1536 + random_below(512);
-    tile_job graph = new(name, random_base(), count, random_word());
+    bit [31:0] base = random_base();
+    bit [31:0] seed = random_word();
+    tile_job graph = new(name, base, count, seed);
     int unsigned members[$];
     for (int unsigned i = 0; i < graph.count; i++) if (random_percent(12)) members.push_back(i);
     graph.shuffle(members);
