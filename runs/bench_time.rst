@@ -50,7 +50,9 @@ in a random tree with one out-of-tile arc. A light job takes about 5,200 cycles,
 most of its time. Every job that starts right after a reset in the three reset runs is now light,
 and so are the jobs cut by core resets in Init, Final compress and Output, the job that a fabric
 reset meets in Output, and the packets run's job, which runs twice. A core reset in Filter still
-cuts a small job, since a light job's Filter is too short for the reset to land in it.
+cuts a small job, since a light job's Filter is too short for the reset to land in it. The light job
+draws its count, base and seed before it calls ``new()``, because random draws made by calls among
+the arguments of ``new()`` came out as 0, which at first gave every light tile the base 0x1000.
 
 The ten hook jobs are built the same way for every seed, so each ``hooks`` seed now runs five of
 them. Seed 1 runs the star, both chain jobs, the last job to an idle lane and the dominant root
@@ -63,25 +65,27 @@ seed.
 Run                 simulated,     simulated,     wall,         wall,
                     before         after          before        after
 ==================  =============  =============  ============  ============
-workload            35 us          35 us          0.86 s        0.73 s
-random seed 1       65 us          65 us          1.54 s        1.34 s
+workload            35 us          35 us          0.76 s        0.74 s
+random seed 1       65 us          65 us          1.34 s        1.20 s
 random seed 2       46 us          46 us          0.95 s        0.86 s
-random seed 3       55 us          55 us          1.68 s        1.07 s
-hooks seed 1        142 us         75 us          3.14 s        1.63 s
-hooks seed 2        143 us         68 us          3.87 s        1.24 s
-packets seed 1      34 us          21 us          0.68 s        0.40 s
-reset_core seed 1   78 us          47 us          1.89 s        1.00 s
-reset_core seed 2   85 us          57 us          2.40 s        1.10 s
-reset_fab seed 1    67 us          46 us          1.47 s        0.93 s
-reset_both seed 1   105 us         56 us          3.85 s        1.05 s
-reset_both seed 2   99 us          55 us          2.20 s        1.00 s
-all 12              954 us         626 us         24.5 s        12.3 s
+random seed 3       55 us          55 us          1.18 s        0.98 s
+hooks seed 1        142 us         75 us          3.03 s        1.62 s
+hooks seed 2        143 us         68 us          2.98 s        1.30 s
+packets seed 1      34 us          21 us          0.74 s        0.44 s
+reset_core seed 1   78 us          47 us          1.72 s        0.99 s
+reset_core seed 2   85 us          57 us          1.77 s        1.13 s
+reset_fab seed 1    67 us          44 us          1.32 s        0.91 s
+reset_both seed 1   105 us         56 us          2.32 s        1.16 s
+reset_both seed 2   99 us          54 us          1.97 s        1.06 s
+all 12              954 us         623 us         20.1 s        12.4 s
 ==================  =============  =============  ============  ============
 
 Simulated times are those of the last whole sign-off of the build tree (before) and of
-``bench-time-2`` (after). Wall times come from the 12 commands that each sign-off left beside its
-logs, run one after another on this machine in round ``rerun-idle`` while other work held the load
-average at 3 to 5, so a single run varies by up to a factor of 1.7 between rounds.
+``bench-time-5`` (after). Wall times come from the 12 commands that each sign-off left beside its
+logs, run one after another in round ``rerun-idle-4`` at a load average under 1. Three such rounds
+(``rerun-idle-2`` to ``-4``) gave 20.1 to 27.3 s before and 12.4 to 16.3 s after, and the workload
+run alone took 0.74 to 1.14 s after with the same inputs, so the machine's own speed varied by half
+between rounds.
 
 Results
 -------
@@ -89,49 +93,49 @@ Results
 ============================================  ==========  ==========  ==================
 Figure                                        before      after       after, from run
 ============================================  ==========  ==========  ==================
-12 runs rerun, load average 3 to 5            24.5 s      12.3 s      ``rerun-idle``
-12 runs rerun beside 15 CPU-bound processes   25.8 s      15.0 s      ``rerun-loaded``
-sign-off's ``rtl_simulation_s``               29.5 s      16.3 s      ``bench-time-1``
-sign-off's ``rtl_simulation_s``               29.5 s      16.8 s      ``bench-time-2``
-``ccu_top`` mutants, all modules              25 of 30    25 of 30    ``bench-time-2``
-``ccu_top`` mutants, control                  19 of 20    19 of 20    ``bench-time-2``
-``ccu_lane`` mutants by this bench, all       23 of 30    23 of 30    ``bench-time-3``
-``ccu_lane`` mutants by this bench, control   18 of 20    18 of 20    ``bench-time-3``
-lines and branches covered                    100%, 100%  100%, 100%  ``bench-time-2``
+12 runs rerun, least of three rounds          20.1 s      12.4 s      ``rerun-idle-4``
+12 runs rerun beside 15 CPU-bound processes   29.8 s      18.7 s      ``rerun-loaded-2``
+sign-off's ``rtl_simulation_s``               29.5 s      17.0 s      ``bench-time-5``
+``ccu_top`` mutants, all modules              25 of 30    25 of 30    ``bench-time-5``
+``ccu_top`` mutants, control                  19 of 20    19 of 20    ``bench-time-5``
+``ccu_lane`` mutants by this bench, all       23 of 30    23 of 30    ``bench-time-6``
+``ccu_lane`` mutants by this bench, control   18 of 20    18 of 20    ``bench-time-6``
+lines and branches covered                    100%, 100%  100%, 100%  ``bench-time-5``
 ============================================  ==========  ==========  ==================
 
 The reruns before and after were made in the same round. Every other figure before comes from the
-last whole sign-off of the build tree, whose other checks ran beside the bench. After, the sign-off
-figure is that of ``bench-time-1`` (the commit before, with light jobs of 2,048 to 2,815 vertices)
-and ``bench-time-2`` (the bench as committed, comments aside), both run as ``signoff run
-signoff/ccu_top.toml --only design,bench,coverage,mutants -j 4`` while other work held the load
-average at 5 to 12. In both, the same mutants of the top's draw survived as before (7, 11, 18, 24
-and 29, and 90 in control), and every mutant caught before was caught, some by other runs. Top 103,
-caught before by ``reset_both`` seed 1, now fails ``hooks`` seed 2 in both runs, and top 12 fails
-``random`` seed 3 in ``bench-time-1``. Coverage reached all 1,148 lines and 427 branches.
+last whole sign-off of the build tree, whose other checks ran beside the bench. ``bench-time-5`` ran
+``signoff run signoff/ccu_top.toml --only design,bench,coverage,mutants -j 4`` on the bench as
+committed. Its figure stands above the rerun's, and the cause was not looked into. The same mutants
+of the top's draw survived as before (7, 11, 18, 24 and 29, and 90 in control), and every mutant
+caught before was caught, some by other runs. Top 103, caught before by ``reset_both`` seed 1, now
+fails ``hooks`` seed 2, and top 12 fails ``random`` seed 3. Coverage reached all 1,148 lines and 427
+branches. The earlier commits gave the same mutant verdicts and coverage in ``bench-time-1`` (16.3
+s) and ``bench-time-2`` (16.8 s, 626 us simulated).
 
-The partition's draw was run through the same bench as ``bench-time-3`` (``signoff run
+The partition's draw was run through the same bench as ``bench-time-6`` (``signoff run
 signoff/ccu_lane.toml --only mutants -j 2``). The top bench's runs caught the same 23 of 30 and 18
 of 20 mutants as before, and the partition bench caught 1, 15, 17, 23 and 92 of the rest. Mutants 9,
-11, 24 and 102 survived both benches. The gate-level check (``bench-time-4``, ``signoff run
-signoff/ccu_top.toml --only gatesim -j 2``) passed all 24 items, so every run passed on the
-synthesized and the final netlist from each start state.
+11, 24 and 102 survived both benches, as they did in ``bench-time-3`` on the commit before the light
+job's fix. The gate-level check (``bench-time-7``, ``signoff run signoff/ccu_top.toml --only gatesim
+-j 2``) passed all 24 items, so every run passed on the synthesized and the final netlist from each
+start state, as in ``bench-time-4`` on the same earlier commit.
 
-The walltime lines of the ``hooks`` seed 1 run, before and after:
+The walltime lines of the ``hooks`` seed 1 run in round ``rerun-idle-4``, before and after:
 
 .. code-block:: text
 
-   - Verilator: $finish at 142us; walltime 3.143 s; speed 45.321 us/s
-   - Verilator: $finish at 75us; walltime 1.629 s; speed 45.908 us/s
+   - Verilator: $finish at 142us; walltime 3.030 s; speed 47.017 us/s
+   - Verilator: $finish at 75us; walltime 1.623 s; speed 46.073 us/s
 
 Not measured
 ------------
 
-No machine was idle during these runs, so the 12 s aim was not measured directly. Round
-``rerun-loaded`` ran the same commands beside 15 ``yes`` processes. Scaled by the old bench's idle
-figure of 20.9 to 21.7 s against its 24.5 s here, the runs would take about 10.5 to 10.9 s on an
-idle machine, which is an estimate. The 15 CPU-bound processes slowed the runs by 5% before and 21%
-after, far less than a whole sign-off does, so they do not reproduce its load, and the 40 s limit at
-a load factor of 3 was not measured. The whole sign-off on the other machine was not repeated, and
-no whole sign-off was run with this bench. At the partition only the mutant check was run, so its
-bench and coverage checks with this bench were not.
+No machine was fully idle during these runs, so the 12 s aim was measured only at a load average
+under 1, where the least of three rounds gave 12.4 s, above the aim. The 15 CPU-bound processes of
+round ``rerun-loaded-2`` slowed the runs by about half (29.8 against 20.1 s before, 18.7 against
+12.4 s after), far less than a whole sign-off does, so they do not reproduce its load, and the 40 s
+limit at a load factor of 3 was not measured. The whole sign-off on the other machine was not
+repeated, and no whole sign-off was run with this bench. At the partition only the mutant check was
+run, so its bench and coverage checks with this bench were not. The other jobs of the bench still
+draw their bases among the arguments of ``new()``, so their tiles all lie at base 0x1000.
