@@ -139,3 +139,17 @@ limit at a load factor of 3 was not measured. The whole sign-off on the other ma
 repeated, and no whole sign-off was run with this bench. At the partition only the mutant check was
 run, so its bench and coverage checks with this bench were not. The other jobs of the bench still
 draw their bases among the arguments of ``new()``, so their tiles all lie at base 0x1000.
+
+Tile bases of the other jobs
+----------------------------
+
+The other random jobs still called ``random_base()`` and ``random_word()`` among the arguments of
+``new()``, so in the simulator that sign-off uses every one of their tiles had base 0x1000 and
+histogram seed 0. A small test case showed the same with ``new()`` in an assignment, and with the
+draws made first the values arrive. Every job now draws its base and seed before ``new()``. The
+Filter hook jobs keep histogram seed 0 on purpose, because the bench checks that their 64-vertex
+core is the dominant root, and with other seeds the histogram can sample a smaller component as
+often (``hooks`` seed 2 failed that check in a trial). With tiles at random bases every run passed,
+and ``bench-time-8`` gave the same verdicts for the top's draw as ``bench-time-5`` (25 of 30, 19 of
+20, the same survivors; mutant 6 now hangs where it failed), coverage of 100% and gate-level runs
+passing, with the 12 runs at 18.0 s beside the mutant and gate-level checks of the same run.

@@ -53,3 +53,17 @@ lane-tb-8,ccu_lane,"sign-off --only gatesim, bench of lane-tb-5 (20 of 20 passed
 lane-tb-9,ccu_lane,"sign-off --only bench at a load average of about 16 (bench 5.0 s)",,,,,,,sign-off,bench_mutants.rst
 lane-15,ccu_lane,"sign-off --record --only bench,power on the partition's own bench (workload 33,642 cycles, 16.26 mW)",,,,,,,sign-off,bench_mutants.rst
 lane-tb-10,ccu_lane,"sign-off --only design,bench,coverage,mutants,gatesim, histogram seeds drawn before new() (27 of 30, 19 of 20; gatesim 20 of 20; bench 3.97 s)",,,,,,,sign-off,bench_mutants.rst
+bench-time-1,ccu_top,"sign-off --only design,bench,coverage,mutants, bench edges as four always blocks and light jobs after resets (25 of 30, 19 of 20; bench 16.3 s)",,,,,,,sign-off,bench_time.rst
+bench-time-2,ccu_top,"sign-off --only design,bench,coverage,mutants, light jobs of 1,536 to 2,047 vertices (25 of 30, 19 of 20; bench 16.8 s)",,,,,,,sign-off,bench_time.rst
+bench-time-3,ccu_lane,"sign-off --only mutants, the partition's draw through the faster top bench and the earlier partition bench (27 of 30, 19 of 20)",,,,,,,sign-off,bench_time.rst
+bench-time-4,ccu_top,"sign-off --only gatesim, bench of bench-time-2 (24 of 24 passed)",,,,,,,sign-off,bench_time.rst
+bench-time-5,ccu_top,"sign-off --only design,bench,coverage,mutants, light job's draws before new() (25 of 30, 19 of 20; bench 17.0 s)",,,,,,,sign-off,bench_time.rst
+bench-time-6,ccu_lane,"sign-off --only mutants, the partition's draw through the bench of bench-time-5 (top bench alone 23 of 30, 18 of 20)",,,,,,,sign-off,bench_time.rst
+bench-time-7,ccu_top,"sign-off --only gatesim, bench of bench-time-5 (24 of 24 passed)",,,,,,,sign-off,bench_time.rst
+rerun-idle-1,ccu_top,"the 12 bench commands of sign-off's build, before and after, load average under 1 (a round not used in the record)",,,,,,,simulator,bench_time.rst
+rerun-idle-2,ccu_top,"the 12 bench commands of sign-off's build, before and after, load average under 1",,,,,,,simulator,bench_time.rst
+rerun-idle-3,ccu_top,"the 12 bench commands of sign-off's build, before and after, load average under 1",,,,,,,simulator,bench_time.rst
+rerun-idle-4,ccu_top,"the 12 bench commands of sign-off's build, before and after, load average under 1 (20.1 s and 12.4 s)",,,,,,,simulator,bench_time.rst
+rerun-loaded-1,ccu_top,"the 12 bench commands beside 15 CPU-bound processes (a round not used in the record)",,,,,,,simulator,bench_time.rst
+rerun-loaded-2,ccu_top,"the 12 bench commands beside 15 CPU-bound processes (29.8 s and 18.7 s)",,,,,,,simulator,bench_time.rst
+bench-time-8,ccu_top,"sign-off --only design,bench,coverage,mutants,gatesim, every random tile's base and histogram seed drawn before new() (25 of 30, 19 of 20; gatesim 24 of 24; bench 18.0 s)",,,,,,,sign-off,bench_time.rst

@@ -767,7 +767,9 @@ module ccu_top_tb;
   endfunction
 
   function automatic tile_job random_job(string name, int unsigned count, int unsigned density);
-    tile_job graph = new(name, random_base(), count, random_word());
+    bit [31:0] base = random_base();
+    bit [31:0] seed = random_word();
+    tile_job graph = new(name, base, count, seed);
     graph.random_graph(60 + random_below(35), count * density / 4, 1 + random_below(8),
                        2 + random_below(count / 64 + 1), 1 + random_below(6));
     graph.build();
@@ -800,7 +802,9 @@ module ccu_top_tb;
   // many hooks at once on each group's highest vertex, from every lane, with hubs in every
   // lane and bank
   function automatic tile_job star_job(string name);
-    tile_job graph = new(name, random_base(), 2047, random_word());
+    bit [31:0] base = random_base();
+    bit [31:0] seed = random_word();
+    tile_job graph = new(name, base, 2047, seed);
     int unsigned first = 0;
     int unsigned group = 0;
     while (first + 28 < graph.count) begin
@@ -822,8 +826,10 @@ module ccu_top_tb;
   // dropped in Filter, so a lost hook stays lost. The roots of each quarter of the tile lie in
   // one bank, where their hooks meet each other and the lookups of their runs. With partners,
   // every other group of 16 has a partner in the next lane, whose link hooks the root from there.
+  // histogram seed 0 samples the 64-vertex core often enough for it to be dominant
   function automatic tile_job filter_hook_job(string name, bit partners);
-    tile_job graph = new(name, random_base(), 4096, random_word());
+    bit [31:0] base = random_base();
+    tile_job graph = new(name, base, 4096, 32'h0);
     int unsigned core[$];
     for (int unsigned i = 0; i < 64; i++) core.push_back(i);
     graph.add_tree(core);
@@ -850,7 +856,9 @@ module ccu_top_tb;
   // lookups take the bank in every cycle while the finds into it still arrive. Lane 1's remote
   // request queue then stays full with its head waiting, about a dozen times a job.
   function automatic tile_job lane_stall_job(string name);
-    tile_job graph = new(name, random_base(), 4096, random_word());
+    bit [31:0] base = random_base();
+    bit [31:0] seed = random_word();
+    tile_job graph = new(name, base, 4096, seed);
     for (int unsigned first = 0; first < graph.count; first += 512) begin
       int unsigned members[$];
       int unsigned hubs[$];
@@ -879,7 +887,9 @@ module ccu_top_tb;
   // it, in the bits clear in 5L, so that a root compare that loses one of these bits, in most banks
   // and slots, leaves a wrong label.
   function automatic tile_job near_root_job(string name);
-    tile_job graph = new(name, random_base(), 4096, random_word());
+    bit [31:0] base = random_base();
+    bit [31:0] seed = random_word();
+    tile_job graph = new(name, base, 4096, seed);
     int unsigned bit_order[4][5] = '{'{0, 1, 2, 3, 4}, '{5, 0, 1, 2, 3}, '{6, 7, 8, 9, 10}, '{11, 6, 7, 8, 9}};
     int unsigned near[int unsigned];
     for (int unsigned lane = 0; lane < 4; lane++) begin
@@ -912,7 +922,9 @@ module ccu_top_tb;
 
   // chains of consecutive vertices, or scrambled within each chain
   function automatic tile_job chain_job(string name, int unsigned count, int unsigned length, bit scrambled);
-    tile_job graph = new(name, random_base(), count, random_word());
+    bit [31:0] base = random_base();
+    bit [31:0] seed = random_word();
+    tile_job graph = new(name, base, count, seed);
     for (int unsigned first = 0; first < graph.count; first += length) begin
       int unsigned members[$];
       for (int unsigned i = first; i < first + length && i < graph.count; i++) members.push_back(i);
@@ -927,7 +939,9 @@ module ccu_top_tb;
   // component to the dominant one while the other lanes are idle; vertex 700 has an
   // out-of-tile first neighbour, so only its third entry joins it to the dominant component
   function automatic tile_job last_job_idle_lane(string name);
-    tile_job graph = new(name, random_base(), 2043, random_word());
+    bit [31:0] base = random_base();
+    bit [31:0] seed = random_word();
+    tile_job graph = new(name, base, 2043, seed);
     int unsigned main_group[$];
     int unsigned tail[$];
     int unsigned high = graph.count - 1;
@@ -949,7 +963,9 @@ module ccu_top_tb;
 
   // the dominant root 5 is hooked under 3 in Filter, so the final labels are not D
   function automatic tile_job stale_dominant_job(string name);
-    tile_job graph = new(name, random_base(), 3001, random_word());
+    bit [31:0] base = random_base();
+    bit [31:0] seed = random_word();
+    tile_job graph = new(name, base, 3001, seed);
     int unsigned main_group[$];
     int unsigned side_path[$];
     for (int unsigned i = 5; i < graph.count; i++) if (i < 50 || i > 52) main_group.push_back(i);
@@ -965,7 +981,9 @@ module ccu_top_tb;
 
   // roots 0x000, 0x101, 0x202 and 0x303 share bin 0, and 0x010 and 0x111 share bin 0x10
   function automatic tile_job same_bin_job(string name);
-    tile_job graph = new(name, random_base(), 4096, random_word());
+    bit [31:0] base = random_base();
+    bit [31:0] seed = random_word();
+    tile_job graph = new(name, base, 4096, seed);
     int unsigned roots[6] = '{32'h000, 32'h101, 32'h202, 32'h303, 32'h010, 32'h111};
     int unsigned group_of[4096];
     for (int unsigned vertex = 0; vertex < graph.count; vertex++) begin
@@ -987,7 +1005,9 @@ module ccu_top_tb;
 
   // four heavy lists a lane, to keep every find context waiting
   function automatic tile_job heavy_job(string name);
-    tile_job graph = new(name, random_base(), 4096, random_word());
+    bit [31:0] base = random_base();
+    bit [31:0] seed = random_word();
+    tile_job graph = new(name, base, 4096, seed);
     for (int unsigned i = 0; i < graph.count; i++) begin
       graph.add_local_pair(i, random_below(graph.count));
     end
@@ -996,7 +1016,8 @@ module ccu_top_tb;
   endfunction
 
   function automatic tile_job empty_job(string name, int unsigned count);
-    tile_job graph = new(name, random_base(), count, 32'h0);
+    bit [31:0] base = random_base();
+    tile_job graph = new(name, base, count, 32'h0);
     graph.build();
     return graph;
   endfunction
