@@ -374,8 +374,9 @@ bench sees local hooks late, so a late change is judged leniently.
 
 Writing this bench exposed a weakness of the top bench. A call among the arguments of ``new()`` in
 a declaration (``tile_job graph = new(name, random_base(), ...)``) got 0 from the simulator in a
-small test case, so the top bench's random tiles probably all start at base 0, and the lookups'
-tile bits go untested there. A test of the simulator that sign-off uses showed the same for an
+small test case, so the top bench's random tiles started at one base, and the lookups' tile
+bits went untested there. The top bench now draws its bases and seeds first as well
+(``runs/bench_time.rst``). A test of the simulator that sign-off uses showed the same for an
 assignment (``graph = new(..., random_word())``), which the partition bench still used for the
 tile's histogram seed, so every random tile of the partition bench had seed 0. The partition bench
 now draws base and seed before ``new()``, and ``lane-tb-10`` gives the same verdict for every mutant

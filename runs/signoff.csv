@@ -13,16 +13,16 @@ ccu_lane,synth_cells,8865
 ccu_lane,timed_endpoints,7504
 ccu_lane,wire_length_um,82884.5
 ccu_top,bench_workload_cycles,25441
-ccu_top,cell_area_um2,5610.75
+ccu_top,cell_area_um2,5610.37
 ccu_top,core_area_um2,58236
 ccu_top,die_area_um2,58236
 ccu_top,excepted_endpoints,608
 ccu_top,exceptions,9
-ccu_top,hold_slack_ns,0.012155
+ccu_top,hold_slack_ns,0.012108
 ccu_top,max_delays_ns,1
 ccu_top,period_ns,1.25
-ccu_top,power_mw,93.0403
-ccu_top,setup_slack_ns,0.120933
+ccu_top,power_mw,95.7813
+ccu_top,setup_slack_ns,0.120586
 ccu_top,synth_cells,20010
 ccu_top,timed_endpoints,32117
-ccu_top,wire_length_um,303995
+ccu_top,wire_length_um,303991
