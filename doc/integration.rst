@@ -463,7 +463,7 @@ Hand-off files
 ``make handoff`` builds every file below into ``build/handoff/`` from the final layouts, rebuilding
 any stage whose inputs have changed. The released set is built from the commit named here:
 
-Release 1.1 is built from commit be34c54 (runs ``lane-13`` and ``top-19``, ``runs/release_1_1.rst``).
+Release 1.2 is built from commit f1fee93 (runs ``lane-17`` and ``top-26``, ``runs/release_1_2.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -537,7 +537,7 @@ Known limits
 - The kit has no antenna rules, so antennas were not checked.
 - The abstract of ``ccu_top`` shows the supply only at the strap ends, so the bumps must be placed
   from the bump pattern above.
-- Neither level is signed off under the release bars. In the release runs ``lane-10`` and
-  ``top-16`` every check passes except the mutant draw counted with the top's testbench alone
-  (``ccu_lane`` 23 of 30, ``ccu_top`` 25 of 30, against 26), and the top's ``levels`` check, which
-  follows from the partition's result (``runs/release_1_0.rst``).
+- ``ccu_lane`` is signed off under the release bars with its own testbench at the partition ports
+  (``lane-17``). ``ccu_top`` is not: in ``top-26`` every check passes except the mutant draw, 25 of
+  30 against 26, whose survivors change no output that the specification fixes
+  (``runs/release_1_2.rst``, ``runs/bench_mutants.rst``).

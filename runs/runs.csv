@@ -70,3 +70,5 @@ bench-time-8,ccu_top,"sign-off --only design,bench,coverage,mutants,gatesim, eve
 top-24,ccu_top,"sign-off --record --only bench,placement,routing,slack,power,size,constrained,exceptions,sdc on the layout with the narrower straps (9 passed; power with the partitions' 15.57 mW)",0.121,0.000,0.012,39,0,5610.4,sign-off,release_1_2.rst
 lane-16,ccu_lane,"whole sign-off without the release bars on the partition's own bench (PASS; mutants 27 of 30, 19 of 20; bench 4.9 s)",0.144,0.000,0.016,1,0,1623.3,sign-off,release_1_2.rst
 top-25,ccu_top,"sign-off --record --only power,ir with lane-16's 16.26 mW per partition (95.78 mW; drop 1.25% VDD, 1.13% VSS)",,,,,,,sign-off,release_1_2.rst
+lane-17,ccu_lane,"release 1.2: GDS and sign-off --release on the partition's own bench (PASS: mutants 27 of 30, 19 of 20)",0.144,0.000,0.016,1,0,1623.3,sign-off,release_1_2.rst
+top-26,ccu_top,"release 1.2: GDS and sign-off --release (FAIL: mutants 25 of 30; levels passes)",0.121,0.000,0.012,39,0,5610.4,sign-off,release_1_2.rst
