@@ -13,6 +13,7 @@ PNR_RUN = $(PNR) -exit -no_init -threads $(PNR_THREADS)
 
 # hooks of the placer's own commands, each sourced by a stage that names it in its environment
 PNR_ROUTE_REPAIR := tools/hooks/route_repair.tcl
+PNR_SETTINGS := tools/hooks/repair_settings.tcl
 
 # simulation
 SIM := poppy

@@ -2,5 +2,6 @@
 # setup.tcl.
 repair_routed_timing \
   -setup_margin $setup_margin \
-  -hold_margin $hold_margin \
+  -hold_margin $hold_margin_routed \
+  -hold_args $hold_repair_options \
   -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
