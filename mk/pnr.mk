@@ -34,14 +34,14 @@ define pnr_stage
 	  touch $(3); echo "$(1): inputs unchanged"; \
 	else \
 	  rm -f $(3); echo "$(1): log in $(@D)/$(1).log"; \
-	  env PLATFORM_DIR=$(PLATFORM_DIR) DONT_USE_LIST=$(DONT_USE_LIST) $(4) \
+	  env PLATFORM_DIR=$(PLATFORM_DIR) DONT_USE_LIST=$(DONT_USE_LIST) PNR_SETTINGS_HOOK=$(PNR_SETTINGS) $(4) \
 	    $(PNR_RUN) $(2) > $(@D)/$(1).log 2>&1 || { tail -30 $(@D)/$(1).log; exit 1; }; \
 	  mv build/stamps/$(1).sha.new build/stamps/$(1).sha; \
 	fi
 endef
 
 # ccu_lane
-LANE_SETUP := $(PNR_LIB) flow/ccu_lane/setup.tcl $(DONT_USE_LIST)
+LANE_SETUP := $(PNR_LIB) flow/ccu_lane/setup.tcl $(DONT_USE_LIST) $(PNR_SETTINGS)
 LANE_SDC := constraints/ccu_lane.func.sdc constraints/ccu_lane.sdc
 
 $(LANE_PNR)/1_floorplan.odb $(LANE_PNR)/1_floorplan.def &: $(LANE_NETLIST) $(LANE_SETUP) \
@@ -64,7 +64,8 @@ LANE_LATE_ENV = PNR_DIR=$(LANE_PNR) PNR_CORNERS="ss ff" SDC=constraints/ccu_lane
   SHIFT_SDC=constraints/ccu_lane.shift.sdc
 LANE_MODES := $(LANE_SDC) constraints/ccu_lane.shift.sdc
 
-$(LANE_PNR)/4_cts.odb $(LANE_PNR)/4_cts.def $(LANE_PNR)/4_cts.v &: $(LANE_PNR)/3_place_scan.odb $(LANE_SETUP) flow/ccu_lane/cts.tcl $(LANE_MODES)
+$(LANE_PNR)/4_cts.odb $(LANE_PNR)/4_cts.def $(LANE_PNR)/4_cts.v $(LANE_PNR)/4_cts.chains &: $(LANE_PNR)/3_place_scan.odb \
+    $(LANE_PNR)/3_place_scan.chains $(LANE_SETUP) flow/ccu_lane/cts.tcl $(LANE_MODES)
 	$(call pnr_stage,ccu_lane_4_cts,flow/ccu_lane/cts.tcl,$(LANE_PNR)/4_cts.*,$(LANE_LATE_ENV) PNR_INPUT=$<)
 
 $(LANE_PNR)/5_1_grt.odb $(LANE_PNR)/5_1_grt.def $(LANE_PNR)/5_1_grt.v &: $(LANE_PNR)/4_cts.odb $(LANE_SETUP) flow/ccu_lane/grt.tcl $(LANE_MODES)
@@ -120,7 +121,7 @@ views-lane: $(LANE_VIEWS)
 pnr-lane: place-lane final-lane views-lane picture-lane check-floorplan-lane
 
 # ccu_top, on the views of the placed partition
-TOP_SETUP := $(PNR_LIB) flow/ccu_top/setup.tcl $(DONT_USE_LIST) $(LANE_PNR)/ccu_lane.lef $(LANE_PNR)/ccu_lane_ss.lib
+TOP_SETUP := $(PNR_LIB) flow/ccu_top/setup.tcl $(DONT_USE_LIST) $(PNR_SETTINGS) $(LANE_PNR)/ccu_lane.lef $(LANE_PNR)/ccu_lane_ss.lib
 TOP_SDC := constraints/ccu_top.func.sdc constraints/ccu_top.sdc
 TOP_ENV = PNR_DIR=$(TOP_PNR) VIEWS_CCU_LANE=$(LANE_PNR) SDC=constraints/ccu_top.func.sdc
 
@@ -141,7 +142,8 @@ TOP_LATE_ENV = PNR_DIR=$(TOP_PNR) VIEWS_CCU_LANE=$(LANE_PNR) PNR_CORNERS="ss ff"
   SHIFT_SDC=constraints/ccu_top.shift.sdc
 TOP_MODES := $(TOP_SDC) constraints/ccu_top.shift.sdc $(LANE_PNR)/ccu_lane_ff.lib
 
-$(TOP_PNR)/4_cts.odb $(TOP_PNR)/4_cts.def $(TOP_PNR)/4_cts.v &: $(TOP_PNR)/3_place_scan.odb $(TOP_SETUP) flow/ccu_top/cts.tcl $(TOP_MODES)
+$(TOP_PNR)/4_cts.odb $(TOP_PNR)/4_cts.def $(TOP_PNR)/4_cts.v $(TOP_PNR)/4_cts.chains &: $(TOP_PNR)/3_place_scan.odb \
+    $(TOP_PNR)/3_place_scan.chains $(TOP_SETUP) flow/ccu_top/cts.tcl $(TOP_MODES)
 	$(call pnr_stage,ccu_top_4_cts,flow/ccu_top/cts.tcl,$(TOP_PNR)/4_cts.*,$(TOP_LATE_ENV) PNR_INPUT=$<)
 
 $(TOP_PNR)/5_1_grt.odb $(TOP_PNR)/5_1_grt.def $(TOP_PNR)/5_1_grt.v &: $(TOP_PNR)/4_cts.odb $(TOP_SETUP) flow/ccu_top/grt.tcl $(TOP_MODES)
@@ -321,7 +323,7 @@ test-eco-kept: $(LANE_PNR)/5_2_route.def scripts/check_eco.py
 # The rule check of the ECO stage must refuse a routed lane with one buffer laid on another.
 test-eco-rules: $(LANE_PNR)/5_2_route.odb $(LANE_SETUP) tests/eco/rules.tcl
 	@mkdir -p build/test_eco_rules
-	env PLATFORM_DIR=$(PLATFORM_DIR) DONT_USE_LIST=$(DONT_USE_LIST) PNR_DIR=build/test_eco_rules PNR_INPUT=$< \
+	env PLATFORM_DIR=$(PLATFORM_DIR) DONT_USE_LIST=$(DONT_USE_LIST) PNR_SETTINGS_HOOK=$(PNR_SETTINGS) PNR_DIR=build/test_eco_rules PNR_INPUT=$< \
 	  $(PNR_RUN) tests/eco/rules.tcl > build/test_eco_rules/run.txt 2>&1 || { tail -20 build/test_eco_rules/run.txt; exit 1; }
 	grep "^rule check refused" build/test_eco_rules/run.txt
 
@@ -353,7 +355,8 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?= --release
 OWN_CHECKS := check-insertion test-insertion check-flat-timing check-scan-lane check-scan-top check-reset-x \
   check-final-cells check-stage-cells test-stage-cells test-eco-kept test-eco-rules check-final-floorplan check-bumps test-bumps \
-  check-handoff-sdc test-check-handoff-sdc check-handoff-timing test-check-handoff-timing
+  check-handoff-sdc test-check-handoff-sdc check-handoff-timing test-check-handoff-timing \
+  report-power-classes test-power-classes
 
 signoff:
 	$(MAKE) --no-print-directory final-lane views-lane
@@ -367,6 +370,7 @@ signoff:
 	done; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check LANE_SCAN_NETLIST=$(LANE_FINAL)/ccu_lane.v TOP_SCAN_NETLIST=$(TOP_FINAL)/ccu_top.v \
+	    LANE_SCAN_CHAINS=$(LANE_PNR)/4_cts.chains TOP_SCAN_CHAINS=$(TOP_PNR)/4_cts.chains \
 	    || { status=1; echo "$$check FAILED"; }; \
 	done; \
 	exit $$status

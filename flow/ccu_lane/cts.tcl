@@ -9,8 +9,9 @@ clock_tree_synthesis \
   -buf_list $clock_buffers \
   -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew \
-  -no_inverters
-attach_macro_clocks $detached $clock_root_buffer
+  -no_inverters \
+  {*}$clock_tree_options
+attach_macro_clocks $detached $macro_clock_buffer
 detailed_placement
 
 # port budgets from the built tree
@@ -18,12 +19,23 @@ set ::clock_tree_built 1
 read_modes $design $macro_masters $::env(SDC) $::env(SHIFT_SDC)
 estimate_parasitics -placement
 report_clock_tree 4_cts_tree $macro_clock_pins
+
+# chains in the order of the built tree
+set scan_order_input $::env(PNR_DIR)/3_place_scan.chains
+set scan_order_output $::env(PNR_DIR)/4_cts.chains
+set scan_lockup_master ""
+set scan_lockup_miss 25.0
+set scan_order_scene ff
+set scan_late_cost 2.0
+set scan_late_allowance 5.0
+source flow/lib/scan_order.tcl
+detailed_placement
+estimate_parasitics -placement
 report_scene_slack 4_cts_before_repair
 
-# setup, then hold in both modes at both corners
+# setup in both modes at both corners; hold waits for the global routes
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 

@@ -3,7 +3,7 @@ source flow/ccu_lane/setup.tcl
 read_constraints $::env(SDC)
 check_constrained
 
-global_placement -timing_driven -density 0.60
+global_placement -density 0.60
 buffer_ports
 hold_port_buffers
 estimate_parasitics -placement

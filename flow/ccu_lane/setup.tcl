@@ -10,6 +10,9 @@ set corner [expr {[info exists ::env(PNR_CORNER)] ? $::env(PNR_CORNER) : "ss"}]
 load_design $design $macro_masters $corner
 apply_dont_use
 
+# repair settings of the placer's own, from the hook that make names
+source $::env(PNR_SETTINGS_HOOK)
+
 # The bank pins need room for about five hold buffers each (R14), and the halos count against
 # utilization (R15).
 set macro_halos {fakeram7_256x32 {pin 5.0 other 2.0}}
@@ -39,16 +42,21 @@ proc set_wire_values {} {
 }
 set_wire_values
 
-# clock tree: LVT buffers, the banks' clock pins hung on the register tree
+# Clock tree of LVT buffers up to BUFx12, and a BUFx8 for each bank clock pin hung on the register
+# tree. The larger buffers drew more power than the leaves they spared.
 set macro_clock_pins {fakeram7_256x32 clk}
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set macro_clock_buffer BUFx8_ASAP7_75t_L
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 30.0
 
-# Repair margins in ps. The hold margin covers the few ps by which flat timing reads the partition's
-# hold worse than the partition alone.
-set setup_margin 20.0
-set hold_margin 15.0
+# Repair margins in ps. The setup margin keeps the slack at SS that release 1.2 had. Each hold margin
+# is the spread of the stage's parasitics against extraction, and after routing what flat timing reads
+# worse than the level alone.
+set setup_margin 125.0
+set hold_margin_global 5.0
+set hold_margin_routed 6.0
+set hold_floor_ss 31.0
 
 # fill of each threshold voltage, and the cells that the netlists leave out
 set filler_cells {}

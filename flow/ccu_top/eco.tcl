@@ -2,7 +2,7 @@ source flow/ccu_top/setup.tcl
 source flow/lib/eco.tcl
 
 # a trial can raise the stage's margins through the environment, the level's own stay as set
-foreach {name variable} {ECO_SETUP_MARGIN setup_margin ECO_HOLD_MARGIN hold_margin} {
+foreach {name variable} {ECO_SETUP_MARGIN setup_margin ECO_HOLD_MARGIN hold_margin_routed} {
   if {[info exists ::env($name)]} {
     set $variable $::env($name)
   }
@@ -10,6 +10,7 @@ foreach {name variable} {ECO_SETUP_MARGIN setup_margin ECO_HOLD_MARGIN hold_marg
 
 set ::clock_tree_built 1
 read_modes $design $macro_masters $::env(SDC) $::env(SHIFT_SDC)
+add_hold_floor_scene $macro_masters $::env(SDC) $hold_floor_ss $hold_margin_routed
 set_wire_values
 
 # extracted parasitics at both corners, in both modes
@@ -18,12 +19,13 @@ set spef $::env(PNR_DIR)/5_3_eco.spef
 extract_parasitics -ext_model_file $rules
 write_spef $spef
 read_spef $spef
+add_quiet_scene $macro_masters $::env(SDC) $spef $hold_margin_routed
 report_scene_slack 5_3_eco_before
 set slacks_before [scene_slacks]
 set before [layout_snapshot]
 
 set kept [keep_from_repair]
-set misses [repair_misses $slacks_before $setup_margin $hold_margin]
+set misses [repair_misses $slacks_before $setup_margin $hold_margin_routed]
 
 # Repair runs only where a margin or a limit is missed, so that a layout that meets them all is not
 # routed again.
@@ -32,7 +34,7 @@ if {[llength $misses]} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin_routed {*}$hold_repair_options
 
   # new and resized cells are legalized around the rest
   set locked [lock_unchanged [lindex $before 0]]
@@ -66,9 +68,10 @@ if {[llength $misses]} {
 extract_parasitics -ext_model_file $rules
 write_spef $spef
 read_spef $spef
+read_spef -name quiet -coupling_reduction_factor 0 $spef
 report_scene_slack 5_3_eco
 report_eco_changes 5_3_eco_changes $before [layout_snapshot] $slacks_before [scene_slacks] $misses $kept \
-  [list $setup_margin $hold_margin]
+  [list $setup_margin $hold_margin_routed]
 release_kept $kept
 
 global_connect

@@ -2,6 +2,7 @@ source flow/ccu_top/setup.tcl
 
 set ::clock_tree_built 1
 read_modes $design $macro_masters $::env(SDC) $::env(SHIFT_SDC)
+add_hold_floor_scene $macro_masters $::env(SDC) $hold_floor_ss $hold_margin_global
 set_wire_values
 
 # global route, then repair on its wires
@@ -12,7 +13,7 @@ report_scene_slack 5_1_grt_before_repair
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin_global {*}$hold_repair_options
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_file 5_1_congestion_after_repair]
 check_placement

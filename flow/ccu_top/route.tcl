@@ -2,6 +2,7 @@ source flow/ccu_top/setup.tcl
 
 set ::clock_tree_built 1
 read_modes $design $macro_masters $::env(SDC) $::env(SHIFT_SDC)
+add_hold_floor_scene $macro_masters $::env(SDC) $hold_floor_ss $hold_margin_routed
 set_wire_values
 
 detailed_route \

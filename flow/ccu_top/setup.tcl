@@ -10,6 +10,9 @@ set corner [expr {[info exists ::env(PNR_CORNER)] ? $::env(PNR_CORNER) : "ss"}]
 load_design $design $macro_masters $corner
 apply_dont_use
 
+# repair settings of the placer's own, from the hook that make names
+source $::env(PNR_SETTINGS_HOOK)
+
 # The SRAM pins need room for about five hold buffers each (R14). The partitions' pins face the
 # south band, whose rows begin 2 um below them.
 set macro_halos {
@@ -43,9 +46,11 @@ proc set_wire_values {} {
 }
 set_wire_values
 
-# clock trees: LVT buffers, the SRAMs' clock pins hung on the register tree of clk_core
+# Clock trees of LVT buffers up to BUFx12, and a BUFx8 for each SRAM clock pin hung on the register
+# tree of clk_core. The larger buffers drew more power than the leaves they spared.
 set macro_clock_pins {fakeram_256x64 clk fakeregfile_64x64 {wclk rclk}}
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set macro_clock_buffer BUFx8_ASAP7_75t_L
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 40.0
 
@@ -57,9 +62,13 @@ set clock_max_skew 40.0
 set clock_insertion_target 525.0
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 
-# Repair margins in ps
-set setup_margin 20.0
-set hold_margin 10.0
+# Repair margins in ps. The setup margin keeps the slack at SS that the crosstalk cures gave as a side
+# effect before they were turned off. Each hold margin is the spread of the stage's parasitics against
+# extraction, and after routing what flat timing reads worse than the level alone.
+set setup_margin 115.0
+set hold_margin_global 7.0
+set hold_margin_routed 5.0
+set hold_floor_ss 25.0
 
 # fill of each threshold voltage, and the cells that the netlists leave out
 set filler_cells {}

@@ -20,13 +20,10 @@ proc exempt_from_scan {name} {
 }
 
 set scan_enable [[$block findBTerm scan_en] getNet]
-set tie_master [$db findMaster TIELOx1_ASAP7_75t_L]
-set scan_tie [odb::dbNet_create $block scan_in_tie]
-set tie [odb::dbInst_create $block $tie_master scan_in_tie]
-[$tie findITerm L] connect $scan_tie
 
 # Each DFFHQN becomes the SDFH of the same drive and Vt. The chains are stitched after global placement,
-# so until then every SI is held low.
+# and until then every SI is left open, because a shared tie would be split into thousands of tie cells
+# that the stitch removes again.
 set swapped 0
 set kept {}
 foreach inst [$block getInsts] {
@@ -56,7 +53,6 @@ foreach inst [$block getInsts] {
     }
   }
   [$scan_flop findITerm SE] connect $scan_enable
-  [$scan_flop findITerm SI] connect $scan_tie
   if {$status ne "NONE"} {
     $scan_flop setLocation {*}$location
     $scan_flop setOrient $orient

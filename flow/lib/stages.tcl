@@ -41,6 +41,15 @@ proc read_constraints {sdc {mode ""}} {
   }
 }
 
+# scan inputs stay open from the flop swap until the chains are stitched
+proc open_scan_input {name} {
+  if {![regexp {^(.*)/SI$} $name -> inst_name]} {
+    return 0
+  }
+  set inst [[ord::get_db_block] findInst $inst_name]
+  expr {$inst ne "NULL" && [[$inst findITerm SI] getNet] eq "NULL"}
+}
+
 # An endpoint that only a set_max_delay times, such as a reset synchronizer behind its port, counts as
 # constrained, as sign-off counts it.
 proc check_constrained {} {
@@ -54,7 +63,7 @@ proc check_constrained {} {
       set listing 1
     } elseif {$listing && [regexp {^  (\S+)$} $line -> name]} {
       set object [expr {[string first / $name] >= 0 ? [get_pins $name] : [get_ports $name]}]
-      if {[get_property $object slack_max] eq "INF"} {
+      if {[get_property $object slack_max] eq "INF" && ![open_scan_input $name]} {
         lappend untimed $name
       }
     } elseif {[regexp {^Warning: } $line]} {
@@ -131,6 +140,33 @@ proc read_modes {design macros func shift} {
       define_scene shift_$corner -mode shift -liberty [timing_view_files $macros $corner]
     }
   }
+}
+
+# Hold at SS is kept at a floor above the stage's margin by a scene of its own, whose constraints add
+# the difference to the 10 ps hold uncertainty of both levels' constraints. Floor and margin in ps.
+proc add_hold_floor_scene {macros func floor margin} {
+  set wrapper $::env(PNR_DIR)/hold_floor.sdc
+  set channel [open $wrapper w]
+  puts $channel "source [file normalize $func]"
+  puts $channel "set_clock_uncertainty -hold [expr {10.0 + $floor - $margin}] \[all_clocks\]"
+  close $channel
+  read_constraints $wrapper ss_floor
+  define_scene ss_floor -mode ss_floor -liberty [timing_view_files $macros ss]
+}
+
+# Hold at FF must also hold with the extracted couplings taken out, as when every neighbour switches
+# with the path, which no sign-off check times. A scene reads the parasitics so, with the hold
+# uncertainty lowered by the stage's margin, so that the repair aims it at 0 and no further. A plain
+# read_spef replaces its parasitics, so it is read again after each.
+proc add_quiet_scene {macros func spef margin} {
+  read_spef -name quiet -coupling_reduction_factor 0 $spef
+  set wrapper $::env(PNR_DIR)/hold_quiet.sdc
+  set channel [open $wrapper w]
+  puts $channel "source [file normalize $func]"
+  puts $channel "set_clock_uncertainty -hold [expr {10.0 - $margin}] \[all_clocks\]"
+  close $channel
+  read_constraints $wrapper ff_quiet
+  define_scene ff_quiet -mode ff_quiet -liberty [timing_view_files $macros ff] -spef quiet
 }
 
 proc report_scene_slack {name} {
