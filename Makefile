@@ -53,6 +53,28 @@ doc/images/ccu_top.png: build/ccu_top/final/ccu_top.gds scripts/gds_picture.py
 	$(KLAYOUT_PYTHON) scripts/gds_picture.py $< $@ --partitions ccu_lane \
 	  --macro-lefs $(addprefix $(PLATFORM_DIR)/lef/,fakeram7_256x32.lef fakeram_256x64.lef fakeregfile_64x64.lef)
 
+# sign-off's workload power of the final layouts by cell class, from the instance table of each level's
+# power check
+LANE_POWER_TABLE := build/signoff/ccu_lane/power/instances.tsv
+TOP_POWER_TABLE := build/signoff/ccu_top/power/instances.tsv
+.PHONY: report-power-classes test-power-classes
+report-power-classes: build/ccu_lane/final/ccu_lane.def build/ccu_top/final/ccu_top.def $(LANE_POWER_TABLE) $(TOP_POWER_TABLE)
+	python3 scripts/cell_classes.py build/ccu_lane/final/ccu_lane.def $(addprefix --macro ,$(LANE_MACROS)) --power $(LANE_POWER_TABLE)
+	python3 scripts/cell_classes.py build/ccu_top/final/ccu_top.def $(addprefix --macro ,$(TOP_MACROS) ccu_lane) --power $(TOP_POWER_TABLE)
+
+# the power report must refuse a table with a row cut short and one with an instance the layout lacks
+test-power-classes: build/ccu_lane/final/ccu_lane.def $(LANE_POWER_TABLE)
+	@mkdir -p build/test_power
+	sed '2s/\t[^\t]*$$//' $(LANE_POWER_TABLE) > build/test_power/cut.tsv
+	! python3 scripts/cell_classes.py build/ccu_lane/final/ccu_lane.def $(addprefix --macro ,$(LANE_MACROS)) \
+	  --power build/test_power/cut.tsv > build/test_power/cut.txt 2>&1
+	grep -q "cannot read" build/test_power/cut.txt
+	sed '2s/^[^\t]*/no_such_instance/' $(LANE_POWER_TABLE) > build/test_power/stranger.tsv
+	! python3 scripts/cell_classes.py build/ccu_lane/final/ccu_lane.def $(addprefix --macro ,$(LANE_MACROS)) \
+	  --power build/test_power/stranger.tsv > build/test_power/stranger.txt 2>&1
+	grep -q "not in build/ccu_lane/final/ccu_lane.def" build/test_power/stranger.txt
+	@echo "power report refused the cut row and the unknown instance"
+
 # placed cells of the final layouts by class, against the synthesized counts
 .PHONY: report-cell-classes
 report-cell-classes: build/ccu_lane/final/ccu_lane.def build/ccu_top/final/ccu_top.def

@@ -101,6 +101,38 @@ def hold_sinks(netlist):
         print(f"  {kind:40s} {count:6d}")
 
 
+def power_by_class(def_file, tsv, macros):
+    """Sum sign-off's power of each instance by class, in mW."""
+    kinds = {name.replace("\\", ""): classify(name, master, macros) for name, master in components(def_file)}
+    sums = {}
+    unmatched = []
+    lines = open(tsv).read().splitlines()
+    if not lines or lines[0].split("\t")[:6] != ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]:
+        sys.exit(f"{tsv}: not a power table of instances")
+    for line in lines[1:]:
+        fields = line.split("\t")
+        if len(fields) != 6:
+            sys.exit(f"{tsv}: cannot read '{line}'")
+        name = fields[0].replace("\\", "")
+        kind = kinds.get(name)
+        if kind is None:
+            unmatched.append(name)
+            continue
+        row = sums.setdefault(kind, [0.0, 0.0, 0.0])
+        for index in range(3):
+            row[index] += 1e3 * float(fields[2 + index])
+    if unmatched:
+        sys.exit(f"{len(unmatched)} instances of the power table are not in {def_file}, first: {unmatched[0]}")
+    labels = dict(CLASSES + NOT_PLACED)
+    print(f"{'class':44s} {'internal':>9s} {'switching':>9s} {'leakage':>9s} {'total mW':>9s}")
+    total = [0.0, 0.0, 0.0]
+    for key, label in CLASSES + NOT_PLACED:
+        row = sums.get(key, [0.0, 0.0, 0.0])
+        total = [a + b for a, b in zip(total, row)]
+        print(f"{label:44s} {row[0]:9.3f} {row[1]:9.3f} {row[2]:9.3f} {sum(row):9.3f}")
+    print(f"{'all instances':44s} {total[0]:9.3f} {total[1]:9.3f} {total[2]:9.3f} {sum(total):9.3f}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", nargs="?")
@@ -108,6 +140,7 @@ def main():
     parser.add_argument("--hold-sinks", metavar="VERILOG", help="print the pins that hold buffers serve and stop")
     parser.add_argument("--macro", action="append", default=[], help="master of a macro or hardened block")
     parser.add_argument("--synthesized", type=int, help="cells of the synthesized netlist, for the growth column")
+    parser.add_argument("--power", metavar="TSV", help="sum the power of sign-off's instance table by class and stop")
     args = parser.parse_args()
     if args.count_netlist:
         cells = re.findall(r"^\s*[A-Za-z0-9]+_ASAP7_75t_(?:L|R|SL) ", open(args.count_netlist).read(), re.M)
@@ -120,6 +153,9 @@ def main():
         return
     if not args.def_file:
         parser.error("a DEF file is needed")
+    if args.power:
+        power_by_class(args.def_file, args.power, set(args.macro))
+        return
 
     counts = {key: 0 for key, _ in CLASSES + NOT_PLACED}
     unknown = []
