@@ -4,4 +4,5 @@ repair_routed_timing \
   -setup_margin $setup_margin \
   -hold_margin $hold_margin_routed \
   -hold_args $hold_repair_options \
+  -design_args [list -max_wire_length $max_wire_length] \
   -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
