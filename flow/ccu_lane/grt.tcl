@@ -11,7 +11,7 @@ estimate_parasitics -global_routing
 report_scene_slack 5_1_grt_before_repair
 
 global_route -start_incremental
-repair_design
+repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin_global {*}$hold_repair_options
 detailed_placement

@@ -7,7 +7,7 @@ global_placement -density 0.60
 buffer_ports
 hold_port_buffers
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design -max_wire_length $max_wire_length -case_ports
 detailed_placement
 check_placement
 

@@ -10,7 +10,7 @@ source flow/lib/scan_stitch.tcl
 # scan enable tree and new cells
 read_constraints $::env(SDC)
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design -max_wire_length $max_wire_length -case_ports
 detailed_placement
 check_placement
 

@@ -50,13 +50,18 @@ set macro_clock_buffer BUFx8_ASAP7_75t_L
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 30.0
 
+# Longest unbuffered wire in um. The placer's timer reads a slew nearer the driver than sign-off, which
+# takes the far end of the wire: on a 130 um net from the south band to the north band it read 0.12 ns
+# where sign-off read 0.36 ns, over the 0.32 ns limit.
+set max_wire_length 100.0
+
 # Repair margins in ps. The setup margin keeps the slack at SS that release 1.2 had. Each hold margin
 # is the spread of the stage's parasitics against extraction, and after routing what flat timing reads
 # worse than the level alone.
 set setup_margin 125.0
 set hold_margin_global 5.0
-set hold_margin_routed 6.0
-set hold_floor_ss 31.0
+set hold_margin_routed 8.0
+set hold_floor_ss 38.0
 
 # fill of each threshold voltage, and the cells that the netlists leave out
 set filler_cells {}

@@ -42,7 +42,7 @@ estimate_parasitics -placement
 report_scene_slack 4_cts_before_repair
 
 # setup in both modes at both corners; hold waits for the global routes
-repair_design
+repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement

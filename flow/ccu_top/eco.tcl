@@ -32,7 +32,7 @@ set misses [repair_misses $slacks_before $setup_margin $hold_margin_routed]
 if {[llength $misses]} {
   set violations_before [rule_violations 5_3_eco_rules_before]
   global_route -start_incremental
-  repair_design
+  repair_design -max_wire_length $max_wire_length
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin_routed {*}$hold_repair_options
 

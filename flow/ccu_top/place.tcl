@@ -8,7 +8,7 @@ release_fences
 buffer_ports
 hold_port_buffers
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design -max_wire_length $max_wire_length -case_ports
 detailed_placement
 check_placement
 

@@ -62,6 +62,11 @@ set clock_max_skew 40.0
 set clock_insertion_target 525.0
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 
+# Longest unbuffered wire in um. The placer's timer reads a slew nearer the driver than sign-off, which
+# takes the far end of the wire: on a 130 um net from the south band to the north band it read 0.12 ns
+# where sign-off read 0.36 ns, over the 0.32 ns limit.
+set max_wire_length 100.0
+
 # Repair margins in ps. The setup margin keeps the slack at SS that the crosstalk cures gave as a side
 # effect before they were turned off. Each hold margin is the spread of the stage's parasitics against
 # extraction, and after routing what flat timing reads worse than the level alone.
