@@ -256,6 +256,23 @@ check-flat-timing: $(FLAT_INPUTS) scripts/flat_timing.tcl $(TOP_PNR)/ccu_top.fun
 	  grep -E "^ccu_top|^FLAT|^FAIL|^Error" $(FLAT)/timing_$$mode.log; \
 	done; exit $$status
 
+# Hold slack of each level's ECO database on the placement and global-route estimates against its own
+# extraction, the spread that sets the hold margins of each stage
+SPREAD := build/spread
+.PHONY: report-estimate-spread
+report-estimate-spread: $(LANE_PNR)/5_3_eco.odb $(TOP_PNR)/5_3_eco.odb scripts/estimate_spread.tcl scripts/estimate_spread.py
+	@mkdir -p $(SPREAD)
+	env PLATFORM_DIR=$(PLATFORM_DIR) DONT_USE_LIST=$(DONT_USE_LIST) PNR_SETTINGS_HOOK=$(PNR_SETTINGS) $(LANE_LATE_ENV) \
+	  PNR_DIR=$(SPREAD)/ccu_lane PNR_INPUT=$(LANE_PNR)/5_3_eco.odb SPREAD_LEVEL=ccu_lane SPREAD_OUT=$(SPREAD)/ccu_lane \
+	  SPREAD_SPEF=$(LANE_PNR)/5_3_eco.spef $(PNR_RUN) scripts/estimate_spread.tcl > $(SPREAD)/ccu_lane.log 2>&1 \
+	  || { tail -20 $(SPREAD)/ccu_lane.log; exit 1; }
+	python3 scripts/estimate_spread.py $(SPREAD)/ccu_lane
+	env PLATFORM_DIR=$(PLATFORM_DIR) DONT_USE_LIST=$(DONT_USE_LIST) PNR_SETTINGS_HOOK=$(PNR_SETTINGS) $(TOP_LATE_ENV) \
+	  PNR_DIR=$(SPREAD)/ccu_top PNR_INPUT=$(TOP_PNR)/5_3_eco.odb SPREAD_LEVEL=ccu_top SPREAD_OUT=$(SPREAD)/ccu_top \
+	  SPREAD_SPEF=$(TOP_PNR)/5_3_eco.spef $(PNR_RUN) scripts/estimate_spread.tcl > $(SPREAD)/ccu_top.log 2>&1 \
+	  || { tail -20 $(SPREAD)/ccu_top.log; exit 1; }
+	python3 scripts/estimate_spread.py $(SPREAD)/ccu_top
+
 # off-list cells and SLVT share of the final netlists
 check-final-cells: $(LANE_FINAL)/ccu_lane.v $(TOP_FINAL)/ccu_top.v build/cells/approved.txt
 	python3 scripts/check_cells.py --cells $(CELLS) --max-slvt $(SLVT_LIMIT) $(addprefix --macro ,$(LANE_MACROS)) \
