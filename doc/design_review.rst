@@ -4,6 +4,8 @@ Chard-CCU design review
 The plan was reviewed before design work, against the requirements alone, by working concrete cases
 through it and recomputing its budgets. A second review of the plan added S1 to S6. Each row gives the
 failing case, its severity, the fix now in the specification, and the test or run that covers it.
+A third review, of the clock tree, scan and floorplan sections as changed for release 1.3, added T1
+to T6.
 
 .. list-table::
    :header-rows: 1
@@ -140,3 +142,85 @@ failing case, its severity, the fix now in the specification, and the test or ru
      - serious
      - Lanes take the dominant root as a known root in Filter only.
      - bench ``+test=hooks`` (dominant root hooked under a smaller root in Filter)
+   * - T1
+     - The stated rule puts a lockup latch wherever the entered group's latest clock at FF is over
+       15 ps after the left group's earliest. The tree of ``ccu_lane`` in release 1.2 reads 68.7 to
+       88.0 ps early and 81.9 to 104.6 ps late at FF, so hops of up to 36 ps occur and the partition
+       gets latches, which its sign-off configuration does not allow, so ``structure`` fails. The flow
+       instead places a latch only where the scan input's hold slack is below -25 ps, which no
+       endpoint of the partition reached in release 1.2 (-16.4 ps at FF before repair). The plan and
+       the flow then build different netlists, and a latch allowance that matches nothing fails as
+       well. The integration notes still count 32 latches.
+     - moderate
+     - One rule, stated once and run by the flow: a latch only where a hop between groups misses hold
+       at FF by more than 25 ps on the built tree. The partition takes none, and its clock tree stage
+       stops if one would be needed. The integration notes give the latch count of the final
+       netlists.
+     - order report of the clock tree stage (no latch between groups at either level); sign-off
+       ``structure`` and the scan shift check on the release 1.3 netlists
+   * - T2
+     - The strips fix each chain's registers and length but not its end, because the nearest-first
+       walk starts at the scan input and stops where its last group lies. In ``ccu_lane`` (49.68 x
+       105.84 um, scan pins on the south edge) a strip is about 6 um wide and runs the full height,
+       so the last register can stand about 100 um from ``scan_out``. That wire hangs on the
+       register's only output, which also drives its logic.
+     - minor
+     - The group nearest the chain's end is walked last, and the order report gives the wire from the
+       last register to the chain's end.
+     - order report of the clock tree stage at both levels; setup at SS in the release 1.3 sign-off
+   * - T3
+     - After routing the margins are 3 ps (``ccu_lane``) and 2 ps (``ccu_top``), set from a spread of
+       0.1 ps that compares extraction with extraction. The cells that the route repair and the ECO
+       add are sized on estimated wires, whose error the same table gives as up to 4.2 and 6.7 ps
+       (p99, global route), and after the ECO's reroute nothing repairs again or fails the stage. A
+       top endpoint mended to +2 ps can reach sign-off at about -4.7 ps. Release 1.2 already read FF
+       hold worse at sign-off than in the flow, 15.52 against 16.15 ps on ``ccu_lane`` (lane-17
+       against the flow's final report), six times the stated spread. The flow also times no TT
+       corner, which sign-off checks.
+     - serious
+     - The routed margins are raised to 6 ps (partition) and 5 ps (top) to cover flat timing and to
+       keep the partition within 10 ps of release 1.2, SS keeps a floor of its own, and the gap
+       between the flow's last timing and sign-off's is recorded for each release.
+     - sign-off hold at SS and FF in both modes at both levels against the flow's final report
+       (release 1.3 record)
+   * - T4
+     - The routed margin also carries what flat timing reads worse than each level alone, as read on
+       release 1.2 (2.5 ps for the partition's registers, 0.6 ps at the top). That reading belongs to
+       release 1.2's trees, which this change rebuilds (trees built without timing, latches hung on
+       leaves after the tree), and no rule bounds it. The partition times its inputs from its own
+       mean arrival, while flat they are launched by top registers, and the flat spread of
+       ``clk_core`` at FF was 33.4 ps in release 1.2. A partition input mended to +3 ps alone, whose
+       top launching register sits 5 ps further ahead of the partition's mean than in release 1.2,
+       reads about -2 ps flat. With the 0.6 ps sign-off gap of T3, 3 ps does not cover even release
+       1.2's own 2.5 ps.
+     - moderate
+     - The flat allowance is measured again on the rebuilt trees, and flat timing stays a check of its
+       own on every release.
+     - ``make check-flat-timing`` on the release 1.3 layouts
+   * - T5
+     - With the crosstalk cures off and the routed hold margins at 2 and 3 ps, nothing allows for
+       coupling. Coupling is 57% of the extracted wire capacitance in ``ccu_lane`` and 49% at the top
+       (sign-off parasitics at SS, lane-17 and top-26), and timing grounds it at full value. A hold
+       path whose neighbours switch with it is faster by a share of that capacitance, and at FF the
+       scan flop's clock-to-output alone moves about 3.4 ps per fF, so one fF of coupling on a scan
+       hop uses the whole margin. Even with the cures on, the layout tool's repair on the routed top
+       of release 1.2 named 1,438 pins into or over blocks whose edges switching neighbours may push
+       past 113 ps. The plan says that crosstalk is not analysed only under the floorplan, not in the
+       margin derivation, nor in the integration notes that hand the timing model and constraints on,
+       nor in the README.
+     - moderate
+     - The ECO stage times hold at FF a second time with the extracted couplings taken out and repairs
+       it to 0 ps or more. The plan, the integration notes and the README state that crosstalk is not
+       analysed.
+     - the ECO stage's report (scene ``ff_quiet``) at both levels in release 1.3
+   * - T6
+     - The need of about 60 ps at SS is the top's alone. The derate spread is 10% of the mean
+       arrival, so with the 10 ps uncertainty an input needs about 61 ps at the top's 510 ps but
+       23 ps at the partition's 130 ps (sign-off means at SS in release 1.2), each plus the capturing
+       register's hold time. Nor does SS size these cells. They are about twice as slow at SS as at
+       FF, while the need falls only to about 40 ps at the top at FF, so FF binds. In release 1.2
+       ``fab_in_data[63]`` had 61.8 ps of hold slack at SS and 21.1 ps at FF, and ``xreq_out_credit``
+       in the partition 63.1 and 18.8 ps.
+     - minor
+     - The need is stated per level at FF and SS, with FF sizing the cells.
+     - sign-off hold at FF on the input ports of both levels

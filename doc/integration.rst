@@ -25,13 +25,13 @@ Outline and orientation
      - Origin and orientation
      - From
    * - ``ccu_top``
-     - 341.28 x 170.64
+     - 336.96 x 168.48
      - origin at the south-west corner, R0 as delivered
-     - floorplan of ``top-13``
+     - floorplan of ``top-42``
    * - ``ccu_lane``
-     - 49.68 x 105.84
+     - 48.384 x 105.84
      - four instances in ``ccu_top``, each R0
-     - floorplan of ``lane-6`` and ``top-13``
+     - floorplan of ``lane-25`` and ``top-42``
 
 The block was built and signed off in R0 only, and no other orientation was checked. Its signal
 pins lie on M3 on the south and north edges and on M4 on the west edge. Edges in this manual are
@@ -41,12 +41,12 @@ those of R0.
    :width: 600
    :alt: final layout of ccu_top, cells and macros only
 
-   Final layout of ``top-13``, north up. The four partitions stand in a row, the top's logic with
+   Final layout of ``top-42``, north up. The four partitions stand in a row, the top's logic with
    the staging and histogram RAMs lies in the south band, and the ``clk_fab`` logic in a band on
    the north edge.
 
-The partitions stand 10.044 um apart, and their lower edges lie at y = 49.68 um. The channels
-between them, and the strips of 56.16 um (west) and 56.27 um (east) beside the outer two, hold no
+The partitions stand 10.044 um apart, and their lower edges lie at y = 47.52 um. The channels
+between them, and the strips of 56.59 um (west) and 56.70 um (east) beside the outer two, hold no
 cell. The top routes over the partitions on M6 and M7 only.
 
 .. list-table::
@@ -57,24 +57,24 @@ cell. The top routes over the partitions on M6 and M7 only.
      - Orientation
      - Pins
    * - ``g_lane[0].u_lane``
-     - 56.160, 49.680
+     - 56.592, 47.520
      - R0
      - south edge, M3
    * - ``g_lane[1].u_lane``
-     - 115.884, 49.680
+     - 115.020, 47.520
      - R0
      - south edge, M3
    * - ``g_lane[2].u_lane``
-     - 175.608, 49.680
+     - 173.448, 47.520
      - R0
      - south edge, M3
    * - ``g_lane[3].u_lane``
-     - 235.332, 49.680
+     - 231.876, 47.520
      - R0
      - south edge, M3
 
 The staging RAMs (``fakeregfile_64x64``) stand on the south edge between x = 24.1 and 109.8 um,
-and the histogram table (``fakeram_256x64``) at x = 245.4 um.
+and the histogram table (``fakeram_256x64``) at x = 241.9 um.
 
 Pins
 ----
@@ -94,27 +94,27 @@ south-west corner.
    * - south
      - M3
      - ``edge_data[255:0]``, ``edge_valid``, ``edge_ready``
-     - x = 15.06 to 118.45
+     - x = 15.27 to 118.67
    * - south
      - M3
      - ``clk_core``, ``rst_core_n``
-     - x = 168.705 and 172.593
+     - x = 166.617 and 166.545
    * - south
      - M3
      - ``label_ready``, ``label_valid``, ``label_data[127:0]``
-     - x = 198.30 to 273.54
+     - x = 194.27 to 271.23
    * - north
      - M3
      - ``clk_fab``, ``rst_fab_n``
-     - x = 182.385 and 190.305
+     - x = 157.545 and 148.905
    * - north
      - M3
      - ``fab_in_*``, ``fab_out_*`` (134 pins)
-     - x = 120.97 to 218.31
+     - x = 120.11 to 215.87
    * - west
      - M4
      - ``scan_en``, ``scan_in[8:0]``, ``scan_out[8:0]``
-     - y = 0.88 to 47.63
+     - y = 0.88 to 45.52
 
 The south edge holds 390 pins and the north edge 136. The east edge has none. The LEF gives the
 exact shape of every pin. Every stream and fabric port meets a buffer inside the block. Each port
@@ -153,11 +153,11 @@ taken from that file, because the abstract does not show the straps under them.
    * - VDD
      - 32
      - 4.7 to 307.1 in steps of 43.2
-     - 9.72, 52.92, 96.12, 139.32
+     - 8.64, 51.84, 95.04, 138.24
    * - VSS
      - 32
      - 23.6 to 326.0 in steps of 43.2
-     - 31.32, 74.52, 117.72, 160.92
+     - 30.24, 73.44, 116.64, 159.84
 
 Each pad is 16 um square and centred on an M9 strap of its own net. The two rails form a
 checkerboard whose nearest pads are 28.7 um apart. The drop analysis feeds each pad at nine points
@@ -208,12 +208,12 @@ Clocks
      - Setup uncertainty
      - Hold uncertainty
    * - ``clk_core``
-     - south, x = 168.705 um
+     - south, x = 166.617 um
      - 1.25 ns (func), 10 ns (shift)
      - 37.5 ps (func), 300 ps (shift)
      - 10 ps
    * - ``clk_fab``
-     - north, x = 182.385 um
+     - north, x = 157.545 um
      - 1.0 ns (func), 10 ns (shift)
      - 30 ps (func), 300 ps (shift)
      - 10 ps

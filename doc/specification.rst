@@ -378,11 +378,27 @@ value where that is larger than a 3:2 outline would give: two banks of 42 um sta
 of 0.432 um. With 7,300 cells (the first synthesis, at 8 contexts) this gave 44.9 x 105.8 um, and
 the flow sizes the outline again from every new synthesis. The top is a 2:1 outline whose width is
 set by the row of partitions and the south band's logic, 362.9 x 181.4 um in the first placement.
+Until release 1.2 the flop swap tied every scan input low, and the tie cells that placement later
+split out counted in the cell area, so the partition came out at 49.68 um wide and 49.6% full. With
+the scan inputs left open the same synthesis gives 48.384 x 105.84 um at 52%, and the top
+336.96 x 168.48 um (release 1.3).
 The channels are 10.044 um, a multiple of the 0.108 um grid, so that the partitions' pins stay on
 the top's tracks.
 
 The partition routes signals on M1 to M5. The top routes on M1 to M7, over the partitions on M6 and
 M7. M8 and M9 carry power only.
+
+Repair keeps to the limits of the kit's Liberty and of the constraints. The layout tool's own
+crosstalk cures are turned off at both levels. At a level with hardened blocks they sharpen the edges
+of every net that runs into or over a block, and at the top of release 1.2 they took 3,632 buffers and
+2,219 larger cells at global route alone, though no limit and no sign-off check asks for them. With
+them off, repair at global route found no net over a slew, capacitance or length limit. Crosstalk is
+not analysed at either level.
+
+Repair buffers every wire longer than 100 um at both levels. The layout tool's timer reads the slew
+of a long resistive net nearer its driver than sign-off, which takes the far end. On a 130 um net
+from the south band to the north band it read 0.12 ns where sign-off read 0.36 ns, over the 0.32 ns
+limit of the loads.
 
 Partition port budgets
 ----------------------
@@ -405,6 +421,79 @@ on M5 (R12). The top's own registers and macros are balanced to the partition's 
 pins hang on the register tree. ``clk_fab`` is built to the same insertion target as ``clk_core``, so
 that the fabric neighbours, which balance to the shared figure, see the latency the budgets assume.
 Both clocks are checked against a lower and an upper bound at the port registers (S3).
+
+The trees are built for balance alone, with no skew spent on purpose. Setup has over 100 ps in hand at
+SS at both levels, and every ps of skew between two registers costs the same in hold delay cells on the
+paths that run the other way.
+
+Repair margins
+~~~~~~~~~~~~~~
+
+Every step of the flow times with the sign-off constraints, the same 5% derates and 10% on the
+typical-only SRAMs, and the partition's own view of each corner, each read in a session of its own.
+What it lacks against sign-off is the parasitics. Before routing it has estimates, and after routing
+it extracts with the same extractor and rules that sign-off uses. The spread of each estimate against
+extraction was measured on the release 1.2 layouts, at FF, over every endpoint with less than 30 ps of
+extracted hold slack, as estimate minus extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Parasitics
+     - ``ccu_lane`` (p99)
+     - ``ccu_top`` (p99)
+     - Hold margin ``ccu_lane``
+     - Hold margin ``ccu_top``
+   * - clock tree
+     - placement estimate
+     - 5.9 ps
+     - 3.6 ps
+     - no hold repair
+     - no hold repair
+   * - global route
+     - global-route estimate
+     - 4.2 ps
+     - 6.7 ps
+     - 5 ps
+     - 7 ps
+   * - detailed route, ECO
+     - extraction
+     - 0.6 ps (worst)
+     - 0.1 ps (worst)
+     - 8 ps
+     - 5 ps
+
+The medians are 0.2 to 0.5 ps, so the estimates carry no bias. Hold is repaired once on the global
+routes, because the placement estimate prices every clock wire on M5 while the leaves are routed on
+the lower layers, and a repair at the clock tree stage was undone and redone there. The endpoints that
+the global-route estimate reads too well, one in a hundred, are repaired on the extracted wires. Each
+repair pads only the endpoints that miss its margin. After routing the margin covers what flat timing
+reads worse than each level alone, which on release 1.2 was at most 2.8 ps at the top and 1.8 ps in
+the partition, over the endpoints with less than 20 ps of hold at FF. The partition's inputs need
+more. Sign-off picks the reference register of the port budgets in a session of each corner, the
+flow one register for both corners together, and on the partition's inputs sign-off read hold
+2.5 ps worse at FF and 7 ps worse at SS than the flow. Its routed margin of 8 ps covers that and
+keeps its hold at FF within 10 ps of the 15.5 ps of release 1.2.
+
+Hold at SS does not bind once FF is met, but an endpoint that meets FF by its margin can keep under
+20 ps at SS, where release 1.2 kept 34 ps at the top and 40 ps in the partition. SS therefore has a
+floor of its own, 25 ps at the top and 38 ps in the partition, whose inputs lose 7 ps at sign-off as
+above. A scene of the repair holds it by a hold uncertainty raised by the floor less the stage's
+margin. The setup margins, 115 ps at the top and
+125 ps in the partition, keep the slack at SS that release 1.2 reached, which the crosstalk cures had
+given as a side effect.
+
+Input ports take their minimum delay of 0 from the reference register at the mean arrival, and the
+derates apply to the whole clock path of both sides. At the top, each input needs about 50 ps of
+delay at FF and 75 ps at SS ahead of its capturing register, and FF sizes the cells, about 1,300 in
+all. In the partition the need is about 20 ps. These cells belong to the port budgets.
+
+Crosstalk is not analysed by sign-off, which times couplings as grounded capacitance at full value.
+A neighbour that switches with a hold path makes it faster than that. The ECO stage therefore times
+hold at FF a second time with the extracted couplings taken out, as when every neighbour switches
+with the path, and repairs that reading to 0 ps or more. No bound is placed on what a neighbour that
+switches against a path adds to its setup.
 
 Power grid
 ----------
@@ -434,5 +523,23 @@ Every register is scanned except the synchronizer stages. The kit's scan flop ha
 output, so the chains invert. The partition has 8 chains. Top chains 0 to 7 each run through a segment
 of the top's ``clk_core`` registers and then through chain k of each partition in turn, with a lockup
 latch at each partition boundary. Chain 8 holds the ``clk_fab`` registers, so no chain crosses clocks.
+
+Scan flops replace the plain flops right after the floorplan, with their scan inputs left open until
+the chains are stitched. After global placement the registers of each clock are cut by location into
+strips of equal count, one strip a chain, which fixes each chain's registers, its length and its ends.
+
+The order within each chain is set once the clock trees stand. The registers are grouped by the clock
+net at their clock pin, which is one leaf of the tree or one clock gate's output. The group nearest the
+chain's end is taken last. The others are taken nearest first from the chain's input, where a group
+whose mean clock arrival at FF is later than 5 ps before that of the group just left counts 2 um
+further away for each ps, because such a hop needs hold delay. The registers of a group are taken
+nearest first from where the last group ended. A hop within a group shares the clock path up to its
+last wire, so it sees no skew and almost no derate. Where a hop between groups misses hold at FF by
+more than 25 ps on the built tree, a lockup latch (``DLLx1``) on the leaf of the group left takes the
+bit, so that it is captured half a period later. The partition's tree spans under 40 ps and takes no
+latch, and its clock tree stage stops if one would be needed. The top keeps its lockup latch ahead of
+each partition. The ordered chain list is written with the clock tree stage, and the scan shift check
+reads it.
+
 Clock gates are the kit's integrated clock gate behind ``ccu_clock_gate``, with the test enable on
 ``scan_en``.

@@ -72,3 +72,31 @@ lane-16,ccu_lane,"whole sign-off without the release bars on the partition's own
 top-25,ccu_top,"sign-off --record --only power,ir with lane-16's 16.26 mW per partition (95.78 mW; drop 1.25% VDD, 1.13% VSS)",,,,,,,sign-off,release_1_2.rst
 lane-17,ccu_lane,"release 1.2: GDS and sign-off --release on the partition's own bench (PASS: mutants 27 of 30, 19 of 20)",0.144,0.000,0.016,1,0,1623.3,sign-off,release_1_2.rst
 top-26,ccu_top,"release 1.2: GDS and sign-off --release (FAIL: mutants 25 of 30; levels passes)",0.121,0.000,0.012,39,0,5610.4,sign-off,release_1_2.rst
+spread-1,both,"estimate spread on release 1.2's ECO databases: hold at FF on placement and global-route estimates against extraction, endpoints under 30 ps (p99 placement 5.9 / 3.6 ps, global route 4.2 / 6.7 ps, partition / top)",,,,,,,flow,power_area_recovery.rst
+flat-spread-1,both,"flat timing of release 1.2 against each level alone, hold at FF, endpoints under 20 ps: flat at most 2.8 ps (top) and 1.8 ps (partition) worse",,,,,,,flow,power_area_recovery.rst
+top-27,ccu_top,"global route repair on release 1.2's clock tree database with the placer's crosstalk cures off: no buffer and no resize (3,632 buffers and 2,219 resizes with them on)",,,,,,,flow,power_area_recovery.rst
+lane-18,ccu_lane,"flow to GDS: cures off, chains ordered after the tree, hold margins by stage, setup margin 20 ps (10,028 placed, 540 hold buffers)",0.144,0.000,0.007,,,,flow,power_area_recovery.rst
+top-28,ccu_top,"flow to GDS on lane-18: as lane-18 (27,380 placed, 3,608 hold, 1,981 repair; setup at SS falls to 73 ps on fab_out_ready paths without the cures' upsizing)",0.073,0.000,0.006,,,,flow,power_area_recovery.rst
+top-29,ccu_top,"setup margin 115 ps, hold repair kept off it (27,802 placed, 3,479 hold)",0.127,0.000,0.006,,,,flow,power_area_recovery.rst
+lane-19,ccu_lane,"no hold repair at the clock tree stage (571 hold buffers)",0.140,0.000,0.006,,,,flow,power_area_recovery.rst
+top-30,ccu_top,"no hold repair at the clock tree stage (27,017 placed, 3,511 hold, 1,373 of them on input ports)",0.150,0.000,0.007,,,,flow,power_area_recovery.rst
+top-31,ccu_top,"groups walked with 2 um for each ps of later clock (4,267 hold, 1,968 on input ports; 401 scan-input chain ends against 496; not a gain)",0.134,0.000,0.007,,,,flow,power_area_recovery.rst
+top-32,ccu_top,"probe on top-31's clock tree database: hold repair that pads only endpoints under the margin (2,500 hold buffers at global route against 4,267; BUFx2 alone 5,088)",,,,,,,flow,power_area_recovery.rst
+lane-20,ccu_lane,"hold repair pads only missed endpoints (9,955 placed, 397 hold; hold at FF 2.5 ps and at SS 18.8 ps, over 10 ps under release 1.2)",0.186,0.000,0.002,,,,flow,power_area_recovery.rst
+top-33,ccu_top,"hold repair pads only missed endpoints (26,836 placed, 2,271 hold; hold at SS 16.4 ps on scan inputs)",0.143,0.000,0.003,,,,flow,power_area_recovery.rst
+top-33-nearest,ccu_top,"as top-33 with the groups walked nearest first (2,675 hold, 371 scan-input chain ends)",0.125,0.000,0.003,,,,flow,power_area_recovery.rst
+quiet-1,both,"hold at FF with the extracted couplings taken out: release 1.2 +13.0 / +10.1 ps, lane-20 and top-33 layouts -6.3 / -2.4 ps (partition / top)",,,,,,,flow,power_area_recovery.rst
+lane-21,ccu_lane,"SS hold floor 31 ps, routed hold margin 6 ps, setup margin 125 ps (10,050 placed, over 10,000)",0.283,0.000,0.006,,,,flow,power_area_recovery.rst
+top-34,ccu_top,"SS hold floor 25 ps, routed hold margin 5 ps (26,467 placed, 2,291 hold; hold at SS 25.1 ps)",0.153,0.000,0.005,,,,flow,power_area_recovery.rst
+lane-22,ccu_lane,"partition placed without timing weights (9,804 placed, 241 repair, 369 hold); sign-off --only power 16.256 mW",0.175,0.000,0.008,,,,flow,power_area_recovery.rst
+top-35,ccu_top,"top placed without timing weights (25,952 placed, input-port hold 1,616; setup at SS 123.7 ps); not kept",0.124,0.000,0.005,,,,flow,power_area_recovery.rst
+top-36,ccu_top,"lane-22 with the top of top-34: sign-off --only power, own power 30.565 mW against 30.74",0.133,0.000,0.005,,,,sign-off,power_area_recovery.rst
+top-37,ccu_top,"placement draws registers together (clock power): own power 30.446 mW",0.136,0.000,0.006,,,,sign-off,power_area_recovery.rst
+top-38,ccu_top,"trees without BUFx16f below the root, BUFx8 at the SRAM clock pins: own power 30.284 mW",0.145,0.000,0.005,,,,sign-off,power_area_recovery.rst
+top-39,ccu_top,"timing-driven placement with its buffers removed before the port buffers (25,848 placed); not kept",0.131,0.000,0.005,,,,flow,power_area_recovery.rst
+lane-23,ccu_lane,"flow as landed: top-37 and top-38 together, ECO repairs hold at FF with couplings out (9,778 placed, 328 hold); sign-off --only power 16.191 mW",0.206,0.000,0.006,,,,flow,power_area_recovery.rst
+top-40,ccu_top,"flow as landed on lane-23 (25,913 placed, 2,529 hold, 2,213 repair); sign-off --only power, own power 30.153 mW",0.136,0.000,0.005,,,,sign-off,power_area_recovery.rst
+lane-23-record,ccu_lane,"sign-off --record on lane-23 (PASS; hold 4.1 ps at FF and 26.2 ps at SS on input ports, more than 10 ps under release 1.2)",0.220,0.000,0.004,,0,1529.5,sign-off,power_area_recovery.rst
+top-40-record,ccu_top,"sign-off --record on top-40, stopped: electrical failed on 9 pins over the 0.32 ns slew limit at SS (0.359 ns at rebuffer876/A)",,,,,,,sign-off,power_area_recovery.rst
+lane-24,ccu_lane,"sign-off --record: wires over 100 um buffered, routed hold margin 8 ps, SS floor 38 ps (PASS; 9,984 placed, 516 hold; 16.22 mW)",0.175,0.000,0.007,9,0,1542.0,sign-off,power_area_recovery.rst
+top-41,ccu_top,"sign-off --record on lane-24 (OPEN on mutants alone; 25,780 placed, 2,271 hold, 2,378 repair; 94.93 mW, own 30.07 mW)",0.159,0.000,0.005,16,0,4576.9,sign-off,power_area_recovery.rst

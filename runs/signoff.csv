@@ -1,28 +1,28 @@
 name,figure,value
 ccu_lane,bench_cycles,33642
-ccu_lane,cell_area_um2,1623.32
-ccu_lane,core_area_um2,5258.13
-ccu_lane,die_area_um2,5258.13
+ccu_lane,cell_area_um2,1542.01
+ccu_lane,core_area_um2,5120.96
+ccu_lane,die_area_um2,5120.96
 ccu_lane,excepted_endpoints,0
 ccu_lane,exceptions,1
-ccu_lane,hold_slack_ns,0.015517
+ccu_lane,hold_slack_ns,0.007426
 ccu_lane,period_ns,1.25
-ccu_lane,power_mw,16.2595
-ccu_lane,setup_slack_ns,0.144109
+ccu_lane,power_mw,16.2162
+ccu_lane,setup_slack_ns,0.175163
 ccu_lane,synth_cells,8865
 ccu_lane,timed_endpoints,7504
-ccu_lane,wire_length_um,82884.5
+ccu_lane,wire_length_um,78896.9
 ccu_top,bench_workload_cycles,25441
-ccu_top,cell_area_um2,5610.37
-ccu_top,core_area_um2,58236
-ccu_top,die_area_um2,58236
+ccu_top,cell_area_um2,4576.9
+ccu_top,core_area_um2,56771
+ccu_top,die_area_um2,56771
 ccu_top,excepted_endpoints,608
 ccu_top,exceptions,9
-ccu_top,hold_slack_ns,0.012108
+ccu_top,hold_slack_ns,0.00544
 ccu_top,max_delays_ns,1
 ccu_top,period_ns,1.25
-ccu_top,power_mw,95.7813
-ccu_top,setup_slack_ns,0.120586
-ccu_top,synth_cells,20010
+ccu_top,power_mw,94.9296
+ccu_top,setup_slack_ns,0.158693
+ccu_top,synth_cells,19982
 ccu_top,timed_endpoints,32117
-ccu_top,wire_length_um,303991
+ccu_top,wire_length_um,275953
