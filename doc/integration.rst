@@ -8,11 +8,26 @@ and ``clk_fab`` (1.0 GHz), and times it with the views and constraints listed un
 Ports, packets and the reset behaviour at the pins are given in the interface document (Chard-CCU
 interface). This manual gives what the chip needs beyond them.
 
-Figures name the run that made them: the whole sign-off runs ``lane-6`` and ``top-13`` of
-``runs/runs.csv``, or the reading of the hand-off views and ports recorded in
+Figures name the run that made them: the whole sign-off runs ``lane-25`` and ``top-42`` of
+``runs/runs.csv`` (release 1.3), or the reading of the hand-off views and ports recorded in
 ``runs/top_ports.rst``. The SRAM macros have typical Liberty only, and timing derates them by 10%
 at every corner. Every timing figure in this manual rests on those views and is an estimate, and
 so are power and static drop, which rest on the macro powers that the specification states.
+
+Changes in release 1.3
+----------------------
+
+Release 1.3 recovers area and power in the layout of both levels, with the RTL, constraints and
+port budgets of release 1.2 (``runs/power_area_recovery.rst``). For the chip:
+
+- The outline of ``ccu_top`` is 336.96 x 168.48 um, 4.32 x 2.16 um smaller, and that of
+  ``ccu_lane`` 48.384 x 105.84 um. The pins keep their names, edges and layers and moved along
+  their edges, as the tables below and the LEF give. The bump pattern moved with the outline.
+- The timing models changed with the trees and the hold repair. Port registers of ``clk_core``
+  stand at 515.6 to 530.4 ps midway at SS, and those of ``clk_fab`` at 505.1 to 508.6 ps. Input
+  hold at FF is close to 0 on some ports (Port budgets).
+- The block draws 94.9 mW in the sustained workload at TT, against 95.8 mW, each partition 16.22 mW.
+- Static drop in the top is 1.44% (VDD) and 1.53% (VSS), within the 2% share.
 
 Outline and orientation
 -----------------------
@@ -140,7 +155,7 @@ top adds M7 straps and the M8 and M9 straps, each 1.7 um wide at 5.4 um per rail
 The LEF gives VDD and VSS only as the ends of their straps at the die edge. The chip feeds the
 block through bumps on the M9 straps in the pattern below, which ``scripts/bump_sources.py`` writes
 from the final DEF into ``signoff/ccu_top.bumps.toml``. ``make check-bumps`` compares the two, and
-it matched on the final layout of ``top-13`` (``runs/top_ports.rst``). The bump positions must be
+it matched on the final layout of ``top-42``. The bump positions must be
 taken from that file, because the abstract does not show the straps under them.
 
 .. list-table::
@@ -177,23 +192,23 @@ as ideal supplies, so the drop in the package and the chip's bump network is not
      - Run
    * - ``ccu_lane``
      - 1%
-     - 0.25% (1.75 mV)
-     - 0.29% (2.04 mV)
-     - ``lane-6``
+     - 0.15% (1.08 mV)
+     - 0.15% (1.06 mV)
+     - ``lane-25``
    * - ``ccu_top``
      - 2%
-     - 1.13% (7.93 mV)
-     - 1.01% (7.06 mV)
-     - ``top-13``
+     - 1.44% (10.1 mV)
+     - 1.53% (10.7 mV)
+     - ``top-42``
    * - both levels
      - 3%
-     - 1.38%
-     - 1.30%
-     - ``lane-6``, ``top-13``
+     - 1.59%
+     - 1.68%
+     - ``lane-25``, ``top-42``
 
-The partition's drop is read with ideal supplies on its ten M5 pins of each rail. The top's is read
-from the bumps with each partition drawing the 15.57 mW of ``lane-6``. The whole block draws
-93.0 mW in the sustained workload at TT (``top-13``). These figures are estimates, because the
+The partition's drop is read with ideal supplies on its M5 pins of each rail. The top's is read
+from the bumps with each partition drawing the 16.22 mW of ``lane-25``. The whole block draws
+94.9 mW in the sustained workload at TT (``top-42``). These figures are estimates, because the
 macro powers are stated, not characterized.
 
 Clocks
@@ -224,11 +239,11 @@ synchronizers cross between them, each bounded to 1.0 ns without clock latency.
 The memory streamer, on the edge and label streams, and the fabric neighbours balance their trees
 to 595 ps on the chip's clock spine. Both clocks of the block are built to the same insertion
 target, so that every port register stands just ahead of that figure at SS. A chain of BUFx4
-delay buffers at each clock pin (11 on ``clk_core``, 15 on ``clk_fab``) makes up what the trees
+delay buffers at each clock pin (10 on ``clk_core``, 13 on ``clk_fab``) makes up what the trees
 leave. The insertion check also bounds the port registers from below at 495 ps at SS.
 
 Latency at the port registers is given midway between the early and late arrival, as the port
-budgets count it (``runs/top_ports.rst``, on the final netlists of ``top-13``, estimates):
+budgets count it (``runs/top_ports.rst``, on the final netlists of ``top-42``, estimates):
 
 .. list-table::
    :header-rows: 1
@@ -241,30 +256,30 @@ budgets count it (``runs/top_ports.rst``, on the final netlists of ``top-13``, e
      - FF, late (ps)
    * - ``clk_core``
      - edge stream, 293
-     - 510.9 to 520.5
-     - 544.2 to 556.2
-     - 298.3 to 306.6
-     - 317.5 to 326.6
+     - 516.2 to 530.4
+     - 548.9 to 565.0
+     - 294.3 to 306.4
+     - 312.4 to 326.0
    * - ``clk_core``
      - label stream, 1,045
-     - 501.1 to 518.3
-     - 533.5 to 553.1
-     - 286.7 to 302.3
-     - 304.7 to 322.3
+     - 515.6 to 530.3
+     - 550.5 to 568.2
+     - 292.7 to 302.7
+     - 311.8 to 323.8
    * - ``clk_fab``
      - fabric port, 145
-     - 517.7 to 521.3
-     - 549.6 to 553.7
-     - 298.0 to 301.8
-     - 315.8 to 320.3
+     - 505.1 to 508.6
+     - 535.5 to 539.7
+     - 287.2 to 290.1
+     - 304.3 to 307.4
 
-At SS the port registers of ``clk_core`` stand 74.5 to 93.9 ps ahead of 595 ps, and those of
-``clk_fab`` 73.7 to 77.3 ps. Over all sinks, partition registers and SRAM clock pins included, the
-latest arrival is 558.3 ps at SS and 329.7 ps at FF for ``clk_core``, with a skew of 48.8 and
-33.4 ps, and 560.7 and 331.9 ps for ``clk_fab``, with a skew of 7.9 and 13.4 ps (``make
-check-insertion``, ``top-13``). Sign-off reads the mean arrival over each clock's registers as
-510.9 ps (SS) and 303.2 ps (FF) for ``clk_core``, and 520.9 and 312.0 ps for ``clk_fab``
-(``top-13``). The latency of the neighbours at FF is not known here, so the gap at FF was not
+At SS the port registers of ``clk_core`` stand 64.6 to 79.4 ps ahead of 595 ps, and those of
+``clk_fab`` 86.4 to 89.9 ps. Over all sinks, partition registers and SRAM clock pins included, the
+latest arrival is 573.2 ps at SS and 333.2 ps at FF for ``clk_core``, with a skew of 64.8 and
+38.8 ps, and 545.0 and 319.1 ps for ``clk_fab``, with a skew of 7.1 and 13.1 ps (``make
+check-insertion``, ``top-42``). Sign-off reads the mean arrival over each clock's registers as
+521.5 ps (SS) and 303.9 ps (FF) for ``clk_core``, and 507.2 and 299.9 ps for ``clk_fab``
+(``top-42``). The latency of the neighbours at FF is not known here, so the gap at FF was not
 measured.
 
 Port budgets
@@ -307,9 +322,9 @@ registers. It holds in both directions of a stream, its ready included. Every mi
      - as func
 
 Slack left inside the block beyond each budget, flat across the levels, with the project's
-constraints (``runs/top_ports.rst``, estimates). Read with the hand-off SDC, whose budgets count from
-a register that the clock reaches later, flat functional setup at SS is +115.2 ps
-(``runs/handoff.rst``), so the label and fabric inputs keep less than the table shows:
+constraints (``runs/top_ports.rst``, release 1.3, estimates). Read with the hand-off SDC, whose
+budgets count from a register that the clock reaches later, flat functional setup at SS is
++158.7 ps and hold at FF +3.4 ps (``make check-flat-timing``, ``top-42``):
 
 .. list-table::
    :header-rows: 1
@@ -320,33 +335,38 @@ a register that the clock reaches later, flat functional setup at SS is +115.2 p
      - Hold at FF, in / out (ps)
    * - func
      - edge
-     - 217.9 / 313.7
-     - 32.9 / 107.7
+     - 257.7 / 348.4
+     - 5.5 / 104.0
    * - func
      - label
-     - 126.5 / 145.9
-     - 37.0 / 51.4
+     - 187.3 / 174.5
+     - 0.6 / 65.2
    * - func
      - fabric
-     - 126.7 / 223.8
-     - 18.1 / 48.5
+     - 158.7 / 275.9
+     - 18.6 / 44.3
    * - shift
      - edge, label, fabric
-     - 5,202.6 or more
-     - 13.4 (``fab_in_data``) or more
+     - 5,245.3 or more
+     - 1.4 (``label_ready``) or more
    * - shift
      - scan
-     - 5,350.4 / 4,971.8
-     - 46.2 / 224.9
+     - 5,441.4 / 5,117.3
+     - 16.1 / 212.7
+
+Input hold at FF sits close to 0, because hold repair pads no endpoint beyond its margin since
+release 1.3, and because read flat with the project's constraints the budget counts from a register
+nearer the mean of every sink, partitions included. The chip has therefore nothing to spare below
+the budget's minimum delay of 0 on ``label_ready`` and little on ``edge_data``.
 
 Because the budgets count from the block's mean arrival, a neighbour whose clock reaches its
 registers later than the block's must count the difference in its share. At SS a neighbour at
-595 ps stands 84.1 ps after the mean of ``clk_core`` and 74.1 ps after that of ``clk_fab``. That
-delays the neighbour's launch into the block, which the input setup slack covers (126.5 ps and
-126.7 ps at the least), and its capture of the block's outputs, which the output hold slack at SS
-covers (121.1 ps for labels, 120.6 ps for the fabric port and 225.5 ps for ``edge_ready``). At FF
-the output hold slack is 51.4 ps for labels and 48.5 ps for the fabric port, so a neighbour clock
-more than 48.5 ps behind the block's mean at FF needs hold repair on the chip's side.
+595 ps stands 73.5 ps after the mean of ``clk_core`` and 87.8 ps after that of ``clk_fab``. That
+delays the neighbour's launch into the block, which the input setup slack covers (187.3 ps and
+158.7 ps at the least), and its capture of the block's outputs, which the output hold slack at SS
+covers (154.7 ps for labels, 118.2 ps for the fabric port and 231.7 ps for ``edge_ready``). At FF
+the output hold slack is 65.2 ps for labels and 44.3 ps for the fabric port, so a neighbour clock
+more than 44.3 ps behind the block's mean at FF needs hold repair on the chip's side.
 
 Resets
 ------
@@ -406,7 +426,9 @@ only an inverted output, so a chain of an odd number of flops inverts. Chains 0 
 segment of the top's ``clk_core`` registers and then through chain k of each partition from west
 to east. A lockup latch (DLLx1_ASAP7_75t_L on ``clk_core``, open while the clock is low) stands
 ahead of each partition on each of these chains, 32 in all. Chain 8 holds the ``clk_fab``
-registers, so no chain crosses clocks.
+registers, so no chain crosses clocks. Within each chain the registers are ordered by the leaf of
+the clock tree that clocks them, so the order differs from release 1.2 and is given only by the
+chain lists that the clock tree stage writes (``4_cts.chains`` of each level).
 
 .. list-table::
    :header-rows: 1
@@ -442,7 +464,7 @@ registers, so no chain crosses clocks.
      - 676
      - no
 
-The lengths are those of the shift simulation on the final netlists of ``top-13`` (``make
+The lengths are those of the shift simulation on the final netlists of ``top-42`` (``make
 check-scan-top``), which passed with every register in place. A full load takes 1,698 shift
 cycles, 17 us at 100 MHz. No capture pattern was generated or simulated, and fault coverage was not
 measured.
@@ -463,7 +485,7 @@ Hand-off files
 ``make handoff`` builds every file below into ``build/handoff/`` from the final layouts, rebuilding
 any stage whose inputs have changed. The released set is built from the commit named here:
 
-Release 1.2 is built from commit f1fee93 (runs ``lane-17`` and ``top-26``, ``runs/release_1_2.rst``).
+Release 1.3 is built from commit 5cfaa2d (runs ``lane-25`` and ``top-42``, ``runs/release_1_3.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -514,7 +536,7 @@ with the ones just built. ``make check-handoff-timing`` runs the flat timing scr
 ``yield_cells.py --out DIR`` builds the yield-approved list from the kit's Liberty files
 (``approved.txt``, ``dont_use.txt``, ``physical.txt``). ``check_cells.py --cells DIR --max-slvt 32
 --macro NAME NETLIST`` fails on any off-list cell or an SLVT share over 32%. On the final netlist
-of the top it finds no off-list cell and 2.5% SLVT (``top-13``).
+of the top it finds no off-list cell and 2.5% SLVT (``top-42``).
 
 For flat timing the chip reads ``ccu_top.v`` with ``ccu_lane.v``, and each partition's SPEF at its
 four instances, as ``scripts/flat_design.tcl`` does. The Liberty of ``ccu_top`` is written in func
@@ -528,7 +550,7 @@ Known limits
 - Finds do not halve paths, because a late halving write could raise a parent that a compress
   write had lowered (Chard-CCU specification, Function). A graph whose sampled forest holds long
   chains takes time quadratic in the chain length: a path of 2,036 vertices took over a million
-  cycles. The workload of the requirement takes 25,441 cycles (``top-13``).
+  cycles. The workload of the requirement takes 25,441 cycles (``top-42``).
 - The top's static drop is read with each partition's current entered along the row through its
   centre and leaving through the nearest M6 crossings, which is pessimistic
   (``runs/top_bump_feed.rst``). Current density is not checked by sign-off and was not checked.
@@ -538,6 +560,10 @@ Known limits
 - The abstract of ``ccu_top`` shows the supply only at the strap ends, so the bumps must be placed
   from the bump pattern above.
 - ``ccu_lane`` is signed off under the release bars with its own testbench at the partition ports
-  (``lane-17``). ``ccu_top`` is not: in ``top-26`` every check passes except the mutant draw, 25 of
+  (``lane-25``). ``ccu_top`` is not: in ``top-42`` every check passes except the mutant draw, 25 of
   30 against 26, whose survivors change no output that the specification fixes
-  (``runs/release_1_2.rst``, ``runs/bench_mutants.rst``).
+  (``runs/release_1_3.rst``, ``runs/bench_mutants.rst``).
+- Crosstalk is not analysed. Hold at FF was repaired to 0 ps or more with the couplings taken out,
+  but no bound is placed on what couplings add to setup.
+- The top's own power in the workload is 30.07 mW, 2.2% under release 1.2 where 5% was asked
+  (``signoff/pending``).

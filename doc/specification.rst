@@ -486,7 +486,7 @@ given as a side effect.
 
 Input ports take their minimum delay of 0 from the reference register at the mean arrival, and the
 derates apply to the whole clock path of both sides. At the top, each input needs about 50 ps of
-delay at FF and 75 ps at SS ahead of its capturing register, and FF sizes the cells, about 1,300 in
+delay at FF and 75 ps at SS ahead of its capturing register, and FF sizes the cells, about 1,100 in
 all. In the partition the need is about 20 ps. These cells belong to the port budgets.
 
 Crosstalk is not analysed by sign-off, which times couplings as grounded capacitance at full value.

@@ -94,9 +94,11 @@ Scan hops. The chains were stitched by location before the tree existed, so a ho
 leaf branches and saw their skew and the derates on the uncommon clock path: 4,335 of the top's 5,462
 hold chains ended at a scan input. The chains are now ordered after the tree (``flow/lib/scan_order.tcl``):
 by leaf group, then by location, with the group nearest the chain's end last. Of the top's 7,368
-hops, 6,685 now stay within a group and none of these needs a hold cell. The 683 hops between groups
-then needed hold cells at 487. A walk that counts a later group as further away cut those to about
-400, and no hop missed by more than 25 ps, so no lockup latch was placed.
+hops, 6,685 stayed within a group in ``top-30`` and none of these needed a hold cell, and 487 of the
+683 hops between groups did. A walk that counts a later group as further away cut the scan-input
+chain ends to about 400 (``top-31``), and no hop missed by more than 25 ps, so no lockup latch was
+placed. In the release layout 6,618 hops stay within a group and 750 cross, and 346 hold chains end
+at a scan input.
 
 Padding. Hold repair pads every endpoint that already meets its margin unless told not to. One input
 port (``edge_data[229]``) had seven buffers and 58 ps of hold at FF where it needed about 50 ps in

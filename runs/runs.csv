@@ -100,3 +100,5 @@ lane-23-record,ccu_lane,"sign-off --record on lane-23 (PASS; hold 4.1 ps at FF a
 top-40-record,ccu_top,"sign-off --record on top-40, stopped: electrical failed on 9 pins over the 0.32 ns slew limit at SS (0.359 ns at rebuffer876/A)",,,,,,,sign-off,power_area_recovery.rst
 lane-24,ccu_lane,"sign-off --record: wires over 100 um buffered, routed hold margin 8 ps, SS floor 38 ps (PASS; 9,984 placed, 516 hold; 16.22 mW)",0.175,0.000,0.007,9,0,1542.0,sign-off,power_area_recovery.rst
 top-41,ccu_top,"sign-off --record on lane-24 (OPEN on mutants alone; 25,780 placed, 2,271 hold, 2,378 repair; 94.93 mW, own 30.07 mW)",0.159,0.000,0.005,16,0,4576.9,sign-off,power_area_recovery.rst
+lane-25,ccu_lane,"release 1.3: GDS and sign-off --release (PASS: mutants 27 of 30, 19 of 20; 9,984 placed, 16.22 mW)",0.175,0.000,0.007,9,0,1542.0,sign-off,release_1_3.rst
+top-42,ccu_top,"release 1.3: GDS and sign-off --release (FAIL: mutants 25 of 30; levels passes; 25,780 placed, 94.93 mW)",0.159,0.000,0.005,16,0,4576.9,sign-off,release_1_3.rst

@@ -99,3 +99,39 @@ per interface was not read again with the hand-off SDC.
 
 A first reading with the placer's shift SDC found no path from any port, which led to the hand-off
 SDC being written by OpenSTA instead (``runs/handoff.rst``).
+
+Release 1.3
+-----------
+
+``make report-ports`` was run again on the layouts of ``lane-24`` and ``top-41``, which the release
+build reproduces, with the same scripts and constraints. Every figure is an estimate, as above::
+
+   PORT clk_core edge ss: 293 registers, early 483.5 to 495.8, late 548.9 to 565.0, midway 516.2 to 530.4, mean midway 522.0 ps
+   PORT clk_core edge ff: 293 registers, early 276.2 to 286.7, late 312.4 to 326.0, midway 294.3 to 306.4, mean midway 299.7 ps
+   PORT clk_core label ss: 1045 registers, early 480.6 to 492.4, late 550.5 to 568.2, midway 515.6 to 530.3, mean midway 519.8 ps
+   PORT clk_core label ff: 1045 registers, early 273.5 to 282.4, late 311.8 to 323.8, midway 292.7 to 302.7, mean midway 297.0 ps
+   PORT clk_fab fabric ss: 145 registers, early 474.5 to 477.6, late 535.5 to 539.7, midway 505.1 to 508.6, mean midway 506.8 ps
+   PORT clk_fab fabric ff: 145 registers, early 270.1 to 272.9, late 304.3 to 307.4, midway 287.2 to 290.1, mean midway 288.8 ps
+   SLACK func label ff hold in: 0.6 ps (label_ready to u_label_out.reserved[0]$_DFF_P_)
+   SLACK shift label ff hold in: 1.4 ps (label_ready to u_label_out.reserved[0]$_DFF_P_)
+
+=========  ==========  ============  ============  ============  ============
+Mode       Interface   setup SS in   setup SS out  hold FF in    hold FF out
+=========  ==========  ============  ============  ============  ============
+func       edge        257.7         348.4         5.5           104.0
+func       label       187.3         174.5         0.6           65.2
+func       fabric      158.7         275.9         18.6          44.3
+func       scan        452.0         no path       11.0          no path
+shift      edge        5245.3        5335.7        13.4          103.2
+shift      label       5299.9        5286.9        1.4           103.3
+shift      fabric      5341.3        5453.3        10.7          52.2
+shift      scan        5441.4        5117.3        16.1          212.7
+=========  ==========  ============  ============  ============  ============
+
+Input hold now sits near the flow's margin, because hold repair no longer pads endpoints that meet
+it. Read flat with the project's constraints, ``label_ready`` keeps 0.6 ps at FF, where sign-off of
+the top alone reads 5.4 ps on the same path: flat, the budget counts from the register nearest the
+mean over every sink, partitions included, which the clock reaches later. The clock ports carry 10
+(``clk_core``) and 13 (``clk_fab``) delay buffers ahead of the trees. ``ccu_top.lef`` is
+336.96 x 168.48 um with the same 545 signal pins on the same edges and layers, and ``ccu_lane.lef``
+48.384 x 105.84 um with the same 275 signal pins on its south edge.
