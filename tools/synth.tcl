@@ -22,8 +22,17 @@ close $handle
 # DFFHQx4 and DFFLQx4 have no scan twin, and scan flops are swapped in after the floorplan
 lappend dont_use DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* SDF*_ASAP7_75t_*
 
-# registers and latches in LVT only, for the clock-to-output that the insertion budget assumes (R12)
-lappend dont_use DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_R DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_R DLL*_ASAP7_75t_SL
+# registers in the one Vt that the level names, LVT where none is named, and latches in LVT only
+set register_vt L
+if {[info exists ::env(SYNTH_REGISTER_VT)] && $::env(SYNTH_REGISTER_VT) ne ""} {
+  set register_vt $::env(SYNTH_REGISTER_VT)
+}
+foreach vt {L R SL} {
+  if {$vt ne $register_vt} {
+    lappend dont_use DFF*_ASAP7_75t_$vt
+  }
+}
+lappend dont_use DHL*_ASAP7_75t_R DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_R DLL*_ASAP7_75t_SL
 set_dont_use $dont_use
 
 # registers pair by name with the RTL for the sign-off checks
@@ -37,6 +46,12 @@ foreach module $::env(SYNTH_BLACKBOXES) {
 }
 read_rtl -top $top {*}$blackboxes {*}$::env(SYNTH_FILES)
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
+
+# Enables of registers that the RTL leaves ungated become clock gates at the levels that name a gate
+# cell. Each gate's test input is tied low here and joined to scan_en when the scan flops go in.
+if {[info exists ::env(SYNTH_CLOCK_GATE)] && $::env(SYNTH_CLOCK_GATE) ne ""} {
+  set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) -not_behind_gates
+}
 
 synthesize -stages $out/stages
 
