@@ -5,7 +5,8 @@ The plan was reviewed before design work, against the requirements alone, by wor
 through it and recomputing its budgets. A second review of the plan added S1 to S6. Each row gives the
 failing case, its severity, the fix now in the specification, and the test or run that covers it.
 A third review, of the clock tree, scan and floorplan sections as changed for release 1.3, added T1
-to T6.
+to T6. A fourth, of the clock gates that synthesis adds at the top and of the top's RVT registers,
+added C1 to C6.
 
 .. list-table::
    :header-rows: 1
@@ -224,3 +225,48 @@ to T6.
      - minor
      - The need is stated per level at FF and SS, with FF sizing the cells.
      - sign-off hold at FF on the input ports of both levels
+   * - C1
+     - The added gates put one more cell into the clock path of 927 registers, and the whole tree is
+       balanced later. The latest ``clk_core`` sink at SS, a staging RAM's write clock, moves from
+       573.2 to 585.8 ps, 9.2 ps under the 595 ps limit, while the clock tree section still gives the
+       plan's 45 ps. A later rebuild whose tree lands 10 ps later fails the limit.
+     - minor
+     - The clock tree section gives the measured latest arrival and its margin. The margin is thin,
+       and the README lists it.
+     - ``make check-insertion`` at SS and FF in every ``make signoff``
+   * - C2
+     - The ``clk_fab`` port registers move from 505 to 509 ps to 522 to 528 ps at SS, because the
+       fabric output word is now behind added gates. A fabric neighbour balanced to the published
+       figure sees 17 to 20 ps of skew at the boundary that nothing accounts for.
+     - minor
+     - The integration notes give the new latencies, insertion and power of the rebuilt release.
+     - ``make check-insertion`` (port registers), the hand-off SDC check, the integration notes
+   * - C3
+     - The specification says that the top's registers are RVT, but repair leaves 315 of them in LVT,
+       and clock gates end in every Vt. The list of gated words and the cell counts were incomplete.
+     - minor
+     - Synthesis maps the top's registers to RVT, and repair may change the Vt of registers and gates.
+       The counts and the list follow sign-off's figures.
+     - cell check of the final netlist; sign-off ``size``
+   * - C4
+     - The four-state reset check simulates the RTL, where the added gates do not exist, so it cannot
+       show a gate that stays shut through a synchronous reset (R8).
+     - minor
+     - The specification states that for the added gates the cover of R8 is the equivalence of the
+       netlist with the RTL and the testbench on the netlist. Every gated word that resets has its
+       reset in the gate's enable in the release netlist.
+     - sign-off ``rtl``, ``equiv`` and ``gatesim`` at the top
+   * - C5
+     - The scan swap joins the test enable of every gate that is not on ``scan_en``, whatever put it
+       there, and counts nothing. An RTL gate with a test enable tied on purpose would be moved
+       without notice.
+     - minor
+     - Not changed. Every RTL gate takes ``scan_en`` through ``ccu_clock_gate``, and the swap's log
+       gives the count, 140, which equals the gates that synthesis reports.
+     - floorplan stage log; the scan shift check at the top
+   * - C6
+     - The change to the synthesis script came with make, flow and document changes, where tool
+       commands are kept in commits of their own.
+     - minor
+     - The synthesis script and its notes land in a commit of their own.
+     - the commit history

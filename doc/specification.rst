@@ -252,6 +252,10 @@ own logic, both below the specification's bars of 48,000 and 28,000. These figur
 synthesis of the commit that narrowed the partition's ports, with the partition as a black box at
 the top.
 
+The top's synthesis now turns register enables into clock gates (see Scan and clock gating). This
+removes their hold multiplexers, so sign-off counts 19,127 synthesized cells at the top against
+19,982 without the gates, and about 54,600 in all.
+
 Known limits of performance
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -413,14 +417,28 @@ of the 10 ns period.
 Clock tree
 ----------
 
-The insertion delay from the ``clk_core`` port to every sink, partition registers and SRAM clock pins
-included, is at most 595 ps at SS and FF, with skew within 100 ps. The budget is about 250 ps in the
-top, from the port to each partition's clock pin over a balanced tree, and about 300 ps inside the
-partition, which leaves 45 ps. That holds only with LVT clock buffers and with clock wires estimated
-on M5 (R12). The top's own registers and macros are balanced to the partition's total, and SRAM clock
-pins hang on the register tree. ``clk_fab`` is built to the same insertion target as ``clk_core``, so
-that the fabric neighbours, which balance to the shared figure, see the latency the budgets assume.
-Both clocks are checked against a lower and an upper bound at the port registers (S3).
+The insertion delay from the ``clk_core`` port to every sink, partition registers and SRAM clock
+pins included, is at most 595 ps at SS and FF, with skew within 100 ps. The budget is about 250 ps
+in the top, from the port to each partition's clock pin over a balanced tree, and about 300 ps
+inside the partition, which leaves 45 ps. That holds only with LVT clock buffers and with clock
+wires estimated on M5 (R12). The gates that synthesis adds at the top (see Scan and clock gating)
+put one more cell into the clock path of 927 registers, and the tree is balanced later. The latest
+sink at SS, a staging RAM's write clock, arrives at 585.8 ps (run top-44), 9.2 ps under the limit,
+against 573.2 ps without them (top-42). The top's own registers and macros are balanced to the
+partition's total, and SRAM clock pins hang on the register tree. ``clk_fab`` is built to the same
+insertion target as ``clk_core``, so that the fabric neighbours, which balance to the shared figure,
+see the latency the budgets assume. Both clocks are checked against a lower and an upper bound at
+the port registers (S3).
+
+Synthesis maps the top's registers to RVT and the partition's to LVT. Registers take no part in the
+insertion delay, and at the top their clock pins draw the largest share of the standard cells'
+power. An RVT scan flop takes about 6% less energy a clock edge than an LVT one, and its clock pin
+has 3% less capacitance. Its clock-to-output is about 20 ps longer at SS (79 ps against 59 ps at a
+light load), which the top's setup absorbs, and it adds as much to the hold of every path that it
+launches. Timing repair may still change the Vt of a register or a clock gate where a path needs it,
+and 315 of the top's 7,421 registers end in LVT (top-44). The partition keeps LVT registers, so that
+its views and the clock-to-output at its outputs stay as the top was built against. Clock buffers
+and latches are LVT at both levels.
 
 The trees are built for balance alone, with no skew spent on purpose. Setup has over 100 ps in hand at
 SS at both levels, and every ps of skew between two registers costs the same in hold delay cells on the
@@ -543,3 +561,17 @@ reads it.
 
 Clock gates are the kit's integrated clock gate behind ``ccu_clock_gate``, with the test enable on
 ``scan_en``.
+
+At the top, synthesis adds gates of its own in the netlist. A register word whose RTL holds its
+value under an enable, and whose clock no RTL gate takes, gets the kit's ``ICGx1`` with that enable
+in place of its hold multiplexer. This gates 927 register bits behind 140 gates, mainly the control
+words and counters of the sequencer, the fabric decoder and encoder and the label output, the
+filter's queue sources, the fabric output word, the crossbar's credits, arbiters and source words,
+and the pointers of the edge stage and the fabric FIFOs. Registers behind the RTL's own gates get
+none, so no clock passes two gates. Where a register has a synchronous reset, the enable that
+synthesis builds holds the reset term, so these gates open during reset too (R8). The four-state
+reset check runs on the RTL, which has no such gates, so for them the cover of R8 is the equivalence
+of the netlist with the RTL and the testbench on the netlist. Synthesis writes each gate with its
+test enable tied low, and the scan swap joins every test enable that is not on ``scan_en`` to it, so
+that shift clocks every register. The partition has no added gates. In the RTL every clock gate
+stays behind ``ccu_clock_gate``, and the added gates exist only in the netlist.

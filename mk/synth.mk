@@ -30,7 +30,8 @@ $(CELLS)/dont_use.txt $(CELLS)/approved.txt $(CELLS)/physical.txt &: $(call cont
 
 cells: $(CELLS)/dont_use.txt
 
-# synthesis of one level: $(1) level, $(2) macros, $(3) black boxes, $(4) their views
+# synthesis of one level: $(1) level, $(2) macros, $(3) black boxes, $(4) their views, $(5) the cell
+# of the clock gates that synthesis adds, or none, $(6) the registers' Vt (L, R or SL; LVT if none)
 define synth_recipe
 	rm -rf $(@D) && mkdir -p $(@D)
 	@echo "synthesis of $(1), log in $(@D)/synth.log"
@@ -38,7 +39,7 @@ define synth_recipe
 	SYNTH_LIBS="$(SS_LIBS)" SYNTH_MACRO_LIBS="$(foreach m,$(2),$(ASAP7_LIB)/$(m).lib) $(4)" \
 	SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_LEFS="$(CELL_LEFS) $(foreach m,$(2),$(ASAP7_LEF)/$(m).lef)" \
 	SYNTH_DONT_USE=$(CELLS)/dont_use.txt SYNTH_BLACKBOXES="$(3)" SYNTH_FILES="$(RTL_FILES)" \
-	SYNTH_SDC=constraints/$(1).func.sdc SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_SDC=constraints/$(1).func.sdc SYNTH_SDC_DIR=/opt/signoff SYNTH_CLOCK_GATE="$(5)" SYNTH_REGISTER_VT="$(6)" \
 	$(call SYNTH_RUN,$(@D)) > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
 	grep -E "FLOW-04[0-2]" $(@D)/synth.log
 endef
@@ -50,12 +51,21 @@ $(LANE_NETLIST): $(call content_stamp,synth_ccu_lane,$(RTL_FILES) $(SYNTH_SCRIPT
     constraints/ccu_lane.sdc constraints/ccu_lane.func.sdc) $(CELLS)/dont_use.txt
 	$(call synth_recipe,ccu_lane,$(LANE_MACROS),)
 
+# The top's registers with an enable of their own get clock gates from synthesis: the staging and
+# control words hold most of the time, and their clock pins drew a third of the top's register power.
+TOP_CLOCK_GATE := ICGx1_ASAP7_75t_L
+
+# The top's registers are RVT: their clock pins draw most of its standard cells' power, RVT takes 6%
+# less energy a clock edge than LVT, and the top has over 100 ps of setup in hand at SS. The partition
+# keeps LVT registers for the clock-to-output that its port budgets assume.
+TOP_REGISTER_VT := R
+
 # the top times the partition by its placed slow view once that exists, else as an untimed box
 LANE_VIEW := $(wildcard build/ccu_lane/pnr/ccu_lane_ss.lib)
 
 $(TOP_NETLIST): $(call content_stamp,synth_ccu_top,$(RTL_FILES) $(SYNTH_SCRIPT) tools/tools.mk mk/synth.mk \
     constraints/ccu_top.sdc constraints/ccu_top.func.sdc $(LANE_VIEW)) $(CELLS)/dont_use.txt
-	$(call synth_recipe,ccu_top,$(TOP_MACROS),ccu_lane,$(LANE_VIEW))
+	$(call synth_recipe,ccu_top,$(TOP_MACROS),ccu_lane,$(LANE_VIEW),$(TOP_CLOCK_GATE),$(TOP_REGISTER_VT))
 
 # off-list cells and SLVT share of every synthesized netlist
 synth-lane: $(LANE_NETLIST) $(CELLS)/approved.txt

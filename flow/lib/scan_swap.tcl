@@ -61,3 +61,20 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 puts "scan swap: $swapped flops replaced, [llength $kept] exempt"
+
+# Clock gates that synthesis adds come with their test input tied low. Each is joined to scan_en, so
+# that shift clocks every register behind it, as the RTL's own gates do.
+set joined 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_pin [$inst findITerm SE]
+  if {[$test_pin getNet] eq $scan_enable} {
+    continue
+  }
+  $test_pin disconnect
+  $test_pin connect $scan_enable
+  incr joined
+}
+puts "scan swap: $joined clock gates joined to scan_en"
