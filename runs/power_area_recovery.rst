@@ -55,8 +55,12 @@ detailed route  25,764    2,376    2,257    296      9,981   283     513     0
 ECO             25,780    2,378    2,271    296      9,984   283     516     0
 ==============  ========  =======  =======  =======  ======  ======  ======  ======
 
+With the top's added clock gates and RVT registers (``top-44``, see below) the top's stages read
+22,537, 22,698, 22,457, 24,598, 24,604 and 24,614 placed cells, with 2,624, 2,737, 2,157, 2,169,
+2,169 and 2,171 repair buffers and 0, 0, 13, 2,142, 2,148 and 2,156 hold buffers.
+
 The clock tree stage now only removes what placement added for timing under ideal clocks at the top
-(359 buffers and inverters) and adds the trees. Hold cells come once, on global routes, and the
+(359 buffers and inverters in ``top-41``) and adds the trees. Hold cells come once, on global routes, and the
 extracted wires add 14 at the top and 25 in the partition, the ECO stage 14 and 3 more for hold with
 the couplings taken out.
 
@@ -188,11 +192,42 @@ Three attempts at the top's own power were made, each on a cause that the class 
 each was kept: the hold and repair buffers and the crosstalk cures' upsizing (30.565 mW,
 ``top-36``), placement that draws registers together and keeps other wires off their clock strips
 (30.446 mW, ``top-37``), and trees without BUFx16f below the root with a BUFx8 at each SRAM clock
-pin (30.284 mW, ``top-38``). Together, with the 100 um wire limit, they give 30.07 mW, 2.2% under
-release 1.2, against the 5% target. The miss stands in ``signoff/pending`` under
-``recovery:top_own_power``. What remains is the clock: the registers' clock pins, the tree's wires
-and the SRAMs' clock pins, and the staging buffers' write and read clocks run ungated in the RTL,
-which is frozen.
+pin (30.284 mW, ``top-38``). Together, with the 100 um wire limit, they gave 30.07 mW in the first
+build of release 1.3 (``top-41``, ``top-42``), 2.2% under release 1.2 against the 5% target.
+
+Clock gates and RVT registers
+-----------------------------
+
+The registers were the largest class left, 3.08 mW, and nearly all of it is their clock pins. In
+``top-42`` the 927 register bits of the top that hold their value under an enable, with no RTL gate on
+their clock, drew 0.95 mW, about 1.0 uW each, while the registers behind the RTL's gates drew 0.05
+to 0.3 uW each. The RTL is frozen, so synthesis now turns those enables into 140 clock gates of the
+kit (``top-43``: 29.34 mW), and maps the top's registers to RVT, whose clock pin takes about 6% less
+energy an edge (``top-44``: 29.08 mW). Sign-off's power by class, in mW at TT on the workload runs:
+
+==========================  ============  ============  ============
+Class                       ``top-42``    ``top-43``    ``top-44``
+==========================  ============  ============  ============
+logic                       0.273         0.275         0.272
+registers                   3.080         2.212         2.089
+clock gates                 0.125         0.220         0.213
+clock tree, delay chain     1.826         1.870         1.767
+repair buffers              0.362         0.333         0.337
+hold buffers                0.223         0.268         0.234
+other standard cells        0.084         0.078         0.079
+SRAMs (Liberty)             18.093        18.084        18.087
+stated macro power          6.0           6.0           6.0
+own power                   30.07         29.34         29.08
+==========================  ============  ============  ============
+
+The gates alone moved the tree: in ``top-43`` the edge stage's input registers, behind the RTL's
+input gate, came 10 ps later against the port budgets' reference register, and each of the 257
+``edge_*`` inputs took seven hold buffers in place of five (3,123 hold buffers in all). The RVT
+registers of ``top-44`` launch about 20 ps later at SS and a few ps later at FF, which the hold of
+register paths gains, and the count fell to 2,156. Setup at SS fell from 154 to 125 ps in the flow,
+as the slower clock-to-output takes its share, and sign-off reads 125.7 ps, above release 1.2's
+121 ps. The latest ``clk_core`` sink at SS moved from 573.2 to 585.8 ps, 9.2 ps under the limit.
+With 29.08 mW the target is met, and ``recovery:top_own_power`` is no longer listed.
 
 Trials that were not kept
 -------------------------

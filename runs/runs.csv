@@ -102,3 +102,7 @@ lane-24,ccu_lane,"sign-off --record: wires over 100 um buffered, routed hold mar
 top-41,ccu_top,"sign-off --record on lane-24 (OPEN on mutants alone; 25,780 placed, 2,271 hold, 2,378 repair; 94.93 mW, own 30.07 mW)",0.159,0.000,0.005,16,0,4576.9,sign-off,power_area_recovery.rst
 lane-25,ccu_lane,"release 1.3: GDS and sign-off --release (PASS: mutants 27 of 30, 19 of 20; 9,984 placed, 16.22 mW)",0.175,0.000,0.007,9,0,1542.0,sign-off,release_1_3.rst
 top-42,ccu_top,"release 1.3: GDS and sign-off --release (FAIL: mutants 25 of 30; levels passes; 25,780 placed, 94.93 mW)",0.159,0.000,0.005,16,0,4576.9,sign-off,release_1_3.rst
+top-43,ccu_top,"GDS; synthesis gates 927 register bits behind 163 clock gates (flow figures; sign-off --only power: own power 29.34 mW; 25,505 placed, 3,123 hold, 2,008 repair)",0.164,0.000,0.005,,0,,flow,power_area_recovery.rst
+top-44,ccu_top,"GDS and sign-off: added clock gates and RVT registers (FAIL on levels, before the partition's own run of the rebuilt GDS, and on record, whose figures moved; OPEN on mutants alone; own power 29.08 mW; 24,614 placed, 2,156 hold, 2,171 repair)",0.126,0.000,0.004,7,0,4458.5,sign-off,power_area_recovery.rst
+lane-26,ccu_lane,"sign-off --record on the unchanged partition, GDS rebuilt (PASS; figures as lane-24)",0.175,0.000,0.007,9,0,1542.0,sign-off,power_area_recovery.rst
+top-45,ccu_top,"sign-off --record on lane-26 (OPEN on mutants alone; 24,614 placed, 2,156 hold, 2,171 repair; 93.94 mW, own 29.08 mW)",0.126,0.000,0.004,7,0,4458.5,sign-off,power_area_recovery.rst
