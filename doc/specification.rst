@@ -504,8 +504,13 @@ given as a side effect.
 
 Input ports take their minimum delay of 0 from the reference register at the mean arrival, and the
 derates apply to the whole clock path of both sides. At the top, each input needs about 50 ps of
-delay at FF and 75 ps at SS ahead of its capturing register, and FF sizes the cells, about 1,100 in
-all. In the partition the need is about 20 ps. These cells belong to the port budgets.
+delay at FF and 75 ps at SS ahead of its capturing register, and FF sizes the cells, 1,516 of the
+top's 2,156 hold buffers in top-44. In the partition the need is about 20 ps. These cells belong to
+the port budgets. Flat, that mean takes in the partitions' registers, which the clock reaches
+earlier, so the top's stream inputs read their hold up to 6 ps worse than at the top alone
+(``label_ready``: +5.6 ps alone and -0.5 ps flat at FF with the project's constraints, top-44). The
+top's ECO stage therefore times the ``edge_*`` and ``label_ready`` inputs at FF a second time, with
+6 ps taken off their minimum delay, and repairs that reading to its margin.
 
 Crosstalk is not analysed by sign-off, which times couplings as grounded capacitance at full value.
 A neighbour that switches with a hold path makes it faster than that. The ECO stage therefore times

@@ -11,6 +11,19 @@ foreach {name variable} {ECO_SETUP_MARGIN setup_margin ECO_HOLD_MARGIN hold_marg
 set ::clock_tree_built 1
 read_modes $design $macro_masters $::env(SDC) $::env(SHIFT_SDC)
 add_hold_floor_scene $macro_masters $::env(SDC) $hold_floor_ss $hold_margin_routed
+
+# Flat, the port budgets count from the mean arrival over the partitions' registers too, which the
+# clock reaches earlier, so the stream inputs read their hold up to 6 ps worse than at the top alone.
+# A scene at FF takes that much off their minimum delay, and the repair holds them to its margin.
+set port_hold_allowance 6.0
+set wrapper $::env(PNR_DIR)/hold_ports.sdc
+set channel [open $wrapper w]
+puts $channel "source [file normalize $::env(SDC)]"
+puts $channel "set_input_delay {*}\[at_mean_arrival clk_core\] -min -$port_hold_allowance \[get_ports {edge_valid edge_data* label_ready}\]"
+close $channel
+read_constraints $wrapper ff_ports
+define_scene ff_ports -mode ff_ports -liberty [timing_view_files $macro_masters ff]
+
 set_wire_values
 
 # extracted parasitics at both corners, in both modes
