@@ -229,6 +229,14 @@ as the slower clock-to-output takes its share, and sign-off reads 125.7 ps, abov
 121 ps. The latest ``clk_core`` sink at SS moved from 573.2 to 585.8 ps, 9.2 ps under the limit.
 With 29.08 mW the target is met, and ``recovery:top_own_power`` is no longer listed.
 
+Flat, with the project's constraints (``make report-ports``), ``label_ready`` read -0.5 ps of hold at
+FF in func and -1.1 ps in shift on ``top-44``, where the top alone read +5.6 ps. Flat, the port
+budgets count from the mean arrival over the partitions' registers too, which the clock reaches
+earlier. The RVT register at the end of that path also takes 7.9 ps of hold time. The top's ECO stage
+now times the ``edge_*`` and ``label_ready`` inputs at FF a second time with 6 ps taken off their
+minimum delay and repairs that reading to its 5 ps margin (``top-46``): 2 more hold buffers, and
+``label_ready`` reads +7.9 ps (func) and +7.3 ps (shift) flat, every input port 7.3 ps or more.
+
 Trials that were not kept
 -------------------------
 

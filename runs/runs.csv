@@ -106,3 +106,4 @@ top-43,ccu_top,"GDS; synthesis gates 927 register bits behind 163 clock gates (f
 top-44,ccu_top,"GDS and sign-off: added clock gates and RVT registers (FAIL on levels, before the partition's own run of the rebuilt GDS, and on record, whose figures moved; OPEN on mutants alone; own power 29.08 mW; 24,614 placed, 2,156 hold, 2,171 repair)",0.126,0.000,0.004,7,0,4458.5,sign-off,power_area_recovery.rst
 lane-26,ccu_lane,"sign-off --record on the unchanged partition, GDS rebuilt (PASS; figures as lane-24)",0.175,0.000,0.007,9,0,1542.0,sign-off,power_area_recovery.rst
 top-45,ccu_top,"sign-off --record on lane-26 (OPEN on mutants alone; 24,614 placed, 2,156 hold, 2,171 repair; 93.94 mW, own 29.08 mW)",0.126,0.000,0.004,7,0,4458.5,sign-off,power_area_recovery.rst
+top-46,ccu_top,"sign-off --record on lane-26 after the ECO stage's port hold scene (OPEN on mutants alone; 24,616 placed, 2,158 hold, 2,171 repair; 93.94 mW, own 29.08 mW; flat label_ready hold at FF +7.9 ps)",0.125,0.000,0.004,7,0,4458.7,sign-off,power_area_recovery.rst
