@@ -98,10 +98,11 @@ TOP_ALONE_ENV = ALONE_NETLIST=$(HANDOFF)/ccu_top.v ALONE_TOP=ccu_top ALONE_MACRO
 
 # Ports that a mode leaves untimed by design. In func, scan_en at 0 holds every scan_out low. In
 # shift, scan_en at 1 deselects the data inputs of the scan flops, which are all that edge_data
-# reaches, and the chains' first and last flops may sit behind clock gates whose test enable is held
-# at 1, through which the open timer passes no edge (sign-off times those paths).
+# reaches, and the chains' first and last flops and the registers of the fabric output word sit
+# behind clock gates whose test enable is held at 1, through which the open timer passes no edge
+# (sign-off times those paths).
 ALONE_CONSTANT_func := scan_out*
-ALONE_CONSTANT_shift := edge_data* scan_in* scan_out*
+ALONE_CONSTANT_shift := edge_data* scan_in* scan_out* fab_out_data*
 
 # $(1) SDC, $(2) its level's environment, $(3) log, $(4) mode
 check_alone = env PLATFORM_DIR=$(PLATFORM_DIR) ALONE_SDC=$(1) ALONE_CONSTANT="$(ALONE_CONSTANT_$(4))" $(2) $(FLAT_TIMER) scripts/check_sdc_alone.tcl > $(3) 2>&1 \
