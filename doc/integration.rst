@@ -8,7 +8,7 @@ and ``clk_fab`` (1.0 GHz), and times it with the views and constraints listed un
 Ports, packets and the reset behaviour at the pins are given in the interface document (Chard-CCU
 interface). This manual gives what the chip needs beyond them.
 
-Figures name the run that made them: the whole sign-off runs ``lane-25`` and ``top-42`` of
+Figures name the run that made them: the whole sign-off runs ``lane-28`` and ``top-48`` of
 ``runs/runs.csv`` (release 1.3), or the reading of the hand-off views and ports recorded in
 ``runs/top_ports.rst``. The SRAM macros have typical Liberty only, and timing derates them by 10%
 at every corner. Every timing figure in this manual rests on those views and is an estimate, and
@@ -17,16 +17,21 @@ so are power and static drop, which rest on the macro powers that the specificat
 Changes in release 1.3
 ----------------------
 
-Release 1.3 recovers area and power in the layout of both levels, with the RTL, constraints and
-port budgets of release 1.2 (``runs/power_area_recovery.rst``). For the chip:
+Release 1.3 recovers area and power in the layout of both levels and in the top's synthesis, with
+the RTL, constraints and port budgets of release 1.2 (``runs/power_area_recovery.rst``). It replaces
+the first build of release 1.3 (commit 5cfaa2d), whose top missed its power target. For the chip:
 
-- The outline of ``ccu_top`` is 336.96 x 168.48 um, 4.32 x 2.16 um smaller, and that of
-  ``ccu_lane`` 48.384 x 105.84 um. The pins keep their names, edges and layers and moved along
-  their edges, as the tables below and the LEF give. The bump pattern moved with the outline.
-- The timing models changed with the trees and the hold repair. Port registers of ``clk_core``
-  stand at 515.6 to 530.4 ps midway at SS, and those of ``clk_fab`` at 505.1 to 508.6 ps. Input
-  hold at FF is close to 0 on some ports (Port budgets).
-- The block draws 94.9 mW in the sustained workload at TT, against 95.8 mW, each partition 16.22 mW.
+- The outline of ``ccu_top`` is 336.96 x 168.48 um, 4.32 x 2.16 um smaller than in release 1.2, and
+  that of ``ccu_lane`` 48.384 x 105.84 um. The pins keep their names, edges and layers and moved
+  along their edges, as the tables below and the LEF give. They also moved against the first build
+  of release 1.3, because the pin placer follows the netlist. The bump pattern moved with the
+  outline in release 1.3 and is the same in both builds.
+- At the top, synthesis turns the enables of 927 register bits into 140 clock gates, and the top's
+  registers are RVT. The timing models changed with the trees, the gates and the hold repair. Port
+  registers of ``clk_core`` stand at 515.9 to 531.7 ps midway at SS, and those of ``clk_fab`` at
+  522.1 to 528.1 ps, 17 to 20 ps later than in the first build. Input hold at FF is 7.3 ps or more
+  on every port (Port budgets).
+- The block draws 93.9 mW in the sustained workload at TT, against 95.8 mW, each partition 16.22 mW.
 - Static drop in the top is 1.44% (VDD) and 1.53% (VSS), within the 2% share.
 
 Outline and orientation
@@ -42,11 +47,11 @@ Outline and orientation
    * - ``ccu_top``
      - 336.96 x 168.48
      - origin at the south-west corner, R0 as delivered
-     - floorplan of ``top-42``
+     - floorplan of ``top-48``
    * - ``ccu_lane``
      - 48.384 x 105.84
      - four instances in ``ccu_top``, each R0
-     - floorplan of ``lane-25`` and ``top-42``
+     - floorplan of ``lane-28`` and ``top-48``
 
 The block was built and signed off in R0 only, and no other orientation was checked. Its signal
 pins lie on M3 on the south and north edges and on M4 on the west edge. Edges in this manual are
@@ -56,7 +61,7 @@ those of R0.
    :width: 600
    :alt: final layout of ccu_top, cells and macros only
 
-   Final layout of ``top-42``, north up. The four partitions stand in a row, the top's logic with
+   Final layout of ``top-48``, north up. The four partitions stand in a row, the top's logic with
    the staging and histogram RAMs lies in the south band, and the ``clk_fab`` logic in a band on
    the north edge.
 
@@ -109,19 +114,19 @@ south-west corner.
    * - south
      - M3
      - ``edge_data[255:0]``, ``edge_valid``, ``edge_ready``
-     - x = 15.27 to 118.67
+     - x = 15.35 to 130.62
    * - south
      - M3
      - ``clk_core``, ``rst_core_n``
-     - x = 166.617 and 166.545
+     - x = 170.433 and 166.545
    * - south
      - M3
      - ``label_ready``, ``label_valid``, ``label_data[127:0]``
-     - x = 194.27 to 271.23
+     - x = 172.52 to 271.31
    * - north
      - M3
      - ``clk_fab``, ``rst_fab_n``
-     - x = 157.545 and 148.905
+     - x = 138.609 and 148.401
    * - north
      - M3
      - ``fab_in_*``, ``fab_out_*`` (134 pins)
@@ -155,7 +160,7 @@ top adds M7 straps and the M8 and M9 straps, each 1.7 um wide at 5.4 um per rail
 The LEF gives VDD and VSS only as the ends of their straps at the die edge. The chip feeds the
 block through bumps on the M9 straps in the pattern below, which ``scripts/bump_sources.py`` writes
 from the final DEF into ``signoff/ccu_top.bumps.toml``. ``make check-bumps`` compares the two, and
-it matched on the final layout of ``top-42``. The bump positions must be
+it matched on the final layout of ``top-48``. The bump positions must be
 taken from that file, because the abstract does not show the straps under them.
 
 .. list-table::
@@ -194,21 +199,21 @@ as ideal supplies, so the drop in the package and the chip's bump network is not
      - 1%
      - 0.15% (1.08 mV)
      - 0.15% (1.06 mV)
-     - ``lane-25``
+     - ``lane-28``
    * - ``ccu_top``
      - 2%
      - 1.44% (10.1 mV)
      - 1.53% (10.7 mV)
-     - ``top-42``
+     - ``top-48``
    * - both levels
      - 3%
      - 1.59%
      - 1.68%
-     - ``lane-25``, ``top-42``
+     - ``lane-28``, ``top-48``
 
 The partition's drop is read with ideal supplies on its M5 pins of each rail. The top's is read
-from the bumps with each partition drawing the 16.22 mW of ``lane-25``. The whole block draws
-94.9 mW in the sustained workload at TT (``top-42``). These figures are estimates, because the
+from the bumps with each partition drawing the 16.22 mW of ``lane-28``. The whole block draws
+93.9 mW in the sustained workload at TT (``top-48``). These figures are estimates, because the
 macro powers are stated, not characterized.
 
 Clocks
@@ -223,12 +228,12 @@ Clocks
      - Setup uncertainty
      - Hold uncertainty
    * - ``clk_core``
-     - south, x = 166.617 um
+     - south, x = 170.433 um
      - 1.25 ns (func), 10 ns (shift)
      - 37.5 ps (func), 300 ps (shift)
      - 10 ps
    * - ``clk_fab``
-     - north, x = 157.545 um
+     - north, x = 138.609 um
      - 1.0 ns (func), 10 ns (shift)
      - 30 ps (func), 300 ps (shift)
      - 10 ps
@@ -239,11 +244,11 @@ synchronizers cross between them, each bounded to 1.0 ns without clock latency.
 The memory streamer, on the edge and label streams, and the fabric neighbours balance their trees
 to 595 ps on the chip's clock spine. Both clocks of the block are built to the same insertion
 target, so that every port register stands just ahead of that figure at SS. A chain of BUFx4
-delay buffers at each clock pin (10 on ``clk_core``, 13 on ``clk_fab``) makes up what the trees
+delay buffers at each clock pin (10 on ``clk_core``, 15 on ``clk_fab``) makes up what the trees
 leave. The insertion check also bounds the port registers from below at 495 ps at SS.
 
 Latency at the port registers is given midway between the early and late arrival, as the port
-budgets count it (``runs/top_ports.rst``, on the final netlists of ``top-42``, estimates):
+budgets count it (``runs/top_ports.rst``, on the final netlists of ``top-48``, estimates):
 
 .. list-table::
    :header-rows: 1
@@ -255,31 +260,31 @@ budgets count it (``runs/top_ports.rst``, on the final netlists of ``top-42``, e
      - FF, midway (ps)
      - FF, late (ps)
    * - ``clk_core``
-     - edge stream, 293
-     - 516.2 to 530.4
-     - 548.9 to 565.0
-     - 294.3 to 306.4
-     - 312.4 to 326.0
+     - edge stream, 261
+     - 516.0 to 523.4
+     - 549.1 to 557.2
+     - 297.6 to 305.1
+     - 316.1 to 324.2
    * - ``clk_core``
      - label stream, 1,045
-     - 515.6 to 530.3
-     - 550.5 to 568.2
-     - 292.7 to 302.7
-     - 311.8 to 323.8
+     - 515.9 to 531.7
+     - 550.8 to 567.6
+     - 296.7 to 307.7
+     - 316.1 to 327.9
    * - ``clk_fab``
-     - fabric port, 145
-     - 505.1 to 508.6
-     - 535.5 to 539.7
-     - 287.2 to 290.1
-     - 304.3 to 307.4
+     - fabric port, 137
+     - 522.1 to 528.1
+     - 554.0 to 561.7
+     - 298.4 to 303.2
+     - 316.2 to 321.9
 
-At SS the port registers of ``clk_core`` stand 64.6 to 79.4 ps ahead of 595 ps, and those of
-``clk_fab`` 86.4 to 89.9 ps. Over all sinks, partition registers and SRAM clock pins included, the
-latest arrival is 573.2 ps at SS and 333.2 ps at FF for ``clk_core``, with a skew of 64.8 and
-38.8 ps, and 545.0 and 319.1 ps for ``clk_fab``, with a skew of 7.1 and 13.1 ps (``make
-check-insertion``, ``top-42``). Sign-off reads the mean arrival over each clock's registers as
-521.5 ps (SS) and 303.9 ps (FF) for ``clk_core``, and 507.2 and 299.9 ps for ``clk_fab``
-(``top-42``). The latency of the neighbours at FF is not known here, so the gap at FF was not
+At SS the port registers of ``clk_core`` stand 63.3 to 79.1 ps ahead of 595 ps, and those of
+``clk_fab`` 66.9 to 72.9 ps. Over all sinks, partition registers and SRAM clock pins included, the
+latest arrival is 585.8 ps at SS and 338.0 ps at FF for ``clk_core``, with a skew of 64.5 and
+35.9 ps, and 567.1 and 331.3 ps for ``clk_fab``, with a skew of 13.7 and 14.3 ps (``make
+check-insertion``, ``top-48``). Sign-off reads the mean arrival over each clock's registers as
+519.1 ps (SS) and 305.7 ps (FF) for ``clk_core``, and 528.5 and 314.0 ps for ``clk_fab``
+(``top-48``). The latency of the neighbours at FF is not known here, so the gap at FF was not
 measured.
 
 Port budgets
@@ -324,7 +329,7 @@ registers. It holds in both directions of a stream, its ready included. Every mi
 Slack left inside the block beyond each budget, flat across the levels, with the project's
 constraints (``runs/top_ports.rst``, release 1.3, estimates). Read with the hand-off SDC, whose
 budgets count from a register that the clock reaches later, flat functional setup at SS is
-+158.7 ps and hold at FF +3.4 ps (``make check-flat-timing``, ``top-42``):
++123.2 ps and hold at FF +3.5 ps (``make check-flat-timing``, ``top-48``):
 
 .. list-table::
    :header-rows: 1
@@ -335,38 +340,40 @@ budgets count from a register that the clock reaches later, flat functional setu
      - Hold at FF, in / out (ps)
    * - func
      - edge
-     - 257.7 / 348.4
-     - 5.5 / 104.0
+     - 318.0 / 354.8
+     - 8.6 / 95.0
    * - func
      - label
-     - 187.3 / 174.5
-     - 0.6 / 65.2
+     - 136.3 / 192.4
+     - 7.9 / 68.1
    * - func
      - fabric
-     - 158.7 / 275.9
-     - 18.6 / 44.3
+     - 186.2 / 291.4
+     - 14.4 / 46.2
    * - shift
      - edge, label, fabric
-     - 5,245.3 or more
-     - 1.4 (``label_ready``) or more
+     - 5,250.6 or more
+     - 7.3 (``label_ready``) or more
    * - shift
      - scan
-     - 5,441.4 / 5,117.3
-     - 16.1 / 212.7
+     - 5,433.2 / 5,090.2
+     - 22.8 / 209.9
 
-Input hold at FF sits close to 0, because hold repair pads no endpoint beyond its margin since
-release 1.3, and because read flat with the project's constraints the budget counts from a register
-nearer the mean of every sink, partitions included. The chip has therefore nothing to spare below
-the budget's minimum delay of 0 on ``label_ready`` and little on ``edge_data``.
+Read flat with the project's constraints, the budget counts from a register nearer the mean of every
+sink, partitions included, which the clock reaches earlier, so input hold reads up to 6 ps worse than
+at the top alone. The top's ECO stage holds the stream inputs by that much more (Chard-CCU
+specification, Repair margins), and every input keeps 7.3 ps or more at FF. Hold repair pads no
+endpoint beyond its margin, so the chip has little more than that to spare below the budget's
+minimum delay of 0.
 
 Because the budgets count from the block's mean arrival, a neighbour whose clock reaches its
 registers later than the block's must count the difference in its share. At SS a neighbour at
-595 ps stands 73.5 ps after the mean of ``clk_core`` and 87.8 ps after that of ``clk_fab``. That
-delays the neighbour's launch into the block, which the input setup slack covers (187.3 ps and
-158.7 ps at the least), and its capture of the block's outputs, which the output hold slack at SS
-covers (154.7 ps for labels, 118.2 ps for the fabric port and 231.7 ps for ``edge_ready``). At FF
-the output hold slack is 65.2 ps for labels and 44.3 ps for the fabric port, so a neighbour clock
-more than 44.3 ps behind the block's mean at FF needs hold repair on the chip's side.
+595 ps stands 75.9 ps after the mean of ``clk_core`` and 66.5 ps after that of ``clk_fab``. That
+delays the neighbour's launch into the block, which the input setup slack covers (136.3 ps and
+186.2 ps at the least), and its capture of the block's outputs, which the output hold slack at SS
+covers (148.6 ps for labels, 121.1 ps for the fabric port and 210.9 ps for ``edge_ready``). At FF
+the output hold slack is 68.1 ps for labels and 46.2 ps for the fabric port, so a neighbour clock
+more than 46.2 ps behind the block's mean at FF needs hold repair on the chip's side.
 
 Resets
 ------
@@ -464,7 +471,7 @@ chain lists that the clock tree stage writes (``4_cts.chains`` of each level).
      - 676
      - no
 
-The lengths are those of the shift simulation on the final netlists of ``top-42`` (``make
+The lengths are those of the shift simulation on the final netlists of ``top-48`` (``make
 check-scan-top``), which passed with every register in place. A full load takes 1,698 shift
 cycles, 17 us at 100 MHz. No capture pattern was generated or simulated, and fault coverage was not
 measured.
@@ -485,7 +492,7 @@ Hand-off files
 ``make handoff`` builds every file below into ``build/handoff/`` from the final layouts, rebuilding
 any stage whose inputs have changed. The released set is built from the commit named here:
 
-Release 1.3 is built from commit 5cfaa2d (runs ``lane-25`` and ``top-42``, ``runs/release_1_3.rst``).
+Release 1.3 is built from commit 512bcde (runs ``lane-28`` and ``top-48``, ``runs/release_1_3.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -536,12 +543,14 @@ with the ones just built. ``make check-handoff-timing`` runs the flat timing scr
 ``yield_cells.py --out DIR`` builds the yield-approved list from the kit's Liberty files
 (``approved.txt``, ``dont_use.txt``, ``physical.txt``). ``check_cells.py --cells DIR --max-slvt 32
 --macro NAME NETLIST`` fails on any off-list cell or an SLVT share over 32%. On the final netlist
-of the top it finds no off-list cell and 2.5% SLVT (``top-42``).
+of the top it finds no off-list cell and 3.7% SLVT (``top-48``).
 
 For flat timing the chip reads ``ccu_top.v`` with ``ccu_lane.v``, and each partition's SPEF at its
 four instances, as ``scripts/flat_design.tcl`` does. The Liberty of ``ccu_top`` is written in func
 mode, so ``scan_en`` and ``scan_out`` have no arc in it, and shift timing of the block must be read
-from the netlists and SPEF with the shift constraints. The view writer leaves out path exceptions
+from the netlists and SPEF with the shift constraints. In shift, OpenSTA passes no clock edge through
+a clock gate whose test enable is held at 1, so it leaves the registers behind such gates untimed,
+among them those of ``fab_out_data``. Sign-off times them. The view writer leaves out path exceptions
 with ``-through`` or ``-to``, so the model may be too tight on the clock crossings.
 
 Known limits
@@ -550,7 +559,7 @@ Known limits
 - Finds do not halve paths, because a late halving write could raise a parent that a compress
   write had lowered (Chard-CCU specification, Function). A graph whose sampled forest holds long
   chains takes time quadratic in the chain length: a path of 2,036 vertices took over a million
-  cycles. The workload of the requirement takes 25,441 cycles (``top-42``).
+  cycles. The workload of the requirement takes 25,441 cycles (``top-48``).
 - The top's static drop is read with each partition's current entered along the row through its
   centre and leaving through the nearest M6 crossings, which is pessimistic
   (``runs/top_bump_feed.rst``). Current density is not checked by sign-off and was not checked.
@@ -560,10 +569,10 @@ Known limits
 - The abstract of ``ccu_top`` shows the supply only at the strap ends, so the bumps must be placed
   from the bump pattern above.
 - ``ccu_lane`` is signed off under the release bars with its own testbench at the partition ports
-  (``lane-25``). ``ccu_top`` is not: in ``top-42`` every check passes except the mutant draw, 25 of
+  (``lane-28``). ``ccu_top`` is not: in ``top-48`` every check passes except the mutant draw, 25 of
   30 against 26, whose survivors change no output that the specification fixes
   (``runs/release_1_3.rst``, ``runs/bench_mutants.rst``).
 - Crosstalk is not analysed. Hold at FF was repaired to 0 ps or more with the couplings taken out,
   but no bound is placed on what couplings add to setup.
-- The top's own power in the workload is 30.07 mW, 2.2% under release 1.2 where 5% was asked
-  (``signoff/pending``).
+- The latest ``clk_core`` sink at SS, a staging RAM's write clock, arrives 9.2 ps under the 595 ps
+  limit.

@@ -107,3 +107,7 @@ top-44,ccu_top,"GDS and sign-off: added clock gates and RVT registers (FAIL on l
 lane-26,ccu_lane,"sign-off --record on the unchanged partition, GDS rebuilt (PASS; figures as lane-24)",0.175,0.000,0.007,9,0,1542.0,sign-off,power_area_recovery.rst
 top-45,ccu_top,"sign-off --record on lane-26 (OPEN on mutants alone; 24,614 placed, 2,156 hold, 2,171 repair; 93.94 mW, own 29.08 mW)",0.126,0.000,0.004,7,0,4458.5,sign-off,power_area_recovery.rst
 top-46,ccu_top,"sign-off --record on lane-26 after the ECO stage's port hold scene (OPEN on mutants alone; 24,616 placed, 2,158 hold, 2,171 repair; 93.94 mW, own 29.08 mW; flat label_ready hold at FF +7.9 ps)",0.125,0.000,0.004,7,0,4458.7,sign-off,power_area_recovery.rst
+lane-27,ccu_lane,"release 1.3 from commit 1d9963d: GDS and sign-off --release (PASS); make signoff failed on the hand-off SDC check of the top (fab_out_data untimed in shift by the open timer)",0.175,0.000,0.007,9,0,1542.0,sign-off,release_1_3.rst
+top-47,ccu_top,"release 1.3 from commit 1d9963d: GDS and sign-off --release (FAIL: mutants 25 of 30; levels passes; 24,616 placed, 93.94 mW)",0.125,0.000,0.004,7,0,4458.7,sign-off,release_1_3.rst
+lane-28,ccu_lane,"release 1.3: GDS and sign-off --release (PASS: mutants 27 of 30, 19 of 20; 9,984 placed, 16.22 mW)",0.175,0.000,0.007,9,0,1542.0,sign-off,release_1_3.rst
+top-48,ccu_top,"release 1.3: GDS and sign-off --release (FAIL: mutants 25 of 30; levels passes; 24,616 placed, 93.94 mW, own 29.08 mW); every own check passes",0.125,0.000,0.004,7,0,4458.7,sign-off,release_1_3.rst

@@ -100,8 +100,8 @@ per interface was not read again with the hand-off SDC.
 A first reading with the placer's shift SDC found no path from any port, which led to the hand-off
 SDC being written by OpenSTA instead (``runs/handoff.rst``).
 
-Release 1.3
------------
+Release 1.3, first build
+------------------------
 
 ``make report-ports`` was run again on the layouts of ``lane-24`` and ``top-41``, which the release
 build reproduces, with the same scripts and constraints. Every figure is an estimate, as above::
@@ -135,3 +135,40 @@ mean over every sink, partitions included, which the clock reaches later. The cl
 (``clk_core``) and 13 (``clk_fab``) delay buffers ahead of the trees. ``ccu_top.lef`` is
 336.96 x 168.48 um with the same 545 signal pins on the same edges and layers, and ``ccu_lane.lef``
 48.384 x 105.84 um with the same 275 signal pins on its south edge.
+
+Release 1.3
+-----------
+
+``make report-ports`` was run on the layouts of ``lane-26`` and ``top-46``, which the release build
+of commit 512bcde reproduces, with the same scripts and constraints. At the top, synthesis now adds
+140 clock gates and maps the registers to RVT, and the ECO stage holds the stream inputs 6 ps beyond
+its margin for this flat reading. Every figure is an estimate, as above::
+
+   PORT clk_core edge ss: 261 registers, early 482.9 to 489.9, late 549.1 to 557.2, midway 516.0 to 523.4, mean midway 520.5 ps
+   PORT clk_core edge ff: 261 registers, early 279.0 to 285.9, late 316.1 to 324.2, midway 297.6 to 305.1, mean midway 302.6 ps
+   PORT clk_core label ss: 1045 registers, early 481.0 to 495.9, late 550.8 to 567.6, midway 515.9 to 531.7, mean midway 520.2 ps
+   PORT clk_core label ff: 1045 registers, early 277.3 to 287.5, late 316.1 to 327.9, midway 296.7 to 307.7, mean midway 299.6 ps
+   PORT clk_fab fabric ss: 137 registers, early 490.1 to 494.7, late 554.0 to 561.7, midway 522.1 to 528.1, mean midway 526.1 ps
+   PORT clk_fab fabric ff: 137 registers, early 280.6 to 284.5, late 316.2 to 321.9, midway 298.4 to 303.2, mean midway 301.1 ps
+   SLACK func label ff hold in: 7.9 ps (label_ready to u_label_out.fill[0]$_DFF_P_)
+   SLACK shift label ff hold in: 7.3 ps (label_ready to u_label_out.fill[0]$_DFF_P_)
+
+=========  ==========  ============  ============  ============  ============
+Mode       Interface   setup SS in   setup SS out  hold FF in    hold FF out
+=========  ==========  ============  ============  ============  ============
+func       edge        318.0         354.8         8.6           95.0
+func       label       136.3         192.4         7.9           68.1
+func       fabric      186.2         291.4         14.4          46.2
+func       scan        420.1         no path       12.5          no path
+shift      edge        5307.4        5340.4        15.5          95.5
+shift      label       5250.6        5303.0        7.3           88.7
+shift      fabric      5367.1        5470.5        8.1           62.4
+shift      scan        5433.2        5090.2        22.8          209.9
+=========  ==========  ============  ============  ============  ============
+
+On ``top-44``, before the ECO stage's port scene, ``label_ready`` read -0.5 ps (func) and -1.1 ps
+(shift) at FF here, where sign-off of the top alone read +5.6 ps. The ``clk_fab`` port registers
+stand 17 to 20 ps later than in the first build, because the fabric output word is now behind added
+clock gates, and nearer the 525 ps insertion target. The clock ports carry 10 (``clk_core``) and 15
+(``clk_fab``) delay buffers ahead of the trees. ``ccu_top.lef`` keeps its outline and its 545 signal
+pins on the same edges and layers, at positions moved along the edges against the first build.
