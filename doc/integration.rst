@@ -548,9 +548,17 @@ of the top it finds no off-list cell and 3.7% SLVT (``top-48``).
 For flat timing the chip reads ``ccu_top.v`` with ``ccu_lane.v``, and each partition's SPEF at its
 four instances, as ``scripts/flat_design.tcl`` does. The Liberty of ``ccu_top`` is written in func
 mode, so ``scan_en`` and ``scan_out`` have no arc in it, and shift timing of the block must be read
-from the netlists and SPEF with the shift constraints. In shift, OpenSTA passes no clock edge through
-a clock gate whose test enable is held at 1, so it leaves the registers behind such gates untimed,
-among them those of ``fab_out_data``. Sign-off times them. The view writer leaves out path exceptions
+from the netlists and SPEF with the shift constraints. In shift, OpenSTA passes only the falling
+edge through a clock gate whose test enable is held at 1. Every ASAP7 clock gate has an unconditional
+CLK to GCLK arc and two conditional arcs for the falling edge, and once the case value makes one
+condition true the timer disables the unconditional arc, its rising edge included, although the
+cell's function passes both edges. ``make test-clock-gate-case`` shows it on one gate and one
+register. A stand-alone read of ``ccu_top.shift.sdc`` therefore clocks every register but gives
+6,236 of the top's 7,462 register clock pins no rising edge: every flop behind a clock gate, the
+RTL's gates and those that synthesis adds alike, and the histogram RAM's clock pin. Those flops
+launch and capture nothing in that read, among them those of ``fab_out_data``, and the partition's
+shift SDC leaves 1,032 of its 1,723 in the same state. A read of the func SDCs clocks every register
+on both edges. Sign-off times these paths in both modes. The view writer leaves out path exceptions
 with ``-through`` or ``-to``, so the model may be too tight on the clock crossings.
 
 Known limits

@@ -4,7 +4,8 @@ HANDOFF := build/handoff
 HANDOFF_LANE := $(HANDOFF)/ccu_lane
 HANDOFF_MODES := func shift
 
-.PHONY: handoff handoff-views report-ports check-handoff-sdc test-check-handoff-sdc check-handoff-timing test-check-handoff-timing
+.PHONY: handoff handoff-views report-ports check-handoff-sdc test-check-handoff-sdc test-clock-gate-case \
+  check-handoff-timing test-check-handoff-timing
 
 # views of the top, one corner per session, so that each view keeps its own clock-to-output
 TOP_VIEW_ENV = PNR_DIR=$(TOP_PNR) VIEWS_CCU_LANE=$(LANE_PNR) PNR_INPUT=$(TOP_FINAL)/ccu_top.odb \
@@ -99,8 +100,9 @@ TOP_ALONE_ENV = ALONE_NETLIST=$(HANDOFF)/ccu_top.v ALONE_TOP=ccu_top ALONE_MACRO
 # Ports that a mode leaves untimed by design. In func, scan_en at 0 holds every scan_out low. In
 # shift, scan_en at 1 deselects the data inputs of the scan flops, which are all that edge_data
 # reaches, and the chains' first and last flops and the registers of the fabric output word sit
-# behind clock gates whose test enable is held at 1, through which the open timer passes no edge
-# (sign-off times those paths).
+# behind clock gates whose test enable is held at 1. The open timer passes only the falling edge
+# through such a gate (test-clock-gate-case), so their rising-edge paths go untimed, and sign-off
+# times them.
 ALONE_CONSTANT_func := scan_out*
 ALONE_CONSTANT_shift := edge_data* scan_in* scan_out* fab_out_data*
 
@@ -133,6 +135,27 @@ test-check-handoff-sdc: $(HANDOFF_FILES) scripts/check_sdc_alone.tcl scripts/alo
 	  $(TOP_ALONE_ENV) $(FLAT_TIMER) scripts/check_sdc_alone.tcl > $(HANDOFF_CHECK)/tests/gated_reference.log 2>&1; test $$? -eq 1
 	grep -o "^FAIL [0-9]* ports untimed" $(HANDOFF_CHECK)/tests/gated_reference.log
 	@echo "standalone SDC check refused the sourced helper, the unknown port and the gated latency reference"
+
+# one clock gate and one register under the shift case value, read as the hand-off SDC check reads
+# a level, and the same case with scan_en held at 0, which the script must refuse
+CLOCK_GATE_CASE := tests/clock_gate_case
+CLOCK_GATE_CHECK := $(HANDOFF_CHECK)/clock_gate_case
+CLOCK_GATE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) ALONE_NETLIST=$(CLOCK_GATE_CASE)/clock_gate_case.v ALONE_TOP=clock_gate_case
+
+test-clock-gate-case: $(addprefix $(CLOCK_GATE_CASE)/,clock_gate_case.v clock_gate_case.shift.sdc check.tcl) \
+    scripts/alone_design.tcl
+	@mkdir -p $(CLOCK_GATE_CHECK)
+	env $(CLOCK_GATE_ENV) CASE_SDC=$(CLOCK_GATE_CASE)/clock_gate_case.shift.sdc $(FLAT_TIMER) $(CLOCK_GATE_CASE)/check.tcl \
+	  > $(CLOCK_GATE_CHECK)/shift.log 2>&1; status=$$?; grep -E "^(ok|FAIL|edge|Error|CLOCK GATE)" $(CLOCK_GATE_CHECK)/shift.log; \
+	  test $$status -eq 0
+	grep -q "^CLOCK GATE CASE PASS" $(CLOCK_GATE_CHECK)/shift.log
+	sed 's/^set_case_analysis 1 \[get_ports {scan_en}\]/set_case_analysis 0 [get_ports {scan_en}]/' \
+	  $(CLOCK_GATE_CASE)/clock_gate_case.shift.sdc > $(CLOCK_GATE_CHECK)/scan_en_low.sdc
+	! cmp -s $(CLOCK_GATE_CASE)/clock_gate_case.shift.sdc $(CLOCK_GATE_CHECK)/scan_en_low.sdc
+	env $(CLOCK_GATE_ENV) CASE_SDC=$(CLOCK_GATE_CHECK)/scan_en_low.sdc $(FLAT_TIMER) $(CLOCK_GATE_CASE)/check.tcl \
+	  > $(CLOCK_GATE_CHECK)/scan_en_low.log 2>&1; test $$? -eq 1
+	grep "^FAIL gate/GCLK has no rising arrival" $(CLOCK_GATE_CHECK)/scan_en_low.log
+	@echo "clock gate case: the open timer passes only the falling edge with scan_en at 1, and the check refused scan_en at 0"
 
 # Flat timing of the hand-off folder alone, run inside it, against that of the build tree. The logs
 # keep the timer's exit status, and the comparison fails on any figure that differs or is missing.

@@ -130,8 +130,8 @@ proc report_timing_summary {name} {
 }
 
 # Both modes at every loaded corner: func in the corners' own scenes, shift in scenes of its own.
-# Note that a clock gate whose test enable is held at 1 passes no clock edge in the timer, so shift
-# leaves the gated registers untimed. Their scan inputs are held in func, on the same tree.
+# Note that a clock gate whose test enable is held at 1 passes only the falling edge in the timer, so
+# shift leaves the gated registers untimed. Their scan inputs are held in func, on the same tree.
 proc read_modes {design macros func shift} {
   read_constraints $func func
   read_constraints $shift shift

@@ -1,0 +1,11 @@
+module clock_gate_case (clk, scan_en, enable, d, q);
+  input clk;
+  input scan_en;
+  input enable;
+  input d;
+  output q;
+  wire gated_clk;
+
+  ICGx1_ASAP7_75t_L gate (.CLK(clk), .ENA(enable), .SE(scan_en), .GCLK(gated_clk));
+  DFFHQNx1_ASAP7_75t_L flop (.CLK(gated_clk), .D(d), .QN(q));
+endmodule
