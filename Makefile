@@ -17,8 +17,9 @@ help:
 
 # checks run on every landing, one make target a step, in this order
 CI_STEPS := check-designs test-cells function-lane function-top synth-lane place-ci-lane \
-  check-floorplan-lane test-check-floorplan equiv-place-lane early-lane synth-top early-top \
-  check-reset-x test-reset-x model-reference
+  check-floorplan-lane test-check-floorplan equiv-place-lane early-lane synth-top floorplan-ci-top \
+  check-floorplan-ci-top test-check-floorplan-top early-top test-clock-gate-case check-reset-x test-reset-x \
+  model-reference
 
 .PHONY: ci ci-steps function-lane function-top place-ci-lane equiv-place-lane early-lane early-top
 
@@ -74,6 +75,30 @@ test-power-classes: build/ccu_lane/final/ccu_lane.def $(LANE_POWER_TABLE)
 	  --power build/test_power/stranger.tsv > build/test_power/stranger.txt 2>&1
 	grep -q "not in build/ccu_lane/final/ccu_lane.def" build/test_power/stranger.txt
 	@echo "power report refused the cut row and the unknown instance"
+
+# the three worst setup and hold paths of each mode at SS and FF, from each level's sign-off reports
+.PHONY: report-worst-paths test-worst-paths
+report-worst-paths: scripts/worst_paths.py
+	python3 scripts/worst_paths.py build/signoff/ccu_lane build/signoff/ccu_top --output build/signoff/worst_paths.txt
+
+# the listing must refuse a report cut inside a path and a missing report, with exit 1 and its message
+WORST_PATHS_TEST := build/test_worst_paths
+test-worst-paths: scripts/worst_paths.py
+	rm -rf $(WORST_PATHS_TEST)
+	for copy in cut missing; do \
+	  mkdir -p $(WORST_PATHS_TEST)/$$copy && rsync -a --include='*/' --include='setup.rpt' --include='hold.rpt' --exclude='*' \
+	    build/signoff/ccu_lane/timing/ $(WORST_PATHS_TEST)/$$copy/timing/ || exit 1; \
+	done
+	awk '/^Startpoint:/ { paths++ } paths == 2 && ++lines > 20 { exit } { print }' \
+	  build/signoff/ccu_lane/timing/func/SS/setup.rpt > $(WORST_PATHS_TEST)/cut/timing/func/SS/setup.rpt
+	rm $(WORST_PATHS_TEST)/missing/timing/shift/FF/hold.rpt
+	status=0; python3 scripts/worst_paths.py $(WORST_PATHS_TEST)/cut > $(WORST_PATHS_TEST)/cut.txt 2>&1 || status=$$?; \
+	  cat $(WORST_PATHS_TEST)/cut.txt; test $$status -eq 1
+	grep -q "cut/timing/func/SS/setup.rpt:[0-9]*: the path ends before its slack line" $(WORST_PATHS_TEST)/cut.txt
+	status=0; python3 scripts/worst_paths.py $(WORST_PATHS_TEST)/missing > $(WORST_PATHS_TEST)/missing.txt 2>&1 || status=$$?; \
+	  cat $(WORST_PATHS_TEST)/missing.txt; test $$status -eq 1
+	grep -q "missing/timing/shift/FF/hold.rpt: missing" $(WORST_PATHS_TEST)/missing.txt
+	@echo "worst path listing refused the cut report and the missing one"
 
 # placed cells of the final layouts by class, against the synthesized counts
 .PHONY: report-cell-classes

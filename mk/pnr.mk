@@ -12,7 +12,7 @@ LANE_VIEWS := $(LANE_PNR)/ccu_lane.lef $(foreach corner,ss tt ff,$(LANE_PNR)/ccu
 .PHONY: pnr-lane pnr-top place-lane place-top cts-lane route-lane eco-lane final-lane cts-top route-top eco-top final-top \
   views-lane \
   picture-lane picture-top \
-  check-floorplan-lane check-floorplan-top test-check-floorplan
+  check-floorplan-lane check-floorplan-top test-check-floorplan floorplan-ci-top check-floorplan-ci-top test-check-floorplan-top
 
 # The ECO stage repairs the routed database on extracted wires, and only where a margin or a limit
 # is missed. The kept registers, clock trees and port nets are then compared with the routed layout,
@@ -220,6 +220,43 @@ test-check-floorplan: $(LANE_PNR)/1_floorplan.def $(LANE_PNR)/3_place.def script
 	grep -q "has its pins on the .*, not facing the logic" build/test_floorplan/turned.txt
 	@echo "floorplan check refused the turned bank"
 
+# The top's floorplan on the committed partition views, for CI, which never lays out the partition.
+# The hand-off views equal the built ones but for their stamp lines.
+TOP_CI_PNR := build/ci_top/pnr
+TOP_CI_VIEWS := views/ccu_lane
+TOP_CI_SETUP := $(PNR_LIB) flow/ccu_top/setup.tcl $(DONT_USE_LIST) $(PNR_SETTINGS) $(TOP_CI_VIEWS)/ccu_lane.lef \
+  $(TOP_CI_VIEWS)/ccu_lane_ss.lib
+
+$(TOP_CI_PNR)/1_floorplan.odb $(TOP_CI_PNR)/1_floorplan.def &: $(TOP_NETLIST) $(TOP_CI_SETUP) $(TOP_SDC) \
+    flow/ccu_top/floorplan.tcl flow/ccu_top/scan_exempt.txt
+	$(call pnr_stage,ci_top_1_floorplan,flow/ccu_top/floorplan.tcl,$(TOP_CI_PNR)/1_floorplan.*,\
+	  PNR_DIR=$(TOP_CI_PNR) VIEWS_CCU_LANE=$(TOP_CI_VIEWS) SDC=constraints/ccu_top.func.sdc PNR_INPUT=$(TOP_NETLIST))
+
+floorplan-ci-top: $(TOP_CI_PNR)/1_floorplan.def
+
+# outline, partitions and pin sides of the top's floorplan alone
+check-floorplan-ci-top: $(TOP_CI_PNR)/1_floorplan.def $(TOP_CI_VIEWS)/ccu_lane.lef scripts/check_floorplan.py
+	python3 scripts/check_floorplan.py --level ccu_top --floorplan $< --lef $(TOP_CI_VIEWS)/ccu_lane.lef \
+	  --scan-exempt flow/ccu_top/scan_exempt.txt --report $(TOP_CI_PNR)/reports/check_floorplan.rpt
+
+# the check must refuse the top's floorplan with the east partition moved 3 um east, which widens its
+# channel to 13.044 um, and with a fabric pin moved to the south edge
+TEST_TOP_FLOORPLAN := build/test_floorplan_top
+test-check-floorplan-top: $(TOP_CI_PNR)/1_floorplan.def $(TOP_CI_VIEWS)/ccu_lane.lef scripts/check_floorplan.py \
+    scripts/move_floorplan.py
+	@mkdir -p $(TEST_TOP_FLOORPLAN)
+	python3 scripts/move_floorplan.py $< --macro ccu_lane --east 3.0 > $(TEST_TOP_FLOORPLAN)/channel.def
+	python3 scripts/check_floorplan.py --level ccu_top --floorplan $(TEST_TOP_FLOORPLAN)/channel.def \
+	  --lef $(TOP_CI_VIEWS)/ccu_lane.lef --scan-exempt flow/ccu_top/scan_exempt.txt \
+	  > $(TEST_TOP_FLOORPLAN)/channel.txt; test $$? -eq 1
+	grep "^FAIL channel between .* is 13.044 um, over 12.0 um" $(TEST_TOP_FLOORPLAN)/channel.txt
+	python3 scripts/move_floorplan.py $< --pin 'fab_*' > $(TEST_TOP_FLOORPLAN)/pin.def
+	python3 scripts/check_floorplan.py --level ccu_top --floorplan $(TEST_TOP_FLOORPLAN)/pin.def \
+	  --lef $(TOP_CI_VIEWS)/ccu_lane.lef --scan-exempt flow/ccu_top/scan_exempt.txt \
+	  > $(TEST_TOP_FLOORPLAN)/pin.txt; test $$? -eq 1
+	grep "^FAIL pin fab_.* is on the south edge, not the north" $(TEST_TOP_FLOORPLAN)/pin.txt
+	@echo "floorplan check refused the wide channel and the fabric pin on the south edge"
+
 # insertion delay, skew and timing across the levels, on the final netlists and parasitics
 FLAT := build/flat
 FLAT_INPUTS := $(TOP_FINAL)/ccu_top.v $(TOP_FINAL)/ccu_top.spef $(LANE_FINAL)/ccu_lane.v $(LANE_FINAL)/ccu_lane.spef \
@@ -373,7 +410,7 @@ SIGNOFF_FLAGS ?= --release
 OWN_CHECKS := check-insertion test-insertion check-flat-timing check-scan-lane check-scan-top check-reset-x \
   check-final-cells check-stage-cells test-stage-cells test-eco-kept test-eco-rules check-final-floorplan check-bumps test-bumps \
   check-handoff-sdc test-check-handoff-sdc check-handoff-timing test-check-handoff-timing \
-  report-power-classes test-power-classes
+  report-power-classes test-power-classes report-worst-paths test-worst-paths
 
 signoff:
 	$(MAKE) --no-print-directory final-lane views-lane

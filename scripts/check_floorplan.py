@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Holds a placed level to its floorplan and scan targets, and fails on any input it cannot read."""
+"""Holds a level's floorplan, and its placement where given, to the floorplan and scan targets, and fails on any
+input it cannot read."""
 
 import argparse
 import fnmatch
@@ -20,6 +21,11 @@ HALOS = {
     "ccu_lane": (2.0, 2.0),
 }
 PARTITIONS = {"ccu_lane"}
+TOP_ASPECT = 2.0
+TOP_ASPECT_TOLERANCE = 0.001
+TOP_MOST_AREA = 44000.0
+TOP_PARTITIONS = 4
+MOST_CHANNEL = 12.0
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 TOP_SUPPLY_LAYER = {"ccu_lane": "M5", "ccu_top": "M9"}
 
@@ -85,9 +91,11 @@ def read_registers(paths):
     return registers
 
 
-def def_section(text, name, path):
+def def_section(text, name, path, required=False):
     match = re.search(rf"^{name}\s+(\d+)\s*;(.*?)^END\s+{name}\b", text, re.S | re.M)
     if not match:
+        if required or re.search(rf"^{name}\s+\d+\s*;", text, re.M):
+            raise CheckError(f"{path}: no whole {name} section")
         return []
     statements = [part.strip() for part in match.group(2).split(";") if part.strip()]
     if len(statements) != int(match.group(1)):
@@ -97,6 +105,8 @@ def def_section(text, name, path):
 
 def read_def(path, masters, placed=True):
     text = read_text(path)
+    if not re.search(r"^END\s+DESIGN\s*$", text, re.M):
+        raise CheckError(f"{path}: no END DESIGN, the file is cut short")
     units = re.search(r"^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M)
     die = re.search(r"^DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*;", text, re.M)
     if not units or not die:
@@ -121,7 +131,7 @@ def read_def(path, masters, placed=True):
     components = []
     pattern = re.compile(r"^-\s+(\S+)\s+(\S+)(?:\s+\+\s+SOURCE\s+\S+)?(?:\s+\+\s+WEIGHT\s+\d+)?\s+\+\s+(PLACED|FIXED|COVER|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)(?:\s+\+.*)?$", re.S)
     unplaced = re.compile(r"^-\s+(\S+)\s+(\S+)(?:\s+\+\s+SOURCE\s+\S+)?(?:\s+\+\s+UNPLACED)?$")
-    for statement in def_section(text, "COMPONENTS", path):
+    for statement in def_section(text, "COMPONENTS", path, required=True):
         match = pattern.match(statement)
         loose = None if match or placed else unplaced.match(statement)
         if loose:
@@ -129,6 +139,8 @@ def read_def(path, masters, placed=True):
             if master not in masters:
                 raise CheckError(f"{path}: no LEF view of {master}")
             view = masters[master]
+            if view["class"].startswith("BLOCK"):
+                raise CheckError(f"{path}: macro {name} is not placed")
             components.append({"name": name, "master": master, "class": view["class"], "box": None,
                                "area": view["width"] * view["height"], "orient": None, "pin_side": None})
             continue
@@ -143,7 +155,7 @@ def read_def(path, masters, placed=True):
     layout["components"] = components
 
     pins = []
-    for statement in def_section(text, "PINS", path):
+    for statement in def_section(text, "PINS", path, required=True):
         name = re.match(r"^-\s+(\S+)", statement)
         place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", statement)
         shapes = re.findall(r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
@@ -294,11 +306,12 @@ def check(args, report):
     registers = read_registers(sorted(glob.glob(os.path.join(platform, "lib", "NLDM", "asap7sc7p5t_SEQ_*_SS_nldm_220123.lib"))))
 
     floorplan = read_def(args.floorplan, masters, placed=False)
-    placed = read_def(args.placed, masters)
+    placed = read_def(args.placed, masters) if args.placed else None
     level = args.level
 
     # utilization of the partition
-    for stage, layout in (("floorplan", floorplan), ("placed", placed)):
+    stages = [("floorplan", floorplan)] + ([("placed", placed)] if placed else [])
+    for stage, layout in stages:
         core = layout["core"]
         macros = [item for item in layout["components"] if item["class"].startswith("BLOCK")]
         cells = [item for item in layout["components"] if item["class"] in ("CORE", "CORE TIEHIGH", "CORE TIELOW", "CORE ANTENNACELL")]
@@ -309,18 +322,58 @@ def check(args, report):
         if stage == "floorplan" and level in PARTITIONS and abs(utilization - UTILIZATION_TARGET) > UTILIZATION_TOLERANCE:
             failures.append(f"floorplan utilization {utilization:.1f}% is not {UTILIZATION_TARGET}% +- {UTILIZATION_TOLERANCE}")
 
-    # macros: orientation, flush backs, halos, narrow strips
-    core = placed["core"]
-    die = placed["die"]
-    macros = [item for item in placed["components"] if item["class"].startswith("BLOCK")]
-    others = [item for item in placed["components"] if not item["class"].startswith("BLOCK")]
+    # The floorplan stage has no placed cells, so the checks that count them are reported as not run.
+    # Macros, blockages and pins are fixed at the floorplan and checked on the latest stage given.
+    layout = placed or floorplan
+    if not placed:
+        for name in ("cells inside halos, narrow strips and blockages", "scan flops", "signal and supply wire layers"):
+            report.append(f"NOT RUN at the floorplan stage: {name}")
+    core = layout["core"]
+    die = layout["die"]
+    macros = [item for item in layout["components"] if item["class"].startswith("BLOCK")]
+    others = [item for item in layout["components"] if not item["class"].startswith("BLOCK")] if placed else []
     middle = (die[0] + die[2]) / 2
+
+    # outline of the top
+    if level == "ccu_top":
+        width, height = die[2] - die[0], die[3] - die[1]
+        report.append(f"die {width:.3f} x {height:.3f} um, {width * height:.1f} um2 (at most {TOP_MOST_AREA:.1f}), "
+                      f"width {width / height:.5f} times the height (target {TOP_ASPECT:g})")
+        if abs(width - TOP_ASPECT * height) > TOP_ASPECT_TOLERANCE:
+            failures.append(f"die width {width:.3f} um is not {TOP_ASPECT:g} times its height {height:.3f} um "
+                            f"within {TOP_ASPECT_TOLERANCE} um")
+        if width * height > TOP_MOST_AREA:
+            failures.append(f"die area {width * height:.1f} um2 is over {TOP_MOST_AREA:.1f} um2")
+
+        # partitions in a row, with narrow channels between neighbours
+        partitions = sorted((macro for macro in macros if macro["master"] in PARTITIONS), key=lambda macro: macro["box"][0])
+        rows = sorted({round(macro["box"][1], 6) for macro in partitions})
+        orients = sorted({macro["orient"] for macro in partitions})
+        report.append(f"partitions: {len(partitions)} (target {TOP_PARTITIONS}), at y = "
+                      f"{', '.join(f'{y:.3f}' for y in rows)} um, orientation {', '.join(orients)}")
+        if len(partitions) != TOP_PARTITIONS:
+            failures.append(f"{len(partitions)} partitions, not {TOP_PARTITIONS}")
+        if len(rows) > 1:
+            failures.append(f"partitions stand at {len(rows)} heights, not in a row: y = {', '.join(f'{y:.3f}' for y in rows)} um")
+        if len(orients) > 1:
+            failures.append(f"partitions have {len(orients)} orientations: {', '.join(orients)}")
+        for west, east in zip(partitions, partitions[1:]):
+            channel = east["box"][0] - west["box"][2]
+            report.append(f"channel between {west['name']} and {east['name']}: {channel:.3f} um (at most {MOST_CHANNEL:g})")
+            if channel <= 1e-6:
+                failures.append(f"channel between {west['name']} and {east['name']} is {channel:.3f} um, "
+                                "the partitions overlap or touch in x")
+            elif channel > MOST_CHANNEL + 1e-6:
+                failures.append(f"channel between {west['name']} and {east['name']} is {channel:.3f} um, over {MOST_CHANNEL} um")
+
+    # macros: orientation, flush backs, halos, narrow strips
     for macro in macros:
         if macro["master"] not in HALOS:
             failures.append(f"macro {macro['name']} of {macro['master']} has no halo target")
             continue
         x0, _, x1, _ = macro["box"]
         if macro["master"] in PARTITIONS:
+            report.append(f"partition {macro['name']} ({macro['orient']}): pins on the {macro['pin_side']}")
             if macro["pin_side"] != "south":
                 failures.append(f"partition {macro['name']} ({macro['orient']}) has its pins on the {macro['pin_side']}, not facing the south band")
         else:
@@ -337,13 +390,13 @@ def check(args, report):
         if intruders:
             failures.append(f"{len(intruders)} cells inside the halo of {macro['name']}, first {intruders[0]}")
     for strip, origin in sorted(narrow_strips(macros, core).items()):
-        if not covered(strip, placed["blockages"]):
+        if not covered(strip, layout["blockages"]):
             failures.append(f"narrow strip beside {origin} is not covered by a placement blockage")
         intruders = [cell["name"] for cell in others if overlap(cell["box"], strip)]
         if intruders:
             failures.append(f"{len(intruders)} cells inside the narrow strip beside {origin}, first {intruders[0]}")
         report.append(f"blocked strip beside {origin}")
-    for blockage in placed["blockages"]:
+    for blockage in layout["blockages"]:
         intruders = [cell["name"] for cell in others if overlap(cell["box"], blockage)]
         if intruders:
             failures.append(f"{len(intruders)} cells inside the blockage {blockage}, first {intruders[0]}")
@@ -362,7 +415,9 @@ def check(args, report):
         return "inside"
 
     width = die[2] - die[0]
-    for pin in placed["pins"]:
+    sides = {}
+    halves = {"west": [0, 0], "east": [0, 0]}
+    for pin in layout["pins"]:
         if pin["supply"]:
             continue
         name, side, x = pin["name"], edge(pin), (pin["box"][0] + pin["box"][2]) / 2
@@ -374,10 +429,12 @@ def check(args, report):
             wanted = "south"
             central = name in ("clk_core", "rst_core_n")
             span = 0.05 * width
-            if name.startswith("edge_") and x >= middle:
-                failures.append(f"pin {name} is not in the west half")
-            if name.startswith("label_") and x <= middle:
-                failures.append(f"pin {name} is not in the east half")
+            for prefix, half, inside in (("edge_", "west", x < middle), ("label_", "east", x > middle)):
+                if name.startswith(prefix):
+                    halves[half][0] += inside
+                    halves[half][1] += 1
+                    if not inside:
+                        failures.append(f"pin {name} is not in the {half} half")
         elif re.match(r"(fab_|clk_fab$|rst_fab_n$)", name):
             wanted, central, span = "north", False, 0.0
         elif name.startswith("scan_"):
@@ -385,10 +442,20 @@ def check(args, report):
         else:
             failures.append(f"pin {name} has no side in the floorplan")
             continue
+        count = sides.setdefault(wanted, [0, 0])
+        count[0] += side == wanted
+        count[1] += 1
         if side != wanted:
             failures.append(f"pin {name} is on the {side} edge, not the {wanted}")
-        if central and abs(x - middle) > span:
-            failures.append(f"pin {name} at x = {x:.3f} um is not within {span:.1f} um of the middle")
+        if central:
+            report.append(f"pin {name} at x = {x:.3f} um, {abs(x - middle):.3f} um from the middle (at most {span:.1f})")
+            if abs(x - middle) > span:
+                failures.append(f"pin {name} at x = {x:.3f} um is not within {span:.1f} um of the middle")
+    for wanted, (there, total) in sorted(sides.items()):
+        report.append(f"pins for the {wanted} edge: {there} of {total} there")
+    if level == "ccu_top":
+        for (half, (there, total)), prefix in zip(halves.items(), ("edge_", "label_")):
+            report.append(f"{prefix} pins in the {half} half: {there} of {total}")
 
     # scan
     exempt = []
@@ -397,7 +464,7 @@ def check(args, report):
         if line and not line.startswith("#"):
             exempt.append(line.split()[0])
     scanned = plain = lockups = 0
-    for cell in placed["components"]:
+    for cell in placed["components"] if placed else []:
         if cell["master"] not in registers:
             continue
         if cell["master"].startswith("SDF"):
@@ -408,9 +475,10 @@ def check(args, report):
             plain += 1
         else:
             failures.append(f"register {cell['name']} is a {cell['master']}, not a scan flop")
-    report.append(f"registers: {scanned} scan flops, {plain} exempt, {lockups} lockup latches")
-    if scanned == 0:
-        failures.append("no scan flop in the placed design")
+    if placed:
+        report.append(f"registers: {scanned} scan flops, {plain} exempt, {lockups} lockup latches")
+        if scanned == 0:
+            failures.append("no scan flop in the placed design")
 
     # routing layers
     limits = tomllib.loads(read_text(f"signoff/{level}.limits.toml"))
@@ -428,6 +496,8 @@ def check(args, report):
             failures.append(f"signals route to {signal_top}, not to the limit {top_layer}")
         if LAYERS.index(clock_top) > LAYERS.index(top_layer):
             failures.append(f"clocks route to {clock_top}, above the limit {top_layer}")
+    if not placed:
+        return failures
     for layer in placed["signal_layers"]:
         if layer not in LAYERS or LAYERS.index(layer) > LAYERS.index(top_layer):
             failures.append(f"a signal wire lies on {layer}, above {top_layer}")
@@ -442,7 +512,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True, choices=["ccu_lane", "ccu_top"])
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan stage")
-    parser.add_argument("--placed", required=True, help="DEF of the placement stage")
+    parser.add_argument("--placed", help="DEF of the placement stage or later; without it the checks of placed cells "
+                        "are not run")
     parser.add_argument("--lef", action="append", default=[], help="further LEF views, such as a partition's abstract")
     parser.add_argument("--scan-exempt", required=True, help="registers left out of scan, one pattern and reason a line")
     parser.add_argument("--report", help="file for the report")
@@ -458,7 +529,8 @@ def main():
     lines = report + [f"FAIL {failure}" for failure in failures[:40]]
     if len(failures) > 40:
         lines.append(f"FAIL and {len(failures) - 40} more")
-    lines.append(f"floorplan check {args.level}: {'FAIL' if failures else 'PASS'}")
+    stage = "placed" if args.placed else "floorplan stage, placed cells not checked"
+    lines.append(f"floorplan check {args.level} ({stage}): {'FAIL' if failures else 'PASS'}")
     text = "\n".join(lines) + "\n"
     if args.report:
         os.makedirs(os.path.dirname(args.report) or ".", exist_ok=True)
