@@ -6,7 +6,8 @@ through it and recomputing its budgets. A second review of the plan added S1 to 
 failing case, its severity, the fix now in the specification, and the test or run that covers it.
 A third review, of the clock tree, scan and floorplan sections as changed for release 1.3, added T1
 to T6. A fourth, of the clock gates that synthesis adds at the top and of the top's RVT registers,
-added C1 to C6.
+added C1 to C6. A fifth, of the floorplan, clock tree and power grid sections as changed for the
+compact outline of release 1.4, added F1 to F7.
 
 .. list-table::
    :header-rows: 1
@@ -270,3 +271,60 @@ added C1 to C6.
      - minor
      - The synthesis script and its notes land in a commit of their own.
      - the commit history
+   * - F1
+     - The floorplan section derives the partition's width from 52% but never states its cell area.
+       Against the plan's estimate of 24,000 cells the 2,716 um2 of rows at 52% would hold
+       0.059 um2 a cell, a fifth of what the top's cells take, so the partition would start far over
+       52%.
+     - serious
+     - The outline table gives the partition's synthesized cell area, 1,414 um2 at 52.1%, and the
+       width is derived from it. The 24,000 cells were the plan's estimate, and synthesis gives
+       about 10,000 (Planned and measured size).
+     - the floorplan check of ``ccu_lane`` in CI (utilization at the floorplan)
+   * - F2
+     - The bump pattern as stated puts every VSS bump half a bump pitch over, 21.6 um, which is four
+       strap pitches and so lands on a VDD strap. The outer pads would also overhang the die, and a
+       16 um pad drawn on M9 would short the other rail's straps 2.7 um away.
+     - moderate
+     - The section says how ``scripts/bump_sources.py`` places the pads: each VSS row on the VSS
+       strap nearest half a pitch over (18.9 um from the VDD column), pads in the bump layer above
+       M9 joined only to the strap of their own net. The west column of VDD pads overhangs the die by
+       3.3 um, as in release 1.3, with every feed point on the strap. Not changed.
+     - ``make check-bumps``; sign-off ``ir``
+   * - F3
+     - Top nets that cross the row of partitions cannot be buffered over it, because the channels
+       are blocked and the partitions hold no top cell. A fabric port at the north-east that talks
+       to logic in the south-west would run over 220 um unbuffered.
+     - moderate
+     - The fabric's ``clk_core`` side stays in the east region and the band, and repair buffers every
+       wire over 100 um in the rows it passes. Sign-off's slew and capacitance checks cover what
+       remains.
+     - sign-off ``electrical`` at the top
+   * - F4
+     - The pin capacity counts 1.0 um lost per 5.4 um strap pitch, but "within 0.4 um of a strap
+       pair" of 0.312 um loses 1.1 um, and the top's M5 straps are not stated anywhere.
+     - minor
+     - The exclusion is stated as the flow makes it (0.4 um before to 0.6 um after each pair, 1.0 um
+       in all), and the power grid section gives the top's M5 straps. Every edge keeps more than
+       twice its pins.
+     - the floorplan check (pin sides), the pin placer's log
+   * - F5
+     - The farthest top register is placed at the north-west corner, where the rows are closed. The
+       farthest ``clk_core`` sinks are in the north-east.
+     - minor
+     - The clock spine paragraph names the farthest ``clk_core`` registers as measured, in the east
+       region, about 225 um from the port.
+     - ``make check-insertion``
+   * - F6
+     - The 0.108 um grid keeps the partitions on the top's M3 tracks only. M5 pins would miss the
+       top's tracks by 0.012 or 0.024 um.
+     - minor
+     - The section states that the partition's ports are M3 pins.
+     - the router's count at the top
+   * - F7
+     - The band is sized on the cell area at the floorplan. Routing adds about 12%, which takes the
+       band over its 40% design point, and the next row step would break the 44,000 um2 allowance.
+     - minor
+     - The section gives the growth and says that the east region's rows take the spill. The
+       routed layout is judged by its overflow and timing.
+     - global-route overflow and the run record of the outline

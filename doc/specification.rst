@@ -360,13 +360,144 @@ instances at each level.
 Floorplan
 ---------
 
-The top is a 2:1 rectangle. The four ``ccu_lane`` instances stand in a row along its north part with
-10 um channels between them, which carry only top routing. Rows shorter than 14 um beside a macro get
-no tap, so every channel and any strip narrower than 14 um between a partition and the die edge is
-covered by a hard placement blockage and holds no cell (R11). Signals cross the channels unbuffered on
-M5 to M7. The top's logic lies in a band along the south edge. The edge stream enters at the
-south-west, and the label stream leaves at the south-east. A narrow band along the north edge holds
-the fabric port's ``clk_fab`` logic.
+The top is a 2:1 rectangle of 293.76 x 146.88 um (43,147 um2), within the 44,000 um2 that release 1.4
+allows. The four ``ccu_lane`` instances stand in a row against its north edge with 10.044 um
+channels between them, under the 12 um that a channel may take, which carry only top routing.
+Rows shorter than 14 um beside a macro get no tap, so every channel and any strip narrower than 14 um
+between a macro and the die edge is covered by a hard placement blockage and holds no cell (R11).
+Signals cross the channels unbuffered on M5 to M7. The south band under the row holds the four
+staging RAMs, the crossbar under the partitions' ports and the rest of the top's ``clk_core`` logic.
+The edge stream enters at the south-west, next to the staging RAMs, and the label stream leaves at the
+south-east. The region west of the row holds the histogram table, above the staging RAMs and the
+sampler and filter that feed it. The region east of the row holds the fabric port's ``clk_fab`` logic
+at its foot, next to the band that the port's core side talks to, and the fabric pins stand on the
+north edge above the region.
+
+Outline
+~~~~~~~
+
+The outline is derived from the partition, the SRAMs and the top's synthesized cell area. Its height
+is the partition's 105.84 um plus the south band, rounded up to the 2.16 um row step. The band is the
+lowest that holds a staging RAM with its halo under the partitions' halo (28 + 2 + 2 um) and, across
+the die's width, the staging RAMs with their halos and the top's logic outside the fabric port at 40%
+density. The width is then twice the height. The table gives the areas for the release 1.4 synthesis
+(3,959.5 um2 of cells at the floorplan, 315.4 um2 of it fabric logic).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size (um)
+     - Area (um2)
+   * - four partitions (1,414 um2 of cells each at the floorplan, 52.1%)
+     - 48.384 x 105.84 each
+     - 20,484
+   * - three channels
+     - 10.044 x 105.84 each
+     - 3,189
+   * - south band, rows below the partitions' halo
+     - 293.76 x 39.04
+     - 11,468
+   * - four staging RAMs with halos (5 um pin side, 2 um elsewhere, cut at the die edge)
+     - 15.36 x 30.0 each
+     - 1,843
+   * - west region, to the partitions' halo
+     - 35.80 x 105.84
+     - 3,789
+   * - histogram table with halos
+     - 21.72 x 46.0
+     - 999
+   * - east region, to the partitions' halo
+     - 30.29 x 105.84
+     - 3,206
+   * - top's cells at the floorplan (release 1.3 after routing: 4,459)
+     -
+     - 3,960
+   * - die
+     - 293.76 x 146.88
+     - 43,147
+
+The band's 9,625 um2 of rows beside the staging RAMs take the 3,644 um2 of the top's ``clk_core``
+logic at 37.9%. The east region adds 3,206 um2 of rows and the strip that faces the table's pins
+648 um2. The rows above the table are closed. Logic placed there stood about 100 um from its
+neighbours in the band, and the clock tree's clusters that reached it ran around the table and gave
+the latest sinks. At half density
+(a band of 34.56 um and a die of 280.80 x 140.40 um) the crossbar's routes overflowed 542 gcell edges
+at global route and hold repair left misses at FF. The 2:1 shape leaves 70.09 um beside the row. The
+west region takes the table, its 5 um pin-side halo, 14 um of full rows that face its pins and the
+partitions' 2 um halo, 37.80 um in steps of 0.108 um, and the east region the remaining 32.29 um. The
+fabric logic takes a region of the east region's width at its foot, deep enough for its cells at 40%
+and at least 14 um (28.08 um). Against the north edge, under its pins, the fabric region put the FIFO
+words that ``clk_core`` writes 290 um from that clock's port. They were the tree's farthest sinks,
+its skew grew from 20 to 30 ps, and the latest register reached 587.7 ps at SS.
+
+The table sizes the band on the cell area at the floorplan. Repair and hold buffers add about 12%
+by the end of the flow (3,960 to 4,459 um2 in release 1.3), which takes the band to about 43%.
+The east region's rows above the fabric logic take the spill, and the placer puts there the
+``clk_core`` logic that talks to the fabric port, within 100 um of the band.
+
+The partition keeps its shape. Its two stacked banks of 42 um with their gap, halos and the 14 um
+port band set its height at 105.84 um, so a shorter partition must put its four banks side by side.
+That takes at least 61 um of banks and halos beside the logic, and the row of four then sets the top's
+width above 340 um, larger than today's die. Any taller partition raises the top's height with it.
+
+Pin edges
+~~~~~~~~~
+
+Pins are placed on M3 on the south and north edges and on M4 on the west edge, and the partition's
+ports are M3 pins on its south edge, so the 0.108 um grid of the partitions' places keeps them on the
+top's M3 tracks. No pin lies under a macro or in the 1.0 um from 0.4 um before to 0.6 um after each
+M5 strap pair (0.312 um wide), which drops a via stack onto the edge rails, so 1.0 um of each 5.4 um
+strap pitch is lost along the south and north edges. The capacity counts one pin in two
+M3 tracks (0.072 um) and one in two M4 tracks (0.096 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge span
+     - Pins
+     - Usable length (um)
+     - Capacity
+   * - south edge, west of the clocks (0 to 142.88 um, less the staging RAMs)
+     - ``edge_*``, 258
+     - 89.2
+     - 1,238
+   * - south edge, centre (144.88 to 148.88 um)
+     - ``clk_core``, ``rst_core_n``
+     - 3.3
+     - 45
+   * - south edge, east of the clocks (150.88 to 293.76 um)
+     - ``label_*``, 130
+     - 116.4
+     - 1,616
+   * - north edge over the east region (263.47 to 293.76 um)
+     - ``fab_*``, ``clk_fab``, ``rst_fab_n``, 136
+     - 24.7
+     - 343
+   * - west edge beside the south band (0 to 39.04 um)
+     - ``scan_*``, 19
+     - 39.0
+     - 406
+   * - each partition's south edge (48.384 um)
+     - its ports
+     - unchanged
+     - unchanged
+
+Clock spine
+~~~~~~~~~~~
+
+``clk_core`` enters at the middle of the south edge, 41 um below the partitions' clock pins at the
+centres of their south edges. The spine runs at most 131 um to the outer partitions (137 um in
+release 1.3). The rows above the table are closed and the fabric logic stands at the foot of the east
+region, so the farthest ``clk_core`` registers are those in the east region's rows above the fabric
+logic, about 225 um from the port, as the farthest of the south band were in release 1.3. The tree's
+part of the 595 ps limit is about 250 ps from the port to each partition's clock pin, which leaves
+the partition its 300 ps and 45 ps of margin (see Clock tree), and a chain of delay buffers at the port
+makes up what the trees leave under the insertion target. ``clk_fab`` enters on the north edge over
+the east region and reaches only the fabric logic at its foot, about 80 um away.
+
+The partition
+~~~~~~~~~~~~~
 
 In ``ccu_lane`` two banks stand on the west side with their pins facing east, and two on the east side
 facing west, each flush with the core edge on its back. Each bank has a 5 um halo on its pin side and
@@ -379,15 +510,12 @@ The partition's outline follows from its synthesized cell area. The core area is
 value where that is larger than a 3:2 outline would give: two banks of 42 um stacked with a gap and a
 2 um halo, and a 14 um band of full-width rows along the south edge for the ports, rounded up to the
 2.16 um step at which rows, M4 tracks and the banks' pins line up. The width then gives 52%, in steps
-of 0.432 um. With 7,300 cells (the first synthesis, at 8 contexts) this gave 44.9 x 105.8 um, and
-the flow sizes the outline again from every new synthesis. The top is a 2:1 outline whose width is
-set by the row of partitions and the south band's logic, 362.9 x 181.4 um in the first placement.
-Until release 1.2 the flop swap tied every scan input low, and the tie cells that placement later
-split out counted in the cell area, so the partition came out at 49.68 um wide and 49.6% full. With
-the scan inputs left open the same synthesis gives 48.384 x 105.84 um at 52%, and the top
-336.96 x 168.48 um (release 1.3).
-The channels are 10.044 um, a multiple of the 0.108 um grid, so that the partitions' pins stay on
-the top's tracks.
+of 0.432 um, and is 48.384 um. The channels are 10.044 um, a multiple of the 0.108 um grid, so that
+the partitions' pins stay on the top's tracks.
+
+Until release 1.3 the top kept its logic in a band along the south edge and a narrow band along the
+north edge, and closed the rows beside the outer partitions. Its 336.96 x 168.48 um (56,772 um2)
+were set by the partition's height and the two bands alone.
 
 The partition routes signals on M1 to M5. The top routes on M1 to M7, over the partitions on M6 and
 M7. M8 and M9 carry power only.
@@ -401,8 +529,8 @@ not analysed at either level.
 
 Repair buffers every wire longer than 100 um at both levels. The layout tool's timer reads the slew
 of a long resistive net nearer its driver than sign-off, which takes the far end. On a 130 um net
-from the south band to the north band it read 0.12 ns where sign-off read 0.36 ns, over the 0.32 ns
-limit of the loads.
+from the south band to the north band of release 1.2 it read 0.12 ns where sign-off read 0.36 ns,
+over the 0.32 ns limit of the loads.
 
 Partition port budgets
 ----------------------
@@ -422,10 +550,14 @@ pins included, is at most 595 ps at SS and FF, with skew within 100 ps. The budg
 in the top, from the port to each partition's clock pin over a balanced tree, and about 300 ps
 inside the partition, which leaves 45 ps. That holds only with LVT clock buffers and with clock
 wires estimated on M5 (R12). The gates that synthesis adds at the top (see Scan and clock gating)
-put one more cell into the clock path of 927 registers, and the tree is balanced later. The latest
-sink at SS, a staging RAM's write clock, arrives at 585.8 ps (run top-44), 9.2 ps under the limit,
-against 573.2 ps without them (top-42). The top's own registers and macros are balanced to the
-partition's total, and SRAM clock pins hang on the register tree. ``clk_fab`` is built to the same
+put one more cell into the clock path of 927 registers, and the tree is balanced later. The top's
+own registers and macros are balanced to the partition's total, and each SRAM clock pin hangs on the
+register tree through a BUFx12f of its own, on the parent net of the leaf nearest to it. The pin
+loads about 25 fF, and the BUFx8 used until release 1.3 took about 15 ps longer than a leaf, so the
+staging RAMs' clock pins were the latest sinks (585.8 ps at SS in release 1.3, 9.2 ps under the
+limit). On the compact outline the latest sink is a sequencer register behind an RTL clock gate, at
+576.4 ps at SS, and the port registers of ``clk_core`` stand at 504.2 to 523.0 ps midway (run
+top-55). ``clk_fab`` is built to the same
 insertion target as ``clk_core``, so that the fabric neighbours, which balance to the shared figure,
 see the latency the budgets assume. Both clocks are checked against a lower and an upper bound at
 the port registers (S3).
@@ -522,17 +654,24 @@ Power grid
 ----------
 
 Each level has VDD and VSS only. The partition has M1 and M2 rails and M5 straps, which reach the
-macros' M4 supply pins and are the partition's supply pins. The top adds M6 straps across the
-partitions' M5 pins and an M7, M8 and M9 mesh. The 3% static drop is shared between the levels, because
+macros' M4 supply pins and are the partition's supply pins. The top adds M5 straps in the bands
+(0.12 um wide, VDD and VSS 0.072 um apart, a pair every 5.4 um), M6 straps across the partitions' M5
+pins and an M7, M8 and M9 mesh. The 3% static drop is shared between the levels, because
 their drops add: 1% inside the partition and 2% in the top (R13).
 
 The top is fed from bumps on M9. Each rail has a bump every 43.2 um in x and in y, and the VDD and
-VSS bumps form a checkerboard whose nearest neighbours are about 30 um apart. A pad is 16 um square
+VSS bumps form a checkerboard whose nearest neighbours are about 30 um apart. The pads sit in the
+bump layer above M9, and each connects only to the M9 strap of its own net under its centre. The
+VSS rows stand half a bump pitch over, on the VSS strap nearest that place (18.9 um east of the VDD
+column). The west column of VDD pads, centred 4.7 um from the edge, overhangs the die by 3.3 um, as
+in release 1.3; its feed points all lie on the strap. On the 293.76 x 146.88 um outline ``scripts/bump_sources.py``
+places 28 VDD and 21 VSS pads (64 on the release 1.3 outline), one pad for every 880 um2 of die as
+before. A pad is 16 um square
 and centred on an M9 strap of its own net. M9 is thin (0.4 Ohm a square), so the drop analysis feeds
 each pad at nine points, 2 um apart along the strap under it, and not at one point (R13). The M8 and
 M9 straps are 1.7 um wide at a pitch of 5.4 um for each rail, which leaves the 1 um that the
 technology LEF asks between straps of 1 um or more along a run of 1.8 um, and they run to
-the die edge so that bump rows cover the south and north bands. Each partition draws about 15 mW
+the die edge so that bump rows cover the whole die, the south band and both side regions included. Each partition draws about 15 mW
 through the vias where the top's M6 straps cross its M5 supply pins, so the partition's straps are
 0.312 um wide and the top's M6 straps 0.576 um, for more cuts at each crossing. ``scripts/bump_sources.py`` writes the
 feed points from the top's final layout into its sign-off configuration. The staging and histogram

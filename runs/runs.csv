@@ -111,3 +111,14 @@ lane-27,ccu_lane,"release 1.3 from commit 1d9963d: GDS and sign-off --release (P
 top-47,ccu_top,"release 1.3 from commit 1d9963d: GDS and sign-off --release (FAIL: mutants 25 of 30; levels passes; 24,616 placed, 93.94 mW)",0.125,0.000,0.004,7,0,4458.7,sign-off,release_1_3.rst
 lane-28,ccu_lane,"release 1.3: GDS and sign-off --release (PASS: mutants 27 of 30, 19 of 20; 9,984 placed, 16.22 mW)",0.175,0.000,0.007,9,0,1542.0,sign-off,release_1_3.rst
 top-48,ccu_top,"release 1.3: GDS and sign-off --release (FAIL: mutants 25 of 30; levels passes; 24,616 placed, 93.94 mW, own 29.08 mW); every own check passes",0.125,0.000,0.004,7,0,4458.7,sign-off,release_1_3.rst
+top-49,ccu_top,"floorplan only: band sized on the row's width at half density gives 298.08 x 149.04 um (44,426 um2), over the 44,000 um2 allowed; not placed",,,,,,,flow,top_compact_outline.rst
+top-50,ccu_top,"global route: band across the die's width at half density, 280.80 x 140.40 um; crossbar overflow at 111% and hold misses at FF left; rejected",0.053,0.000,-0.010,542,,4214.1,flow,top_compact_outline.rst
+top-51,ccu_top,"global route: band at 40% density, 293.76 x 146.88 um (43,147 um2); staging RAM clock pins latest at 607.9 ps (estimate)",0.162,0.000,0.007,81,,,flow,top_compact_outline.rst
+top-52,ccu_top,"global route: BUFx12f on each SRAM clock pin; crossbar registers latest at 612.5 ps behind a tree buffer above the table",0.133,0.000,0.005,44,,,flow,top_compact_outline.rst
+top-53,ccu_top,"final: rows above the table closed; latest clk_core sink 587.7 ps, over the 585 ps target (FIFO words of clk_core 290 um from its port)",0.148,0.000,0.006,151,0,,flow,top_compact_outline.rst
+top-54,ccu_top,"final: tree skew limit 20 ps; latest sink 595.6 ps, over the limit, 2,863 hold buffers; taken back",0.128,0.000,0.005,,0,,flow,top_compact_outline.rst
+top-55,ccu_top,"final: fabric region at the foot of the east region; latest sink 576.4 ps; 24,668 placed; sign-off power 94.21 mW, own 29.33 mW over the 29.08 mW target",0.158,0.000,0.005,112,0,4535.9,flow and sign-off power,top_compact_outline.rst
+top-56,ccu_top,"final: leaves allowed 45 ps of slew (power attempt); leaves 379 to 312 but latest sink 595.5 ps; taken back",0.096,0.000,0.005,,0,,flow,top_compact_outline.rst
+top-57,ccu_top,"final: fabric region under its pins, clk_core FIFO words free (power attempt); own 29.09 mW, overflow 553 edges, latest sink 604.5 ps; taken back",0.131,0.000,0.005,553,0,,flow and sign-off power,top_compact_outline.rst
+top-58,ccu_top,"final: fabric region under its pins, FIFO words at the foot (power attempt); own 29.01 mW, latest sink 589.9 ps, 25,449 placed (3.4% over); taken back",0.156,0.000,0.006,302,0,,flow and sign-off power,top_compact_outline.rst
+top-59,ccu_top,"final: top-55 again on the final files, same layout; top sign-off run for review",0.158,0.000,0.005,112,0,4535.9,flow,top_compact_outline.rst

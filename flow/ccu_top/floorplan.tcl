@@ -28,8 +28,8 @@ repair_tie_fanout TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
 
 # A cell sits with the logic that reads it. Whatever only clk_fab registers and the fabric outputs
-# read goes to the north band, so each FIFO's storage and read multiplexer lie beside its reader.
-# A clk_fab register that both clocks read stays north too. Other cells that both clocks read stay
+# read goes to the fabric region, so each FIFO's storage and read multiplexer lie beside its reader.
+# A clk_fab register that both clocks read goes there too. Other cells that both clocks read stay
 # free and fall to the south band.
 read_constraints $::env(SDC)
 set fabric_ports [get_ports {fab_out_* fab_in_ready}]
@@ -84,27 +84,41 @@ foreach name [dict keys $fabric_names] {
 }
 set south_area [expr {[standard_cell_area] - $fabric_area}]
 
-# Outline. The four partitions stand in a row 10 um apart, flush with the west and east edges unless
-# the 2:1 shape asks for more width. Each band is filled to half at most, and the south band is never
-# lower than the histogram table and its halos. Steps of 0.108 um keep the partitions' M3 pins on the
-# top's tracks and their edges on sites.
-set band_density 0.5
+# Outline. The four partitions stand in a row 10 um apart against the north edge, their pins facing
+# the south band. The band is the lowest that holds a staging buffer with its halo under the
+# partitions' halo and, across the die's width, the staging buffers and the top's logic outside the
+# fabric port at 40% density. At half density its crossbar routes overflowed at global route and
+# hold repair left misses at FF. Steps of 0.108 um keep the partitions' M3 pins on the top's tracks
+# and their edges on sites, and the height is a whole number of 2.16 um rows.
+set band_density 0.4
 set channel [expr {ceil(10.0 / 0.108) * 0.108}]
 set row_width [expr {4 * $lane_width + 3 * $channel}]
-set north [expr {max(14.0, $fabric_area / $band_density / $row_width + 2.0)}]
-set south_macros [expr {4 * ($stage_width + 7.0) * ($stage_height + 2.0) + ($table_width + 7.0) * ($table_height + 2.0)}]
-set south [expr {max($table_height + 4.0, ($south_area / $band_density + $south_macros) / $row_width + 2.0)}]
-set height [expr {ceil(max($lane_height + $north + $south, $row_width / 2) / 2.16) * 2.16}]
+set lane_halo [dict get $macro_halos ccu_lane other]
+set stage_halo [dict get $macro_halos fakeregfile_64x64 other]
+set table_pin_halo [dict get $macro_halos fakeram_256x64 pin]
+set south_macros [expr {4 * ($stage_width + 7.0) * ($stage_height + 2.0)}]
+set height [expr {ceil(($lane_height + $stage_height + $stage_halo + $lane_halo) / 2.16) * 2.16}]
+while {($height - $lane_height - $lane_halo) * 2 * $height < $south_area / $band_density + $south_macros} {
+  set height [expr {$height + 2.16}]
+}
 set width [expr {2 * $height}]
-set margin [expr {floor(($width - $row_width) / 2 / 0.108) * 0.108}]
+set lane_y [expr {$height - $lane_height}]
+
+# The 2:1 shape leaves a region beside each outer partition. The west one takes the histogram table
+# with its pins facing east across a strip of full rows, the east one the fabric logic.
+set west [expr {ceil(($table_width + $table_pin_halo + $least_row_width + $lane_halo) / 0.108) * 0.108}]
+set east [expr {$width - $row_width - $west}]
+if {$east < $least_row_width + $lane_halo} {
+  error "the east region of [format %.3f $east] um is too narrow for tapped rows"
+}
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site $site
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set_layers
+puts [format "outline %.3f x %.3f um, south band %.3f um, west region %.3f um, east region %.3f um" \
+  $width $height $lane_y $west $east]
 
-# partitions in a row along the north part, pins facing the south band
-set lane_y [expr {floor(($height - $north - $lane_height) / 2.16) * 2.16}]
 foreach lane $lanes index {0 1 2 3} {
-  set x [expr {$margin + $index * ($lane_width + $channel)}]
+  set x [expr {$west + $index * ($lane_width + $channel)}]
   place_macro -macro_name [$lane getName] -location [list $x $lane_y] -orientation R0 -exact
   $lane setPlacementStatus FIRM
 }
@@ -114,7 +128,7 @@ foreach lane $lanes index {0 1 2 3} {
 # registers and the hold buffers of their inputs. Rows are cut 5 um from both sides of each buffer,
 # and the two pairs stand back to back.
 set stage_clearance [expr {ceil(($least_row_width + 10.0) / 0.108) * 0.108}]
-set stage_back [expr {ceil(2 * [dict get $macro_halos fakeregfile_64x64 other] / 0.108) * 0.108}]
+set stage_back [expr {ceil(2 * $stage_halo / 0.108) * 0.108}]
 set x $stage_clearance
 foreach stage $stages orient {MY R0 MY R0} {
   place_macro -macro_name [$stage getName] -location [list $x 0] -orientation $orient -exact
@@ -122,35 +136,30 @@ foreach stage $stages orient {MY R0 MY R0} {
   set x [expr {$x + $stage_width + ($orient eq "MY" ? $stage_clearance : $stage_back)}]
 }
 
-# The crossbar is left to the placer under the partitions, whose ports it serves. Fenced to a column
-# one partition wide, and then two, its routes overflowed at the column's edge by up to 197%. The
-# histogram table stands on the south edge under the east partition, its pins facing
-# the crossbar and the histogram logic across a strip that takes their routes.
-set middle [expr {$width / 2}]
-set table_x [expr {ceil(($middle + $lane_width + $channel / 2 + 20.0) / 0.108) * 0.108}]
-place_macro -macro_name [[lindex $table 0] getName] -location [list $table_x 0] -orientation R0 -exact
+# The histogram table stands in the west region on the partitions' baseline, backed against the die
+# edge, above the staging buffers and the sampler and filter that feed it.
+place_macro -macro_name [[lindex $table 0] getName] -location [list 0 $lane_y] -orientation MY -exact
 [lindex $table 0] setPlacementStatus FIRM
 
-# The top's logic stays in its two bands, so the rows beside the outer partitions are closed when the
-# 2:1 outline leaves any.
-set band_bottom [expr {$lane_y + $lane_height + 2.0}]
-if {$margin > 0} {
-  close_area 0 [dbu $lane_y] [dbu $margin] [dbu $band_bottom]
-  close_area [dbu [expr {$width - $margin}]] [dbu $lane_y] [dbu $width] [dbu $band_bottom]
-}
+# The rows above the table are closed. Logic placed there sat 100 um from its neighbours in the band,
+# and the clock tree's clusters that reached it ran around the table and made the latest sinks.
+set table_top [expr {$lane_y + $table_height + [dict get $macro_halos fakeram_256x64 other]}]
+close_area 0 [dbu $table_top] [dbu [expr {$west - $lane_halo}]] [dbu $height]
 
-# north band for the clk_fab logic, over the middle channel, with the rest of the band closed
-set band_half [expr {ceil(max($lane_width, $fabric_area / $band_density / ($height - $band_bottom) / 2) / 0.108) * 0.108}]
-set band_west [expr {$middle - $band_half}]
-set band_east [expr {$middle + $band_half}]
+# The fabric logic stands at the foot of the east region, next to the band that its core side talks
+# to, and the fabric pins on the north edge reach it over the region's rows. Against the north edge,
+# the FIFO words that clk_core writes were that clock's farthest sinks, 290 um from its port, and the
+# tree's skew grew by half.
+set fabric_west [expr {$width - $east + $lane_halo}]
+set fabric_height [expr {ceil(max($least_row_width, $fabric_area / $band_density / ($width - $fabric_west)) / 2.16) * 2.16}]
+set fabric_south $lane_y
 set region [odb::dbRegion_create $block fabric_band]
-odb::dbBox_create $region [dbu $band_west] [dbu $band_bottom] [dbu $band_east] [dbu $height]
+odb::dbBox_create $region [dbu $fabric_west] [dbu $fabric_south] [dbu $width] [dbu [expr {$fabric_south + $fabric_height}]]
 set group [odb::dbGroup_create $region fabric_band]
 foreach inst $fabric_cells {
   $group addInst $inst
 }
-close_area 0 [dbu $band_bottom] [dbu $band_west] [dbu $height]
-close_area [dbu $band_east] [dbu $band_bottom] [dbu $width] [dbu $height]
+puts [format "fabric region %.3f x %.3f um for %.1f um2 of cells" [expr {$width - $fabric_west}] $fabric_height $fabric_area]
 
 # taps and keep-outs
 # SRAM pins face east or west, so the x halo is the pin-side halo and the y halo the other one.
@@ -164,11 +173,12 @@ tapcell \
 set strips [block_narrow_strips $least_row_width]
 puts "narrow strips blocked: [llength $strips] $strips"
 
-# Ports. Streams on the south edge, edge west and label east of the clocks in the middle, fabric in
-# the middle of the north edge over the channel that leads to the south band, scan on the west edge
-# beside the south band. No pin lies under a macro.
+# Ports. Streams on the south edge, edge west and label east of the clocks in the middle, fabric on
+# the north edge over the east region, scan on the west edge beside the south band. No pin lies under
+# a macro.
+set middle [expr {$width / 2}]
 set excluded {}
-foreach macro [concat $stages $table] {
+foreach macro $stages {
   set box [$macro getBBox]
   lappend excluded -exclude bottom:[microns [$box xMin]]-[microns [$box xMax]]
 }
@@ -188,7 +198,7 @@ foreach term [$block getBTerms] {
 set_io_pin_constraint -pin_names {clk_core rst_core_n} -region bottom:[expr {$middle - 2.0}]-[expr {$middle + 2.0}]
 set_io_pin_constraint -pin_names $edge_ports -region bottom:0-[expr {$middle - 4.0}]
 set_io_pin_constraint -pin_names $label_ports -region bottom:[expr {$middle + 4.0}]-$width
-set_io_pin_constraint -pin_names $fabric_ports -region top:$band_west-$band_east
+set_io_pin_constraint -pin_names $fabric_ports -region top:$fabric_west-$width
 set_io_pin_constraint -pin_names $scan_ports -region left:0-[expr {$lane_y - 2.0}]
 # Each M5 strap pair drops a via stack onto the rail along the south and north edges, whose M3
 # would short a pin below it, so no pin is placed within 0.4 um of a pair.

@@ -46,11 +46,12 @@ proc set_wire_values {} {
 }
 set_wire_values
 
-# Clock trees of LVT buffers up to BUFx12, and a BUFx8 for each SRAM clock pin hung on the register
-# tree of clk_core. The larger buffers drew more power than the leaves they spared.
+# Clock trees of LVT buffers up to BUFx12. The larger buffers drew more power than the leaves they
+# spared. Each SRAM clock pin hung on the register tree gets a BUFx12f of its own, because the pin
+# loads about 25 fF and a BUFx8 there made the staging RAMs the latest sinks of clk_core.
 set macro_clock_pins {fakeram_256x64 clk fakeregfile_64x64 {wclk rclk}}
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set macro_clock_buffer BUFx8_ASAP7_75t_L
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 40.0
 
