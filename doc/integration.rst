@@ -8,31 +8,29 @@ and ``clk_fab`` (1.0 GHz), and times it with the views and constraints listed un
 Ports, packets and the reset behaviour at the pins are given in the interface document (Chard-CCU
 interface). This manual gives what the chip needs beyond them.
 
-Figures name the run that made them: the whole sign-off runs ``lane-28`` and ``top-48`` of
-``runs/runs.csv`` (release 1.3), or the reading of the hand-off views and ports recorded in
+Figures name the run that made them. Outline, pin positions, bumps and clock latencies at the port
+registers are those of the compact outline (runs ``lane-29`` and ``top-60``). Static drop, power,
+port slack, flat timing and the shift figures below were not read again on it and still name the
+release 1.3 runs ``lane-28`` and ``top-48`` of ``runs/runs.csv``, or the reading of the hand-off views and ports recorded in
 ``runs/top_ports.rst``. The SRAM macros have typical Liberty only, and timing derates them by 10%
 at every corner. Every timing figure in this manual rests on those views and is an estimate, and
 so are power and static drop, which rest on the macro powers that the specification states.
 
-Changes in release 1.3
+Changes in release 1.4
 ----------------------
 
-Release 1.3 recovers area and power in the layout of both levels and in the top's synthesis, with
-the RTL, constraints and port budgets of release 1.2 (``runs/power_area_recovery.rst``). It replaces
-the first build of release 1.3 (commit 5cfaa2d), whose top missed its power target. For the chip:
+Release 1.4 gives ``ccu_top`` a compact outline with the RTL, constraints, port budgets and the
+partition's layout of release 1.3 (``runs/top_compact_outline.rst``). For the chip:
 
-- The outline of ``ccu_top`` is 336.96 x 168.48 um, 4.32 x 2.16 um smaller than in release 1.2, and
-  that of ``ccu_lane`` 48.384 x 105.84 um. The pins keep their names, edges and layers and moved
-  along their edges, as the tables below and the LEF give. They also moved against the first build
-  of release 1.3, because the pin placer follows the netlist. The bump pattern moved with the
-  outline in release 1.3 and is the same in both builds.
-- At the top, synthesis turns the enables of 927 register bits into 140 clock gates, and the top's
-  registers are RVT. The timing models changed with the trees, the gates and the hold repair. Port
-  registers of ``clk_core`` stand at 515.9 to 531.7 ps midway at SS, and those of ``clk_fab`` at
-  522.1 to 528.1 ps, 17 to 20 ps later than in the first build. Input hold at FF is 7.3 ps or more
-  on every port (Port budgets).
-- The block draws 93.9 mW in the sustained workload at TT, against 95.8 mW, each partition 16.22 mW.
-- Static drop in the top is 1.44% (VDD) and 1.53% (VSS), within the 2% share.
+- The outline of ``ccu_top`` is 293.76 x 146.88 um (43,147 um2), against 336.96 x 168.48 um
+  (56,772 um2). That of ``ccu_lane`` is unchanged, 48.384 x 105.84 um, and so are its views.
+- The pins keep their names, edges and layers. The fabric pins and ``clk_fab`` moved to the part
+  of the north edge over the east region, and every other pin moved along its edge, as the tables
+  below and the LEF give.
+- The bump pattern follows the new outline: 28 VDD and 21 VSS pads, against 32 and 32.
+- The timing models changed with the new trees and repair. Port registers of ``clk_core`` stand at
+  504.2 to 523.0 ps midway at SS, and those of ``clk_fab`` at 528.4 to 537.8 ps (Clocks).
+- Power and static drop are given under Supplies and bumps.
 
 Outline and orientation
 -----------------------
@@ -45,13 +43,13 @@ Outline and orientation
      - Origin and orientation
      - From
    * - ``ccu_top``
-     - 336.96 x 168.48
+     - 293.76 x 146.88
      - origin at the south-west corner, R0 as delivered
-     - floorplan of ``top-48``
+     - floorplan of ``top-60``
    * - ``ccu_lane``
      - 48.384 x 105.84
      - four instances in ``ccu_top``, each R0
-     - floorplan of ``lane-28`` and ``top-48``
+     - floorplan of ``lane-29`` and ``top-60``
 
 The block was built and signed off in R0 only, and no other orientation was checked. Its signal
 pins lie on M3 on the south and north edges and on M4 on the west edge. Edges in this manual are
@@ -61,13 +59,13 @@ those of R0.
    :width: 600
    :alt: final layout of ccu_top, cells and macros only
 
-   Final layout of ``top-48``, north up. The four partitions stand in a row, the top's logic with
-   the staging and histogram RAMs lies in the south band, and the ``clk_fab`` logic in a band on
-   the north edge.
+   Final layout of ``top-60``, north up. The four partitions stand in a row against the north edge,
+   the top's logic and the staging RAMs lie in the south band, the histogram table in the region
+   west of the row, and the ``clk_fab`` logic at the foot of the region east of it.
 
-The partitions stand 10.044 um apart, and their lower edges lie at y = 47.52 um. The channels
-between them, and the strips of 56.59 um (west) and 56.70 um (east) beside the outer two, hold no
-cell. The top routes over the partitions on M6 and M7 only.
+The partitions stand 10.044 um apart, and their lower edges lie at y = 41.04 um. The channels
+between them hold no cell, and neither do the rows above the histogram table in the 37.80 um west
+region. The 32.29 um east region holds top logic. The top routes over the partitions on M6 and M7 only.
 
 .. list-table::
    :header-rows: 1
@@ -77,24 +75,24 @@ cell. The top routes over the partitions on M6 and M7 only.
      - Orientation
      - Pins
    * - ``g_lane[0].u_lane``
-     - 56.592, 47.520
+     - 37.800, 41.040
      - R0
      - south edge, M3
    * - ``g_lane[1].u_lane``
-     - 115.020, 47.520
+     - 96.228, 41.040
      - R0
      - south edge, M3
    * - ``g_lane[2].u_lane``
-     - 173.448, 47.520
+     - 154.656, 41.040
      - R0
      - south edge, M3
    * - ``g_lane[3].u_lane``
-     - 231.876, 47.520
+     - 213.084, 41.040
      - R0
      - south edge, M3
 
 The staging RAMs (``fakeregfile_64x64``) stand on the south edge between x = 24.1 and 109.8 um,
-and the histogram table (``fakeram_256x64``) at x = 241.9 um.
+and the histogram table (``fakeram_256x64``) on the west edge at y = 41.04 um.
 
 Pins
 ----
@@ -114,27 +112,27 @@ south-west corner.
    * - south
      - M3
      - ``edge_data[255:0]``, ``edge_valid``, ``edge_ready``
-     - x = 15.35 to 130.62
+     - x = 15.27 to 133.86
    * - south
      - M3
      - ``clk_core``, ``rst_core_n``
-     - x = 170.433 and 166.545
+     - x = 148.761 and 148.833
    * - south
      - M3
      - ``label_ready``, ``label_valid``, ``label_data[127:0]``
-     - x = 172.52 to 271.31
+     - x = 154.88 to 204.71
    * - north
      - M3
      - ``clk_fab``, ``rst_fab_n``
-     - x = 138.609 and 148.401
+     - x = 274.329 and 278.505
    * - north
      - M3
      - ``fab_in_*``, ``fab_out_*`` (134 pins)
-     - x = 120.11 to 215.87
+     - x = 263.53 to 293.12
    * - west
      - M4
      - ``scan_en``, ``scan_in[8:0]``, ``scan_out[8:0]``
-     - y = 0.88 to 45.52
+     - y = 29.10 to 38.99
 
 The south edge holds 390 pins and the north edge 136. The east edge has none. The LEF gives the
 exact shape of every pin. Every stream and fabric port meets a buffer inside the block. Each port
@@ -160,7 +158,7 @@ top adds M7 straps and the M8 and M9 straps, each 1.7 um wide at 5.4 um per rail
 The LEF gives VDD and VSS only as the ends of their straps at the die edge. The chip feeds the
 block through bumps on the M9 straps in the pattern below, which ``scripts/bump_sources.py`` writes
 from the final DEF into ``signoff/ccu_top.bumps.toml``. ``make check-bumps`` compares the two, and
-it matched on the final layout of ``top-48``. The bump positions must be
+it matched on the final layout of ``top-60``. The bump positions must be
 taken from that file, because the abstract does not show the straps under them.
 
 .. list-table::
@@ -171,17 +169,19 @@ taken from that file, because the abstract does not show the straps under them.
      - Pad centres, x (um)
      - Pad centres, y (um)
    * - VDD
-     - 32
-     - 4.7 to 307.1 in steps of 43.2
+     - 28
+     - 4.7 to 263.9 in steps of 43.2
      - 8.64, 51.84, 95.04, 138.24
    * - VSS
-     - 32
-     - 23.6 to 326.0 in steps of 43.2
-     - 30.24, 73.44, 116.64, 159.84
+     - 21
+     - 23.6 to 282.8 in steps of 43.2
+     - 30.24, 73.44, 116.64
 
 Each pad is 16 um square and centred on an M9 strap of its own net. The two rails form a
 checkerboard whose nearest pads are 28.7 um apart. The drop analysis feeds each pad at nine points
-2 um apart along the strap's centre line, 288 points a rail.
+2 um apart along the strap's centre line, 252 points for VDD and 189 for VSS. The west column of
+VDD pads, centred 4.7 um from the edge, overhangs the outline by 3.3 um, and its feed points lie on
+the strap inside it.
 
 The specification shares the 3% static drop between the levels, because their drops add: 1% in
 the partition and 2% in the top (Chard-CCU specification, Power grid). The analysis takes the bumps
@@ -228,12 +228,12 @@ Clocks
      - Setup uncertainty
      - Hold uncertainty
    * - ``clk_core``
-     - south, x = 170.433 um
+     - south, x = 148.761 um
      - 1.25 ns (func), 10 ns (shift)
      - 37.5 ps (func), 300 ps (shift)
      - 10 ps
    * - ``clk_fab``
-     - north, x = 138.609 um
+     - north, x = 274.329 um
      - 1.0 ns (func), 10 ns (shift)
      - 30 ps (func), 300 ps (shift)
      - 10 ps
@@ -492,7 +492,9 @@ Hand-off files
 ``make handoff`` builds every file below into ``build/handoff/`` from the final layouts, rebuilding
 any stage whose inputs have changed. The released set is built from the commit named here:
 
-Release 1.3 is built from commit 512bcde (runs ``lane-28`` and ``top-48``, ``runs/release_1_3.rst``).
+The layout of release 1.4 is that of commit 8c70c3d, whose sign-off runs ``lane-29`` and ``top-60``
+ran in a working build. The release build from a clean checkout (``make signoff``) has not been run
+for it yet, so release 1.3's set (commit 512bcde) is the last one built that way.
 
 .. list-table::
    :header-rows: 1

@@ -122,3 +122,5 @@ top-56,ccu_top,"final: leaves allowed 45 ps of slew (power attempt); leaves 379 
 top-57,ccu_top,"final: fabric region under its pins, clk_core FIFO words free (power attempt); own 29.09 mW, overflow 553 edges, latest sink 604.5 ps; taken back",0.131,0.000,0.005,553,0,,flow and sign-off power,top_compact_outline.rst
 top-58,ccu_top,"final: fabric region under its pins, FIFO words at the foot (power attempt); own 29.01 mW, latest sink 589.9 ps, 25,449 placed (3.4% over); taken back",0.156,0.000,0.006,302,0,,flow and sign-off power,top_compact_outline.rst
 top-59,ccu_top,"final: top-55 again on the final files, same layout; top sign-off run for review",0.158,0.000,0.005,112,0,4535.9,flow,top_compact_outline.rst
+lane-29,ccu_lane,"sign-off --record on the layout of the compact top's build (PASS; figures unchanged: 9,984 placed, 16.22 mW)",0.175,0.000,0.007,9,0,1542.0,sign-off,top_compact_outline.rst
+top-60,ccu_top,"sign-off --record on top-59 (OPEN: mutants 25 of 30 alone; 43,147 um2 die, 24,668 placed, power 29.34 mW with the partitions as their Liberty states)",0.159,0.000,0.005,112,0,4535.9,sign-off,top_compact_outline.rst
