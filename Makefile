@@ -81,7 +81,8 @@ test-power-classes: build/ccu_lane/final/ccu_lane.def $(LANE_POWER_TABLE)
 report-worst-paths: scripts/worst_paths.py
 	python3 scripts/worst_paths.py build/signoff/ccu_lane build/signoff/ccu_top --output build/signoff/worst_paths.txt
 
-# the listing must refuse a report cut inside a path and a missing report, with exit 1 and its message
+# the listing must refuse a report cut inside a path, a missing report and an unknown line in the time
+# borrowing that follows a latch path, with exit 1 and its message
 WORST_PATHS_TEST := build/test_worst_paths
 test-worst-paths: scripts/worst_paths.py
 	rm -rf $(WORST_PATHS_TEST)
@@ -98,7 +99,14 @@ test-worst-paths: scripts/worst_paths.py
 	status=0; python3 scripts/worst_paths.py $(WORST_PATHS_TEST)/missing > $(WORST_PATHS_TEST)/missing.txt 2>&1 || status=$$?; \
 	  cat $(WORST_PATHS_TEST)/missing.txt; test $$status -eq 1
 	grep -q "missing/timing/shift/FF/hold.rpt: missing" $(WORST_PATHS_TEST)/missing.txt
-	@echo "worst path listing refused the cut report and the missing one"
+	mkdir -p $(WORST_PATHS_TEST)/borrow && rsync -a --include='*/' --include='setup.rpt' --include='hold.rpt' --exclude='*' \
+	  build/signoff/ccu_top/timing/ $(WORST_PATHS_TEST)/borrow/timing/
+	grep -q "^max time borrow " $(WORST_PATHS_TEST)/borrow/timing/shift/FF/setup.rpt
+	sed -i '0,/^max time borrow /s//max time lent /' $(WORST_PATHS_TEST)/borrow/timing/shift/FF/setup.rpt
+	status=0; python3 scripts/worst_paths.py $(WORST_PATHS_TEST)/borrow > $(WORST_PATHS_TEST)/borrow.txt 2>&1 || status=$$?; \
+	  cat $(WORST_PATHS_TEST)/borrow.txt; test $$status -eq 1
+	grep -q "borrow/timing/shift/FF/setup.rpt:[0-9]*: cannot read the line 'max time lent" $(WORST_PATHS_TEST)/borrow.txt
+	@echo "worst path listing refused the cut report, the missing one and an unknown line of a latch's time borrowing"
 
 # placed cells of the final layouts by class, against the synthesized counts
 .PHONY: report-cell-classes

@@ -14,6 +14,11 @@ KEYWORDS = re.compile(
 )
 ROW = re.compile(r"^\s*(?P<numbers>(?:-?\d+(?:\.\d+)?\s+)+)(?:(?P<edge>[\^v])\s+)?(?P<text>\S.*?)\s*$")
 PIN = re.compile(r"^(?P<pin>\S+) \((?P<cell>[^()\s]+)\)$")
+# the lines that follow a latch path's slack line, as the timer prints them
+BORROW = re.compile(
+    r"^(user max time borrow|\S+ nominal pulse width|\S+ pulse width|clock latency difference|library setup time"
+    r"|CRPR difference|max time borrow|actual time borrow|open edge time)\s+-?\d+(\.\d+)?$"
+)
 CHECKS = {"setup": "max", "hold": "min"}
 
 
@@ -81,9 +86,18 @@ def read_path(lines, first, report, check):
     start = header["Startpoint"].split(" (")[0]
     end = header["Endpoint"].split(" (")[0]
 
-    # table
+    # table, and for a latch at the end the time it may borrow, which follows the slack line
+    table = lines[index + 1:]
+    borrowing = [offset for offset, line in enumerate(table) if line.strip() == "Time Borrowing Information"]
+    if borrowing:
+        if "level-sensitive latch" not in header["Endpoint"]:
+            raise ReportError(f"{report}:{first + index + 2 + borrowing[0]}: time borrowing on a path that ends on no latch")
+        for offset, line in enumerate(table[borrowing[0] + 1:], index + 2 + borrowing[0]):
+            if line.strip() and not re.match(r"^-+\s*$", line) and not BORROW.match(line.strip()):
+                raise ReportError(f"{report}:{first + offset + 1}: cannot read the line '{line.strip()}'")
+        table = table[:borrowing[0]]
     rows = []
-    for offset, line in enumerate(lines[index + 1:], index + 1):
+    for offset, line in enumerate(table, index + 1):
         if line.strip() and not re.match(r"^-+\s*$", line):
             rows.append(read_row(line, f"{report}:{first + offset + 1}"))
     arrival = row_index(rows, "data arrival time", where)
