@@ -124,3 +124,11 @@ top-58,ccu_top,"final: fabric region under its pins, FIFO words at the foot (pow
 top-59,ccu_top,"final: top-55 again on the final files, same layout; top sign-off run for review",0.158,0.000,0.005,112,0,4535.9,flow,top_compact_outline.rst
 lane-29,ccu_lane,"sign-off --record on the layout of the compact top's build (PASS; figures unchanged: 9,984 placed, 16.22 mW)",0.175,0.000,0.007,9,0,1542.0,sign-off,top_compact_outline.rst
 top-60,ccu_top,"sign-off --record on top-59 (OPEN: mutants 25 of 30 alone; 43,147 um2 die, 24,668 placed, power 29.34 mW with the partitions as their Liberty states)",0.159,0.000,0.005,112,0,4535.9,sign-off,top_compact_outline.rst
+lane-30,ccu_lane,"release 1.4, first build of 10cdc49: GDS and sign-off --release (PASS: mutants 27 of 30, 19 of 20; 9,984 placed, 16.22 mW); make signoff then stopped at the worst-path listing",0.175,0.000,0.007,9,0,1542.0,sign-off,release_1_4.rst
+top-61,ccu_top,"release 1.4, first build of 10cdc49: GDS and sign-off --release (FAIL: mutants 25 of 30 alone; 24,668 placed, own 29.34 mW), the layout of top-59",0.159,0.000,0.004,112,0,4535.9,sign-off,release_1_4.rst
+top-62,ccu_top,"final: setup repair on the failing paths' cells alone (power attempt); own 29.39 mW, 25,148 placed (2.2% over); taken back",0.132,0.000,0.005,,0,,flow and sign-off power,top_compact_outline.rst
+lane-31,ccu_lane,"final: leaves allowed 45 ps of slew, for top-63; figures not read; taken back",,,,,,,flow,top_compact_outline.rst
+top-63,ccu_top,"final: leaves allowed 45 ps of slew at both levels (power attempt); own 29.02 mW, latest sink 589.5 ps, 24,525 placed; taken back",0.162,0.000,0.005,,0,,flow and sign-off power,top_compact_outline.rst
+top-64,ccu_top,"final: leaves allowed 45 ps at the top alone, tree buffers over 60 ps sized up (power attempt); own 29.15 mW; a rebuild of the same files differed (24,957 placed, setup +95.4 ps, latest sink 591.7 ps); taken back",0.143,0.000,0.006,,0,,flow and sign-off power,top_compact_outline.rst
+lane-32,ccu_lane,"release 1.4: GDS and sign-off --release from a clean checkout of 1bfba19 (PASS: mutants 27 of 30, 19 of 20; 9,984 placed, 16.22 mW)",0.175,0.000,0.007,9,0,1542.0,sign-off,release_1_4.rst
+top-65,ccu_top,"release 1.4: GDS and sign-off --release from a clean checkout of 1bfba19 (FAIL: mutants 25 of 30 alone; 43,147 um2 die, 24,668 placed, own 29.34 mW)",0.159,0.000,0.004,112,0,4535.9,sign-off,release_1_4.rst

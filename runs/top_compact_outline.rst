@@ -94,6 +94,35 @@ Three attempts were made on these causes.
 the top's own power stays open in signoff/pending with its best figure, 29.33 mW for a layout that
 holds every other target (29.01 mW on ``top-58``, which fails two).
 
+Three further attempts
+----------------------
+
+After the first release build (``top-61``, which repeats ``top-59``), three more attempts were made
+on the top's own power. Each was judged on the final layout by sign-off's power check alone and by
+``make check-insertion``, and each was taken back.
+
+- ``top-62``: setup repair limited to the cells of the paths that miss its margin, since the clock
+  tree stage's repair sized 4,235 cells for the 13 endpoints under the margin, 2,255 of them to
+  another threshold voltage, and the 64 SLVT ICGx8DC clock gates were thought to come from it. They
+  did not: the tree builder sizes the gates, and they were unchanged. Own power rose to 29.39 mW,
+  setup at SS fell to +132.0 ps in the flow and 25,148 cells were placed (2.2% over 24,616).
+- ``top-63``: leaves allowed 45 ps of slew, as in ``top-56``, at both levels, so that the partition
+  (``lane-31``) changed too. The tree had 312 ``clk_core`` buffers against 431, and own power fell
+  to 29.02 mW, under the target, with 24,525 placed cells and setup at SS +161.5 ps. But the latest
+  ``clk_core`` sink was 589.5 ps at SS (``u_sequencer.sent[6]``), over the 585 ps target, with
+  86.9 ps of skew: a BUFx8 in the middle of the tree drove 23 leaf buffers, 53 fF, at 96.5 ps of
+  slew, and its leaves took 73 ps each.
+- ``top-64``: the same leaves at the top alone, with the partition of release 1.3, and tree buffers
+  whose slew at SS exceeded 60 ps sized up after the tree was built. At the tree stage none did,
+  since the estimate there reads lower than extraction. Own power was 29.15 mW. The insertion check
+  rebuilt the top from synthesis on the same files, and that build differed from the first
+  (24,957 placed cells, setup at SS +95.4 ps); the cause was not found. Its latest ``clk_core``
+  sink was 591.7 ps, the histogram table's clock pin, with 85.4 ps of skew.
+
+Fewer leaves lower the top's own power by up to 0.3 mW but spread the arrivals, and no attempt met
+the power and the 585 ps target together. The release keeps ``top-59``'s layout, and the top's own
+power stays open with its figure of the release, 29.34 mW.
+
 Not checked here
 ----------------
 
