@@ -99,7 +99,7 @@ list holds two rows where release 1.3 had one.
 
 Of the bars on what may not get worse, one is missed. The top's shift setup at SS fell from +674.4 to
 +651.4 ps, 23.0 ps, where 10 ps were allowed. The figure is set by the 1.0 ns bound on a fabric
-FIFO crossing, from ``u_out_fifo.g_word[1].word[64]`` through seven cells to ``fab_out_last``,
+FIFO crossing, from ``u_out_fifo.g_word[1].word[64]`` through six cells to ``fab_out_last``,
 whose data path took 332.8 ps against 306.8 ps; the same path set it in release 1.3. The repair aims at
 115 ps of setup and leaves a path with 651 ps to spare as it was placed and sized. Every other
 setup and hold figure at SS and FF, at sign-off and flat, is within 10 ps of release 1.3 or better;
