@@ -555,12 +555,24 @@ own registers and macros are balanced to the partition's total, and each SRAM cl
 register tree through a BUFx12f of its own, on the parent net of the leaf nearest to it. The pin
 loads about 25 fF, and the BUFx8 used until release 1.3 took about 15 ps longer than a leaf, so the
 staging RAMs' clock pins were the latest sinks (585.8 ps at SS in release 1.3, 9.2 ps under the
-limit). On the compact outline the latest sink is a sequencer register behind an RTL clock gate, at
-576.4 ps at SS, and the port registers of ``clk_core`` stand at 504.2 to 523.0 ps midway (run
-top-55). ``clk_fab`` is built to the same
-insertion target as ``clk_core``, so that the fabric neighbours, which balance to the shared figure,
-see the latency the budgets assume. Both clocks are checked against a lower and an upper bound at
-the port registers (S3).
+limit).
+
+The compact outline leaves the tree builder room in the rows for the leaf buffers that it aims at,
+37.5 ps of slew at the registers, and at that aim it built 436 leaf buffers where release 1.3, whose
+rows had no room, had 299 at 45 ps. The top's leaves may therefore reach 45 ps. The builder sizes each
+cell for the loads that it sees when it places it, and a BUFx8 of an upper level was left driving 23
+leaf buffers at 96 ps, so every buffer of the tree whose slew at SS exceeds 45 ps in the placement
+estimate is sized up once the tree is built. Clock gates are kept out of SLVT at the top, because the
+builder sized 64 of them up to SLVT ICGx8DC, which switch on every edge that reaches them.
+
+With the larger leaves the latest ``clk_core`` sink stands about 60 ps above the mean, against about
+15 ps for ``clk_fab``. Each clock therefore has its own target for the mean at SS, 515 ps for
+``clk_core`` and 525 ps for ``clk_fab``. The delay chain adds about 25 ps a buffer at SS, and its last
+buffer, which drives the root's 8 fF, is a BUFx8, since a BUFx4 there gave the root a 34 ps edge. The
+latest ``clk_core`` sink is then 579.7 ps at SS, a histogram register behind an RTL clock gate, and
+the port registers stand at 511.4 to 529.4 ps midway for ``clk_core`` and 518.6 to 532.3 ps for
+``clk_fab`` (run top-75). Both clocks are checked against a lower and an upper bound at the port
+registers (S3).
 
 Synthesis maps the top's registers to RVT and the partition's to LVT. Registers take no part in the
 insertion delay, and at the top their clock pins draw the largest share of the standard cells'
@@ -633,6 +645,15 @@ above. A scene of the repair holds it by a hold uncertainty raised by the floor 
 margin. The setup margins, 115 ps at the top and
 125 ps in the partition, keep the slack at SS that release 1.2 reached, which the crosstalk cures had
 given as a side effect.
+
+Two figures are set by paths that the setup margin at SS leaves alone, so each has a scene of its
+own in the repair. The clock crossings are bounded to 1 ns without clock latency, and their longest
+data path alone sets the shift mode's setup at SS, since the rest of that mode runs at 100 MHz. A
+scene at SS bounds them to 320 ps plus the stage's margin, against 306.8 ps in release 1.3 and
+332.8 ps on the first layout of the compact outline. The input paths from ``fab_out_ready`` set the
+top's setup at FF, through twelve cells to registers that the clock reaches among the earliest of
+``clk_fab``. A scene at FF raises the setup uncertainty of ``clk_fab`` by a floor of 315 ps less the
+stage's margin. Release 1.3 had 313.0 ps there at sign-off and 322.2 ps flat.
 
 Input ports take their minimum delay of 0 from the reference register at the mean arrival, and the
 derates apply to the whole clock path of both sides. At the top, each input needs about 50 ps of

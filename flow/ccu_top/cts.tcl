@@ -11,20 +11,25 @@ clock_tree_synthesis \
   -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew \
   -no_inverters \
-  {*}$clock_tree_options
+  {*}$top_clock_tree_options
 attach_macro_clocks $detached $macro_clock_buffer
 detailed_placement
+size_slow_clock_drivers {clk_core clk_fab} $clock_buffers $clock_net_slew_limit
+detailed_placement
 
-# both clocks to the insertion target
+# each clock to its insertion target
 set ::clock_tree_built 1
 estimate_parasitics -placement
-foreach clock {clk_core clk_fab} {
-  delay_clock_root $clock ss $clock_insertion_target $clock_delay_buffer
+foreach {clock target} $clock_insertion_targets {
+  delay_clock_root $clock ss $target $clock_delay_head $clock_delay_buffer
 }
 detailed_placement
 
 # port budgets from the built trees
 read_modes $design $macro_masters $::env(SDC) $::env(SHIFT_SDC)
+add_crossing_scene $macro_masters $::env(SDC) $crossing_bound $setup_margin
+add_fabric_floor_scene $macro_masters $::env(SDC) $fabric_floor_ff $setup_margin
+set_wire_values
 estimate_parasitics -placement
 report_clock_tree 4_cts_tree $macro_clock_pins
 

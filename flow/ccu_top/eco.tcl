@@ -11,6 +11,8 @@ foreach {name variable} {ECO_SETUP_MARGIN setup_margin ECO_HOLD_MARGIN hold_marg
 set ::clock_tree_built 1
 read_modes $design $macro_masters $::env(SDC) $::env(SHIFT_SDC)
 add_hold_floor_scene $macro_masters $::env(SDC) $hold_floor_ss $hold_margin_routed
+add_crossing_scene $macro_masters $::env(SDC) $crossing_bound $setup_margin
+add_fabric_floor_scene $macro_masters $::env(SDC) $fabric_floor_ff $setup_margin
 
 # Flat, the port budgets count from the mean arrival over the partitions' registers too, which the
 # clock reaches earlier, so the stream inputs read their hold up to 6 ps worse than at the top alone.

@@ -3,6 +3,8 @@ source flow/ccu_top/setup.tcl
 set ::clock_tree_built 1
 read_modes $design $macro_masters $::env(SDC) $::env(SHIFT_SDC)
 add_hold_floor_scene $macro_masters $::env(SDC) $hold_floor_ss $hold_margin_global
+add_crossing_scene $macro_masters $::env(SDC) $crossing_bound $setup_margin
+add_fabric_floor_scene $macro_masters $::env(SDC) $fabric_floor_ff $setup_margin
 set_wire_values
 
 # global route, then repair on its wires

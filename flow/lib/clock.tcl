@@ -181,7 +181,7 @@ proc mean_flop_latency {clock scene} {
 
 # Buffers are chained at the clock port, ahead of the tree, until the flops' mean latency at the scene
 # comes within half a stage of the target.
-proc delay_clock_root {clock scene target master} {
+proc delay_clock_root {clock scene target head master} {
   set block [ord::get_db_block]
   set port [$block findBTerm $clock]
   set box [$port getBBox]
@@ -190,7 +190,7 @@ proc delay_clock_root {clock scene target master} {
   set stage 0.0
   set added 0
   while {$latency + $stage / 2 < $target} {
-    insert_buffer -net [$port getNet] -buffer_cell $master -location $location \
+    insert_buffer -net [$port getNet] -buffer_cell [expr {$added ? $master : $head}] -location $location \
       -buffer_name clkdelay_${clock}_$added -net_name clkdelay_${clock}_$added
     incr added
     estimate_parasitics -placement
@@ -202,4 +202,59 @@ proc delay_clock_root {clock scene target master} {
     }
   }
   puts [format "%s: %d delay buffers at the port, flops at %.1f ps mean at %s" $clock $added $latency $scene]
+}
+
+# Tree buffers whose output slew at any scene is over the limit get the next larger cell of the list,
+# round by round, until none is. The builder sizes a cell for the loads that it saw at the time, and a
+# level that was filled later can be left driving far more (a BUFx8 drove 23 leaf buffers at 96 ps,
+# which made its registers the latest sinks). The walk follows buffers and clock gates from each
+# clock port.
+proc size_slow_clock_drivers {clocks buffers limit} {
+  set block [ord::get_db_block]
+  set sized 0
+  for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics -placement
+    set changed 0
+    set pending {}
+    foreach clock $clocks {
+      lappend pending [[$block findBTerm $clock] getNet]
+    }
+    set seen {}
+    while {[llength $pending]} {
+      set pending [lassign $pending net]
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![is_repeater $inst] && ![string match ICG* $master]} {
+          continue
+        }
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend pending [$out getNet]
+            set index [lsearch -exact $buffers $master]
+            if {$index < 0 || $index == [llength $buffers] - 1} {
+              continue
+            }
+            set slew [get_property [get_pins [$inst getName]/[[$out getMTerm] getName]] slew_max]
+            if {$slew > $limit} {
+              replace_cell $inst [lindex $buffers [expr {$index + 1}]]
+              incr changed
+            }
+          }
+        }
+      }
+    }
+    incr sized $changed
+    if {!$changed} {
+      break
+    }
+  }
+  puts [format "clock tree: %d buffers sized up for a slew over %.1f ps" $sized $limit]
 }

@@ -154,6 +154,35 @@ proc add_hold_floor_scene {macros func floor margin} {
   define_scene ss_floor -mode ss_floor -liberty [timing_view_files $macros ss]
 }
 
+# Setup of the fabric clock at FF is kept at a floor above the stage's margin by a scene of its own,
+# whose constraints add the difference to that clock's setup uncertainty. The repair aims at SS,
+# where the fabric paths have room to spare, and left the input paths from fab_out_ready at FF as
+# placed. Floor and margin in ps.
+proc add_fabric_floor_scene {macros func floor margin} {
+  set wrapper $::env(PNR_DIR)/fabric_floor.sdc
+  set channel [open $wrapper w]
+  puts $channel "source [file normalize $func]"
+  puts $channel "set_clock_uncertainty -setup \[expr {\$fab_setup_uncertainty + $floor - $margin}\] \[get_clocks clk_fab\]"
+  close $channel
+  read_constraints $wrapper ff_fabric
+  define_scene ff_fabric -mode ff_fabric -liberty [timing_view_files $macros ff]
+}
+
+# The clock crossings are bounded to 1 ns, and repair leaves them alone with that much in hand. A scene
+# at SS bounds them tighter, by the stage's setup margin on top of the data path that they may take,
+# so that the repair holds them there. Bound and margin in ps.
+proc add_crossing_scene {macros func bound margin} {
+  set wrapper $::env(PNR_DIR)/crossings.sdc
+  set channel [open $wrapper w]
+  puts $channel "source [file normalize $func]"
+  foreach {from to} {clk_core clk_fab clk_fab clk_core} {
+    puts $channel "set_max_delay -ignore_clock_latency [expr {$bound + $margin}] -from \[get_clocks $from\] -to \[get_clocks $to\]"
+  }
+  close $channel
+  read_constraints $wrapper ss_crossings
+  define_scene ss_crossings -mode ss_crossings -liberty [timing_view_files $macros ss]
+}
+
 # Hold at FF must also hold with the extracted couplings taken out, as when every neighbour switches
 # with the path, which no sign-off check times. A scene reads the parasitics so, with the hold
 # uncertainty lowered by the stage's margin, so that the repair aims it at 0 and no further. A plain
