@@ -7,7 +7,8 @@ failing case, its severity, the fix now in the specification, and the test or ru
 A third review, of the clock tree, scan and floorplan sections as changed for release 1.3, added T1
 to T6. A fourth, of the clock gates that synthesis adds at the top and of the top's RVT registers,
 added C1 to C6. A fifth, of the floorplan, clock tree and power grid sections as changed for the
-compact outline of release 1.4, added F1 to F7.
+compact outline of release 1.4, added F1 to F7. A sixth, of the clock tree and repair margins as
+changed to bring the top's own power under its target, added G1 to G6.
 
 .. list-table::
    :header-rows: 1
@@ -328,3 +329,44 @@ compact outline of release 1.4, added F1 to F7.
      - The section gives the growth and says that the east region's rows take the spill. The
        routed layout is judged by its overflow and timing.
      - global-route overflow and the run record of the outline
+   * - G1
+     - The latest sink of 579.7 ps can be read as a midway arrival, which with the 5% late derate
+       would stand at 608.7 ps, over the 595 ps limit.
+     - minor
+     - The clock tree section says that the figure is read late with the derates. The highest
+       midway arrival is 545.1 ps.
+     - ``make check-insertion``
+   * - G2
+     - The scene at FF that raises the setup uncertainty of ``clk_fab`` also bounds hold repair,
+       which adds no cell that breaks setup in any scene, so hold on the ``fab_out_ready`` paths could
+       be left short.
+     - moderate
+     - No change. Hold at FF is read by sign-off and flat on the final layout, and the scenes are
+       never written into a hand-off SDC.
+     - sign-off ``timing``, ``make check-flat-timing``, ``make check-handoff-sdc``
+   * - G3
+     - A ``clk_core`` port register at 511.4 ps midway stands 83.6 ps from the neighbours at 595 ps,
+       closer to the 100 ps skew than in release 1.3.
+     - minor
+     - No change. The lower bound of 495 ps at the port registers is the rule of release 1.3 and
+       holds by 16.4 ps.
+     - ``make check-insertion``
+   * - G4
+     - A 34 ps edge is within the 45 ps slew limit, so it does not by itself call for a larger
+       buffer at the end of the delay chain.
+     - minor
+     - The clock tree section gives the reason as delay: the BUFx4 took 36.5 ps into the root, and
+       the BUFx8 and the root together take about 10 ps less.
+     - the tree stage's log
+   * - G5
+     - The hold figures of the repair margins come from top-44, before the leaves grew and the
+       ``clk_core`` tree spread about 60 ps above its mean.
+     - minor
+     - The run record gives the hold buffers of the layout, 2,190 against 2,095 in release 1.4's first
+       build, and sign-off and flat hold at both corners.
+     - ``runs/top_compact_outline.rst``, sign-off ``timing``
+   * - G6
+     - The insertion targets are set at SS alone, and no figure at FF is given.
+     - minor
+     - The clock tree section gives the latest sink and the skew at FF as well.
+     - ``make check-insertion`` at both corners

@@ -8,7 +8,7 @@ and ``clk_fab`` (1.0 GHz), and times it with the views and constraints listed un
 Ports, packets and the reset behaviour at the pins are given in the interface document (Chard-CCU
 interface). This manual gives what the chip needs beyond them.
 
-Figures name the run that made them: the release 1.4 runs ``lane-32`` and ``top-65`` of
+Figures name the run that made them: the release 1.4 runs ``lane-34`` and ``top-77`` of
 ``runs/runs.csv`` (``runs/release_1_4.rst``), or a reading of their hand-off views and ports
 recorded there or in ``runs/top_ports.rst``. The SRAM macros have typical Liberty only, and timing derates them by 10%
 at every corner. Every timing figure in this manual rests on those views and is an estimate, and
@@ -27,12 +27,13 @@ partition's layout of release 1.3 (``runs/top_compact_outline.rst``). For the ch
   below and the LEF give.
 - The bump pattern follows the new outline: 28 VDD and 21 VSS pads, against 32 and 32.
 - The timing models changed with the new trees and repair. Port registers of ``clk_core`` stand at
-  504.2 to 523.0 ps midway at SS, and those of ``clk_fab`` at 528.4 to 537.8 ps (Clocks).
-- The block draws 94.2 mW in the workload at TT, against 93.9 mW; the top's own share rose from
-  29.08 to 29.34 mW, mainly in its clock tree. Static drop at the top is 1.33% (VDD) and 1.53% (VSS)
-  (Supplies and bumps).
-- Port slack changed with the layout (Port budgets). The input hold of ``label_ready`` at FF is
-  4.1 ps in a flat reading, against 7.9 ps.
+  511.4 to 529.4 ps midway at SS, and those of ``clk_fab`` at 518.6 to 532.3 ps (Clocks).
+- The block draws 93.9 mW in the workload at TT, as in release 1.3, 29.02 mW of it in the top's own
+  cells and SRAMs (29.08 mW). Static drop at the top is 1.33% (VDD) and 1.53% (VSS) (Supplies and
+  bumps).
+- Port slack changed with the layout (Port budgets). The output hold of the fabric port at FF is
+  44.3 ps in a flat reading, against 67.8 ps in the first build of release 1.4, and bounds how late
+  a neighbour's clock may arrive at FF without hold repair on the chip's side.
 
 Outline and orientation
 -----------------------
@@ -47,11 +48,11 @@ Outline and orientation
    * - ``ccu_top``
      - 293.76 x 146.88
      - origin at the south-west corner, R0 as delivered
-     - floorplan of ``top-65``
+     - floorplan of ``top-77``
    * - ``ccu_lane``
      - 48.384 x 105.84
      - four instances in ``ccu_top``, each R0
-     - floorplan of ``lane-32`` and ``top-65``
+     - floorplan of ``lane-34`` and ``top-77``
 
 The block was built and signed off in R0 only, and no other orientation was checked. Its signal
 pins lie on M3 on the south and north edges and on M4 on the west edge. Edges in this manual are
@@ -61,7 +62,7 @@ those of R0.
    :width: 600
    :alt: final layout of ccu_top, cells and macros only
 
-   Final layout of ``top-65``, north up. The four partitions stand in a row against the north edge,
+   Final layout of ``top-77``, north up. The four partitions stand in a row against the north edge,
    the top's logic and the staging RAMs lie in the south band, the histogram table in the region
    west of the row, and the ``clk_fab`` logic at the foot of the region east of it.
 
@@ -160,7 +161,7 @@ top adds M7 straps and the M8 and M9 straps, each 1.7 um wide at 5.4 um per rail
 The LEF gives VDD and VSS only as the ends of their straps at the die edge. The chip feeds the
 block through bumps on the M9 straps in the pattern below, which ``scripts/bump_sources.py`` writes
 from the final DEF into ``signoff/ccu_top.bumps.toml``. ``make check-bumps`` compares the two, and
-it matched on the final layout of ``top-65``. The bump positions must be
+it matched on the final layout of ``top-77``. The bump positions must be
 taken from that file, because the abstract does not show the straps under them.
 
 .. list-table::
@@ -201,21 +202,21 @@ as ideal supplies, so the drop in the package and the chip's bump network is not
      - 1%
      - 0.15% (1.08 mV)
      - 0.15% (1.06 mV)
-     - ``lane-32``
+     - ``lane-34``
    * - ``ccu_top``
      - 2%
      - 1.33% (9.3 mV)
      - 1.53% (10.7 mV)
-     - ``top-65``
+     - ``top-77``
    * - both levels
      - 3%
      - 1.48%
      - 1.68%
-     - ``lane-32``, ``top-65``
+     - ``lane-34``, ``top-77``
 
 The partition's drop is read with ideal supplies on its M5 pins of each rail. The top's is read
-from the bumps with each partition drawing the 16.22 mW of ``lane-32``. The whole block draws
-94.2 mW in the sustained workload at TT (``top-65``), 29.34 mW of it in the top's own cells and
+from the bumps with each partition drawing the 16.22 mW of ``lane-34``. The whole block draws
+93.9 mW in the sustained workload at TT (``top-77``), 29.02 mW of it in the top's own cells and
 SRAMs. These figures are estimates, because the
 macro powers are stated, not characterized.
 
@@ -245,13 +246,14 @@ The clocks are asynchronous to each other. Only the fabric FIFOs' Gray pointers 
 synchronizers cross between them, each bounded to 1.0 ns without clock latency.
 
 The memory streamer, on the edge and label streams, and the fabric neighbours balance their trees
-to 595 ps on the chip's clock spine. Both clocks of the block are built to the same insertion
-target, so that every port register stands just ahead of that figure at SS. A chain of BUFx4
-delay buffers at each clock pin (10 on ``clk_core``, 15 on ``clk_fab``) makes up what the trees
-leave. The insertion check also bounds the port registers from below at 495 ps at SS.
+to 595 ps on the chip's clock spine. The block's clocks are built to mean insertion targets of 515 ps
+(``clk_core``) and 525 ps (``clk_fab``) at SS, so that every port register stands ahead of that
+figure and the latest sink stays under it. A chain of delay buffers at each clock pin, BUFx4 ending
+in a BUFx8 at the root (11 on ``clk_core``, 15 on ``clk_fab``), makes up what the trees leave. The
+insertion check also bounds the port registers from below at 495 ps at SS.
 
 Latency at the port registers is given midway between the early and late arrival, as the port
-budgets count it (``runs/release_1_4.rst``, Port slack, on the final netlists of ``top-65``,
+budgets count it (``runs/release_1_4.rst``, Port slack, on the final netlists of ``top-77``,
 estimates):
 
 .. list-table::
@@ -265,30 +267,30 @@ estimates):
      - FF, late (ps)
    * - ``clk_core``
      - edge stream, 261
-     - 504.2 to 522.4
-     - 535.3 to 556.2
-     - 290.8 to 304.7
-     - 308.3 to 324.0
+     - 511.4 to 529.4
+     - 543.5 to 563.0
+     - 296.8 to 307.1
+     - 315.4 to 326.1
    * - ``clk_core``
      - label stream, 1,045
-     - 507.7 to 523.0
-     - 542.6 to 558.4
-     - 291.9 to 300.3
-     - 311.2 to 319.9
+     - 511.4 to 523.5
+     - 545.2 to 559.9
+     - 298.2 to 304.4
+     - 316.6 to 324.2
    * - ``clk_fab``
      - fabric port, 137
-     - 528.4 to 537.8
-     - 561.1 to 571.8
-     - 303.5 to 309.9
-     - 321.8 to 328.9
+     - 518.6 to 532.3
+     - 552.6 to 566.1
+     - 299.0 to 307.5
+     - 318.0 to 326.6
 
-At SS the port registers of ``clk_core`` stand 72.0 to 90.8 ps ahead of 595 ps, and those of
-``clk_fab`` 57.2 to 66.6 ps. Over all sinks, partition registers and SRAM clock pins included, the
-latest arrival is 576.4 ps at SS and 338.7 ps at FF for ``clk_core``, with a skew of 75.1 and
-51.4 ps, and 571.8 and 329.9 ps for ``clk_fab``, with a skew of 9.6 and 7.6 ps (``make
-check-insertion``, ``top-65``). Sign-off reads the mean arrival over each clock's registers as
-515.4 ps (SS) and 302.6 ps (FF) for ``clk_core``, and 534.2 and 313.1 ps for ``clk_fab``
-(``top-65``). The latency of the neighbours at FF is not known here, so the gap at FF was not
+At SS the port registers of ``clk_core`` stand 65.6 to 83.6 ps ahead of 595 ps, and those of
+``clk_fab`` 62.7 to 76.4 ps. Over all sinks, partition registers and SRAM clock pins included, the
+latest arrival is 579.7 ps at SS and 350.6 ps at FF for ``clk_core``, with a skew of 57.6 and
+45.4 ps, and 566.1 and 328.0 ps for ``clk_fab``, with a skew of 13.7 and 10.6 ps (``make
+check-insertion``, ``top-77``). Sign-off reads the mean arrival over each clock's registers as
+519.4 ps (SS) and 308.5 ps (FF) for ``clk_core``, and 527.5 and 311.0 ps for ``clk_fab``
+(``top-77``). The latency of the neighbours at FF is not known here, so the gap at FF was not
 measured.
 
 Port budgets
@@ -331,9 +333,9 @@ registers. It holds in both directions of a stream, its ready included. Every mi
      - as func
 
 Slack left inside the block beyond each budget, flat across the levels, with the project's
-constraints (``runs/release_1_4.rst``, Port slack, ``top-65``, estimates). Read with the hand-off
+constraints (``runs/release_1_4.rst``, Port slack, ``top-77``, estimates). Read with the hand-off
 SDC, whose budgets count from a register that the clock reaches later, flat functional setup at SS
-is +158.1 ps and hold at FF +4.6 ps (``make check-flat-timing``, ``top-65``):
+is +144.0 ps and hold at FF +3.7 ps (``make check-flat-timing``, ``top-77``):
 
 .. list-table::
    :header-rows: 1
@@ -344,48 +346,46 @@ is +158.1 ps and hold at FF +4.6 ps (``make check-flat-timing``, ``top-65``):
      - Hold at FF, in / out (ps)
    * - func
      - edge
-     - 291.9 / 335.1
-     - 10.6 / 70.8
+     - 304.9 / 313.5
+     - 18.4 / 89.6
    * - func
      - label
-     - 181.0 / 191.9
-     - 4.1 / 74.9
+     - 183.7 / 229.7
+     - 11.0 / 57.5
    * - func
      - fabric
-     - 158.1 / 212.1
-     - 11.2 / 67.8
+     - 144.0 / 309.3
+     - 14.9 / 44.3
    * - func
      - scan
-     - 314.5 / no path (``scan_en`` at 0)
-     - 10.4 / no path
+     - 289.5 / no path (``scan_en`` at 0)
+     - 21.6 / no path
    * - shift
      - edge, label, fabric
-     - 5,286.0 or more
-     - 3.6 (``label_ready``) or more
+     - 5,293.8 or more
+     - 10.9 (``label_ready``) or more
    * - shift
      - scan
-     - not read
-     - not read
+     - 5,401.6 / 5,079.3
+     - 41.2 / 211.5
 
 Read flat with the project's constraints, the budget counts from a register nearer the mean of every
 sink, partitions included, which the clock reaches earlier, so input hold reads up to 6 ps worse than
 at the top alone. The top's ECO stage holds the stream inputs by that much more (Chard-CCU
-specification, Repair margins), and every input keeps 3.6 ps or more at FF. The shift reading of
-the scan ports stops in the open timer: the first flops of the chains sit behind clock gates that
-shift holds in test, and the timer's case analysis passes those gates no rising edge (Hand-off
-files). Sign-off times these paths, and the top's shift setup and hold pass there. Hold repair pads no
-endpoint beyond its margin, so the chip has little more than that to spare below the budget's
-minimum delay of 0.
+specification, Repair margins), and every input keeps 10.9 ps or more at FF. Sign-off times the same
+paths, and the top's setup and hold pass there in both modes. Hold repair pads no endpoint beyond
+its margin, so the chip has little more than that to spare below the budget's minimum delay of 0.
 
 Because the budgets count from the block's mean arrival, a neighbour whose clock reaches its
 registers later than the block's must count the difference in its share. At SS a neighbour at
-595 ps stands 79.6 ps after the mean of ``clk_core`` and 60.8 ps after that of ``clk_fab``. That
-delays the neighbour's launch into the block, which the input setup slack covers (181.0 ps for
-labels and 158.1 ps for the fabric port at the least), and its capture of the block's outputs,
-which the output hold slack at SS covers (161.7 ps for labels, 143.8 ps for the fabric port and
-150.5 ps for ``edge_ready``). At FF the output hold slack is 74.9 ps for labels, 67.8 ps for the
-fabric port and 70.8 ps for ``edge_ready``, so a neighbour clock more than 67.8 ps behind the
-block's mean at FF needs hold repair on the chip's side.
+595 ps stands 75.6 ps after the mean of ``clk_core`` and 67.5 ps after that of ``clk_fab``. That
+delays the neighbour's launch into the block, which the input setup slack covers (183.7 ps for
+labels and 144.0 ps for the fabric port at the least), and its capture of the block's outputs,
+which the output hold slack at SS covers (123.6 ps for labels, 98.7 ps for the fabric port and
+203.1 ps for ``edge_ready``). At FF the output hold slack is 57.5 ps for labels, 44.3 ps for the
+fabric port and 89.6 ps for ``edge_ready``, so a neighbour clock more than 44.3 ps behind the
+block's mean at FF needs hold repair on the chip's side. Release 1.4's first build left 67.8 ps
+there for the fabric port.
 
 Resets
 ------
@@ -483,7 +483,7 @@ chain lists that the clock tree stage writes (``4_cts.chains`` of each level).
      - 676
      - no
 
-The lengths are those of the shift simulation on the final netlists of ``top-65`` (``make
+The lengths are those of the shift simulation on the final netlists of ``top-77`` (``make
 check-scan-top``), which passed with every register in place. A full load takes 1,698 shift
 cycles, 17 us at 100 MHz. No capture pattern was generated or simulated, and fault coverage was not
 measured.
@@ -504,8 +504,8 @@ Hand-off files
 ``make handoff`` builds every file below into ``build/handoff/`` from the final layouts, rebuilding
 any stage whose inputs have changed. The released set is built from the commit named here:
 
-Release 1.4 is built from commit 1bfba19 by ``make signoff`` from a clean checkout, with the
-sign-off runs ``lane-32`` and ``top-65`` (``runs/release_1_4.rst``).
+Release 1.4 is built from commit 68e6828 by ``make signoff`` from a clean checkout, with the
+sign-off runs ``lane-34`` and ``top-77`` (``runs/release_1_4.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -556,7 +556,7 @@ with the ones just built. ``make check-handoff-timing`` runs the flat timing scr
 ``yield_cells.py --out DIR`` builds the yield-approved list from the kit's Liberty files
 (``approved.txt``, ``dont_use.txt``, ``physical.txt``). ``check_cells.py --cells DIR --max-slvt 32
 --macro NAME NETLIST`` fails on any off-list cell or an SLVT share over 32%. On the final netlist
-of the top it finds no off-list cell and 2.2% SLVT (``top-65``).
+of the top it finds no off-list cell and 4.7% SLVT (``top-77``).
 
 For flat timing the chip reads ``ccu_top.v`` with ``ccu_lane.v``, and each partition's SPEF at its
 four instances, as ``scripts/flat_design.tcl`` does. The Liberty of ``ccu_top`` is written in func
@@ -580,7 +580,7 @@ Known limits
 - Finds do not halve paths, because a late halving write could raise a parent that a compress
   write had lowered (Chard-CCU specification, Function). A graph whose sampled forest holds long
   chains takes time quadratic in the chain length: a path of 2,036 vertices took over a million
-  cycles. The workload of the requirement takes 25,441 cycles (``top-65``).
+  cycles. The workload of the requirement takes 25,441 cycles (``top-77``).
 - The top's static drop is read with each partition's current entered along the row through its
   centre and leaving through the nearest M6 crossings, which is pessimistic
   (``runs/top_bump_feed.rst``). Current density is not checked by sign-off and was not checked.
@@ -590,12 +590,10 @@ Known limits
 - The abstract of ``ccu_top`` shows the supply only at the strap ends, so the bumps must be placed
   from the bump pattern above.
 - ``ccu_lane`` is signed off under the release bars with its own testbench at the partition ports
-  (``lane-32``). ``ccu_top`` is not: in ``top-65`` every check passes except the mutant draw, 25 of
+  (``lane-34``). ``ccu_top`` is not: in ``top-77`` every check passes except the mutant draw, 25 of
   30 against 26, whose survivors change no output that the specification fixes
   (``runs/release_1_4.rst``, ``runs/bench_mutants.rst``).
-- The top's own power, 29.34 mW, is over the 29.08 mW that release 1.4 was to hold, and stays open
-  (``runs/top_compact_outline.rst``).
 - Crosstalk is not analysed. Hold at FF was repaired to 0 ps or more with the couplings taken out,
   but no bound is placed on what couplings add to setup.
-- The latest ``clk_core`` sink at SS, ``u_sequencer.retired[5]``, arrives 18.6 ps under the 595 ps
-  limit, and sign-off's skew figure of the top is 95.7 ps against 100 ps.
+- The latest ``clk_core`` sink at SS, ``u_filter.u_dispatch.source[0]``, arrives 15.3 ps under the
+  595 ps limit, and sign-off's skew figure of the top is 86.8 ps against 100 ps.

@@ -568,10 +568,11 @@ builder sized 64 of them up to SLVT ICGx8DC, which switch on every edge that rea
 With the larger leaves the latest ``clk_core`` sink stands about 60 ps above the mean, against about
 15 ps for ``clk_fab``. Each clock therefore has its own target for the mean at SS, 515 ps for
 ``clk_core`` and 525 ps for ``clk_fab``. The delay chain adds about 25 ps a buffer at SS, and its last
-buffer, which drives the root's 8 fF, is a BUFx8, since a BUFx4 there gave the root a 34 ps edge. The
-latest ``clk_core`` sink is then 579.7 ps at SS, a histogram register behind an RTL clock gate, and
-the port registers stand at 511.4 to 529.4 ps midway for ``clk_core`` and 518.6 to 532.3 ps for
-``clk_fab`` (run top-75). Both clocks are checked against a lower and an upper bound at the port
+buffer, which drives the root's 8 fF, is a BUFx8, since a BUFx4 there took 36.5 ps and gave the root
+a 34 ps edge, about 10 ps more than the BUFx8 with the root's own delay. The latest ``clk_core`` sink,
+read late with the derates, is then 579.7 ps at SS and 350.6 ps at FF, with a skew of 57.6 and 45.4 ps
+midway. The port registers stand at 511.4 to 529.4 ps midway at SS for ``clk_core`` and 518.6 to
+532.3 ps for ``clk_fab`` (run top-75). Both clocks are checked against a lower and an upper bound at the port
 registers (S3).
 
 Synthesis maps the top's registers to RVT and the partition's to LVT. Registers take no part in the
@@ -579,7 +580,7 @@ insertion delay, and at the top their clock pins draw the largest share of the s
 power. An RVT scan flop takes about 6% less energy a clock edge than an LVT one, and its clock pin
 has 3% less capacitance. Its clock-to-output is about 20 ps longer at SS (79 ps against 59 ps at a
 light load), which the top's setup absorbs, and it adds as much to the hold of every path that it
-launches. Timing repair may still change the Vt of a register or a clock gate where a path needs it,
+launches. Timing repair may still change the Vt of a register or a clock gate (LVT or RVT only, at the top) where a path needs it,
 and 315 of the top's 7,421 registers end in LVT (top-44). The partition keeps LVT registers, so that
 its views and the clock-to-output at its outputs stay as the top was built against. Clock buffers
 and latches are LVT at both levels.

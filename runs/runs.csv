@@ -132,3 +132,17 @@ top-63,ccu_top,"final: leaves allowed 45 ps of slew at both levels (power attemp
 top-64,ccu_top,"final: leaves allowed 45 ps at the top alone, tree buffers over 60 ps sized up (power attempt); own 29.15 mW; a rebuild of the same files differed (24,957 placed, setup +95.4 ps, latest sink 591.7 ps); taken back",0.143,0.000,0.006,,0,,flow and sign-off power,top_compact_outline.rst
 lane-32,ccu_lane,"release 1.4: GDS and sign-off --release from a clean checkout of 1bfba19 (PASS: mutants 27 of 30, 19 of 20; 9,984 placed, 16.22 mW)",0.175,0.000,0.007,9,0,1542.0,sign-off,release_1_4.rst
 top-65,ccu_top,"release 1.4: GDS and sign-off --release from a clean checkout of 1bfba19 (FAIL: mutants 25 of 30 alone; 43,147 um2 die, 24,668 placed, own 29.34 mW)",0.159,0.000,0.004,112,0,4535.9,sign-off,release_1_4.rst
+top-66,ccu_top,"final: clock gates kept out of SLVT and a scene bounding the clock crossings, read before the tree was built (1,097 registers sized up at the tree stage; power attempt); own 29.51 mW, latest sink 592.1 ps; taken back",0.163,0.000,0.006,,,,flow and sign-off power,top_compact_outline.rst
+top-67,ccu_top,"final: top-66 with 45 ps leaves and the tree's slow drivers sized up (power attempt); own 29.06 mW, latest sink 583.4 ps; taken back",0.148,0.000,0.005,,,,flow and sign-off power,top_compact_outline.rst
+top-68,ccu_top,"final: crossing scene read after the tree is built; own 28.99 mW, 24,325 placed, latest sink 585.5 ps (0.5 ps over); taken back",0.151,0.000,0.005,,,,flow and sign-off power,top_compact_outline.rst
+top-69,ccu_top,"final: top-68 with a setup floor of 318 ps at FF on both clocks; FF 302 ps at the tree stage, SS setup +118.9 ps; taken back",0.119,0.000,0.005,,,,flow,top_compact_outline.rst
+top-70,ccu_top,"final: mean targets 518 and 515 ps, at four and six threads; same chain and DEF as top-68",0.151,0.000,0.005,,,,flow,top_compact_outline.rst
+top-71,ccu_top,"final: clk_core target 505 ps; latest sink 556.4 ps but a port register at 493.3 ps, under 495; taken back",0.167,0.000,0.005,,,,flow,top_compact_outline.rst
+top-72,ccu_top,"tree stage: the two clocks built in two calls; registers at 830 ps of slew; taken back",,,,,,,flow,top_compact_outline.rst
+top-73,ccu_top,"tree stage: 45 ps as a clock-path transition limit on clk_core; builder aimed at 34.5 ps with 524 leaves; taken back",,,,,,,flow,top_compact_outline.rst
+top-74,ccu_top,"final: BUFx8 as the chain's last buffer, clk_core target 515 ps; own 29.00 mW, latest sink 575.8 ps, flat FF setup +307.4 ps (under its bar); taken back",0.145,0.000,0.006,,,,flow and sign-off power,top_compact_outline.rst
+top-75,ccu_top,"final: top-74 with a 315 ps setup floor on clk_fab at FF; own 29.02 mW, latest sink 579.7 ps, 24,933 placed, flat FF setup +319.3 ps; the release's layout",0.146,0.000,0.006,,0,,flow and sign-off power,top_compact_outline.rst
+lane-33,ccu_lane,"GDS and sign-off --release from a clean checkout of 57e76d2 (PASS; layout of lane-29)",0.175,0.000,0.007,,0,1542.0,sign-off,release_1_4.rst
+top-76,ccu_top,"GDS and sign-off --release from a clean checkout of 57e76d2 (FAIL: mutants 25 of 30 and rebuilt, the committed hand-off views being those of top-65; layout of top-75, own 29.02 mW)",0.144,0.000,0.005,,0,4485.9,sign-off,release_1_4.rst
+lane-34,ccu_lane,"release 1.4: GDS and sign-off --release from a clean checkout of 68e6828 (PASS: mutants 27 of 30, 19 of 20; 9,984 placed, 16.22 mW)",0.175,0.000,0.007,,0,1542.0,sign-off,release_1_4.rst
+top-77,ccu_top,"release 1.4: GDS and sign-off --release from a clean checkout of 68e6828 (FAIL: mutants 25 of 30 alone; 43,147 um2 die, 24,933 placed, own 29.02 mW, latest clk_core sink 579.7 ps)",0.144,0.000,0.005,,0,4485.9,sign-off,release_1_4.rst

@@ -90,9 +90,10 @@ Three attempts were made on these causes.
   setup repair buffered the east region's long wires: 918 buffers there, 25,449 placed cells
   against 24,616 (3.4% more, over the 2% allowed).
 
-``top-59`` repeats ``top-55`` on the final files, with the same result. The release keeps it, and
-the top's own power stays open in signoff/pending with its best figure, 29.33 mW for a layout that
-holds every other target (29.01 mW on ``top-58``, which fails two).
+``top-59`` repeats ``top-55`` on the final files, with the same result. The first release build kept
+it, and listed the top's own power open in signoff/pending with its best figure, 29.33 mW for a
+layout that held every other target (29.01 mW on ``top-58``, which failed two). The section Power
+closed below ends that.
 
 Three further attempts
 ----------------------
@@ -119,12 +120,81 @@ on the top's own power. Each was judged on the final layout by sign-off's power 
   (24,957 placed cells, setup at SS +95.4 ps); the cause was not found. Its latest ``clk_core``
   sink was 591.7 ps, the histogram table's clock pin, with 85.4 ps of skew.
 
-Fewer leaves lower the top's own power by up to 0.3 mW but spread the arrivals, and no attempt met
-the power and the 585 ps target together. The release keeps ``top-59``'s layout, and the top's own
-power stays open with its figure of the release, 29.34 mW.
+Fewer leaves lower the top's own power by up to 0.3 mW but spread the arrivals, and none of these
+attempts met the power and the 585 ps target together.
+
+Power closed
+------------
+
+The power check of sign-off, run alone, reports the top without its partitions, so its figure is
+the top's own power directly. Its class table for the first release build (``top-61``) against
+release 1.3 put the difference in the clock tree (1.993 against 1.708 mW, 528 cells against 355) and
+the clock gates (0.289 against 0.213 mW, 64 of them sized to SLVT ICGx8DC). A leaf BUFx8 draws about
+1.3 uW of internal power, and the compact rows had let the builder use 224 of them where 95 had
+served. The runs below were built from the files of ``top-61`` at six threads (``top-70`` at four
+and six) and read as in the rest of this record, with ``make check-flat-timing`` for flat timing.
+
+- ``top-66``: clock gates kept out of SLVT, and a repair scene that bounds the clock crossings at
+  SS (see below). The scene was read before the tree was built, while the clocks were ideal, so the
+  repair at the tree stage read -423 ps on it and sized 1,097 registers up to SDFHx4. 29.51 mW, latest
+  ``clk_core`` sink 592.1 ps.
+- ``top-67``: in addition the leaves of ``top-63`` at 45 ps, and any tree buffer over 45 ps in the
+  placement estimate sized up once the tree is built (15 buffers). 273 leaf buffers on ``clk_core``
+  against 379, 29.06 mW, latest sink 583.4 ps, but the same sized-up registers.
+- ``top-68``: the crossing scene read after the tree is built. 28.99 mW with 24,325 placed cells.
+  The latest sink was 585.5 ps (``u_histogram.best_tally[1]``, whose leaf BUFx8 drove 34 registers
+  at 44 ps), 0.5 ps over the target, and flat setup at FF was +312.8 ps, 0.6 ps over its bar.
+- ``top-69``: a scene at FF that held setup of both clocks at 318 ps. The repair reached neither
+  (302 ps at the tree stage), and setup at SS fell to +118.9 ps. Taken back.
+- ``top-70``: mean targets of 518 and 515 ps gave the chain of ``top-68``, 11 buffers and 524.2 ps,
+  because each buffer adds about 25 ps at SS. Built at four and at six threads, the final DEFs were
+  the same byte for byte and those of ``top-68``.
+- ``top-71``: ``clk_core``'s target at 505 ps gave 10 buffers and a 500.0 ps mean, and the latest
+  sink fell to 556.4 ps, but the port register ``u_reset_ctrl.core_port_open`` came to 493.3 ps,
+  under the 495 ps bound. Taken back.
+- ``top-72`` and ``top-73`` (tree stage only): the two clocks built in two calls, so that ``clk_fab``
+  kept the builder's own aim, left registers at 830 ps of slew; the 45 ps given as a clock-path
+  transition limit of ``clk_core`` alone made the builder aim at 34.5 ps, with 524 leaves. Both were
+  taken back.
+- ``top-74``: the chain's last buffer, which drives the root's 8 fF, as a BUFx8. The root's edge had
+  been 34 ps from a BUFx4. ``clk_core`` took 11 buffers at a 514.8 ps mean, the latest sink fell to
+  575.8 ps and own power was 29.00 mW, but flat setup at FF was +307.4 ps, under its 312.2 ps bar.
+  The path runs from ``fab_out_ready`` through twelve cells to ``fab_out_data[62]``, whose clock
+  arrives 44 ps before that of the budget's reference register at FF, derates included, and the
+  repair, which aims at SS, left it as placed.
+- ``top-75``: a scene at FF that raises ``clk_fab``'s setup uncertainty by a 315 ps floor less the
+  margin. The repair brought those paths to +314.0 ps in the flow.
+
+==================================  ============  ============  ============  ============
+Figure                              ``top-61``    ``top-68``    ``top-74``    ``top-75``
+==================================  ============  ============  ============  ============
+own power (mW)                      29.34         28.99         29.00         29.02
+clock tree, clock gates (mW)        1.993, 0.289  1.728, 0.190  n/r           1.730, 0.190
+leaf buffers, ``clk_core``          379           273           273           273
+latest ``clk_core`` sink, SS (ps)   576.4         585.5         575.8         579.7
+port registers, ``clk_core`` (ps)   504.2         519.0         n/r           511.4
+placed cells                        24,668        24,325        n/r           24,933
+flat setup SS / FF, func (ps)       +158.1/+318.3 +149.6/+312.8 +143.3/+307.4 +144.0/+319.3
+flat hold SS / FF, func (ps)        +30.6/+4.6    +26.2/+3.5    +26.8/+2.7    +26.5/+3.7
+flat setup SS, shift (ps)           +815.0        +816.7        +827.5        +805.8
+==================================  ============  ============  ============  ============
+
+n/r: not read. ``top-75`` is the layout of the release. Its hold buffers rose to 2,190 (2,095 in
+``top-61``), within the cell count's allowance.
+
+The clock crossings
+-------------------
+
+The top's shift setup at SS had fallen from +674.4 to +651.4 ps, set by the 1.0 ns bound on the
+fabric FIFO crossing from ``u_out_fifo.g_word[1].word[64]`` through six cells to ``fab_out_last``,
+whose data path took 332.8 ps. The repair aims at its 115 ps margin and left the path alone. A repair
+scene at SS now bounds the crossings to 320 ps plus the margin, so the repair keeps every crossing
+within 320 ps. In ``top-75`` the flow's shift setup at SS is +741.4 ps, still set by that crossing,
+whose data path now takes 242.6 ps with its register in LVT and its gates in SLVT.
 
 Not checked here
 ----------------
 
-Power was read on ``top-55``, ``top-57``, ``top-58`` and the release alone. Crosstalk, current
+Power was read on ``top-55``, ``top-57``, ``top-58``, ``top-62`` to ``top-68``, ``top-74``,
+``top-75`` and the releases alone. Crosstalk, current
 density and antennas are unchecked as in release 1.3.
