@@ -26,7 +26,8 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.300]
 
-# outline frozen with the RTL: 49.68 x 105.84 um, the core that gives 52% starting utilization
+# outline of release 1.4: 48.384 x 105.84 um (5,121 um2), the core that gives 52% starting
+# utilization, with 1% for a pin or strap move
 [[goal]]
 figure = "die_area_um2"
-max = 5260
+max = 5175

@@ -58,7 +58,8 @@ output_ns = [0.0, 0.45]
 figure = "bench_workload_cycles"
 max = 30000
 
-# outline frozen with the RTL: the 2:1 rectangle of 341.28 x 170.64 um around the row of partitions
+# outline of release 1.4: the 2:1 rectangle of 293.76 x 146.88 um (43,147 um2) around the row of
+# partitions, with 1% for a pin or strap move
 [[goal]]
 figure = "die_area_um2"
-max = 58240
+max = 43580
