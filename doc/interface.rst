@@ -184,7 +184,7 @@ and are 0 on output.
      - in
      - 4
      - beat 1 ``{VERTEX_COUNT[31:0], VERTEX_BASE[31:0]}``, beat 2 ``{PASS2_BEATS[31:0], PASS1_BEATS[31:0]}``,
-       beat 3 ``{32'h0, HIST_SEED[31:0]}``
+       beat 3 ``{21'h0, HIST_SAMPLES[10:0], HIST_SEED[31:0]}``
    * - ``0x02``
      - STATUS_REQ
      - in
@@ -233,11 +233,12 @@ Rules for packets into the block:
   or late), is dropped and counted in ``MALFORMED``. Beats are then discarded up to and including the
   next beat with the last flag.
 - A START is rejected and counted in ``REJECTED`` while a job runs (phase not 0), or when
-  ``VERTEX_BASE[11:0]`` is not 0, or ``VERTEX_COUNT`` is 0 or above 4,096. A rejected START has no
-  other effect.
+  ``VERTEX_BASE[11:0]`` is not 0, or ``VERTEX_COUNT`` is 0 or above 4,096, or ``HIST_SAMPLES`` is above
+  1,024. A rejected START has no other effect.
 - An accepted START clears ``OUT_OF_TILE``, ``LINKS``, ``FILTERED``, ``COLLISIONS`` and ``CYCLES`` and
   starts the job. ``MALFORMED`` and ``REJECTED`` are cleared only by a core reset.
-- ``HIST_SEED`` 0 is taken as 1.
+- ``HIST_SEED`` 0 is taken as 1, and ``HIST_SAMPLES`` 0 as 1,024. Bits 63 to 43 of beat 3 are
+  ignored.
 - A STATUS_REQ is answered at any time, during a job too, with the values at the time the reply is
   built.
 - Packets out are whole and never interleaved. When a STATUS reply and a DONE are due together, the
@@ -293,10 +294,12 @@ Status fields
 Histogram
 ---------
 
-The histogram picks 1,024 vertices with a 32-bit Galois LFSR. The LFSR is loaded with ``HIST_SEED``
+The histogram picks ``HIST_SAMPLES`` vertices with a 32-bit Galois LFSR. The LFSR is loaded with ``HIST_SEED``
 at the START and steps as ``next = (s >> 1) ^ (s[0] ? 32'h80200003 : 0)``. After each step, bits 11
 to 0 of the new value are a candidate local index, which is taken when it is below ``VERTEX_COUNT``.
-Candidates are drawn until 1,024 are taken, and a vertex may be taken more than once.
+Candidates are drawn until ``HIST_SAMPLES`` are taken, and a vertex may be taken more than once. A
+host that sends 0 gets 1,024 samples, as in release 1.4, and every job then runs cycle for cycle as
+it did there.
 
 For each sample the parent ``r`` is read, which after the first compress is the root. Its bin is
 ``r[7:0] ^ {4'b0, r[11:8]}``. Each of the 256 bins holds a root and a count, empty at the start of the
