@@ -1,0 +1,90 @@
+# Release 1.5: the histogram's sample count as a functional ECO on the routed top of release 1.4.
+# rtl/ and tb/ stay as frozen, so that make rebuilds the start; the change is a patch applied to a copy.
+
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := eco/hist_samples_rtl.patch $(wildcard eco/hist_samples_tb.patch)
+ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
+ECO_TB_FILES := $(patsubst tb/%,$(ECO_SRC)/tb/%,$(sort $(wildcard tb/*.sv)))
+
+$(ECO_SRC)/applied: $(call content_stamp,eco_src,$(RTL_FILES) $(wildcard tb/*.sv) $(ECO_PATCHES))
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	touch $@
+
+eco-src: $(ECO_SRC)/applied
+
+# synthesis of the changed RTL with the release's script and settings
+$(ECO_NETLIST): RTL_FILES := $(ECO_RTL_FILES)
+$(ECO_NETLIST): $(ECO_SRC)/applied $(call content_stamp,synth_eco_top,$(SYNTH_SCRIPT) tools/tools.mk mk/synth.mk \
+    constraints/ccu_top.sdc constraints/ccu_top.func.sdc $(LANE_VIEW)) $(CELLS)/dont_use.txt
+	$(call synth_recipe,ccu_top,$(TOP_MACROS),ccu_lane,$(LANE_VIEW),$(TOP_CLOCK_GATE),$(TOP_REGISTER_VT))
+
+synth-eco: $(ECO_NETLIST) $(CELLS)/approved.txt
+	python3 scripts/check_cells.py --cells $(CELLS) --max-slvt $(SLVT_LIMIT) $(addprefix --macro ,$(TOP_MACROS) ccu_lane) \
+	  --report $(<D)/cell_check.rpt $<
+
+.PHONY: eco-src synth-eco
+
+# the patch: cones of the changed registers from the new netlist, against the start's netlist
+ECO_LIBERTY := $(wildcard $(ASAP7_LIB)/asap7sc7p5t_*_SS_*) $(foreach m,$(TOP_MACROS),$(ASAP7_LIB)/$(m).lib) \
+  $(LANE_PNR)/ccu_lane_ss.lib
+
+$(ECO_PNR)/patch.tcl: $(ECO_NETLIST) $(TOP_FINAL)/ccu_top.v eco/hist_samples_registers.txt scripts/eco_patch.py
+	@mkdir -p $(@D)
+	python3 scripts/eco_patch.py --synth $(ECO_NETLIST) --layout $(TOP_FINAL)/ccu_top.v \
+	  --registers eco/hist_samples_registers.txt $(addprefix --liberty ,$(ECO_LIBERTY)) \
+	  --scan-master DFFHQNx1_ASAP7_75t_R=SDFHx1_ASAP7_75t_R --output $@
+
+ECO_ENV = $(TOP_LATE_ENV) PNR_DIR=$(ECO_PNR)
+
+# The start must be release 1.4's routed top exactly, so its final DEF is compared with the one that
+# release made before anything is patched.
+ECO_START_DEF ?= $(TOP_FINAL)/ccu_top.def
+check-eco-start: $(ECO_START_DEF) eco/release_1_4.sha256
+	@expected=$$(cut -d' ' -f1 eco/release_1_4.sha256); found=$$(sha256sum < $(ECO_START_DEF) | cut -d' ' -f1); \
+	if [ "$$found" = "$$expected" ]; then echo "ECO START PASS $(ECO_START_DEF) is release 1.4's final DEF ($$found)"; \
+	else echo "ECO START FAIL $(ECO_START_DEF) has sha256 $$found, release 1.4's final DEF has $$expected"; exit 1; fi
+
+# the check must refuse the start with one placement moved by a site
+test-eco-start: $(TOP_FINAL)/ccu_top.def
+	@mkdir -p build/test_eco_start
+	sed '0,/^    - FILLER_\([0-9_]*\) \(.*\) ( \([0-9]*\) /s//    - FILLER_\1 \2 ( 54 /' $< > build/test_eco_start/moved.def
+	! cmp -s $< build/test_eco_start/moved.def
+	$(MAKE) --no-print-directory check-eco-start ECO_START_DEF=build/test_eco_start/moved.def > build/test_eco_start/run.txt 2>&1; \
+	  test $$? -ne 0
+	grep -q "^ECO START FAIL" build/test_eco_start/run.txt
+	@echo "start check refused the moved filler"
+
+.PHONY: check-eco-start test-eco-start
+
+$(ECO_PNR)/7_1_patch.odb $(ECO_PNR)/7_1_patch.def $(ECO_PNR)/7_1_patch.v $(ECO_PNR)/7_1_patch.chains &: \
+    $(TOP_FINAL)/ccu_top.odb $(ECO_PNR)/patch.tcl $(TOP_PNR)/4_cts.chains $(TOP_SETUP) flow/ccu_top/eco_patch.tcl \
+    flow/eco/patch.tcl $(TOP_MODES)
+	$(MAKE) --no-print-directory check-eco-start
+	$(call pnr_stage,eco_top_7_1_patch,flow/ccu_top/eco_patch.tcl,$(ECO_PNR)/7_1_patch.*,\
+	  $(ECO_ENV) PNR_INPUT=$(TOP_FINAL)/ccu_top.odb ECO_PATCH=$(ECO_PNR)/patch.tcl ECO_CHAINS_IN=$(TOP_PNR)/4_cts.chains)
+
+# repair of the missed margins on the patched database, as on the routed start, and its final database
+$(ECO_PNR)/5_3_eco.odb $(ECO_PNR)/5_3_eco.def $(ECO_PNR)/5_3_eco.v &: $(ECO_PNR)/7_1_patch.odb $(ECO_PNR)/7_1_patch.def \
+    $(TOP_SETUP) flow/ccu_top/eco.tcl $(TOP_MODES) scripts/check_eco.py
+	$(call pnr_stage,eco_top_5_3_eco,flow/ccu_top/eco.tcl,$(ECO_PNR)/5_3_eco.*,$(ECO_ENV) PNR_INPUT=$<)
+	python3 scripts/check_eco.py $(ECO_PNR)/7_1_patch.def $(ECO_PNR)/5_3_eco.def --report $(ECO_PNR)/reports/5_3_eco_kept.rpt \
+	  || { rm -f $(ECO_PNR)/5_3_eco.odb build/stamps/eco_top_5_3_eco.sha; exit 1; }
+
+$(ECO_FINAL)/ccu_top.odb $(ECO_FINAL)/ccu_top.def $(ECO_FINAL)/ccu_top.v $(ECO_FINAL)/ccu_top.spef &: \
+    $(ECO_PNR)/5_3_eco.odb $(TOP_SETUP) flow/ccu_top/final.tcl $(TOP_MODES)
+	$(call pnr_stage,eco_top_6_final,flow/ccu_top/final.tcl,$(ECO_FINAL)/ccu_top.*,\
+	  $(ECO_ENV) PNR_INPUT=$< PNR_FINAL=$(ECO_FINAL))
+
+$(ECO_FINAL)/ccu_top.gds: $(ECO_FINAL)/ccu_top.def $(LANE_FINAL)/ccu_lane.gds $(LANE_PNR)/ccu_lane.lef scripts/stream_gds.py
+	python3 scripts/stream_gds.py --tech $(GDS_TECH) \
+	  $(addprefix --lef ,$(GDS_LEFS) $(foreach m,fakeram_256x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(m).lef) $(LANE_PNR)/ccu_lane.lef) \
+	  $(addprefix --gds ,$(GDS_CELLS) $(LANE_FINAL)/ccu_lane.gds) --allow-empty 'fake.*' --top ccu_top $< $@ > $@.log 2>&1 \
+	  || { cat $@.log; rm -f $@; exit 1; }
+	tail -1 $@.log
+
+eco-patch: $(ECO_PNR)/7_1_patch.def
+final-eco: $(ECO_FINAL)/ccu_top.def $(ECO_FINAL)/ccu_top.gds
+
+.PHONY: eco-patch final-eco
