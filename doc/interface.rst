@@ -445,7 +445,8 @@ starts with as many credits as the receiver has slots (8 on each port).
      - out
      - 3
      - the last phase command finished: init, compress and final compress when their work and
-       writes are done, sample and filter as soon as they are taken
+       writes are done, sample and filter when they are taken, exactly 2 cycles after the command at
+       the pins
    * - ``ctl_retired``
      - out
      - 16
