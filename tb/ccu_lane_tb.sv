@@ -8,7 +8,7 @@ module ccu_lane_tb;
   localparam int unsigned CONTEXTS = 12;
   localparam int unsigned LOOKUP_LATENCY = 3;
   localparam int unsigned REMOTE_DELAY = 6;
-  localparam int unsigned ECHO_CYCLES_MAX = 4;
+  localparam int unsigned ECHO_LATENCY = 2;
   localparam longint unsigned REMOTE_HOP_CYCLES = 12;
   localparam longint unsigned PHASE_CYCLES_MAX = 60000;
   localparam longint unsigned RUN_CYCLES_MAX = 600000;
@@ -627,16 +627,20 @@ module ccu_lane_tb;
       if (ctl_echo_phase != echo_before && ctl_echo_phase != phase_command)
         fail($sformatf("echo of phase %0d after a command of phase %0d (%s)", ctl_echo_phase, phase_command,
                        COMPLETION));
+      // a repeated phase leaves the echo unchanged, so it is taken as seen once a link echo is due
       if (ctl_echo_phase == phase_command &&
-          (phase_command != echo_before || core_cycle >= command_cycle + ECHO_CYCLES_MAX)) begin
+          (phase_command != echo_before || core_cycle >= command_cycle + ECHO_LATENCY)) begin
+        if (phase_command inside {PH_SAMPLE, PH_FILTER} && core_cycle < command_cycle + ECHO_LATENCY)
+          fail($sformatf("echo of link phase %0d %0d cycles after the command, expected %0d (%s)", phase_command,
+                         core_cycle - command_cycle, ECHO_LATENCY, PORTS));
         echo_seen = 1'b1;
         retired_seen = '0;
         if (!(phase_command inside {PH_SAMPLE, PH_FILTER}) && ctl_retired != 0)
           fail($sformatf("%0d links retired by the echo of phase %0d, which links none (%s)", ctl_retired,
                          phase_command, COMPLETION));
-      end else if (phase_command inside {PH_SAMPLE, PH_FILTER} && core_cycle >= command_cycle + ECHO_CYCLES_MAX) begin
-        fail($sformatf("no echo of link phase %0d %0d cycles after the command, which it echoes once taken (%s)",
-                       phase_command, ECHO_CYCLES_MAX, COMPLETION));
+      end else if (phase_command inside {PH_SAMPLE, PH_FILTER} && core_cycle >= command_cycle + ECHO_LATENCY) begin
+        fail($sformatf("no echo of link phase %0d %0d cycles after the command (%s)", phase_command, ECHO_LATENCY,
+                       PORTS));
       end
     end
     if (echo_seen && phase_command != PH_IDLE) begin
