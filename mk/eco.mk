@@ -16,8 +16,8 @@ eco-src: $(ECO_SRC)/applied
 
 # synthesis of the changed RTL with the release's script and settings
 $(ECO_NETLIST): RTL_FILES := $(ECO_RTL_FILES)
-$(ECO_NETLIST): $(ECO_SRC)/applied $(call content_stamp,synth_eco_top,$(SYNTH_SCRIPT) tools/tools.mk mk/synth.mk \
-    constraints/ccu_top.sdc constraints/ccu_top.func.sdc $(LANE_VIEW)) $(CELLS)/dont_use.txt
+$(ECO_NETLIST): $(call content_stamp,synth_eco_top,$(RTL_FILES) eco/hist_samples_rtl.patch $(SYNTH_SCRIPT) tools/tools.mk \
+    mk/synth.mk constraints/ccu_top.sdc constraints/ccu_top.func.sdc $(LANE_VIEW)) $(CELLS)/dont_use.txt | $(ECO_SRC)/applied
 	$(call synth_recipe,ccu_top,$(TOP_MACROS),ccu_lane,$(LANE_VIEW),$(TOP_CLOCK_GATE),$(TOP_REGISTER_VT))
 
 synth-eco: $(ECO_NETLIST) $(CELLS)/approved.txt
