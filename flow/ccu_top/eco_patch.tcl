@@ -70,6 +70,23 @@ foreach entry $removed {
 }
 close $channel
 
+# scan inputs whose flat hold the patch brought under that of release 1.4
+set guarded 0
+foreach line [split [read_file $::env(ECO_FLAT_HOLD)] "\n"] {
+  set line [string trim $line]
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  set pin_name [lindex [split $line " "] 0]
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    error "no pin $pin_name"
+  }
+  insert_buffer -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_R -buffer_name eco_hold_$guarded -net_name eco_hold_net_$guarded
+  incr guarded
+}
+puts "eco: $guarded scan inputs buffered for flat hold"
+
 # every new net must have a driver and a load
 foreach name $eco_nets {
   set net [$block findNet $name]
