@@ -8,7 +8,9 @@ A third review, of the clock tree, scan and floorplan sections as changed for re
 to T6. A fourth, of the clock gates that synthesis adds at the top and of the top's RVT registers,
 added C1 to C6. A fifth, of the floorplan, clock tree and power grid sections as changed for the
 compact outline of release 1.4, added F1 to F7. A sixth, of the clock tree and repair margins as
-changed to bring the top's own power under its target, added G1 to G6.
+changed to bring the top's own power under its target, added G1 to G6. A seventh, of the histogram
+sample count of release 1.5 and of its functional ECO (the requirements, the changed interface and
+specification sections, the RTL patch and the ECO plan), added E1 to E7.
 
 .. list-table::
    :header-rows: 1
@@ -370,3 +372,56 @@ changed to bring the top's own power under its target, added G1 to G6.
      - minor
      - The clock tree section gives the latest sink and the skew at FF as well.
      - ``make check-insertion`` at both corners
+   * - E1
+     - The testbench patch that the ECO plan names did not exist, so bench, coverage and mutants ran
+       the release 1.4 testbench, which always sends 0 in the new field. A START of 1,024 samples
+       rejected, or the constant 1,023 left in the count compare, would pass.
+     - major
+     - ``eco/hist_samples_tb.patch`` adds jobs at ``HIST_SAMPLES`` 1, a small count on a small tile,
+       1,024 and 0 to the existing runs, and a START at 1,025 that must be rejected. make applies the
+       patch to the copy that the ECO's sign-off reads.
+     - sign-off ``bench`` and ``mutants`` of ``ccu_top_eco``, CI step ``function-eco``
+   * - E2
+     - The latest ``clk_core`` sink stood at 590.1 ps at SS, over the ECO's 585 ps, because
+       ``hist_last[3]`` was placed at its logic, away from the registers of the gate whose leaf it
+       joined.
+     - major
+     - Each new register is placed among the registers of the clock net that it joins. The latest
+       sink is 579.7 ps again, that of release 1.4, and no hold buffer was needed on the new paths.
+     - ``make check-insertion``
+   * - E3
+     - The specification still gave 1,024 samples and a histogram phase of 2,062 cycles, and no
+       document gave the phase time as a function of the count.
+     - major
+     - The phase table, the phase times and the known limits follow the count, and the interface
+       document gives the phase time once.
+     - the testbench's check of the histogram phase at ``HIST_SAMPLES`` 1
+   * - E4
+     - The requirements fix 1,024 sampled parents, and nothing in them asks for a count chosen by the
+       host.
+     - minor
+     - The specification states that 0 and 1,024 give the required histogram, and that smaller counts
+       are the host's choice beyond it.
+     - none, a statement of scope
+   * - E5
+     - The committed hand-off views were those of release 1.4, and the ECO's sign-off compared them
+       with a stale hand-off folder.
+     - minor
+     - The hand-off views are built from the ECO's layout and committed. The partition's views and the
+       top's LEF are unchanged.
+     - sign-off ``rebuilt`` of ``ccu_top_eco``
+   * - E6
+     - The patch procedures were not a prerequisite of the patch stage, and the ``[frozen]``
+       exceptions name gates of one synthesis.
+     - minor
+     - ``flow/eco/patch.tcl`` is a prerequisite. The exceptions stay by name, as the stage's report
+       lists them. An unlisted removal fails ``frozen``, and so does a listed name that matches
+       nothing.
+     - sign-off ``frozen``
+   * - E7
+     - ``start_oversize`` could take any free-running ``clk_core`` leaf, including one whose latency is
+       set for a port.
+     - minor
+     - A new register takes a leaf from the registers of its own unit. ``start_oversize`` sits on the
+       leaf of ``start_valid``.
+     - the patch stage's log
