@@ -14,12 +14,18 @@ CYCLE_TARGET = 30000
 
 
 class Config:
-    def __init__(self, base, count, pass1_beats, pass2_beats, seed):
+    def __init__(self, base, count, pass1_beats, pass2_beats, seed, samples=0):
         self.base = base
         self.count = count
         self.pass1_beats = pass1_beats
         self.pass2_beats = pass2_beats
         self.seed = seed
+        self.samples = samples
+
+    # the START field, where 0 asks for the full 1,024
+    @property
+    def hist_samples(self):
+        return self.samples or HIST_SAMPLES
 
     def in_tile(self, vertex):
         return (vertex >> 12) == (self.base >> 12) and (vertex & 0xFFF) < self.count
@@ -75,11 +81,11 @@ def edges_to_beats(edges):
     return beats
 
 
-def read_case(directory):
+def read_case(directory, samples=None):
     words = read_hex(os.path.join(directory, "config.hex"))
     if len(words) != 5:
         sys.exit(f"{directory}/config.hex: expected 5 words, found {len(words)}")
-    config = Config(*words)
+    config = Config(*words, samples or 0)
     pass1 = read_hex(os.path.join(directory, "pass1.hex"))
     pass2 = read_hex(os.path.join(directory, "pass2.hex"))
     if len(pass1) != config.pass1_beats or len(pass2) != config.pass2_beats:
@@ -126,7 +132,7 @@ def histogram(config, parent):
     dominant = None
     best = 0
     samples = 0
-    while samples < HIST_SAMPLES:
+    while samples < config.hist_samples:
         state = lfsr_next(state)
         index = state & 0xFFF
         if index >= config.count:
@@ -516,21 +522,29 @@ class Timing:
         return max(self.now, self.last_write) + PHASE_SWITCH_CYCLES
 
     def histogram_phase(self):
-        state = self.config.seed or 1
-        accepted = 0
-        steps = 0
-        while accepted < HIST_SAMPLES:
-            state = lfsr_next(state)
-            steps += 1
-            accepted += (state & 0xFFF) < self.config.count
-        rejected = steps - accepted
         root_parent = [self.config.base + value for value in self.parent]
         dominant, _ = histogram(self.config, root_parent)
         self.dominant = dominant - self.config.base
-        return HIST_CYCLES_PER_SAMPLE * HIST_SAMPLES + rejected + LOOKUP_LATENCY + PHASE_SWITCH_CYCLES
+        return histogram_cycles(self.config)
 
     def output_phase(self):
         return (self.config.count + 3) // 4 + OUTPUT_LATENCY + PHASE_SWITCH_CYCLES
+
+
+def histogram_draws(config):
+    state = config.seed or 1
+    accepted = 0
+    draws = 0
+    while accepted < config.hist_samples:
+        state = lfsr_next(state)
+        draws += 1
+        accepted += (state & 0xFFF) < config.count
+    return draws
+
+
+def histogram_cycles(config):
+    rejected = histogram_draws(config) - config.hist_samples
+    return HIST_CYCLES_PER_SAMPLE * config.hist_samples + rejected + LOOKUP_LATENCY + PHASE_SWITCH_CYCLES
 
 
 PHASE_NAMES = ["INIT", "SAMPLE", "COMPRESS", "HISTOGRAM", "FILTER", "FINAL", "OUTPUT"]
@@ -554,8 +568,8 @@ def estimate_cycles(config, pass1, pass2, contexts, reference):
     return phases, timing
 
 
-def print_cycle_table(directory):
-    config, pass1, pass2 = read_case(directory)
+def print_cycle_table(directory, samples=None):
+    config, pass1, pass2 = read_case(directory, samples)
     reference = run_job(config, pass1, pass2)
     header = ["FINDS"] + PHASE_NAMES + ["TOTAL", "MARGIN", "REMOTE"]
     print(" ".join(f"{name:>9}" for name in header))
@@ -612,19 +626,27 @@ def main():
     mode.add_argument("--check", action="store_true", help="compare labels.hex and expect.hex with the model and a plain union-find")
     mode.add_argument("--cycles", action="store_true", help="estimate phase cycles for each OUTSTANDING_FINDS value")
     mode.add_argument("--report", action="store_true", help="print the model's counts")
+    parser.add_argument("--samples", type=int, metavar="N",
+                        help="HIST_SAMPLES of the START, 0 (the default) for 1,024")
     args = parser.parse_args()
+    if args.samples is not None:
+        if args.check:
+            parser.error("--samples changes the results, so it does not go with --check")
+        if not 0 <= args.samples <= HIST_SAMPLES:
+            parser.error(f"--samples takes 0 to {HIST_SAMPLES}; a START above that is rejected")
 
     ok = True
     for directory in args.case:
         if args.check:
             ok &= check_case(directory)
         elif args.cycles:
-            ok &= print_cycle_table(directory)
+            ok &= print_cycle_table(directory, args.samples)
         else:
-            config, pass1, pass2 = read_case(directory)
+            config, pass1, pass2 = read_case(directory, args.samples)
             result = run_job(config, pass1, pass2)
             print(f"{directory}: OUT_OF_TILE {result.out_of_tile} LINKS {result.links} "
-                  f"FILTERED {result.filtered} DOMINANT {result.dominant:08x} COLLISIONS {result.collisions}")
+                  f"FILTERED {result.filtered} DOMINANT {result.dominant:08x} COLLISIONS {result.collisions} "
+                  f"HIST_SAMPLES {config.hist_samples} HISTOGRAM {histogram_cycles(config)} cycles")
     return 0 if ok else 1
 
 
