@@ -305,6 +305,12 @@ holds another root leaves the sample dropped and ``COLLISIONS`` + 1. Samples are
 they were taken. The dominant root is the root whose count first exceeds the best count so far, so a
 tie keeps the earlier root.
 
+The Histogram phase draws one candidate a cycle and counts at most one sample every two cycles. When
+every candidate is taken, as on a full tile of 4,096 vertices, each sample takes exactly two cycles, so
+a job with ``HIST_SAMPLES`` 1 ends 2,046 cycles sooner than the same job with 1,024. Rejected
+candidates add at most one cycle each and one more in all, and a tile of few vertices spends about
+``HIST_SAMPLES x 4096 / VERTEX_COUNT`` cycles in the phase. The specification gives the phase times.
+
 Resets
 ------
 

@@ -36,9 +36,9 @@ A job runs these phases in order. The sequencer ends each phase on counts, never
      - each lane walks its own vertices and writes each vertex's root into its parent
      - every lane has echoed the command and the crossbar is empty
    * - Histogram
-     - 1,024 sampled vertices are looked up and their roots counted; the dominant root is sent to the
-       lanes
-     - 1,024 samples are counted
+     - ``HIST_SAMPLES`` sampled vertices (1 to 1,024, given by the START) are looked up and their
+       roots counted; the dominant root is sent to the lanes
+     - ``HIST_SAMPLES`` samples are counted
    * - Filter
      - pass 2: every edge not yet linked, and not from a source whose parent is the dominant root, is
        linked
@@ -229,12 +229,12 @@ each value. Its estimate, with a remote hop of 10 cycles:
      - 24,186
      - 5,814
 
-The other phases take the same time at every value: Init 266, Histogram 2,062, Filter 12,020 (set by
-the stream at four edges a cycle) and Output 1,039. The smallest value that meets the requirement is
-6, with 4% margin. The margin rests on the remote hop: at 9 cycles the smallest value would be 5 with
-72 cycles to spare. The design is built at 12, which comes nearest the planned partition size, and
-the testbench's workload run measures 25,441 cycles at 12 (8 credits each way). At 8 contexts and 4
-credits it measured 28,223 cycles.
+The other phases take the same time at every value: Init 266, Histogram 2,062 for the workload's 1,024
+samples, Filter 12,020 (set by the stream at four edges a cycle) and Output 1,039. The smallest value
+that meets the requirement is 6, with 4% margin. The margin rests on the remote hop: at 9 cycles the
+smallest value would be 5 with 72 cycles to spare. The design is built at 12, which comes nearest the
+planned partition size, and the testbench's workload run measures 25,441 cycles at 12 (8 credits each
+way). At 8 contexts and 4 credits it measured 28,223 cycles.
 
 Planned and measured size
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -262,8 +262,17 @@ Known limits of performance
 Finds do not halve paths, so a graph whose sampled forest holds long chains (an ascending path of
 consecutive vertices, for example) takes time quadratic in the chain length. A path of 2,036
 vertices took over a million cycles. The requirement's workload has power-law degrees and is not
-affected. The histogram draws one candidate a cycle, so a tile of few vertices takes about
-``1024 x 4096 / VERTEX_COUNT`` cycles in that phase.
+affected.
+
+The histogram draws one candidate a cycle and counts at most one sample every two cycles. Where every
+candidate is taken, as on a full tile of 4,096 vertices, the phase takes ``2 x HIST_SAMPLES + 14``
+cycles, counted as in the estimate above with its lookup latency and phase change: 16 at one sample
+and 2,062 at 1,024. A job's ``CYCLES`` therefore falls by exactly two for each sample fewer. The first
+job after a core reset spends one cycle more in the phase. On a smaller tile the rejected candidates,
+local indices at or above ``VERTEX_COUNT``, add at most one cycle each and one more in all. They add
+about half a cycle each on a tile of 2,048 vertices or more and nearly one on a tile of a few hundred.
+A tile of few vertices therefore takes about ``HIST_SAMPLES x 4096 / VERTEX_COUNT`` cycles in that
+phase, which a host can shorten by asking for fewer samples.
 
 Memories
 --------
