@@ -50,6 +50,10 @@ A job runs these phases in order. The sequencer ends each phase on counts, never
      - labels are read in vertex order and sent
      - the last label beat is taken, and the DONE packet is queued
 
+The requirements' histogram counts the roots of 1,024 sampled parents. A START gives that with
+``HIST_SAMPLES`` 0 or 1,024, and every host of release 1.4 sends 0. A smaller count is the host's
+choice beyond the requirements, which shortens the Histogram phase of a small tile.
+
 A link of edge ``(u, v)`` runs in the lane that owns ``u``, in one find context. The context finds the
 root ``ru`` of ``u`` and then the root ``rv`` of ``v``. If they are equal, the link retires. Otherwise
 it sends a hook to the owner of ``hi = max(ru, rv)``, which is a compare-and-swap at that bank:
