@@ -19,6 +19,9 @@ PNR_SETTINGS := tools/hooks/repair_settings.tcl
 SIM := poppy
 SIM_RUN = $(SIM) sim
 SIM_TOP_RUN = $(SIM) sim --threads 2 -nospecify --top $(1)
+# a bench run in at most four threads that keeps its build in the folder $(2) for the next run of the
+# same sources
+SIM_BENCH_RUN = $(SIM) sim --threads 2 --build-threads 2 -nospecify --cache $(2) --top $(1)
 
 # equivalence, with the reference written by synthesis
 EQUIV_TOOL := eqcheck
