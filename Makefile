@@ -5,6 +5,7 @@ SHELL := /bin/bash
 include mk/common.mk
 include tools/tools.mk
 include mk/synth.mk mk/pnr.mk mk/scan.mk mk/model.mk mk/handoff.mk mk/eco.mk
+include mk/mutants.mk
 
 LEVELS := ccu_lane ccu_top
 
