@@ -2,7 +2,7 @@
 # rtl/ and tb/ stay as frozen, so that make rebuilds the start; the change is a patch applied to a copy.
 
 ECO_SRC := $(ECO)/src
-ECO_PATCHES := eco/hist_samples_rtl.patch $(wildcard eco/hist_samples_tb.patch)
+ECO_PATCHES := eco/hist_samples_rtl.patch eco/hist_samples_tb.patch
 ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 ECO_TB_FILES := $(patsubst tb/%,$(ECO_SRC)/tb/%,$(sort $(wildcard tb/*.sv)))
 
