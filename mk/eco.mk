@@ -60,11 +60,11 @@ test-eco-start: $(TOP_FINAL)/ccu_top.def
 
 $(ECO_PNR)/7_1_patch.odb $(ECO_PNR)/7_1_patch.def $(ECO_PNR)/7_1_patch.v $(ECO_PNR)/7_1_patch.chains &: \
     $(TOP_FINAL)/ccu_top.odb $(ECO_PNR)/patch.tcl $(TOP_PNR)/4_cts.chains $(TOP_SETUP) flow/ccu_top/eco_patch.tcl \
-    flow/eco/patch.tcl eco/flat_hold.txt $(TOP_MODES)
+    flow/eco/patch.tcl eco/hold_guard.txt $(TOP_MODES)
 	$(MAKE) --no-print-directory check-eco-start
 	$(call pnr_stage,eco_top_7_1_patch,flow/ccu_top/eco_patch.tcl,$(ECO_PNR)/7_1_patch.*,\
 	  $(ECO_ENV) PNR_INPUT=$(TOP_FINAL)/ccu_top.odb ECO_PATCH=$(ECO_PNR)/patch.tcl ECO_CHAINS_IN=$(TOP_PNR)/4_cts.chains \
-	  ECO_FLAT_HOLD=eco/flat_hold.txt)
+	  ECO_HOLD_GUARD=eco/hold_guard.txt)
 
 # repair of the missed margins on the patched database, as on the routed start, and its final database
 $(ECO_PNR)/5_3_eco.odb $(ECO_PNR)/5_3_eco.def $(ECO_PNR)/5_3_eco.v &: $(ECO_PNR)/7_1_patch.odb $(ECO_PNR)/7_1_patch.def \

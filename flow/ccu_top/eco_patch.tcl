@@ -70,23 +70,6 @@ foreach entry $removed {
 }
 close $channel
 
-# scan inputs whose flat hold the patch brought under that of release 1.4
-set guarded 0
-foreach line [split [read_file $::env(ECO_FLAT_HOLD)] "\n"] {
-  set line [string trim $line]
-  if {$line eq "" || [string index $line 0] eq "#"} {
-    continue
-  }
-  set pin_name [lindex [split $line " "] 0]
-  set pin [get_pins -quiet $pin_name]
-  if {$pin eq ""} {
-    error "no pin $pin_name"
-  }
-  insert_buffer -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_R -buffer_name eco_hold_$guarded -net_name eco_hold_net_$guarded
-  incr guarded
-}
-puts "eco: $guarded scan inputs buffered for flat hold"
-
 # every new net must have a driver and a load
 foreach name $eco_nets {
   set net [$block findNet $name]
@@ -109,14 +92,7 @@ foreach register $new_registers {
   puts "clock: [$inst getName] on [$clock_net getName]"
 }
 
-# fill gives way to the new cells, and nothing else moves
-remove_fillers
-set locked [lock_unchanged [lindex $before 0]]
-detailed_placement
-unlock $locked
-check_placement
-
-# scan: each new register joins the nearest chain of its clock
+# scan: each new register joins the nearest chain of its clock, by the places seeded above
 lassign [read_chains $::env(ECO_CHAINS_IN)] exempt chains
 set chains [join_chains [lmap entry $new_registers {lindex $entry 0}] $chains clk_core]
 write_chains $::env(PNR_DIR)/7_1_patch.chains $exempt $chains
@@ -128,6 +104,30 @@ foreach entry $new_registers {
     }
   }
 }
+
+# scan inputs that the patch brought under the hold of release 1.4
+set guarded 0
+foreach line [split [read_file $::env(ECO_HOLD_GUARD)] "\n"] {
+  set line [string trim $line]
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  set pin_name [lindex [split $line " "] 0]
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    error "no pin $pin_name"
+  }
+  insert_buffer -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_R -buffer_name eco_hold_$guarded -net_name eco_hold_net_$guarded
+  incr guarded
+}
+puts "eco: $guarded scan inputs buffered for hold"
+
+# fill gives way to the new cells, and nothing else moves
+remove_fillers
+set locked [lock_unchanged [lindex $before 0]]
+detailed_placement
+unlock $locked
+check_placement
 
 # only the changed nets are routed again; the clock trees and port nets keep their wires
 clear_changed_wires $before
