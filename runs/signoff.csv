@@ -26,3 +26,17 @@ ccu_top,setup_slack_ns,0.144417
 ccu_top,synth_cells,19127
 ccu_top,timed_endpoints,32381
 ccu_top,wire_length_um,276853
+ccu_top_eco,bench_workload_cycles,25441
+ccu_top_eco,cell_area_um2,4507.51
+ccu_top_eco,core_area_um2,43147.5
+ccu_top_eco,die_area_um2,43147.5
+ccu_top_eco,excepted_endpoints,608
+ccu_top_eco,exceptions,9
+ccu_top_eco,hold_slack_ns,0.004663
+ccu_top_eco,max_delays_ns,1
+ccu_top_eco,period_ns,1.25
+ccu_top_eco,power_mw,93.8868
+ccu_top_eco,setup_slack_ns,0.144661
+ccu_top_eco,synth_cells,19228
+ccu_top_eco,timed_endpoints,32465
+ccu_top_eco,wire_length_um,281215
