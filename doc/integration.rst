@@ -14,6 +14,35 @@ recorded there or in ``runs/top_ports.rst``. The SRAM macros have typical Libert
 at every corner. Every timing figure in this manual rests on those views and is an estimate, and
 so are power and static drop, which rest on the macro powers that the specification states.
 
+Changes in release 1.5
+----------------------
+
+Release 1.5 lets the host choose the number of histogram samples of each job. The change was made as
+a functional ECO on the routed top of release 1.4 (Chard-CCU functional ECO of release 1.5,
+``runs/hist_samples_eco.rst``). For the host software:
+
+- START beat 3 carries ``HIST_SAMPLES`` in bits 42 to 32. A job takes that many samples, 1 to 1,024,
+  and 0 stands for 1,024. A START that asks for more than 1,024 is rejected and counted in
+  ``REJECTED``, as any other rejected START, and has no other effect.
+- A host that sends 0 there, as every host of release 1.4 does, sees every job cycle for cycle as in
+  release 1.4, with the same labels and counters. The workload still takes 25,441 cycles.
+- Each sample fewer shortens a job on a full tile by two cycles. On a small tile the Histogram phase
+  takes about ``HIST_SAMPLES x 4096 / VERTEX_COUNT`` cycles, so a host can shorten it there by asking
+  for fewer samples, at the cost of a less certain dominant root and more edges left to the Filter
+  pass.
+
+For the chip:
+
+- The outline, the pins, their order, the bumps and the LEF of ``ccu_top`` are unchanged, and so are
+  the partition's layout and views.
+- The top gains 21 registers and 170 gates in the fabric port's decoder, the sequencer and the
+  histogram, loses 10 gates, and 421 of its 26,323 nets are routed anew. Every other cell keeps its
+  place, and the clock trees keep their cells.
+- The Liberty views change by a fraction of a picosecond, and the hand-off SDC counts the port budgets
+  from another register near the mean clock latency, with the same budgets.
+- Timing, insertion and power stand within a picosecond and a few microwatts of release 1.4, as the
+  tables of this manual give.
+
 Changes in release 1.4
 ----------------------
 

@@ -258,7 +258,8 @@ the top.
 
 The top's synthesis now turns register enables into clock gates (see Scan and clock gating). This
 removes their hold multiplexers, so sign-off counts 19,127 synthesized cells at the top against
-19,982 without the gates, and about 54,600 in all.
+19,982 without the gates, and about 54,600 in all. The histogram sample count of release 1.5 adds 21
+registers at the top, and sign-off counts 19,228 cells in its synthesis.
 
 Known limits of performance
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -366,9 +366,11 @@ power on it is 16.26 mW (``lane-15``) against 15.57 mW under the top's workload 
 more. The bench's other lanes use neither a root cache nor the dominant root, so the remote traffic
 into the partition is somewhat heavier than in the top's workload.
 
-Not checked: the order in which a bank's remote queue is served, the round-robin order among local
-contexts, and an exact echo delay. The bench allows a Sample or Filter echo four cycles after the
-command, a bound that the interface document does not state. Where the order is free, the lookup
+Not checked: the order in which a bank's remote queue is served and the round-robin order among
+local contexts. The bench allowed a Sample or Filter echo up to four cycles after the command, a
+bound that the interface document did not state. Release 1.5 states the echo at exactly two cycles
+after the command at the pins, the latency that every echo of the ten runs shows, and the bench
+fails an echo one cycle early or late. Where the order is free, the lookup
 check accepts the old value for any request that entered before the bench saw the change, and the
 bench sees local hooks late, so a late change is judged leniently.
 
@@ -381,3 +383,42 @@ assignment (``graph = new(..., random_word())``), which the partition bench stil
 tile's histogram seed, so every random tile of the partition bench had seed 0. The partition bench
 now draws base and seed before ``new()``, and ``lane-tb-10`` gives the same verdict for every mutant
 as ``lane-tb-5``, with gatesim passing.
+
+Release 1.5: proofs and port traces
+-----------------------------------
+
+The ECO's configuration ``ccu_top_eco`` draws its 30 mutants over the patched RTL with the patched
+testbench. The draw is the one of release 1.4, since no drawn mutant lies in the changed decoder,
+sequencer or histogram code, and so are the verdicts: 25 of 30 caught, 19 of 20 in control logic, and
+the survivors 7, 11, 18, 24 and 29 (control 90). The new testbench jobs catch every fault of the new
+function put in by hand: the sample count ignored, one sample too many, an oversize START accepted or
+not counted, 1,024 rejected, the field read one bit higher and the end left at 1,024.
+
+Sign-off tries to prove a survivor harmless before it counts it, but at the top none of these proofs
+decides. Each proof log of the survivors (``mutants/proofs/proof7.log`` and the others) is empty,
+because the proof stops at its 20 s CPU limit, and the spread analysis at 30 s. The configuration's
+``patience`` does not raise those limits. The survivors therefore count as not proved.
+
+The claim that survivors 7, 18 and 29 change nothing at the ports rests on the project's own port
+traces, ``make check-mutant-traces``. It builds the top testbench of the patched copy with sign-off's
+mutated models, binds a trace of every output port of ``ccu_top`` at each rising edge of either clock,
+valid or not, and compares each listed survivor's 12 runs with those of the unmutated model. The list
+is ``eco/mutant_traces.txt``, and ``make test-mutant-traces`` shows the check failing on the first
+caught mutant listed as changing no port.
+
+======  =========================================  ==================  ==============================
+Mutant  change                                     runs whose ports    first difference
+                                                   differ
+======  =========================================  ==================  ==============================
+7       root-cache replacement pointer's reset     none of 12          none
+18      a job-queue gate's reset term              none of 12          none
+29      histogram table enable held at 1           none of 12          none
+11      crossbar arbiter mask bit held at 1        12 of 12            ``edge_ready``, workload
+24      staging threshold 60 against 62            11 of 12            ``edge_ready``
+======  =========================================  ==================  ==============================
+
+Survivors 11 and 24 were run by hand and are not in the list: they change only when ``edge_ready``
+is raised, which the specification leaves free. The traces come from the project's simulator, which
+starts from unknown values and draws its random jobs differently from sign-off's, so they cover the
+same 12 runs but not the same cycles, and its workload run takes 28,135 cycles against sign-off's
+25,441. The traces are a test of these runs, not a proof.
