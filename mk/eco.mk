@@ -89,3 +89,19 @@ eco-patch: $(ECO_PNR)/7_1_patch.def
 final-eco: $(ECO_FINAL)/ccu_top.def $(ECO_FINAL)/ccu_top.gds
 
 .PHONY: eco-patch final-eco
+
+# Sign-off's equivalence check on the database of each ECO stage before the final one, against the
+# resynthesized RTL; the final layout is proved by the sign-off run itself.
+ECO_STAGE_DEFS := $(ECO_PNR)/7_1_patch.def $(ECO_PNR)/5_3_eco.def
+
+check-eco-equiv: $(ECO_STAGE_DEFS) $(ECO_NETLIST)
+	@mkdir -p build/signoff_equiv
+	status=0; for def in $(ECO_STAGE_DEFS); do \
+	  stage=$$(basename $$def .def); \
+	  signoff run signoff/ccu_top_eco.toml --only equiv -D layout_def=$$def --out build/signoff_equiv/$$stage -j 4 \
+	    > build/signoff_equiv/$$stage.log 2>&1 || status=1; \
+	  grep -Eq '^PASS +equiv' build/signoff_equiv/$$stage.log || status=1; \
+	  echo "$$stage: $$(grep -E '^(PASS|FAIL|ERROR) +equiv' build/signoff_equiv/$$stage.log || echo 'equiv not reported')"; \
+	done; exit $$status
+
+.PHONY: check-eco-equiv

@@ -3,12 +3,14 @@ design = "designs/ccu_top_eco.json"
 
 [vars]
 lane_views = "build/ccu_lane/pnr"
+# the ECO's final layout; make check-eco-equiv names each stage's database in its place
+layout_def = "build/eco/ccu_top/final/ccu_top.def"
 
 # the resynthesized RTL with the sample count, and the layout that the functional ECO made of
 # release 1.4's routed top
 [files]
 synth = "build/eco/ccu_top/synth/ccu_top.v"
-def = "build/eco/ccu_top/final/ccu_top.def"
+def = "$layout_def"
 gds = "build/eco/ccu_top/final/ccu_top.gds"
 
 # The removed gates are named as the patch stage lists them in its report 7_1_patch_removed.rpt. A
