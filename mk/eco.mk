@@ -105,3 +105,17 @@ check-eco-equiv: $(ECO_STAGE_DEFS) $(ECO_NETLIST)
 	done; exit $$status
 
 .PHONY: check-eco-equiv
+
+# signal nets that the ECO routed anew, by the reason that each was touched
+report-eco-nets: $(TOP_FINAL)/ccu_top.def $(ECO_FINAL)/ccu_top.def scripts/eco_nets.py
+	python3 scripts/eco_nets.py $(TOP_FINAL)/ccu_top.def $(ECO_FINAL)/ccu_top.def --report $(ECO_PNR)/reports/eco_nets.rpt
+
+# the report must refuse a final DEF cut short
+test-eco-nets: $(TOP_FINAL)/ccu_top.def $(ECO_FINAL)/ccu_top.def scripts/eco_nets.py
+	@mkdir -p build/test_eco_nets
+	head -c 200000 $(ECO_FINAL)/ccu_top.def > build/test_eco_nets/cut.def
+	! python3 scripts/eco_nets.py $(TOP_FINAL)/ccu_top.def build/test_eco_nets/cut.def > build/test_eco_nets/run.txt 2>&1
+	grep -q "no COMPONENTS or NETS section" build/test_eco_nets/run.txt
+	@echo "net report refused the cut DEF"
+
+.PHONY: report-eco-nets test-eco-nets

@@ -419,7 +419,7 @@ OWN_CHECKS := check-insertion test-insertion check-flat-timing check-scan-lane c
   check-final-cells check-stage-cells test-stage-cells test-eco-kept test-eco-rules check-final-floorplan check-bumps test-bumps \
   check-handoff-sdc test-check-handoff-sdc check-handoff-timing test-check-handoff-timing \
   report-power-classes test-power-classes report-worst-paths test-worst-paths check-eco-start test-eco-start \
-  check-mutant-traces test-mutant-traces check-eco-equiv
+  check-mutant-traces test-mutant-traces check-eco-equiv report-eco-nets test-eco-nets
 
 signoff:
 	$(MAKE) --no-print-directory final-lane views-lane
