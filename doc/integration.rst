@@ -8,9 +8,12 @@ and ``clk_fab`` (1.0 GHz), and times it with the views and constraints listed un
 Ports, packets and the reset behaviour at the pins are given in the interface document (Chard-CCU
 interface). This manual gives what the chip needs beyond them.
 
-Figures name the run that made them: the release 1.4 runs ``lane-34`` and ``top-77`` of
-``runs/runs.csv`` (``runs/release_1_4.rst``), or a reading of their hand-off views and ports
-recorded there or in ``runs/top_ports.rst``. The SRAM macros have typical Liberty only, and timing derates them by 10%
+Figures name the run that made them: the release 1.5 runs ``lane-35`` and ``eco-5`` of
+``runs/runs.csv`` (``runs/release_1_5.rst``), or the release 1.4 runs ``lane-34`` and ``top-77``
+(``runs/release_1_4.rst``) and a reading of their hand-off views and ports recorded there or in
+``runs/top_ports.rst``, where the ECO of release 1.5 kept the layout and figures. The partition's
+layout is that of ``lane-34``, and the top's outline, pins, bumps, placement and clock trees are
+those of ``top-77``. The SRAM macros have typical Liberty only, and timing derates them by 10%
 at every corner. Every timing figure in this manual rests on those views and is an estimate, and
 so are power and static drop, which rest on the macro powers that the specification states.
 
@@ -36,7 +39,7 @@ For the chip:
 - The outline, the pins, their order, the bumps and the LEF of ``ccu_top`` are unchanged, and so are
   the partition's layout and views.
 - The top gains 21 registers and 170 gates in the fabric port's decoder, the sequencer and the
-  histogram, loses 10 gates, and 421 of its 26,323 nets are routed anew. Every other cell keeps its
+  histogram, loses 10 gates, and 466 of its 26,323 signal nets are routed anew. Every other cell keeps its
   place, and the clock trees keep their cells.
 - The Liberty views change by a fraction of a picosecond, and the hand-off SDC counts the port budgets
   from another register near the mean clock latency, with the same budgets.
@@ -56,7 +59,7 @@ partition's layout of release 1.3 (``runs/top_compact_outline.rst``). For the ch
   below and the LEF give.
 - The bump pattern follows the new outline: 28 VDD and 21 VSS pads, against 32 and 32.
 - The timing models changed with the new trees and repair. Port registers of ``clk_core`` stand at
-  511.4 to 529.4 ps midway at SS, and those of ``clk_fab`` at 518.6 to 532.3 ps (Clocks).
+  511.4 to 529.4 ps midway at SS, and those of ``clk_fab`` at 518.6 to 532.3 ps, in release 1.4.
 - The block draws 93.9 mW in the workload at TT, as in release 1.3, 29.02 mW of it in the top's own
   cells and SRAMs (29.08 mW). Static drop at the top is 1.33% (VDD) and 1.53% (VSS) (Supplies and
   bumps).
@@ -236,17 +239,17 @@ as ideal supplies, so the drop in the package and the chip's bump network is not
      - 2%
      - 1.33% (9.3 mV)
      - 1.53% (10.7 mV)
-     - ``top-77``
+     - ``eco-5``
    * - both levels
      - 3%
      - 1.48%
      - 1.68%
-     - ``lane-34``, ``top-77``
+     - ``lane-35``, ``eco-5``
 
 The partition's drop is read with ideal supplies on its M5 pins of each rail. The top's is read
-from the bumps with each partition drawing the 16.22 mW of ``lane-34``. The whole block draws
-93.9 mW in the sustained workload at TT (``top-77``), 29.02 mW of it in the top's own cells and
-SRAMs. These figures are estimates, because the
+from the bumps with each partition drawing the 16.22 mW of ``lane-35``. The whole block draws
+93.9 mW in the sustained workload at TT (``eco-5``), 29.02 mW of it in the top's own cells and
+SRAMs (29.023 mW, 0.006 mW more than in release 1.4). These figures are estimates, because the
 macro powers are stated, not characterized.
 
 Clocks
@@ -296,30 +299,30 @@ estimates):
      - FF, late (ps)
    * - ``clk_core``
      - edge stream, 261
-     - 511.4 to 529.4
-     - 543.5 to 563.0
-     - 296.8 to 307.1
+     - 511.9 to 529.4
+     - 544.4 to 563.0
+     - 296.9 to 307.1
      - 315.4 to 326.1
    * - ``clk_core``
      - label stream, 1,045
-     - 511.4 to 523.5
-     - 545.2 to 559.9
-     - 298.2 to 304.4
-     - 316.6 to 324.2
+     - 511.9 to 523.8
+     - 545.7 to 560.0
+     - 298.2 to 304.6
+     - 316.6 to 324.4
    * - ``clk_fab``
      - fabric port, 137
-     - 518.6 to 532.3
+     - 518.7 to 532.4
      - 552.6 to 566.1
      - 299.0 to 307.5
      - 318.0 to 326.6
 
-At SS the port registers of ``clk_core`` stand 65.6 to 83.6 ps ahead of 595 ps, and those of
-``clk_fab`` 62.7 to 76.4 ps. Over all sinks, partition registers and SRAM clock pins included, the
+At SS the port registers of ``clk_core`` stand 65.6 to 83.1 ps ahead of 595 ps, and those of
+``clk_fab`` 62.6 to 76.3 ps. Over all sinks, partition registers and SRAM clock pins included, the
 latest arrival is 579.7 ps at SS and 350.6 ps at FF for ``clk_core``, with a skew of 57.6 and
-45.4 ps, and 566.1 and 328.0 ps for ``clk_fab``, with a skew of 13.7 and 10.6 ps (``make
-check-insertion``, ``top-77``). Sign-off reads the mean arrival over each clock's registers as
-519.4 ps (SS) and 308.5 ps (FF) for ``clk_core``, and 527.5 and 311.0 ps for ``clk_fab``
-(``top-77``). The latency of the neighbours at FF is not known here, so the gap at FF was not
+45.4 ps, and 566.1 and 328.1 ps for ``clk_fab``, with a skew of 13.7 and 10.6 ps (``make
+check-insertion``, ``eco-5``). Sign-off reads the mean arrival over each clock's registers as
+519.7 ps (SS) and 308.6 ps (FF) for ``clk_core``, and 527.6 and 311.0 ps for ``clk_fab``
+(``eco-5``). The latency of the neighbours at FF is not known here, so the gap at FF was not
 measured.
 
 Port budgets
@@ -364,7 +367,9 @@ registers. It holds in both directions of a stream, its ready included. Every mi
 Slack left inside the block beyond each budget, flat across the levels, with the project's
 constraints (``runs/release_1_4.rst``, Port slack, ``top-77``, estimates). Read with the hand-off
 SDC, whose budgets count from a register that the clock reaches later, flat functional setup at SS
-is +144.0 ps and hold at FF +3.7 ps (``make check-flat-timing``, ``top-77``):
+is +144.0 ps and hold at FF +4.8 ps (``make check-flat-timing``, ``eco-5``). The ports, port nets
+and port cells are those of ``top-77``, and the figures below moved by 4.7 ps at most with the new
+registers' share of the mean clock arrival (``make report-ports``, ``eco-5``):
 
 .. list-table::
    :header-rows: 1
@@ -375,28 +380,28 @@ is +144.0 ps and hold at FF +3.7 ps (``make check-flat-timing``, ``top-77``):
      - Hold at FF, in / out (ps)
    * - func
      - edge
-     - 304.9 / 313.5
-     - 18.4 / 89.6
+     - 300.2 / 309.1
+     - 18.8 / 89.2
    * - func
      - label
-     - 183.7 / 229.7
-     - 11.0 / 57.5
+     - 184.3 / 228.9
+     - 11.2 / 57.2
    * - func
      - fabric
-     - 144.0 / 309.3
+     - 144.0 / 309.2
      - 14.9 / 44.3
    * - func
      - scan
-     - 289.5 / no path (``scan_en`` at 0)
-     - 21.6 / no path
+     - 289.7 / no path (``scan_en`` at 0)
+     - 22.0 / no path
    * - shift
      - edge, label, fabric
-     - 5,293.8 or more
-     - 10.9 (``label_ready``) or more
+     - 5,286.0 or more
+     - 9.5 (``label_ready``) or more
    * - shift
      - scan
-     - 5,401.6 / 5,079.3
-     - 41.2 / 211.5
+     - 5,399.0 / 5,082.3
+     - 39.9 / 212.7
 
 Read flat with the project's constraints, the budget counts from a register nearer the mean of every
 sink, partitions included, which the clock reaches earlier, so input hold reads up to 6 ps worse than
@@ -487,23 +492,29 @@ chain lists that the clock tree stage writes (``4_cts.chains`` of each level).
      - Partition registers
      - Length
      - Inverts
-   * - 0 to 2
+   * - 0 to 3
      - ``clk_core``
-     - 837
+     - 840
      - 4 x 215
-     - 1,697
+     - 1,700
+     - no
+   * - 4 and 5
+     - ``clk_core``
+     - 841
+     - 4 x 215
+     - 1,701
      - yes
-   * - 3 to 6
+   * - 6
      - ``clk_core``
-     - 838
+     - 840
      - 4 x 215
-     - 1,698
+     - 1,700
      - no
    * - 7
      - ``clk_core``
-     - 838
+     - 840
      - 4 x 214
-     - 1,694
+     - 1,696
      - no
    * - 8
      - ``clk_fab``
@@ -512,9 +523,10 @@ chain lists that the clock tree stage writes (``4_cts.chains`` of each level).
      - 676
      - no
 
-The lengths are those of the shift simulation on the final netlists of ``top-77`` (``make
-check-scan-top``), which passed with every register in place. A full load takes 1,698 shift
-cycles, 17 us at 100 MHz. No capture pattern was generated or simulated, and fault coverage was not
+The lengths are those of the shift simulation on the final netlists of ``eco-5`` (``make
+check-scan-top``), which passed with every register in place, the 21 registers of release 1.5
+included. Each of them joined the nearest ``clk_core`` chain, so chains 4 and 5 are one register
+longer than the others. A full load takes 1,701 shift cycles, 17 us at 100 MHz. No capture pattern was generated or simulated, and fault coverage was not
 measured.
 
 SRAM views
@@ -533,8 +545,9 @@ Hand-off files
 ``make handoff`` builds every file below into ``build/handoff/`` from the final layouts, rebuilding
 any stage whose inputs have changed. The released set is built from the commit named here:
 
-Release 1.4 is built from commit 68e6828 by ``make signoff`` from a clean checkout, with the
-sign-off runs ``lane-34`` and ``top-77`` (``runs/release_1_4.rst``).
+Release 1.5 is built from commit d959e66 by ``make signoff`` from a clean checkout, with the
+sign-off runs ``lane-35`` and ``eco-5`` (``runs/release_1_5.rst``). The top's files come from the
+ECO's final layout, ``build/eco/ccu_top/final``.
 
 .. list-table::
    :header-rows: 1
@@ -585,7 +598,7 @@ with the ones just built. ``make check-handoff-timing`` runs the flat timing scr
 ``yield_cells.py --out DIR`` builds the yield-approved list from the kit's Liberty files
 (``approved.txt``, ``dont_use.txt``, ``physical.txt``). ``check_cells.py --cells DIR --max-slvt 32
 --macro NAME NETLIST`` fails on any off-list cell or an SLVT share over 32%. On the final netlist
-of the top it finds no off-list cell and 4.7% SLVT (``top-77``).
+of the top it finds no off-list cell and 4.7% SLVT (``eco-5``).
 
 For flat timing the chip reads ``ccu_top.v`` with ``ccu_lane.v``, and each partition's SPEF at its
 four instances, as ``scripts/flat_design.tcl`` does. The Liberty of ``ccu_top`` is written in func
@@ -609,7 +622,7 @@ Known limits
 - Finds do not halve paths, because a late halving write could raise a parent that a compress
   write had lowered (Chard-CCU specification, Function). A graph whose sampled forest holds long
   chains takes time quadratic in the chain length: a path of 2,036 vertices took over a million
-  cycles. The workload of the requirement takes 25,441 cycles (``top-77``).
+  cycles. The workload of the requirement takes 25,441 cycles (``eco-5``).
 - The top's static drop is read with each partition's current entered along the row through its
   centre and leaving through the nearest M6 crossings, which is pessimistic
   (``runs/top_bump_feed.rst``). Current density is not checked by sign-off and was not checked.
@@ -619,10 +632,12 @@ Known limits
 - The abstract of ``ccu_top`` shows the supply only at the strap ends, so the bumps must be placed
   from the bump pattern above.
 - ``ccu_lane`` is signed off under the release bars with its own testbench at the partition ports
-  (``lane-34``). ``ccu_top`` is not: in ``top-77`` every check passes except the mutant draw, 25 of
-  30 against 26, whose survivors change no output that the specification fixes
-  (``runs/release_1_4.rst``, ``runs/bench_mutants.rst``).
+  (``lane-35``). ``ccu_top`` is not: in ``eco-5`` every check passes except the mutant draw, 25 of
+  30 against 26. Sign-off proves none of the survivors harmless, because its proofs stop at their
+  CPU limit. The port traces of the 12 testbench runs show no port change from survivors 7, 18 and
+  29, and 11 and 24 change only the timing of ``edge_ready`` (``runs/release_1_5.rst``,
+  ``runs/bench_mutants.rst``).
 - Crosstalk is not analysed. Hold at FF was repaired to 0 ps or more with the couplings taken out,
   but no bound is placed on what couplings add to setup.
 - The latest ``clk_core`` sink at SS, ``u_filter.u_dispatch.source[0]``, arrives 15.3 ps under the
-  595 ps limit, and sign-off's skew figure of the top is 86.8 ps against 100 ps.
+  595 ps limit, and sign-off's skew figure of the top is 86.3 ps against 100 ps.

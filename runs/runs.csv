@@ -146,3 +146,10 @@ lane-33,ccu_lane,"GDS and sign-off --release from a clean checkout of 57e76d2 (P
 top-76,ccu_top,"GDS and sign-off --release from a clean checkout of 57e76d2 (FAIL: mutants 25 of 30 and rebuilt, the committed hand-off views being those of top-65; layout of top-75, own 29.02 mW)",0.144,0.000,0.005,,0,4485.9,sign-off,release_1_4.rst
 lane-34,ccu_lane,"release 1.4: GDS and sign-off --release from a clean checkout of 68e6828 (PASS: mutants 27 of 30, 19 of 20; 9,984 placed, 16.22 mW)",0.175,0.000,0.007,,0,1542.0,sign-off,release_1_4.rst
 top-77,ccu_top,"release 1.4: GDS and sign-off --release from a clean checkout of 68e6828 (FAIL: mutants 25 of 30 alone; 43,147 um2 die, 24,933 placed, own 29.02 mW, latest clk_core sink 579.7 ps)",0.144,0.000,0.005,,0,4485.9,sign-off,release_1_4.rst
+top-78,ccu_top,"release 1.4 rebuilt from the frozen RTL and flow as the ECO's start: final DEF and database byte for byte those of top-77",0.144,0.000,0.005,,0,4485.9,flow and start check,hist_samples_eco.rst
+eco-1,ccu_top,"functional ECO (sample count) to GDS and sign-off (FAIL: mutants 25 of 30, rebuilt with stale views, levels without a partition run, no record row; latest clk_core sink 590.1 ps from a new register placed at its logic)",0.145,0.000,0.005,,0,4508.5,sign-off,hist_samples_eco.rst
+eco-2,ccu_top,"functional ECO to the final database with new registers among their clock net's sinks (latest sink 579.7 ps; flat FF hold +3.54 ps on an out_fifo scan input)",0.146,0.000,0.006,,0,,flow and flat timing,hist_samples_eco.rst
+eco-3,ccu_top,"functional ECO with a buffer on that scan input, sign-off --record (FAIL: mutants; hold at FF +3.2 ps on a new scan hop into hist_last[7])",0.145,0.000,0.003,,0,4507.4,sign-off,hist_samples_eco.rst
+eco-4,ccu_top,"functional ECO with chains joined before legalization and the hold guards of eco/hold_guard.txt, sign-off --record (OPEN: mutants 25 of 30; own 29.023 mW)",0.145,0.000,0.005,,0,4507.5,sign-off,hist_samples_eco.rst
+lane-35,ccu_lane,"release 1.5: GDS and sign-off --release from a clean checkout of d959e66 (PASS: mutants 27 of 30, 19 of 20; layout and views of lane-34)",0.175,0.000,0.007,,0,1542.0,sign-off,release_1_5.rst
+eco-5,ccu_top,"release 1.5: release 1.4 rebuilt and the functional ECO to GDS and sign-off --release of ccu_top_eco from a clean checkout of d959e66 (FAIL: mutants 25 of 30 alone; 191 cells added, 10 removed, 24 resized, 466 nets rerouted; own 29.023 mW)",0.145,0.000,0.005,,0,4507.5,sign-off,release_1_5.rst
