@@ -20,7 +20,7 @@ help:
 CI_STEPS := check-designs test-cells function-lane function-top function-eco synth-eco synth-lane place-ci-lane \
   check-floorplan-lane test-check-floorplan equiv-place-lane early-lane synth-top floorplan-ci-top \
   check-floorplan-ci-top test-check-floorplan-top early-top test-clock-gate-case check-reset-x test-reset-x \
-  model-reference
+  model-reference test-power-table
 
 .PHONY: ci ci-steps function-lane function-top function-eco place-ci-lane equiv-place-lane early-lane early-top
 

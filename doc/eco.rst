@@ -108,9 +108,32 @@ writes the cones' gates, their nets and the new registers as Tcl data. The stage
 
 The repair round of the release (``flow/ccu_top/eco.tcl``) follows on the patched database, with the
 same scenes and margins. It repairs only where a margin or a limit is missed, and the kept check
-compares its registers, clock trees and port nets with the patched layout. The final stage fills the
-rows again. Fill is laid by position, so every gap that no new cell touched gets the cells that it
-had.
+compares its registers, clock trees and port nets with the patched layout.
+
+The patch alone raised the top's own power by 0.006 mW (run ``eco-5``): its new register on the
+free-running clock, its other new cells, and the coupling of its new and rerouted wires to the clock
+nets that they pass. A power recovery stage (``flow/ccu_top/eco_power.tcl``, ``7_2_power``) takes that
+back on the repaired database by threshold voltage alone. It swaps up to 250 cells for a twin of
+higher threshold voltage: logic cells in SLVT for their RVT twin, or their LVT twin where only that
+keeps the slack, and registers and latches in LVT for their RVT twin, whose clock pin draws less
+internal power. Clock tree cells and the cells on port nets stay as they are.
+
+- The candidates are ranked by the power that a swap saves at TT under the workload. Sign-off's power
+  table of ``eco-5`` gives each cell's internal and leakage power (``eco/power_tt.txt``, written by
+  ``scripts/power_table.py``), and the timer's own estimate at TT gives the share of each that the
+  twin saves.
+- A swap stands only where every path through the cell, and every path into a swapped register, keeps
+  at least 5 ps above its scene's worst setup and hold slack before the swaps, at every scene, and no
+  scene's worst setup or hold slack falls by more than 0.01 ps.
+- The twins share footprint and pins and differ only in their threshold-voltage layers, so no cell
+  moves and no wire changes. The stage stops if its own comparison of the layout finds a moved cell
+  or a changed wire, or if any scene's worst slack fell, and ``scripts/check_vt_swap.py`` then
+  compares the DEFs before and after: every cell in place, every master kept or swapped for a twin,
+  the clock tree and port cells unchanged, and every net's connections and wiring as before
+  (``make test-vt-swap`` shows it refusing a resized cell, a swapped clock buffer and a cut wire).
+
+The final stage fills the rows again. Fill is laid by position, so every gap that no new cell
+touched gets the cells that it had.
 
 Sign-off
 --------

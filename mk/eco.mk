@@ -73,8 +73,57 @@ $(ECO_PNR)/5_3_eco.odb $(ECO_PNR)/5_3_eco.def $(ECO_PNR)/5_3_eco.v &: $(ECO_PNR)
 	python3 scripts/check_eco.py $(ECO_PNR)/7_1_patch.def $(ECO_PNR)/5_3_eco.def --report $(ECO_PNR)/reports/5_3_eco_kept.rpt \
 	  || { rm -f $(ECO_PNR)/5_3_eco.odb build/stamps/eco_top_5_3_eco.sha; exit 1; }
 
+# power recovery: cells with slack to spare swapped for twins of higher threshold voltage, no cell moved and
+# no wire changed
+$(ECO_PNR)/7_2_power.odb $(ECO_PNR)/7_2_power.def $(ECO_PNR)/7_2_power.v &: $(ECO_PNR)/5_3_eco.odb $(ECO_PNR)/5_3_eco.def \
+    $(TOP_SETUP) flow/ccu_top/eco_power.tcl $(TOP_MODES) eco/power_tt.txt scripts/check_vt_swap.py scripts/check_eco.py
+	$(call pnr_stage,eco_top_7_2_power,flow/ccu_top/eco_power.tcl,$(ECO_PNR)/7_2_power.*,\
+	  $(ECO_ENV) PNR_CORNERS="ss ff tt" PNR_INPUT=$< ECO_POWER_TABLE=eco/power_tt.txt)
+	python3 scripts/check_vt_swap.py $(ECO_PNR)/5_3_eco.def $(ECO_PNR)/7_2_power.def --report $(ECO_PNR)/reports/7_2_power_vt.rpt \
+	  || { rm -f $(ECO_PNR)/7_2_power.odb build/stamps/eco_top_7_2_power.sha; exit 1; }
+
+# The swap check must refuse the stage's DEF with one logic cell resized, with one clock tree buffer
+# swapped to its RVT twin, and with one net's wiring cut short.
+test-vt-swap: $(ECO_PNR)/5_3_eco.def $(ECO_PNR)/7_2_power.def scripts/check_vt_swap.py scripts/check_eco.py
+	@mkdir -p build/test_vt_swap
+	python3 scripts/check_vt_swap.py $(ECO_PNR)/5_3_eco.def $(ECO_PNR)/7_2_power.def > build/test_vt_swap/good.txt
+	awk '!done && / INVx1_ASAP7_75t_R / { sub(/ INVx1_ASAP7_75t_R /, " INVx2_ASAP7_75t_R "); done = 1 } { print }' \
+	  $(ECO_PNR)/7_2_power.def > build/test_vt_swap/resized.def
+	awk '!done && /^ *- clkbuf_.* BUFx[0-9]+f?_ASAP7_75t_L / { sub(/_ASAP7_75t_L /, "_ASAP7_75t_R "); done = 1 } { print }' \
+	  $(ECO_PNR)/7_2_power.def > build/test_vt_swap/clock.def
+	awk '/^NETS/ { nets = 1 } nets && !cut && /^ *NEW / { cut = 1; next } { print }' \
+	  $(ECO_PNR)/7_2_power.def > build/test_vt_swap/wiring.def
+	for bad in resized clock wiring; do \
+	  ! cmp -s $(ECO_PNR)/7_2_power.def build/test_vt_swap/$$bad.def || { echo "$$bad: nothing changed"; exit 1; }; \
+	  ! python3 scripts/check_vt_swap.py $(ECO_PNR)/5_3_eco.def build/test_vt_swap/$$bad.def > build/test_vt_swap/$$bad.txt \
+	    || { echo "$$bad: not refused"; exit 1; }; \
+	  grep -q "^VT SWAP FAIL" build/test_vt_swap/$$bad.txt || exit 1; \
+	  grep -m1 "^    " build/test_vt_swap/$$bad.txt; \
+	done
+	@echo "swap check refused the resized cell, the swapped clock buffer and the cut wire"
+
+.PHONY: test-vt-swap
+
+# The power table's generator must write a small table, and refuse one with a column renamed and one
+# with a figure that is not a number.
+test-power-table: scripts/power_table.py
+	@mkdir -p build/test_power_table
+	printf 'instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\n' > build/test_power_table/good.tsv
+	printf 'u_a\tAND2x2_ASAP7_75t_SL\t1e-7\t2e-8\t3e-8\t1.5e-7\n' >> build/test_power_table/good.tsv
+	printf 'u_b\tSDFHx1_ASAP7_75t_L\t4e-7\t1e-8\t3e-9\t4.13e-7\n' >> build/test_power_table/good.tsv
+	printf 'u_c\tAND2x2_ASAP7_75t_R\t1e-7\t2e-8\t3e-10\t1.2e-7\n' >> build/test_power_table/good.tsv
+	python3 scripts/power_table.py build/test_power_table/good.tsv --run test --out build/test_power_table/good.txt
+	test "$$(grep -cv '^#' build/test_power_table/good.txt)" = 2
+	sed '1s/leakage_w/leak_w/' build/test_power_table/good.tsv > build/test_power_table/column.tsv
+	! python3 scripts/power_table.py build/test_power_table/column.tsv --run test --out build/test_power_table/column.txt
+	sed '2s/3e-8/n\/a/' build/test_power_table/good.tsv > build/test_power_table/figure.tsv
+	! python3 scripts/power_table.py build/test_power_table/figure.tsv --run test --out build/test_power_table/figure.txt
+	@echo "power table refused the renamed column and the unparsed figure"
+
+.PHONY: test-power-table
+
 $(ECO_FINAL)/ccu_top.odb $(ECO_FINAL)/ccu_top.def $(ECO_FINAL)/ccu_top.v $(ECO_FINAL)/ccu_top.spef &: \
-    $(ECO_PNR)/5_3_eco.odb $(TOP_SETUP) flow/ccu_top/final.tcl $(TOP_MODES)
+    $(ECO_PNR)/7_2_power.odb $(TOP_SETUP) flow/ccu_top/final.tcl $(TOP_MODES)
 	$(call pnr_stage,eco_top_6_final,flow/ccu_top/final.tcl,$(ECO_FINAL)/ccu_top.*,\
 	  $(ECO_ENV) PNR_INPUT=$< PNR_FINAL=$(ECO_FINAL))
 
@@ -92,7 +141,7 @@ final-eco: $(ECO_FINAL)/ccu_top.def $(ECO_FINAL)/ccu_top.gds
 
 # Sign-off's equivalence check on the database of each ECO stage before the final one, against the
 # resynthesized RTL; the final layout is proved by the sign-off run itself.
-ECO_STAGE_DEFS := $(ECO_PNR)/7_1_patch.def $(ECO_PNR)/5_3_eco.def
+ECO_STAGE_DEFS := $(ECO_PNR)/7_1_patch.def $(ECO_PNR)/5_3_eco.def $(ECO_PNR)/7_2_power.def
 
 check-eco-equiv: $(ECO_STAGE_DEFS) $(ECO_NETLIST)
 	@mkdir -p build/signoff_equiv

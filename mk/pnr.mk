@@ -332,7 +332,7 @@ LANE_STAGE_NETLISTS := synth:$(LANE_NETLIST) 3_place:$(LANE_PNR)/3_place.v 3_pla
 TOP_STAGE_NETLISTS := synth:$(TOP_NETLIST) 3_place:$(TOP_PNR)/3_place.v 3_place_scan:$(TOP_PNR)/3_place_scan.v \
   4_cts:$(TOP_PNR)/4_cts.v 5_1_grt:$(TOP_PNR)/5_1_grt.v 5_2_route:$(TOP_PNR)/5_2_route.v \
   5_3_eco:$(TOP_PNR)/5_3_eco.v final:$(TOP_FINAL)/ccu_top.v eco_synth:$(ECO_NETLIST) 7_1_patch:$(ECO_PNR)/7_1_patch.v \
-  eco_5_3_eco:$(ECO_PNR)/5_3_eco.v eco_final:$(ECO_FINAL)/ccu_top.v
+  eco_5_3_eco:$(ECO_PNR)/5_3_eco.v 7_2_power:$(ECO_PNR)/7_2_power.v eco_final:$(ECO_FINAL)/ccu_top.v
 stage_netlists = $(foreach entry,$(1),$(word 2,$(subst :, ,$(entry))))
 
 # $(1) level, $(2) its macros, $(3) its stage:netlist entries
@@ -419,7 +419,7 @@ OWN_CHECKS := check-insertion test-insertion check-flat-timing check-scan-lane c
   check-final-cells check-stage-cells test-stage-cells test-eco-kept test-eco-rules check-final-floorplan check-bumps test-bumps \
   check-handoff-sdc test-check-handoff-sdc check-handoff-timing test-check-handoff-timing \
   report-power-classes test-power-classes report-worst-paths test-worst-paths check-eco-start test-eco-start \
-  check-mutant-traces test-mutant-traces check-eco-equiv report-eco-nets test-eco-nets
+  check-mutant-traces test-mutant-traces check-eco-equiv report-eco-nets test-eco-nets test-vt-swap
 
 signoff:
 	$(MAKE) --no-print-directory final-lane views-lane
