@@ -116,7 +116,9 @@ nets that they pass. A power recovery stage (``flow/ccu_top/eco_power.tcl``, ``7
 back on the repaired database by threshold voltage alone. It swaps up to 250 cells for a twin of
 higher threshold voltage: logic cells in SLVT for their RVT twin, or their LVT twin where only that
 keeps the slack, and registers and latches in LVT for their RVT twin, whose clock pin draws less
-internal power. Clock tree cells and the cells on port nets stay as they are.
+internal power. Clock tree cells stay as they are, and so does every cell on a path to or from a
+data port, from each input to the first registers and from the last registers to each output, so
+that the port budgets of the hand-off keep the start's figures.
 
 - The candidates are ranked by the power that a swap saves at TT under the workload. Sign-off's power
   table of ``eco-5`` gives each cell's internal and leakage power (``eco/power_tt.txt``, written by

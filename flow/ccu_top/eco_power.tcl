@@ -7,7 +7,8 @@ source flow/lib/eco.tcl
 # - logic cells in SLVT, for their RVT twin, or their LVT twin where only that keeps the slack;
 # - registers and latches in LVT or SLVT, for their RVT twin, which draws less internal power at the
 #   clock pin.
-# Clock tree cells and the cells on port nets stay as they are. The twins have the same footprint and
+# Clock tree cells, the cells on port nets and every cell on a path to or from a data port stay as they
+# are. The twins have the same footprint and
 # pins and differ only in the threshold-voltage layers, so no cell moves and no wire changes.
 # Candidates are taken in the order of the power that a swap saves at TT under the workload: the
 # internal and leakage power that sign-off measured for the cell (eco/power_tt.txt, from the ECO's
@@ -55,6 +56,23 @@ foreach inst [concat [dict get $kept tree_cells] [dict get $kept port_cells]] {
   dict set frozen [$inst getName] 1
 }
 release_kept $kept
+
+# The cells on a port's paths stay as they are too: those from each data input to the first registers
+# and those from the last registers to each output, the registers included. The scan enable, which
+# reaches every scan flop and which both modes hold constant, is left out. Their slack is the port
+# budgets of the hand-off, which the chip meets on its side, so they keep the figures of the start.
+set port_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_name $port] ne "scan_en"} {
+    lappend port_inputs $port
+  }
+}
+set port_path_cells [concat [get_fanout -from $port_inputs -flat -only_cells] \
+  [get_fanin -to [all_outputs] -flat -only_cells]]
+foreach cell $port_path_cells {
+  dict set frozen [get_full_name $cell] 1
+}
+puts "power recovery: [dict size $frozen] cells on clock trees and port paths kept"
 set dont_use {}
 foreach name [split [string trim [read_file $::env(DONT_USE_LIST)]] "\n"] {
   dict set dont_use $name 1
