@@ -8,7 +8,7 @@ and ``clk_fab`` (1.0 GHz), and times it with the views and constraints listed un
 Ports, packets and the reset behaviour at the pins are given in the interface document (Chard-CCU
 interface). This manual gives what the chip needs beyond them.
 
-Figures name the run that made them: the release 1.5 runs ``lane-35`` and ``eco-5`` of
+Figures name the run that made them: the release 1.5 runs ``lane-37`` and ``eco-10`` of
 ``runs/runs.csv`` (``runs/release_1_5.rst``), or the release 1.4 runs ``lane-34`` and ``top-77``
 (``runs/release_1_4.rst``) and a reading of their hand-off views and ports recorded there or in
 ``runs/top_ports.rst``, where the ECO of release 1.5 kept the layout and figures. The partition's
@@ -40,11 +40,13 @@ For the chip:
   the partition's layout and views.
 - The top gains 21 registers and 170 gates in the fabric port's decoder, the sequencer and the
   histogram, loses 10 gates, and 466 of its 26,323 signal nets are routed anew. Every other cell keeps its
-  place, and the clock trees keep their cells.
+  place, and the clock trees keep their cells. 250 cells, none of them on a port's paths or in a clock
+  tree, take a twin of higher threshold voltage in the same place, which cuts the top's own power
+  below that of release 1.4.
 - The Liberty views change by a fraction of a picosecond, and the hand-off SDC counts the port budgets
   from another register near the mean clock latency, with the same budgets.
-- Timing, insertion and power stand within a picosecond and a few microwatts of release 1.4, as the
-  tables of this manual give.
+- Timing and insertion stand within a picosecond of release 1.4, and the top's own power is 29.012
+  mW against 29.017 mW, as the tables of this manual give.
 
 Changes in release 1.4
 ----------------------
@@ -239,17 +241,17 @@ as ideal supplies, so the drop in the package and the chip's bump network is not
      - 2%
      - 1.33% (9.3 mV)
      - 1.53% (10.7 mV)
-     - ``eco-5``
+     - ``eco-10``
    * - both levels
      - 3%
      - 1.48%
      - 1.68%
-     - ``lane-35``, ``eco-5``
+     - ``lane-37``, ``eco-10``
 
 The partition's drop is read with ideal supplies on its M5 pins of each rail. The top's is read
-from the bumps with each partition drawing the 16.22 mW of ``lane-35``. The whole block draws
-93.9 mW in the sustained workload at TT (``eco-5``), 29.02 mW of it in the top's own cells and
-SRAMs (29.023 mW, 0.006 mW more than in release 1.4). These figures are estimates, because the
+from the bumps with each partition drawing the 16.22 mW of ``lane-37``. The whole block draws
+93.9 mW in the sustained workload at TT (``eco-10``), 29.01 mW of it in the top's own cells and
+SRAMs (29.012 mW, 0.005 mW less than in release 1.4). These figures are estimates, because the
 macro powers are stated, not characterized.
 
 Clocks
@@ -320,9 +322,9 @@ At SS the port registers of ``clk_core`` stand 65.6 to 83.1 ps ahead of 595 ps, 
 ``clk_fab`` 62.6 to 76.3 ps. Over all sinks, partition registers and SRAM clock pins included, the
 latest arrival is 579.7 ps at SS and 350.6 ps at FF for ``clk_core``, with a skew of 57.6 and
 45.4 ps, and 566.1 and 328.1 ps for ``clk_fab``, with a skew of 13.7 and 10.6 ps (``make
-check-insertion``, ``eco-5``). Sign-off reads the mean arrival over each clock's registers as
+check-insertion``, ``eco-10``). Sign-off reads the mean arrival over each clock's registers as
 519.7 ps (SS) and 308.6 ps (FF) for ``clk_core``, and 527.6 and 311.0 ps for ``clk_fab``
-(``eco-5``). The latency of the neighbours at FF is not known here, so the gap at FF was not
+(``eco-10``). The latency of the neighbours at FF is not known here, so the gap at FF was not
 measured.
 
 Port budgets
@@ -367,9 +369,9 @@ registers. It holds in both directions of a stream, its ready included. Every mi
 Slack left inside the block beyond each budget, flat across the levels, with the project's
 constraints (``runs/release_1_4.rst``, Port slack, ``top-77``, estimates). Read with the hand-off
 SDC, whose budgets count from a register that the clock reaches later, flat functional setup at SS
-is +144.0 ps and hold at FF +4.8 ps (``make check-flat-timing``, ``eco-5``). The ports, port nets
+is +144.0 ps and hold at FF +4.8 ps (``make check-flat-timing``, ``eco-10``). The ports, port nets
 and port cells are those of ``top-77``, and the figures below moved by 4.7 ps at most with the new
-registers' share of the mean clock arrival (``make report-ports``, ``eco-5``):
+registers' share of the mean clock arrival (``make report-ports``, ``eco-10``):
 
 .. list-table::
    :header-rows: 1
@@ -523,7 +525,7 @@ chain lists that the clock tree stage writes (``4_cts.chains`` of each level).
      - 676
      - no
 
-The lengths are those of the shift simulation on the final netlists of ``eco-5`` (``make
+The lengths are those of the shift simulation on the final netlists of ``eco-10`` (``make
 check-scan-top``), which passed with every register in place, the 21 registers of release 1.5
 included. Each of them joined the nearest ``clk_core`` chain, so chains 4 and 5 are one register
 longer than the others. A full load takes 1,701 shift cycles, 17 us at 100 MHz. No capture pattern was generated or simulated, and fault coverage was not
@@ -545,8 +547,8 @@ Hand-off files
 ``make handoff`` builds every file below into ``build/handoff/`` from the final layouts, rebuilding
 any stage whose inputs have changed. The released set is built from the commit named here:
 
-Release 1.5 is built from commit d959e66 by ``make signoff`` from a clean checkout, with the
-sign-off runs ``lane-35`` and ``eco-5`` (``runs/release_1_5.rst``). The top's files come from the
+Release 1.5 is built from commit 61ebe86 by ``make signoff`` from a clean checkout, with the
+sign-off runs ``lane-37`` and ``eco-10`` (``runs/release_1_5.rst``). The top's files come from the
 ECO's final layout, ``build/eco/ccu_top/final``.
 
 .. list-table::
@@ -598,7 +600,7 @@ with the ones just built. ``make check-handoff-timing`` runs the flat timing scr
 ``yield_cells.py --out DIR`` builds the yield-approved list from the kit's Liberty files
 (``approved.txt``, ``dont_use.txt``, ``physical.txt``). ``check_cells.py --cells DIR --max-slvt 32
 --macro NAME NETLIST`` fails on any off-list cell or an SLVT share over 32%. On the final netlist
-of the top it finds no off-list cell and 4.7% SLVT (``eco-5``).
+of the top it finds no off-list cell and 4.3% SLVT (``eco-10``).
 
 For flat timing the chip reads ``ccu_top.v`` with ``ccu_lane.v``, and each partition's SPEF at its
 four instances, as ``scripts/flat_design.tcl`` does. The Liberty of ``ccu_top`` is written in func
@@ -622,7 +624,7 @@ Known limits
 - Finds do not halve paths, because a late halving write could raise a parent that a compress
   write had lowered (Chard-CCU specification, Function). A graph whose sampled forest holds long
   chains takes time quadratic in the chain length: a path of 2,036 vertices took over a million
-  cycles. The workload of the requirement takes 25,441 cycles (``eco-5``).
+  cycles. The workload of the requirement takes 25,441 cycles (``eco-10``).
 - The top's static drop is read with each partition's current entered along the row through its
   centre and leaving through the nearest M6 crossings, which is pessimistic
   (``runs/top_bump_feed.rst``). Current density is not checked by sign-off and was not checked.
@@ -632,7 +634,7 @@ Known limits
 - The abstract of ``ccu_top`` shows the supply only at the strap ends, so the bumps must be placed
   from the bump pattern above.
 - ``ccu_lane`` is signed off under the release bars with its own testbench at the partition ports
-  (``lane-35``). ``ccu_top`` is not: in ``eco-5`` every check passes except the mutant draw, 25 of
+  (``lane-37``). ``ccu_top`` is not: in ``eco-10`` every check passes except the mutant draw, 25 of
   30 against 26. Sign-off proves none of the survivors harmless, because its proofs stop at their
   CPU limit. The port traces of the 12 testbench runs show no port change from survivors 7, 18 and
   29, and 11 and 24 change only the timing of ``edge_ready`` (``runs/release_1_5.rst``,

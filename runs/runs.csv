@@ -153,3 +153,13 @@ eco-3,ccu_top,"functional ECO with a buffer on that scan input, sign-off --recor
 eco-4,ccu_top,"functional ECO with chains joined before legalization and the hold guards of eco/hold_guard.txt, sign-off --record (OPEN: mutants 25 of 30; own 29.023 mW)",0.145,0.000,0.005,,0,4507.5,sign-off,hist_samples_eco.rst
 lane-35,ccu_lane,"release 1.5: GDS and sign-off --release from a clean checkout of d959e66 (PASS: mutants 27 of 30, 19 of 20; layout and views of lane-34)",0.175,0.000,0.007,,0,1542.0,sign-off,release_1_5.rst
 eco-5,ccu_top,"release 1.5: release 1.4 rebuilt and the functional ECO to GDS and sign-off --release of ccu_top_eco from a clean checkout of d959e66 (FAIL: mutants 25 of 30 alone; 191 cells added, 10 removed, 24 resized, 466 nets rerouted; own 29.023 mW)",0.145,0.000,0.005,,0,4507.5,sign-off,release_1_5.rst
+eco-6,ccu_top,"ECO power recovery of SLVT logic alone (250 swaps to RVT or LVT) to the final database, sign-off --only power,timing,frozen (93.8814 mW against 93.8813 in release 1.4: 5.4 uW saved, no more than the patch added)",0.145,0.000,0.005,,0,4507.5,sign-off,hist_samples_eco.rst
+eco-7,ccu_top,"ECO power recovery with registers and latches, ranked by eco-5's power table (250 swaps), sign-off --only power,timing,frozen (93.8761 mW)",0.145,0.000,0.005,,0,4507.5,sign-off,hist_samples_eco.rst
+lane-36,ccu_lane,"release run of 0c59130 from a clean checkout (PASS; layout and views of lane-34)",0.175,0.000,0.007,,0,1542.0,sign-off,hist_samples_eco.rst
+top-79,ccu_top,"release 1.4 rebuilt as the ECO's start in the release run of 0c59130: final DEF that of top-77",0.144,0.000,0.005,,0,4485.9,flow and start check,hist_samples_eco.rst
+eco-8,ccu_top,"release run of 0c59130 from a clean checkout, layout of eco-7 (FAIL: mutants 25 of 30 alone; 93.876 mW, but output setup at SS 184.0 ps against 244.7 and port budgets up to 61 ps lower; not released)",0.145,0.000,0.005,,0,4507.5,sign-off,hist_samples_eco.rst
+eco-9,ccu_top,"ECO power recovery with every cell on a port's paths kept (250 swaps), sign-off --only power,timing,frozen,placement (93.8763 mW; output setup at SS 245.3 ps; port budgets within 0.3 ps of eco-5)",0.145,0.000,0.005,,0,4507.5,sign-off,hist_samples_eco.rst
+lane-37,ccu_lane,"release 1.5: GDS and sign-off --release from a clean checkout of 61ebe86 (PASS: mutants 27 of 30, 19 of 20; layout and views of lane-34)",0.175,0.000,0.007,,0,1542.0,sign-off,release_1_5.rst
+top-80,ccu_top,"release 1.4 rebuilt as the ECO's start in the release run of 61ebe86: final DEF that of top-77",0.144,0.000,0.005,,0,4485.9,flow and start check,release_1_5.rst
+eco-10,ccu_top,"release 1.5: release 1.4 rebuilt, the functional ECO and its power recovery to GDS and sign-off --release of ccu_top_eco from a clean checkout of 61ebe86 (FAIL: mutants 25 of 30 alone; 191 cells added, 10 removed, 271 resized, 466 nets rerouted; own 29.012 mW; layout of eco-9)",0.145,0.000,0.005,,0,4507.5,sign-off,release_1_5.rst
+eco-11,ccu_top,"sign-off --record of ccu_top_eco on the release build of 61ebe86, renewing runs/signoff.csv (OPEN: mutants 25 of 30 alone; 93.8763 mW)",0.145,0.000,0.005,,0,4507.5,sign-off,release_1_5.rst

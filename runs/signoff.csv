@@ -35,8 +35,8 @@ ccu_top_eco,exceptions,9
 ccu_top_eco,hold_slack_ns,0.004663
 ccu_top_eco,max_delays_ns,1
 ccu_top_eco,period_ns,1.25
-ccu_top_eco,power_mw,93.8868
-ccu_top_eco,setup_slack_ns,0.144661
+ccu_top_eco,power_mw,93.8763
+ccu_top_eco,setup_slack_ns,0.14469
 ccu_top_eco,synth_cells,19228
 ccu_top_eco,timed_endpoints,32465
 ccu_top_eco,wire_length_um,281215
