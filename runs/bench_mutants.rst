@@ -422,3 +422,19 @@ is raised, which the specification leaves free. The traces come from the project
 starts from unknown values and draws its random jobs differently from sign-off's, so they cover the
 same 12 runs but not the same cycles, and its workload run takes 28,135 cycles against sign-off's
 25,441. The traces are a test of these runs, not a proof.
+
+The spread analysis of survivor 29
+----------------------------------
+
+Survivor 29 holds the histogram table's RAM enable at 1. Sign-off's spread analysis of it
+(``mutants/proofs/spread29.log``, ``pdr`` under ``prlimit --cpu=30``) needs about its whole 30 s CPU
+limit on this machine, so its verdict varies with the machine's speed. In the CI run of commit
+973633f (function-eco) it proved the property in 22.4 s, set 29 aside by its rule for RAM idle pins
+and redrew it. The new mutant was caught, the draw read 26 of 30 (86.7%, bar 85%), and the pending
+row ``ccu_top_eco:mutants:all`` then failed as unused, which failed that CI step. In the release
+runs of d959e66, 0c59130 and 61ebe86, in the ``--record`` run and in four CI runs of release 1.5
+(of d959e66, 0c59130 and twice of 1ce8806) the analysis was cut off first and 29 survived. A
+run of ``--only mutants`` with ``patience = 4`` in a scratch copy of the configuration still ran the
+analysis under ``prlimit --cpu=30`` and the proofs under ``--cpu=20``, and was cut off at 23.2 s of
+logged progress. The row stays, since most runs read 25 of 30, and a run in which the analysis
+finishes fails on it until the limit is raised or 29 is caught by the bench.
