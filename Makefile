@@ -4,7 +4,7 @@ SHELL := /bin/bash
 
 include mk/common.mk
 include tools/tools.mk
-include mk/synth.mk mk/pnr.mk mk/scan.mk mk/model.mk mk/handoff.mk mk/eco.mk
+include mk/synth.mk mk/pnr.mk mk/scan.mk mk/model.mk mk/handoff.mk
 include mk/mutants.mk
 
 LEVELS := ccu_lane ccu_top
@@ -17,12 +17,12 @@ help:
 	@echo "make signoff   every level from a clean checkout to GDS, then sign-off"
 
 # checks run on every landing, one make target a step, in this order
-CI_STEPS := check-designs test-cells function-lane function-top function-eco synth-eco synth-lane place-ci-lane \
+CI_STEPS := check-designs test-cells function-lane function-top synth-lane place-ci-lane \
   check-floorplan-lane test-check-floorplan equiv-place-lane early-lane synth-top floorplan-ci-top \
   check-floorplan-ci-top test-check-floorplan-top early-top test-clock-gate-case check-reset-x test-reset-x \
-  model-reference test-power-table
+  model-reference
 
-.PHONY: ci ci-steps function-lane function-top function-eco place-ci-lane equiv-place-lane early-lane early-top
+.PHONY: ci ci-steps function-lane function-top place-ci-lane equiv-place-lane early-lane early-top
 
 ci-steps:
 	@echo $(CI_STEPS)
@@ -36,10 +36,6 @@ function-lane:
 
 function-top:
 	signoff run signoff/ccu_top.toml --only $(SIGNOFF_FUNCTION) -j 8 --out build/signoff_ci/ccu_top
-
-# the top of release 1.5: the patched copy of the RTL and testbench
-function-eco: eco-src
-	signoff run signoff/ccu_top_eco.toml --only $(SIGNOFF_FUNCTION) -j 8 --out build/signoff_ci/ccu_top_eco
 
 # the partition through global placement and scan stitching
 place-ci-lane: scan-lane
@@ -55,18 +51,18 @@ early-top: synth-top
 
 # the README's picture, drawn from the merged GDS of the top: placed cells, memories and partitions
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-doc/images/ccu_top.png: build/eco/ccu_top/final/ccu_top.gds scripts/gds_picture.py
+doc/images/ccu_top.png: build/ccu_top/final/ccu_top.gds scripts/gds_picture.py
 	$(KLAYOUT_PYTHON) scripts/gds_picture.py $< $@ --partitions ccu_lane \
 	  --macro-lefs $(addprefix $(PLATFORM_DIR)/lef/,fakeram7_256x32.lef fakeram_256x64.lef fakeregfile_64x64.lef)
 
 # sign-off's workload power of the final layouts by cell class, from the instance table of each level's
 # power check
 LANE_POWER_TABLE := build/signoff/ccu_lane/power/instances.tsv
-TOP_POWER_TABLE := build/signoff/ccu_top_eco/power/instances.tsv
+TOP_POWER_TABLE := build/signoff/ccu_top/power/instances.tsv
 .PHONY: report-power-classes test-power-classes
-report-power-classes: build/ccu_lane/final/ccu_lane.def build/eco/ccu_top/final/ccu_top.def $(LANE_POWER_TABLE) $(TOP_POWER_TABLE)
+report-power-classes: build/ccu_lane/final/ccu_lane.def build/ccu_top/final/ccu_top.def $(LANE_POWER_TABLE) $(TOP_POWER_TABLE)
 	python3 scripts/cell_classes.py build/ccu_lane/final/ccu_lane.def $(addprefix --macro ,$(LANE_MACROS)) --power $(LANE_POWER_TABLE)
-	python3 scripts/cell_classes.py build/eco/ccu_top/final/ccu_top.def $(addprefix --macro ,$(TOP_MACROS) ccu_lane) --power $(TOP_POWER_TABLE)
+	python3 scripts/cell_classes.py build/ccu_top/final/ccu_top.def $(addprefix --macro ,$(TOP_MACROS) ccu_lane) --power $(TOP_POWER_TABLE)
 
 # the power report must refuse a table with a row cut short and one with an instance the layout lacks
 test-power-classes: build/ccu_lane/final/ccu_lane.def $(LANE_POWER_TABLE)
@@ -84,7 +80,7 @@ test-power-classes: build/ccu_lane/final/ccu_lane.def $(LANE_POWER_TABLE)
 # the three worst setup and hold paths of each mode at SS and FF, from each level's sign-off reports
 .PHONY: report-worst-paths test-worst-paths
 report-worst-paths: scripts/worst_paths.py
-	python3 scripts/worst_paths.py build/signoff/ccu_lane build/signoff/ccu_top_eco --output build/signoff/worst_paths.txt
+	python3 scripts/worst_paths.py build/signoff/ccu_lane build/signoff/ccu_top --output build/signoff/worst_paths.txt
 
 # the listing must refuse a report cut inside a path, a missing report and an unknown line in the time
 # borrowing that follows a latch path, with exit 1 and its message
@@ -105,7 +101,7 @@ test-worst-paths: scripts/worst_paths.py
 	  cat $(WORST_PATHS_TEST)/missing.txt; test $$status -eq 1
 	grep -q "missing/timing/shift/FF/hold.rpt: missing" $(WORST_PATHS_TEST)/missing.txt
 	mkdir -p $(WORST_PATHS_TEST)/borrow && rsync -a --include='*/' --include='setup.rpt' --include='hold.rpt' --exclude='*' \
-	  build/signoff/ccu_top_eco/timing/ $(WORST_PATHS_TEST)/borrow/timing/
+	  build/signoff/ccu_top/timing/ $(WORST_PATHS_TEST)/borrow/timing/
 	grep -q "^max time borrow " $(WORST_PATHS_TEST)/borrow/timing/shift/FF/setup.rpt
 	sed -i '0,/^max time borrow /s//max time lent /' $(WORST_PATHS_TEST)/borrow/timing/shift/FF/setup.rpt
 	status=0; python3 scripts/worst_paths.py $(WORST_PATHS_TEST)/borrow > $(WORST_PATHS_TEST)/borrow.txt 2>&1 || status=$$?; \
@@ -118,5 +114,5 @@ test-worst-paths: scripts/worst_paths.py
 report-cell-classes: build/ccu_lane/final/ccu_lane.def build/ccu_top/final/ccu_top.def
 	python3 scripts/cell_classes.py build/ccu_lane/final/ccu_lane.def $(addprefix --macro ,$(LANE_MACROS)) \
 	  --synthesized $$(python3 scripts/cell_classes.py --count-netlist build/ccu_lane/synth/ccu_lane.v)
-	python3 scripts/cell_classes.py build/eco/ccu_top/final/ccu_top.def $(addprefix --macro ,$(TOP_MACROS) ccu_lane) \
+	python3 scripts/cell_classes.py build/ccu_top/final/ccu_top.def $(addprefix --macro ,$(TOP_MACROS) ccu_lane) \
 	  --synthesized $$(python3 scripts/cell_classes.py --count-netlist build/ccu_top/synth/ccu_top.v)

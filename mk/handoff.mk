@@ -7,24 +7,23 @@ HANDOFF_MODES := func shift
 .PHONY: handoff handoff-views report-ports check-handoff-sdc test-check-handoff-sdc test-clock-gate-case \
   check-handoff-timing test-check-handoff-timing
 
-# views of the released top, the ECO's layout, one corner per session, so that each view keeps its
-# own clock-to-output
-TOP_VIEW_ENV = PNR_DIR=$(ECO_PNR) VIEWS_CCU_LANE=$(LANE_PNR) PNR_INPUT=$(ECO_FINAL)/ccu_top.odb \
-  PNR_SPEF=$(ECO_FINAL)/ccu_top.spef SDC=constraints/ccu_top.func.sdc
-TOP_VIEW_INPUTS = $(ECO_FINAL)/ccu_top.odb $(ECO_FINAL)/ccu_top.spef $(TOP_SETUP) flow/ccu_top/views.tcl $(TOP_SDC)
+# views of the top, one corner per session, so that each view keeps its own clock-to-output
+TOP_VIEW_ENV = PNR_DIR=$(TOP_PNR) VIEWS_CCU_LANE=$(LANE_PNR) PNR_INPUT=$(TOP_FINAL)/ccu_top.odb \
+  PNR_SPEF=$(TOP_FINAL)/ccu_top.spef SDC=constraints/ccu_top.func.sdc
+TOP_VIEW_INPUTS = $(TOP_FINAL)/ccu_top.odb $(TOP_FINAL)/ccu_top.spef $(TOP_SETUP) flow/ccu_top/views.tcl $(TOP_SDC)
 
-$(ECO_PNR)/ccu_top.lef $(ECO_PNR)/ccu_top_ss.lib &: $(TOP_VIEW_INPUTS)
-	$(call pnr_stage,eco_top_views_ss,flow/ccu_top/views.tcl,$(ECO_PNR)/ccu_top.lef $(ECO_PNR)/ccu_top_ss.lib,\
+$(TOP_PNR)/ccu_top.lef $(TOP_PNR)/ccu_top_ss.lib &: $(TOP_VIEW_INPUTS)
+	$(call pnr_stage,ccu_top_views_ss,flow/ccu_top/views.tcl,$(TOP_PNR)/ccu_top.lef $(TOP_PNR)/ccu_top_ss.lib,\
 	  $(TOP_VIEW_ENV) PNR_CORNER=ss)
 
-$(ECO_PNR)/ccu_top_tt.lib $(ECO_PNR)/ccu_top_ff.lib: $(ECO_PNR)/ccu_top_%.lib: $(TOP_VIEW_INPUTS) $(LANE_PNR)/ccu_lane_%.lib
-	$(call pnr_stage,eco_top_views_$*,flow/ccu_top/views.tcl,$@,$(TOP_VIEW_ENV) PNR_CORNER=$*)
+$(TOP_PNR)/ccu_top_tt.lib $(TOP_PNR)/ccu_top_ff.lib: $(TOP_PNR)/ccu_top_%.lib: $(TOP_VIEW_INPUTS) $(LANE_PNR)/ccu_lane_%.lib
+	$(call pnr_stage,ccu_top_views_$*,flow/ccu_top/views.tcl,$@,$(TOP_VIEW_ENV) PNR_CORNER=$*)
 
 # SDC of each level and mode, resolved by the open timer on the level's final netlist, parasitics and
 # Liberty alone, one mode a session
 LANE_WRITE_ENV = ALONE_NETLIST=$(LANE_FINAL)/ccu_lane.v ALONE_SPEF=$(LANE_FINAL)/ccu_lane.spef ALONE_TOP=ccu_lane \
   ALONE_MACROS="$(LANE_MACROS)"
-TOP_WRITE_ENV = ALONE_NETLIST=$(ECO_FINAL)/ccu_top.v ALONE_SPEF=$(ECO_FINAL)/ccu_top.spef ALONE_TOP=ccu_top \
+TOP_WRITE_ENV = ALONE_NETLIST=$(TOP_FINAL)/ccu_top.v ALONE_SPEF=$(TOP_FINAL)/ccu_top.spef ALONE_TOP=ccu_top \
   ALONE_MACROS="$(TOP_MACROS)" ALONE_VIEWS="ss $(LANE_PNR)/ccu_lane_ss.lib ff $(LANE_PNR)/ccu_lane_ff.lib"
 ALONE_SCRIPTS := scripts/alone_design.tcl scripts/write_sdc_alone.tcl
 
@@ -37,7 +36,7 @@ $(LANE_PNR)/ccu_lane.%.sdc: $(LANE_FINAL)/ccu_lane.v $(LANE_FINAL)/ccu_lane.spef
     $(ALONE_SCRIPTS)
 	$(call write_sdc_recipe,constraints/ccu_lane.$*.sdc,$(LANE_WRITE_ENV))
 
-$(ECO_PNR)/ccu_top.%.sdc: $(ECO_FINAL)/ccu_top.v $(ECO_FINAL)/ccu_top.spef constraints/ccu_top.%.sdc constraints/ccu_top.sdc \
+$(TOP_PNR)/ccu_top.%.sdc: $(TOP_FINAL)/ccu_top.v $(TOP_FINAL)/ccu_top.spef constraints/ccu_top.%.sdc constraints/ccu_top.sdc \
     $(LANE_PNR)/ccu_lane_ss.lib $(LANE_PNR)/ccu_lane_ff.lib $(ALONE_SCRIPTS)
 	$(call write_sdc_recipe,constraints/ccu_top.$*.sdc,$(TOP_WRITE_ENV))
 
@@ -55,13 +54,13 @@ define copy_view
 	$(VIEW_STAMP_STRIP) $< > $@
 endef
 
-$(addprefix $(HANDOFF)/,$(HANDOFF_TEXT_TOP)): $(HANDOFF)/%: $(ECO_PNR)/%
+$(addprefix $(HANDOFF)/,$(HANDOFF_TEXT_TOP)): $(HANDOFF)/%: $(TOP_PNR)/%
 	$(copy_view)
 
 $(addprefix $(HANDOFF_LANE)/,$(HANDOFF_TEXT_LANE)): $(HANDOFF_LANE)/%: $(LANE_PNR)/%
 	$(copy_view)
 
-$(addprefix $(HANDOFF)/ccu_top.,gds v spef): $(HANDOFF)/%: $(ECO_FINAL)/%
+$(addprefix $(HANDOFF)/ccu_top.,gds v spef): $(HANDOFF)/%: $(TOP_FINAL)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -166,9 +165,9 @@ HANDOFF_FLAT_INPUTS := $(HANDOFF_LAYOUT) scripts/flat_timing.tcl scripts/flat_de
 HANDOFF_FLAT_BUILD := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECK)/build_$(mode).log)
 HANDOFF_FLAT_HANDOFF := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECK)/handoff_$(mode).log)
 
-$(HANDOFF_FLAT_BUILD): $(HANDOFF_CHECK)/build_%.log: $(FLAT_INPUTS) scripts/flat_timing.tcl $(ECO_PNR)/ccu_top.%.sdc
+$(HANDOFF_FLAT_BUILD): $(HANDOFF_CHECK)/build_%.log: $(FLAT_INPUTS) scripts/flat_timing.tcl $(TOP_PNR)/ccu_top.%.sdc
 	@mkdir -p $(@D)
-	env $(FLAT_ENV) FLAT_SDC=$(ECO_PNR)/ccu_top.$*.sdc $(FLAT_TIMER) scripts/flat_timing.tcl > $@ 2>&1; echo "exit $$?" >> $@
+	env $(FLAT_ENV) FLAT_SDC=$(TOP_PNR)/ccu_top.$*.sdc $(FLAT_TIMER) scripts/flat_timing.tcl > $@ 2>&1; echo "exit $$?" >> $@
 
 $(HANDOFF_FLAT_HANDOFF): $(HANDOFF_CHECK)/handoff_%.log: $(HANDOFF)/ccu_top.%.sdc $(HANDOFF_FLAT_INPUTS)
 	@mkdir -p $(@D)

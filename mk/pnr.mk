@@ -138,13 +138,6 @@ $(TOP_PNR)/3_place.odb $(TOP_PNR)/3_place.def $(TOP_PNR)/3_place.v &: $(TOP_PNR)
 
 # clock trees, routing and the final database, on the stitched placement, both corners loaded
 TOP_FINAL := build/ccu_top/final
-
-# The released top is the functional ECO of this layout (mk/eco.mk). Hand-off, flat timing and the
-# checks of the final layout read it.
-ECO := build/eco
-ECO_NETLIST := $(ECO)/ccu_top/synth/ccu_top.v
-ECO_PNR := $(ECO)/ccu_top/pnr
-ECO_FINAL := $(ECO)/ccu_top/final
 TOP_LATE_ENV = PNR_DIR=$(TOP_PNR) VIEWS_CCU_LANE=$(LANE_PNR) PNR_CORNERS="ss ff" SDC=constraints/ccu_top.func.sdc \
   SHIFT_SDC=constraints/ccu_top.shift.sdc
 TOP_MODES := $(TOP_SDC) constraints/ccu_top.shift.sdc $(LANE_PNR)/ccu_lane_ff.lib
@@ -266,10 +259,10 @@ test-check-floorplan-top: $(TOP_CI_PNR)/1_floorplan.def $(TOP_CI_VIEWS)/ccu_lane
 
 # insertion delay, skew and timing across the levels, on the final netlists and parasitics
 FLAT := build/flat
-FLAT_INPUTS := $(ECO_FINAL)/ccu_top.v $(ECO_FINAL)/ccu_top.spef $(LANE_FINAL)/ccu_lane.v $(LANE_FINAL)/ccu_lane.spef \
+FLAT_INPUTS := $(TOP_FINAL)/ccu_top.v $(TOP_FINAL)/ccu_top.spef $(LANE_FINAL)/ccu_lane.v $(LANE_FINAL)/ccu_lane.spef \
   scripts/flat_design.tcl
 FLAT_TIMER := sta -exit
-FLAT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLAT_TOP_NETLIST=$(ECO_FINAL)/ccu_top.v FLAT_TOP_SPEF=$(ECO_FINAL)/ccu_top.spef \
+FLAT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLAT_TOP_NETLIST=$(TOP_FINAL)/ccu_top.v FLAT_TOP_SPEF=$(TOP_FINAL)/ccu_top.spef \
   FLAT_PARTITION="ccu_lane $(LANE_FINAL)/ccu_lane.v $(LANE_FINAL)/ccu_lane.spef"
 
 .PHONY: check-insertion test-insertion check-flat-timing check-final-cells check-final-floorplan check-bumps test-bumps signoff
@@ -292,10 +285,10 @@ test-insertion: $(FLAT_INPUTS) scripts/clock_insertion.tcl
 # The top's SDC as its final session resolved it: port budgets count from the register that the
 # top's own session picks as latency reference, as an integrator's timer with the partition's
 # abstract must. Read flat, the project's SDC would pick a partition register instead.
-check-flat-timing: $(FLAT_INPUTS) scripts/flat_timing.tcl $(ECO_PNR)/ccu_top.func.sdc $(ECO_PNR)/ccu_top.shift.sdc
+check-flat-timing: $(FLAT_INPUTS) scripts/flat_timing.tcl $(TOP_PNR)/ccu_top.func.sdc $(TOP_PNR)/ccu_top.shift.sdc
 	@mkdir -p $(FLAT)
 	status=0; for mode in func shift; do \
-	  env $(FLAT_ENV) FLAT_SDC=$(ECO_PNR)/ccu_top.$$mode.sdc $(FLAT_TIMER) scripts/flat_timing.tcl > $(FLAT)/timing_$$mode.log 2>&1 \
+	  env $(FLAT_ENV) FLAT_SDC=$(TOP_PNR)/ccu_top.$$mode.sdc $(FLAT_TIMER) scripts/flat_timing.tcl > $(FLAT)/timing_$$mode.log 2>&1 \
 	    || status=1; \
 	  grep -E "^ccu_top|^FLAT|^FAIL|^Error" $(FLAT)/timing_$$mode.log; \
 	done; exit $$status
@@ -318,11 +311,11 @@ report-estimate-spread: $(LANE_PNR)/5_3_eco.odb $(TOP_PNR)/5_3_eco.odb scripts/e
 	python3 scripts/estimate_spread.py $(SPREAD)/ccu_top
 
 # off-list cells and SLVT share of the final netlists
-check-final-cells: $(LANE_FINAL)/ccu_lane.v $(ECO_FINAL)/ccu_top.v build/cells/approved.txt
+check-final-cells: $(LANE_FINAL)/ccu_lane.v $(TOP_FINAL)/ccu_top.v build/cells/approved.txt
 	python3 scripts/check_cells.py --cells $(CELLS) --max-slvt $(SLVT_LIMIT) $(addprefix --macro ,$(LANE_MACROS)) \
 	  --report $(LANE_FINAL)/cell_check.rpt $(LANE_FINAL)/ccu_lane.v
 	python3 scripts/check_cells.py --cells $(CELLS) --max-slvt $(SLVT_LIMIT) $(addprefix --macro ,$(TOP_MACROS) ccu_lane) \
-	  --report $(ECO_FINAL)/cell_check.rpt $(ECO_FINAL)/ccu_top.v
+	  --report $(TOP_FINAL)/cell_check.rpt $(TOP_FINAL)/ccu_top.v
 
 # off-list cells and SLVT share of every netlist of each level, one line each, from synthesis to the
 # final database
@@ -331,8 +324,7 @@ LANE_STAGE_NETLISTS := synth:$(LANE_NETLIST) 3_place:$(LANE_PNR)/3_place.v 3_pla
   5_3_eco:$(LANE_PNR)/5_3_eco.v final:$(LANE_FINAL)/ccu_lane.v
 TOP_STAGE_NETLISTS := synth:$(TOP_NETLIST) 3_place:$(TOP_PNR)/3_place.v 3_place_scan:$(TOP_PNR)/3_place_scan.v \
   4_cts:$(TOP_PNR)/4_cts.v 5_1_grt:$(TOP_PNR)/5_1_grt.v 5_2_route:$(TOP_PNR)/5_2_route.v \
-  5_3_eco:$(TOP_PNR)/5_3_eco.v final:$(TOP_FINAL)/ccu_top.v eco_synth:$(ECO_NETLIST) 7_1_patch:$(ECO_PNR)/7_1_patch.v \
-  eco_5_3_eco:$(ECO_PNR)/5_3_eco.v 7_2_power:$(ECO_PNR)/7_2_power.v eco_final:$(ECO_FINAL)/ccu_top.v
+  5_3_eco:$(TOP_PNR)/5_3_eco.v final:$(TOP_FINAL)/ccu_top.v
 stage_netlists = $(foreach entry,$(1),$(word 2,$(subst :, ,$(entry))))
 
 # $(1) level, $(2) its macros, $(3) its stage:netlist entries
@@ -390,19 +382,19 @@ test-eco-rules: $(LANE_PNR)/5_2_route.odb $(LANE_SETUP) tests/eco/rules.tcl
 	grep "^rule check refused" build/test_eco_rules/run.txt
 
 # floorplan targets and utilization of the routed levels
-check-final-floorplan: $(LANE_FINAL)/ccu_lane.def $(ECO_FINAL)/ccu_top.def scripts/check_floorplan.py
+check-final-floorplan: $(LANE_FINAL)/ccu_lane.def $(TOP_FINAL)/ccu_top.def scripts/check_floorplan.py
 	python3 scripts/check_floorplan.py --level ccu_lane --floorplan $(LANE_PNR)/1_floorplan.def \
 	  --placed $(LANE_FINAL)/ccu_lane.def --scan-exempt flow/ccu_lane/scan_exempt.txt --report $(LANE_FINAL)/check_floorplan.rpt
 	python3 scripts/check_floorplan.py --level ccu_top --floorplan $(TOP_PNR)/1_floorplan.def \
-	  --placed $(ECO_FINAL)/ccu_top.def --lef $(LANE_PNR)/ccu_lane.lef --scan-exempt flow/ccu_top/scan_exempt.txt \
-	  --report $(ECO_FINAL)/check_floorplan.rpt
+	  --placed $(TOP_FINAL)/ccu_top.def --lef $(LANE_PNR)/ccu_lane.lef --scan-exempt flow/ccu_top/scan_exempt.txt \
+	  --report $(TOP_FINAL)/check_floorplan.rpt
 
 # the top's bump feed points against its final straps
-check-bumps: $(ECO_FINAL)/ccu_top.def scripts/bump_sources.py
+check-bumps: $(TOP_FINAL)/ccu_top.def scripts/bump_sources.py
 	python3 scripts/bump_sources.py --check --source-name $< $< signoff/ccu_top.bumps.toml
 
 # the check must refuse feed points that a strap no longer carries
-test-bumps: $(ECO_FINAL)/ccu_top.def scripts/bump_sources.py
+test-bumps: $(TOP_FINAL)/ccu_top.def scripts/bump_sources.py
 	@mkdir -p build/tests
 	sed '0,/"M9", [0-9.]*,/s//"M9", 0.500,/' signoff/ccu_top.bumps.toml > build/tests/moved_bumps.toml
 	! cmp -s signoff/ccu_top.bumps.toml build/tests/moved_bumps.toml
@@ -418,23 +410,21 @@ SIGNOFF_FLAGS ?= --release
 OWN_CHECKS := check-insertion test-insertion check-flat-timing check-scan-lane check-scan-top check-reset-x \
   check-final-cells check-stage-cells test-stage-cells test-eco-kept test-eco-rules check-final-floorplan check-bumps test-bumps \
   check-handoff-sdc test-check-handoff-sdc check-handoff-timing test-check-handoff-timing \
-  report-power-classes test-power-classes report-worst-paths test-worst-paths check-eco-start test-eco-start \
-  check-mutant-traces test-mutant-traces check-eco-equiv report-eco-nets test-eco-nets test-vt-swap
+  report-power-classes test-power-classes report-worst-paths test-worst-paths check-mutant-traces test-mutant-traces
 
 signoff:
 	$(MAKE) --no-print-directory final-lane views-lane
 	$(MAKE) --no-print-directory final-top
-	$(MAKE) --no-print-directory final-eco
 	$(MAKE) --no-print-directory handoff
 	@mkdir -p build/signoff
 	status=0; \
-	for level in ccu_lane ccu_top_eco; do \
+	for level in ccu_lane ccu_top; do \
 	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) --out build/signoff/$$level -j $(SIGNOFF_JOBS) > build/signoff/$$level.log 2>&1 || status=1; \
 	  tail -1 build/signoff/$$level.log; \
 	done; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check LANE_SCAN_NETLIST=$(LANE_FINAL)/ccu_lane.v TOP_SCAN_NETLIST=$(ECO_FINAL)/ccu_top.v \
-	    LANE_SCAN_CHAINS=$(LANE_PNR)/4_cts.chains TOP_SCAN_CHAINS=$(ECO_PNR)/7_1_patch.chains \
+	  $(MAKE) --no-print-directory $$check LANE_SCAN_NETLIST=$(LANE_FINAL)/ccu_lane.v TOP_SCAN_NETLIST=$(TOP_FINAL)/ccu_top.v \
+	    LANE_SCAN_CHAINS=$(LANE_PNR)/4_cts.chains TOP_SCAN_CHAINS=$(TOP_PNR)/4_cts.chains \
 	    || { status=1; echo "$$check FAILED"; }; \
 	done; \
 	exit $$status

@@ -18,6 +18,8 @@ module ccu_fabric_decoder
   output logic [31:0] start_pass1_beats,
   output logic [31:0] start_pass2_beats,
   output logic [31:0] start_seed,
+  output logic [$clog2(HIST_SAMPLES)-1:0] start_hist_last,
+  output logic        start_oversize,
   output logic        status_req,
   output logic [15:0] malformed
 );
@@ -47,6 +49,16 @@ module ccu_fabric_decoder
   assign hold_beat = at_header && is_status_req && beat_last && (status_pending || status_req);
   assign take_beat = beat_valid && !hold_beat;
 
+  // sample count of beat 3, where 0 stands for the most
+  localparam int HIST_LAST_W = $clog2(HIST_SAMPLES);
+  localparam int HIST_FIELD_W = HIST_LAST_W + 1;
+
+  logic [HIST_FIELD_W-1:0] hist_field;
+  logic                    hist_field_ok;
+
+  assign hist_field = beat_data[32 +: HIST_FIELD_W];
+  assign hist_field_ok = hist_field <= HIST_FIELD_W'(HIST_SAMPLES);
+
   // beat register
   assign fifo_pop = fifo_open && !fifo_empty && (!beat_valid || take_beat);
 
@@ -71,10 +83,12 @@ module ccu_fabric_decoder
       beat_index <= 2'd0;
       discarding <= 1'b0;
       start_valid <= 1'b0;
+      start_oversize <= 1'b0;
       status_req <= 1'b0;
       malformed_seen <= 1'b0;
     end else begin
       start_valid <= 1'b0;
+      start_oversize <= 1'b0;
       status_req <= 1'b0;
       malformed_seen <= 1'b0;
       if (take_beat) begin
@@ -91,7 +105,8 @@ module ccu_fabric_decoder
           end
         end else if (beat_index == 2'd3) begin
           beat_index <= 2'd0;
-          start_valid <= beat_last;
+          start_valid <= beat_last && hist_field_ok;
+          start_oversize <= beat_last && !hist_field_ok;
           malformed_seen <= !beat_last;
           discarding <= !beat_last;
         end else if (beat_last) begin
@@ -117,6 +132,7 @@ module ccu_fabric_decoder
       end
       if (beat_index == 2'd3) begin
         start_seed <= beat_data[31:0];
+        start_hist_last <= (hist_field == '0) ? HIST_LAST_W'(HIST_SAMPLES - 1) : HIST_LAST_W'(hist_field - 1'b1);
       end
     end
   end

@@ -27,6 +27,8 @@ module ccu_fabric_port
   output logic [31:0] start_pass1_beats,
   output logic [31:0] start_pass2_beats,
   output logic [31:0] start_seed,
+  output logic [$clog2(HIST_SAMPLES)-1:0] start_hist_last,
+  output logic        start_oversize,
   output logic        status_req,
   input  logic        send_done,
 
@@ -136,6 +138,8 @@ module ccu_fabric_port
     .start_pass1_beats(start_pass1_beats),
     .start_pass2_beats(start_pass2_beats),
     .start_seed(start_seed),
+    .start_hist_last(start_hist_last),
+    .start_oversize(start_oversize),
     .status_req(status_req),
     .malformed(malformed)
   );

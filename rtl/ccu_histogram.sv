@@ -10,6 +10,7 @@ module ccu_histogram
   input  logic start,
   input  logic [ID_W-1:0] seed,
   input  logic [COUNT_W-1:0] count,
+  input  logic [$clog2(HIST_SAMPLES)-1:0] last,
 
   output logic [LANES-1:0] lk_req_valid,
   output logic [LANES-1:0][ADDR_W-1:0] lk_req_addr,
@@ -102,7 +103,7 @@ module ccu_histogram
         end
         if (take) begin
           issued <= issued + 1'b1;
-          if (issued == TALLY_W'(HIST_SAMPLES - 1)) begin
+          if (issued == TALLY_W'(last)) begin
             sampling <= 1'b0;
           end
         end
@@ -263,7 +264,7 @@ module ccu_histogram
       counted <= '0;
     end else if (update_valid) begin
       counted <= counted + 1'b1;
-      if (counted == TALLY_W'(HIST_SAMPLES - 1)) begin
+      if (counted == TALLY_W'(last)) begin
         running <= 1'b0;
         done <= 1'b1;
       end

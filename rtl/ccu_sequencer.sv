@@ -11,6 +11,8 @@ module ccu_sequencer
   input  logic [31:0]      start_pass1_beats,
   input  logic [31:0]      start_pass2_beats,
   input  logic [31:0]      start_seed,
+  input  logic [$clog2(HIST_SAMPLES)-1:0] start_hist_last,
+  input  logic             start_oversize,
   output logic             send_done,
 
   output logic [2:0]       phase,
@@ -23,6 +25,7 @@ module ccu_sequencer
   output logic             sample_active,
   output logic             filter_active,
   output logic [31:0]      hist_seed,
+  output logic [$clog2(HIST_SAMPLES)-1:0] hist_last,
 
   input  logic             beat_accepted,
   output logic             pass_open,
@@ -222,6 +225,8 @@ module ccu_sequencer
   end
 
   // job configuration
+  localparam int HIST_LAST_W = $clog2(HIST_SAMPLES);
+
   logic [31:0] pass2_beats;
   logic [31:0] remaining;
 
@@ -231,12 +236,14 @@ module ccu_sequencer
       ctl_count <= 13'd0;
       ctl_dominant <= 32'd0;
       hist_seed <= 32'd1;
+      hist_last <= HIST_LAST_W'(HIST_SAMPLES - 1);
       pass2_beats <= 32'd0;
     end else begin
       if (start_ok) begin
         ctl_base <= start_base;
         ctl_count <= start_count[12:0];
         hist_seed <= (start_seed == 32'd0) ? 32'd1 : start_seed;
+        hist_last <= start_hist_last;
         pass2_beats <= start_pass2_beats;
       end
       if (phase_end && phase_next == PH_FILTER) begin
@@ -320,7 +327,7 @@ module ccu_sequencer
       credit[l] <= CREDIT_W'(JOB_CREDITS));
   end
 
-  // status counters
+  // status counters, where a START with too many samples comes as a pulse of its own
   logic       start_refused;
   logic       counting;
 
@@ -332,7 +339,7 @@ module ccu_sequencer
       start_refused <= 1'b0;
     end else begin
       sent_count <= sent_now;
-      start_refused <= start_valid && !start_ok;
+      start_refused <= (start_valid && !start_ok) || start_oversize;
     end
   end
 

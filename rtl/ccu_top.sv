@@ -76,6 +76,8 @@ module ccu_top
   logic [31:0] start_pass1_beats;
   logic [31:0] start_pass2_beats;
   logic [31:0] start_seed;
+  logic [$clog2(HIST_SAMPLES)-1:0] start_hist_last;
+  logic        start_oversize;
   logic        send_done;
   logic [2:0]  phase;
   logic [31:0] cycles;
@@ -110,6 +112,8 @@ module ccu_top
     .start_pass1_beats(start_pass1_beats),
     .start_pass2_beats(start_pass2_beats),
     .start_seed(start_seed),
+    .start_hist_last(start_hist_last),
+    .start_oversize(start_oversize),
     .status_req(status_req),
     .send_done(send_done),
     .st_phase(phase),
@@ -126,6 +130,7 @@ module ccu_top
   logic             sample_active;
   logic             filter_active;
   logic [31:0]      hist_seed;
+  logic [$clog2(HIST_SAMPLES)-1:0] hist_last;
   logic             beat_accepted;
   logic             pass_open;
   logic [3:0]       sample_job_valid;
@@ -171,6 +176,8 @@ module ccu_top
     .start_pass1_beats(start_pass1_beats),
     .start_pass2_beats(start_pass2_beats),
     .start_seed(start_seed),
+    .start_hist_last(start_hist_last),
+    .start_oversize(start_oversize),
     .send_done(send_done),
     .phase(phase),
     .cycles(cycles),
@@ -181,6 +188,7 @@ module ccu_top
     .sample_active(sample_active),
     .filter_active(filter_active),
     .hist_seed(hist_seed),
+    .hist_last(hist_last),
     .beat_accepted(beat_accepted),
     .pass_open(pass_open),
     .sample_job_valid(sample_job_valid),
@@ -316,6 +324,7 @@ module ccu_top
     .start(hist_start),
     .seed(hist_seed),
     .count(ctl_count),
+    .last(hist_last),
     .lk_req_valid(hist_lookup_valid),
     .lk_req_addr(hist_lookup_address),
     .lk_rsp_valid(lookup_response_valid),

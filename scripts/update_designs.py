@@ -1,12 +1,10 @@
 #!/usr/bin/env python3
-"""Refresh the RTL file lists of designs/ccu_lane.json, designs/ccu_top.json and
-designs/ccu_top_eco.json.
+"""Refresh the RTL file lists of designs/ccu_lane.json and designs/ccu_top.json.
 
 The partition's files are ccu_pkg.sv and every module below ccu_lane, and its
 bench is its own testbench at the partition's ports. The top takes all of the
-RTL and the top's testbench. Other keys are left as they are. The ECO's design is
-the top's, read from the patched copy that make writes under build/eco/src. With
---check, nothing is written and the exit code is 1 if a list is out of date.
+RTL and the top's testbench. Other keys are left as they are. With --check, nothing
+is written and the exit code is 1 if a list is out of date.
 """
 
 import argparse
@@ -16,7 +14,6 @@ import sys
 from pathlib import Path
 
 PACKAGE = "rtl/ccu_pkg.sv"
-ECO_SOURCE = "build/eco/src/"
 LANE_BENCH = ["tb/ccu_tb_pkg.sv", "tb/ccu_lane_tb.sv"]
 BENCH = ["tb/ccu_tb_pkg.sv", "tb/ccu_top_tb.sv"]
 INSTANCE = re.compile(r"^\s*(ccu_\w+)\s+(?:#\s*\(|\w+\s*\()", re.M)
@@ -55,20 +52,16 @@ def main():
     lane = [PACKAGE] + sorted(f"rtl/{m}.sv" for m in below("ccu_lane", graph))
 
     stale = False
-    for name in ("ccu_lane", "ccu_top", "ccu_top_eco"):
+    for name in ("ccu_lane", "ccu_top"):
         path = Path("designs") / f"{name}.json"
         if name == "ccu_lane":
             design = json.loads(path.read_text())
             design["files"] = lane
             design["bench"]["files"] = LANE_BENCH
-        elif name == "ccu_top":
+        else:
             design = json.loads(path.read_text())
             design["files"] = every
             design["bench"]["files"] = BENCH
-        else:
-            design = json.loads((Path("designs") / "ccu_top.json").read_text())
-            design["files"] = [ECO_SOURCE + f for f in every]
-            design["bench"]["files"] = [ECO_SOURCE + f for f in BENCH]
         text = json.dumps(design, indent=2) + "\n"
         if not path.exists() or path.read_text() != text:
             stale = True

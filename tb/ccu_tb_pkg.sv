@@ -35,6 +35,7 @@ package ccu_tb_pkg;
     bit [31:0] base;
     bit [31:0] count;
     bit [31:0] seed;
+    bit [10:0] samples;
     bit full_pass1;
 
     // neighbour lists by source, in stored order
@@ -53,8 +54,12 @@ package ccu_tb_pkg;
     bit [31:0] links_max;
     bit [31:0] dominant;
     bit [31:0] collisions;
+    int unsigned hist_draws;
     bit [31:0] pass1_out_of_tile;
     bit [31:0] pass1_handled;
+
+    // roots after pass 1, which the histogram samples
+    bit [31:0] root1[];
 
     local int unsigned union_parent[];
 
@@ -63,7 +68,13 @@ package ccu_tb_pkg;
       this.base = base;
       this.count = count;
       this.seed = seed;
+      this.samples = '0;
       this.full_pass1 = 1'b0;
+    endfunction
+
+    // HIST_SAMPLES 0 takes the full 1,024
+    function int unsigned hist_samples();
+      return samples == 0 ? HIST_SAMPLES : 32'(samples);
     endfunction
 
     function bit in_tile(bit [31:0] id);
@@ -257,14 +268,47 @@ package ccu_tb_pkg;
       end
     endfunction
 
-    function void compute();
-      int unsigned position[$];
-      bit [31:0] root1[];
+    // the histogram of the pass-1 roots for any sample count, with this job's seed
+    function void histogram(int unsigned samples, output bit [31:0] best_root,
+                            output bit [31:0] dropped, output int unsigned draws);
       bit [31:0] table_root[256];
       int unsigned table_count[256];
-      bit [31:0] state;
-      int unsigned best;
-      int unsigned accepted;
+      bit [31:0] state = seed == 0 ? 32'h1 : seed;
+      int unsigned best = 0;
+      int unsigned accepted = 0;
+      foreach (table_count[i]) begin
+        table_count[i] = 0;
+        table_root[i] = 0;
+      end
+      best_root = 0;
+      dropped = 0;
+      draws = 0;
+      while (accepted < samples) begin
+        state = (state >> 1) ^ (state[0] ? LFSR_TAPS : 32'h0);
+        draws++;
+        if ({20'h0, state[11:0]} < count) begin
+          bit [31:0] root = root1[state[11:0]];
+          bit [7:0] bin = root[7:0] ^ {4'h0, root[11:8]};
+          accepted++;
+          if (table_count[bin] == 0) begin
+            table_root[bin] = root;
+            table_count[bin] = 1;
+          end else if (table_root[bin] == root) begin
+            table_count[bin]++;
+          end else begin
+            dropped++;
+            continue;
+          end
+          if (table_count[bin] > best) begin
+            best = table_count[bin];
+            best_root = root;
+          end
+        end
+      end
+    endfunction
+
+    function void compute();
+      int unsigned position[$];
       int unsigned final_dominant;
 
       pass1_beats = pass1.size() / 4;
@@ -297,38 +341,7 @@ package ccu_tb_pkg;
 
       root1 = new[count];
       foreach (root1[i]) root1[i] = vertex(find(i));
-
-      // histogram
-      foreach (table_count[i]) begin
-        table_count[i] = 0;
-        table_root[i] = 0;
-      end
-      state = seed == 0 ? 32'h1 : seed;
-      best = 0;
-      accepted = 0;
-      collisions = 0;
-      dominant = 0;
-      while (accepted < HIST_SAMPLES) begin
-        state = (state >> 1) ^ (state[0] ? LFSR_TAPS : 32'h0);
-        if ({20'h0, state[11:0]} < count) begin
-          bit [31:0] root = root1[state[11:0]];
-          bit [7:0] bin = root[7:0] ^ {4'h0, root[11:8]};
-          accepted++;
-          if (table_count[bin] == 0) begin
-            table_root[bin] = root;
-            table_count[bin] = 1;
-          end else if (table_root[bin] == root) begin
-            table_count[bin]++;
-          end else begin
-            collisions++;
-            continue;
-          end
-          if (table_count[bin] > best) begin
-            best = table_count[bin];
-            dominant = root;
-          end
-        end
-      end
+      histogram(hist_samples(), dominant, collisions, hist_draws);
 
       // pass 2: every third or later entry joins, whoever skips it
       positions(pass2, position);
