@@ -5,6 +5,7 @@ HANDOFF_LANE := $(HANDOFF)/ccu_lane
 HANDOFF_MODES := func shift
 
 .PHONY: handoff handoff-views report-ports check-handoff-sdc test-check-handoff-sdc test-clock-gate-case \
+  check-scan-arcs test-check-scan-arcs \
   check-handoff-timing test-check-handoff-timing
 
 # views of the top, one corner per session, so that each view keeps its own clock-to-output
@@ -204,3 +205,31 @@ report-ports: $(FLAT_INPUTS) scripts/port_latency.tcl scripts/port_slack.tcl $(T
 	    > $(FLAT)/port_slack_$$mode.log 2>&1 || { tail -5 $(FLAT)/port_slack_$$mode.log; exit 1; }; \
 	done
 	grep -h -E "^(PORT|SLACK)" $(FLAT)/port_latency.log $(FLAT)/port_slack_func.log $(FLAT)/port_slack_shift.log
+
+# scan arcs of every hand-off view of both levels
+HANDOFF_VIEWS_LIB := $(addprefix $(HANDOFF)/,$(filter %.lib,$(HANDOFF_TEXT)))
+
+check-scan-arcs: $(HANDOFF_VIEWS_LIB) scripts/check_scan_arcs.py
+	python3 scripts/check_scan_arcs.py $(HANDOFF_VIEWS_LIB)
+
+# the check must refuse a view cut short, a scan output whose clock arcs name scan_en instead and
+# scan_en without its hold checks
+SCAN_ARCS_TEST := $(HANDOFF_CHECK)/scan_arcs
+
+test-check-scan-arcs: $(HANDOFF)/ccu_top_ss.lib $(HANDOFF)/ccu_top_ff.lib scripts/check_scan_arcs.py
+	@mkdir -p $(SCAN_ARCS_TEST)
+	head -n -20 $(HANDOFF)/ccu_top_ss.lib > $(SCAN_ARCS_TEST)/cut.lib
+	sed '/pin("scan_out\[3\]")/,/^    }$$/s/related_pin : "clk_core"/related_pin : "scan_en"/' \
+	  $(HANDOFF)/ccu_top_ss.lib > $(SCAN_ARCS_TEST)/relinked.lib
+	! cmp -s $(HANDOFF)/ccu_top_ss.lib $(SCAN_ARCS_TEST)/relinked.lib
+	sed '/pin("scan_en")/,/^    }$$/s/timing_type : hold_rising/timing_type : non_seq_hold_rising/' \
+	  $(HANDOFF)/ccu_top_ff.lib > $(SCAN_ARCS_TEST)/no_hold.lib
+	! cmp -s $(HANDOFF)/ccu_top_ff.lib $(SCAN_ARCS_TEST)/no_hold.lib
+	for view in cut relinked no_hold; do \
+	  python3 scripts/check_scan_arcs.py $(SCAN_ARCS_TEST)/$$view.lib > $(SCAN_ARCS_TEST)/$$view.txt; \
+	  test $$? -eq 1 || exit 1; \
+	done
+	grep "^FAIL .*cut.lib: cannot read: the file ends inside a group" $(SCAN_ARCS_TEST)/cut.txt
+	grep "^FAIL .*relinked.lib: scan_out\[3\] has no arc from a clock" $(SCAN_ARCS_TEST)/relinked.txt
+	grep "^FAIL .*no_hold.lib: scan_en has no hold check against a clock" $(SCAN_ARCS_TEST)/no_hold.txt
+	@echo "scan arc check refused the cut view, the scan output without a clock arc and scan_en without hold"

@@ -409,7 +409,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?= --release
 OWN_CHECKS := check-insertion test-insertion check-flat-timing check-scan-lane check-scan-top check-reset-x \
   check-final-cells check-stage-cells test-stage-cells test-eco-kept test-eco-rules check-final-floorplan check-bumps test-bumps \
-  check-handoff-sdc test-check-handoff-sdc check-handoff-timing test-check-handoff-timing \
+  check-handoff-sdc test-check-handoff-sdc check-handoff-timing test-check-handoff-timing check-scan-arcs test-check-scan-arcs \
   report-power-classes test-power-classes report-worst-paths test-worst-paths check-mutant-traces test-mutant-traces
 
 signoff:
