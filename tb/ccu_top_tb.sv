@@ -77,6 +77,7 @@ module ccu_top_tb;
   int unsigned fab_out_ready_percent = 100;
   int unsigned fab_in_gap_percent = 0;
   int fab_out_pause_at = -1;
+  int label_pause_at = -1;
 
   // clock state
   realtime core_rise_time = 0.0;
@@ -98,16 +99,32 @@ module ccu_top_tb;
   typedef struct packed {
     logic last;
     logic [63:0] data;
-    logic [1:0] marker;
+    logic [2:0] marker;
   } host_beat_t;
-  localparam logic [1:0] MARK_NONE = 2'd0;
-  localparam logic [1:0] MARK_START = 2'd1;
-  localparam logic [1:0] MARK_STATUS = 2'd2;
+  localparam logic [2:0] MARK_NONE = 3'd0;
+  localparam logic [2:0] MARK_START = 3'd1;
+  localparam logic [2:0] MARK_STATUS = 3'd2;
+  localparam logic [2:0] MARK_NEXT_START = 3'd3;
+  localparam logic [2:0] MARK_REJECTED = 3'd4;
+  localparam logic [2:0] MARK_MALFORMED = 3'd5;
 
   host_beat_t fab_queue[$];
   bit host_packet_open = 1'b0;
-  longint unsigned status_request_cycle = 0;
   bit status_request_taken = 1'b0;
+
+  // what a STATUS reply must reflect, noted as its request is taken
+  typedef struct {
+    longint unsigned cycle;
+    int unsigned rejected;
+    int unsigned malformed;
+    int unsigned started;
+  } request_t;
+  request_t status_requests[$];
+
+  // packets taken since the last reset that must be counted, and the last START taken
+  int unsigned rejected_taken = 0;
+  int unsigned malformed_taken = 0;
+  int unsigned started_number = 0;
 
   // fabric output parser
   int unsigned out_position = 0;
@@ -116,6 +133,7 @@ module ccu_top_tb;
   longint unsigned out_header_cycle = 0;
   bit [255:0] status_replies[$];
   longint unsigned status_reply_cycles[$];
+  longint unsigned status_reply_requests[$];
   int unsigned status_outstanding = 0;
   int unsigned abort_count = 0;
 
@@ -125,6 +143,8 @@ module ccu_top_tb;
 
   // current job
   tile_job job;
+  int unsigned job_number = 0;
+  int unsigned jobs_sent = 0;
   bit job_active = 1'b0;
   bit job_started = 1'b0;
   int unsigned edges_taken = 0;
@@ -141,9 +161,24 @@ module ccu_top_tb;
   int unsigned status_phase_seen = 0;
   longint unsigned status_cycles_seen = 0;
 
+  // jobs whose last label beat was taken and whose DONE has not left
+  typedef struct {
+    tile_job graph;
+    longint unsigned cycles;
+    int unsigned number;
+  } ended_t;
+  ended_t ended_jobs[$];
+
+  // a START sent while the previous job has not finished
+  tile_job next_job;
+  int unsigned next_number = 0;
+  bit next_started = 1'b0;
+  longint unsigned next_start_cycle = 0;
+
   // what an idle STATUS must report
   bit [255:0] idle_expect = '0;
   int unsigned rejected_expect = 0;
+  int unsigned rejected_late = 0;
   int unsigned malformed_options[$] = '{0};
 
   function automatic void fail(string reason);
@@ -275,13 +310,13 @@ module ccu_top_tb;
 
   // fabric host, input side
 
-  function automatic void push_beat(bit [63:0] data, bit last, logic [1:0] marker = MARK_NONE);
+  function automatic void push_beat(bit [63:0] data, bit last, logic [2:0] marker = MARK_NONE);
     fab_queue.push_back({last, data, marker});
   endfunction
 
   function automatic void push_start(bit [31:0] base, bit [31:0] count, bit [31:0] pass1_beats,
                                      bit [31:0] pass2_beats, bit [31:0] seed,
-                                     logic [1:0] marker = MARK_NONE, bit [55:0] header_bits = '0,
+                                     logic [2:0] marker = MARK_NONE, bit [55:0] header_bits = '0,
                                      bit [10:0] samples = '0, bit [20:0] ignored_bits = '0);
     push_beat({8'h01, header_bits}, 1'b0);
     push_beat({count, base}, 1'b0);
@@ -297,14 +332,25 @@ module ccu_top_tb;
     if (fab_in_taken && fab_queue.size() != 0) begin
       beat = fab_queue.pop_front();
       host_packet_open = !beat.last;
-      if (beat.marker == MARK_START) begin
-        start_cycle = core_cycle;
-        job_started = 1'b1;
-      end
-      if (beat.marker == MARK_STATUS) begin
-        status_request_cycle = core_cycle;
-        status_request_taken = 1'b1;
-      end
+      case (beat.marker)
+        MARK_START: begin
+          start_cycle = core_cycle;
+          job_started = 1'b1;
+          started_number = job_number;
+        end
+        MARK_NEXT_START: begin
+          next_start_cycle = core_cycle;
+          next_started = 1'b1;
+          started_number = next_number;
+        end
+        MARK_STATUS: begin
+          status_requests.push_back('{core_cycle, rejected_taken, malformed_taken, started_number});
+          status_request_taken = 1'b1;
+        end
+        MARK_REJECTED: rejected_taken++;
+        MARK_MALFORMED: malformed_taken++;
+        default: ;
+      endcase
     end
   endfunction
 
@@ -376,18 +422,66 @@ module ccu_top_tb;
     end
     packet = {out_packet[3], out_packet[2], out_packet[1], out_packet[0]};
     if (out_packet[0][63:56] == 8'h81) begin
+      request_t request;
       if (status_outstanding == 0) fail("STATUS packet with no STATUS_REQ outstanding");
+      if (status_requests.size() == 0) fail("STATUS packet before its STATUS_REQ was taken");
       status_outstanding--;
+      request = status_requests.pop_front();
+      check_status_order(packet, request);
       status_replies.push_back(packet);
       status_reply_cycles.push_back(out_header_cycle);
+      status_reply_requests.push_back(request.cycle);
     end else begin
-      if (!job_active || !job_started) fail("DONE packet with no job running");
-      if (done_seen) fail("second DONE packet for one job");
-      if (labels_taken != label_beats)
-        fail($sformatf("DONE packet after %0d of %0d label beats", labels_taken, label_beats));
-      done_seen = 1'b1;
-      done_packet = packet;
+      ended_t ended;
+      if (ended_jobs.size() == 0) begin
+        if (job_active && job_started && labels_taken != label_beats)
+          fail($sformatf("DONE packet after %0d of %0d label beats", labels_taken, label_beats));
+        fail("DONE packet with no job ended since the last DONE");
+      end
+      ended = ended_jobs.pop_front();
+      check_done(ended, packet);
+      if (ended.number == job_number) begin
+        done_seen = 1'b1;
+        done_packet = packet;
+      end
     end
+  endfunction
+
+  // a reply reflects every packet decoded before its request, and a DONE due goes ahead of it
+  function automatic void check_status_order(bit [255:0] packet, request_t request);
+    status_t status = decode_status(packet);
+    if (status.rejected < request.rejected)
+      fail($sformatf("STATUS REJECTED %0d, but %0d refused STARTs were taken before its request (cycle %0d)",
+                     status.rejected, request.rejected, request.cycle));
+    if (status.malformed < request.malformed)
+      fail($sformatf("STATUS MALFORMED %0d, but %0d malformed packets were taken before its request (cycle %0d)",
+                     status.malformed, request.malformed, request.cycle));
+    if (status.phase == 0 && ended_jobs.size() != 0 && ended_jobs[0].number <= request.started)
+      fail($sformatf("%s: STATUS in phase 0 left ahead of the job's DONE (request at cycle %0d)",
+                     ended_jobs[0].graph.name, request.cycle));
+    if (status.phase == 0 && job_active && request.started == job_number && labels_taken < label_beats)
+      fail($sformatf("%s: STATUS in phase 0 before the last label beat, its request taken after the START (cycle %0d)",
+                     job.name, request.cycle));
+  endfunction
+
+  // every DONE holds phase 0 and the results of its own job, however long it waits
+  function automatic void check_done(ended_t ended, bit [255:0] packet);
+    status_t done = decode_status(packet);
+    tile_job graph = ended.graph;
+    string where = $sformatf("%s: DONE", graph.name);
+    if (done.phase != 0) fail($sformatf("%s: phase %0d", where, done.phase));
+    if (64'(done.cycles) > ended.cycles || 64'(done.cycles) + CYCLES_TOLERANCE < ended.cycles)
+      fail($sformatf("%s: CYCLES %0d, the bench counted %0d", where, done.cycles, ended.cycles));
+    if (done.out_of_tile != graph.out_of_tile)
+      fail($sformatf("%s: OUT_OF_TILE %0d, expected %0d", where, done.out_of_tile, graph.out_of_tile));
+    if (done.links + done.filtered != graph.handled)
+      fail($sformatf("%s: LINKS + FILTERED %0d, expected %0d", where, done.links + done.filtered, graph.handled));
+    if (done.links < graph.links_min || done.links > graph.links_max)
+      fail($sformatf("%s: LINKS %0d outside %0d to %0d", where, done.links, graph.links_min, graph.links_max));
+    if (done.dominant != graph.dominant)
+      fail($sformatf("%s: DOMINANT %08h, expected %08h", where, done.dominant, graph.dominant));
+    if (done.collisions != graph.collisions)
+      fail($sformatf("%s: COLLISIONS %0d, expected %0d", where, done.collisions, graph.collisions));
   endfunction
 
   bit out_held = 1'b0;
@@ -509,6 +603,7 @@ module ccu_top_tb;
     labels_taken++;
     if (labels_taken == label_beats) begin
       job_cycles = core_cycle - start_cycle;
+      ended_jobs.push_back('{job, job_cycles, job_number});
     end
   endfunction
 
@@ -517,8 +612,12 @@ module ccu_top_tb;
   function automatic void note_reset(bit core, bit fabric);
     reset_epoch++;
     status_outstanding = 0;
+    status_requests.delete();
     status_replies.delete();
     status_reply_cycles.delete();
+    status_reply_requests.delete();
+    rejected_taken = 0;
+    malformed_taken = 0;
     if (fabric) begin
       out_position = 0;
       out_cut_by_core_reset = 1'b0;
@@ -533,6 +632,8 @@ module ccu_top_tb;
     if (core) begin
       job_active = 1'b0;
       job_started = 1'b0;
+      next_started = 1'b0;
+      ended_jobs.delete();
       rejected_expect = 0;
       malformed_options = '{0};
       idle_expect = '0;
@@ -573,20 +674,28 @@ module ccu_top_tb;
 
   // status requests
 
-  task automatic status_query(output bit [255:0] reply, output longint unsigned request_cycle,
-                              output longint unsigned reply_cycle);
-    longint unsigned limit;
+  function automatic void status_request();
     status_request_taken = 1'b0;
     status_outstanding++;
     push_beat({8'h02, 56'h0}, 1'b1, MARK_STATUS);
-    limit = core_cycle + STATUS_CYCLES_MAX;
+  endfunction
+
+  task automatic status_reply(output bit [255:0] reply, output longint unsigned request_cycle,
+                              output longint unsigned reply_cycle);
+    longint unsigned limit = core_cycle + STATUS_CYCLES_MAX;
     while (status_replies.size() == 0) begin
       @(posedge clk_core);
       if (core_cycle > limit) fail("no STATUS reply to a STATUS_REQ");
     end
     reply = status_replies.pop_front();
     reply_cycle = status_reply_cycles.pop_front();
-    request_cycle = status_request_cycle;
+    request_cycle = status_reply_requests.pop_front();
+  endtask
+
+  task automatic status_query(output bit [255:0] reply, output longint unsigned request_cycle,
+                              output longint unsigned reply_cycle);
+    status_request();
+    status_reply(reply, request_cycle, reply_cycle);
   endtask
 
   function automatic void check_malformed(int unsigned seen, string where);
@@ -656,7 +765,7 @@ module ccu_top_tb;
     end
   endfunction
 
-  // a request right behind the START could be answered before the START takes effect
+  // status checks of a running job begin 20 cycles into it
   task automatic wait_job_running();
     while (!job_started) @(posedge clk_fab);
     while (core_cycle < start_cycle + 20) @(posedge clk_core);
@@ -672,18 +781,36 @@ module ccu_top_tb;
   endtask
 
   // idle replies repeat the last DONE, or hold zeros after a core reset
-  task automatic status_check_idle(string where);
-    bit [255:0] reply;
+  function automatic void check_status_idle(bit [255:0] reply, string where);
     bit [255:0] expect_reply;
-    longint unsigned request_cycle;
-    longint unsigned reply_cycle;
-    status_query(reply, request_cycle, reply_cycle);
     check_malformed(reply[47:32], where);
     expect_reply = idle_expect;
     expect_reply[63:32] = {8'h81, 8'h00, reply[47:32]};
     expect_reply[192 +: 32] = rejected_expect;
     if (reply !== expect_reply)
       fail($sformatf("%s: idle STATUS %064h, expected %064h", where, reply, expect_reply));
+  endfunction
+
+  task automatic status_check_idle(string where);
+    bit [255:0] reply;
+    longint unsigned request_cycle;
+    longint unsigned reply_cycle;
+    status_query(reply, request_cycle, reply_cycle);
+    check_status_idle(reply, where);
+  endtask
+
+  // a STATUS_REQ right behind an accepted START finds the job in Init with its counters cleared
+  task automatic status_check_started();
+    bit [255:0] reply;
+    longint unsigned request_cycle;
+    longint unsigned reply_cycle;
+    status_t status;
+    status_query(reply, request_cycle, reply_cycle);
+    status = decode_status(reply);
+    if (status.phase != 1 || {status.out_of_tile, status.links, status.filtered, status.collisions} != 0)
+      fail($sformatf("%s: STATUS right behind the START in phase %0d, OUT_OF_TILE %0d LINKS %0d FILTERED %0d COLLISIONS %0d, expected phase 1 and zeros",
+                     job.name, status.phase, status.out_of_tile, status.links, status.filtered, status.collisions));
+    check_status_job(reply, request_cycle, reply_cycle);
   endtask
 
   task automatic wait_phase(int unsigned phase);
@@ -702,12 +829,7 @@ module ccu_top_tb;
 
   // jobs
 
-  task automatic start_job(tile_job next, bit header_bits_set = 1'b0);
-    longint unsigned limit = core_cycle + JOB_CYCLES_MAX;
-    while (job_active) begin
-      @(posedge clk_core);
-      if (core_cycle > limit) fail("previous job did not end");
-    end
+  function automatic void load_job(tile_job next);
     job = next;
     edges_taken = 0;
     labels_taken = 0;
@@ -721,10 +843,39 @@ module ccu_top_tb;
     for (int unsigned i = 0; i < next.pass2_beats; i++) edge_queue.push_back(next.beat(1'b1, i));
     job_started = 1'b0;
     job_active = 1'b1;
+  endfunction
+
+  task automatic start_job(tile_job next, bit header_bits_set = 1'b0);
+    longint unsigned limit = core_cycle + JOB_CYCLES_MAX;
+    while (job_active) begin
+      @(posedge clk_core);
+      if (core_cycle > limit) fail("previous job did not end");
+    end
+    load_job(next);
+    job_number = ++jobs_sent;
     push_start(next.base, next.count, next.pass1_beats, next.pass2_beats, next.seed, MARK_START,
                header_bits_set ? 56'h5A_A5C3_3C0F_F0E1 : 56'h0, next.samples,
                header_bits_set ? 21'h15_A5C3 : 21'h0);
   endtask
+
+  // the next job's START, sent before the current job has finished
+  function automatic void send_next_start(tile_job next);
+    next_job = next;
+    next_number = ++jobs_sent;
+    next_started = 1'b0;
+    push_start(next.base, next.count, next.pass1_beats, next.pass2_beats, next.seed, MARK_NEXT_START,
+               56'h0, next.samples);
+  endfunction
+
+  // stream the next job once the current one has finished
+  function automatic void take_next_job();
+    if (job_active) fail($sformatf("%s: next job taken before this one finished", job.name));
+    if (!next_started) fail($sformatf("%s: next job taken before its START", next_job.name));
+    load_job(next_job);
+    job_number = next_number;
+    start_cycle = next_start_cycle;
+    job_started = 1'b1;
+  endfunction
 
   task automatic finish_job();
     status_t done;
@@ -738,23 +889,12 @@ module ccu_top_tb;
                        job.name, edges_taken, job.pass1_beats + job.pass2_beats, labels_taken, label_beats, done_seen));
     end
 
+    // the job's own results were checked as the DONE arrived
     done = decode_status(done_packet);
-    if (done.phase != 0 && done.phase != 7) fail($sformatf("%s: phase %0d", where, done.phase));
     check_malformed(done.malformed, where);
-    if (64'(done.cycles) > job_cycles || 64'(done.cycles) + CYCLES_TOLERANCE < job_cycles)
-      fail($sformatf("%s: CYCLES %0d, the bench counted %0d", where, done.cycles, job_cycles));
-    if (done.out_of_tile != job.out_of_tile)
-      fail($sformatf("%s: OUT_OF_TILE %0d, expected %0d", where, done.out_of_tile, job.out_of_tile));
-    if (done.links + done.filtered != job.handled)
-      fail($sformatf("%s: LINKS + FILTERED %0d, expected %0d", where, done.links + done.filtered, job.handled));
-    if (done.links < job.links_min || done.links > job.links_max)
-      fail($sformatf("%s: LINKS %0d outside %0d to %0d", where, done.links, job.links_min, job.links_max));
-    if (done.dominant != job.dominant)
-      fail($sformatf("%s: DOMINANT %08h, expected %08h", where, done.dominant, job.dominant));
-    if (done.collisions != job.collisions)
-      fail($sformatf("%s: COLLISIONS %0d, expected %0d", where, done.collisions, job.collisions));
-    if (done.rejected != rejected_expect)
+    if (done.rejected > rejected_expect || done.rejected + rejected_late < rejected_expect)
       fail($sformatf("%s: REJECTED %0d, expected %0d", where, done.rejected, rejected_expect));
+    rejected_late = 0;
 
     $display("%s: %0d + %0d beats, %0d vertices, %0d samples, %0d cycles, LINKS %0d FILTERED %0d OUT_OF_TILE %0d DOMINANT %08h COLLISIONS %0d",
              job.name, job.pass1_beats, job.pass2_beats, job.count, job.hist_samples(), job_cycles, done.links,
@@ -1218,6 +1358,17 @@ module ccu_top_tb;
       run_job(filter_hook_job("hooks in Filter beside lookups", 1'b0), 1500);
       run_job(filter_hook_job("local and remote hooks in Filter beside lookups", 1'b1), 1500);
     end
+
+    // packets at the end of short jobs, half for each seed
+    fab_in_gap_percent = 0;
+    fab_out_ready_percent = 100;
+    label_ready_percent = 100;
+    if (run_seed % 2 == 1) begin
+      run_status_at_end();
+    end else begin
+      run_start_at_end();
+      run_start_before_done();
+    end
     status_check_idle("hooks: idle");
   endtask
 
@@ -1228,15 +1379,33 @@ module ccu_top_tb;
     fab_out_ready_percent = 60;
     status_check_idle("packets: after reset");
 
+    // a STATUS_REQ right behind a refused START or a malformed packet, with no gap or stall
+    fab_in_gap_percent = 0;
+    fab_out_ready_percent = 100;
+    for (int unsigned round = 1; round <= 3; round++) begin
+      push_start(32'h0000_7000, 32'd0, 32'd1, 32'd2, 32'd5, MARK_REJECTED);
+      rejected_expect++;
+      status_check_idle($sformatf("packets: STATUS_REQ right behind START %0d with VERTEX_COUNT 0", round));
+      wait_core(50);
+    end
+    push_start(32'h0000_7000, 32'd100, 32'd1, 32'd2, 32'd5, MARK_REJECTED, 56'h0, 11'd1025);
+    rejected_expect++;
+    status_check_idle("packets: STATUS_REQ right behind a START with HIST_SAMPLES 1025");
+    push_beat({8'h37, 56'h0}, 1'b1, MARK_MALFORMED);
+    foreach (malformed_options[i]) malformed_options[i]++;
+    status_check_idle("packets: STATUS_REQ right behind a malformed packet");
+    fab_in_gap_percent = 20;
+    fab_out_ready_percent = 60;
+
     // unknown opcodes
-    push_beat(64'h0, 1'b1);
+    push_beat(64'h0, 1'b1, MARK_MALFORMED);
     push_beat({8'h37, 56'h12_3456}, 1'b0);
     push_beat(64'h0200_0000_0000_0000, 1'b0);
-    push_beat(64'h0100_0000_0000_0000, 1'b1);
+    push_beat(64'h0100_0000_0000_0000, 1'b1, MARK_MALFORMED);
     push_beat({8'h81, 56'h0}, 1'b0);
     push_beat(64'h1, 1'b0);
     push_beat(64'h2, 1'b0);
-    push_beat(64'h3, 1'b1);
+    push_beat(64'h3, 1'b1, MARK_MALFORMED);
     foreach (malformed_options[i]) malformed_options[i] += 3;
     settle();
     status_check_idle("packets: unknown opcodes");
@@ -1244,30 +1413,30 @@ module ccu_top_tb;
     // last flag early, then late, on START and STATUS_REQ
     push_beat(64'h0100_0000_0000_0000, 1'b0);
     push_beat({32'd64, 32'h0001_0000}, 1'b0);
-    push_beat({32'd1, 32'd1}, 1'b1);
+    push_beat({32'd1, 32'd1}, 1'b1, MARK_MALFORMED);
     push_start(32'h0002_0000, 32'd64, 32'd1, 32'd1, 32'd7);
     fab_queue[$].last = 1'b0;
     push_beat(64'h0100_0000_0000_0000, 1'b0);
-    push_beat(64'h0200_0000_0000_0000, 1'b1);
+    push_beat(64'h0200_0000_0000_0000, 1'b1, MARK_MALFORMED);
     push_beat({8'h02, 56'h0}, 1'b0);
-    push_beat({8'h02, 56'h0}, 1'b1);
+    push_beat({8'h02, 56'h0}, 1'b1, MARK_MALFORMED);
     foreach (malformed_options[i]) malformed_options[i] += 3;
     settle();
     status_check_idle("packets: early and late last flags");
 
     // STARTs with bad fields
-    push_start(32'h0003_0800, 32'd100, 32'd1, 32'd1, 32'd1);
-    push_start(32'h0003_0000, 32'd0, 32'd1, 32'd1, 32'd1);
-    push_start(32'h0003_0000, 32'd4097, 32'd1, 32'd1, 32'd1);
-    push_start(32'h0003_0000, 32'h8000_0800, 32'd1, 32'd1, 32'd1);
+    push_start(32'h0003_0800, 32'd100, 32'd1, 32'd1, 32'd1, MARK_REJECTED);
+    push_start(32'h0003_0000, 32'd0, 32'd1, 32'd1, 32'd1, MARK_REJECTED);
+    push_start(32'h0003_0000, 32'd4097, 32'd1, 32'd1, 32'd1, MARK_REJECTED);
+    push_start(32'h0003_0000, 32'h8000_0800, 32'd1, 32'd1, 32'd1, MARK_REJECTED);
     rejected_expect += 4;
     settle();
     status_check_idle("packets: bad STARTs");
 
     // HIST_SAMPLES above 1,024, every other field good
-    push_start(32'h0003_0000, 32'd100, 32'd1, 32'd1, 32'd1, MARK_NONE, 56'h0, 11'd1025);
-    push_start(32'h0003_0000, 32'd100, 32'd1, 32'd1, 32'd1, MARK_NONE, 56'h0, 11'd1536, 21'h0A_5A3C);
-    push_start(32'h0003_0000, 32'd100, 32'd1, 32'd1, 32'd1, MARK_NONE, 56'h0, 11'd2047);
+    push_start(32'h0003_0000, 32'd100, 32'd1, 32'd1, 32'd1, MARK_REJECTED, 56'h0, 11'd1025);
+    push_start(32'h0003_0000, 32'd100, 32'd1, 32'd1, 32'd1, MARK_REJECTED, 56'h0, 11'd1536, 21'h0A_5A3C);
+    push_start(32'h0003_0000, 32'd100, 32'd1, 32'd1, 32'd1, MARK_REJECTED, 56'h0, 11'd2047);
     rejected_expect += 3;
     settle();
     status_check_idle("packets: HIST_SAMPLES above 1,024");
@@ -1279,19 +1448,26 @@ module ccu_top_tb;
     graph.seed = 0;
     graph.samples = 11'd1024;
     graph.build();
-    push_start(graph.base, graph.count, graph.pass1_beats, graph.pass2_beats, 32'd1, MARK_NONE, 56'h0, 11'd1025);
+    push_start(graph.base, graph.count, graph.pass1_beats, graph.pass2_beats, 32'd1, MARK_REJECTED, 56'h0, 11'd1025);
     rejected_expect++;
     start_job(graph, 1'b1);
     while (edges_taken < graph.pass1_beats / 2) @(posedge clk_core);
-    push_start(graph.base, graph.count, graph.pass1_beats, graph.pass2_beats, 32'd5, MARK_NONE, 56'h0, 11'd1500);
-    push_beat({8'h44, 56'h0}, 1'b1);
+    push_start(graph.base, graph.count, graph.pass1_beats, graph.pass2_beats, 32'd5, MARK_REJECTED, 56'h0, 11'd1500);
+    push_beat({8'h44, 56'h0}, 1'b1, MARK_MALFORMED);
     rejected_expect++;
     foreach (malformed_options[i]) malformed_options[i]++;
     wait_fabric_sent();
     wait_core(200);
     status_check_job();
     wait_phase(5);
-    push_start(32'h0004_0000, 32'd100, 32'd1, 32'd1, 32'd1);
+    fab_in_gap_percent = 0;
+    fab_out_ready_percent = 100;
+    push_start(graph.base, graph.count, graph.pass1_beats, graph.pass2_beats, 32'd3, MARK_REJECTED);
+    rejected_expect++;
+    status_check_job();
+    fab_in_gap_percent = 20;
+    fab_out_ready_percent = 60;
+    push_start(32'h0004_0000, 32'd100, 32'd1, 32'd1, 32'd1, MARK_REJECTED);
     rejected_expect++;
     wait_fabric_sent();
     wait_core(40);
@@ -1308,7 +1484,13 @@ module ccu_top_tb;
     // 2 x 1,023 cycles shorter
     graph = empty_job("no edges", 4093);
     if (graph.hist_draws != graph.hist_samples()) fail("no edges: the histogram seed rejects a candidate");
-    run_job(graph);
+    fab_in_gap_percent = 0;
+    fab_out_ready_percent = 100;
+    start_job(graph);
+    status_check_started();
+    fab_in_gap_percent = 20;
+    fab_out_ready_percent = 60;
+    finish_job();
     cycles_default = done_cycles;
     graph.name = "no edges, HIST_SAMPLES 1024";
     graph.samples = 11'd1024;
@@ -1325,6 +1507,115 @@ module ccu_top_tb;
                      longint'(done_cycles) + histogram_cycles_full(HIST_SAMPLES) - cycles_default,
                      histogram_cycles_full(1)));
     status_check_idle("packets: end");
+  endtask
+
+  // a job short enough to end many times in one run
+  function automatic tile_job short_job(string name, int unsigned count);
+    tile_job graph = random_job(name, count, 2);
+    graph.samples = 11'(1 + random_below(8));
+    graph.compute();
+    return graph;
+  endfunction
+
+  task automatic wait_last_label();
+    longint unsigned limit = core_cycle + JOB_CYCLES_MAX;
+    while (!(labels_taken + 1 == label_beats && label_valid === 1'b1)) begin
+      @(posedge clk_core);
+      if (core_cycle > limit) fail($sformatf("%s: last label beat not offered", job.name));
+    end
+  endtask
+
+  // STATUS_REQ taken a few ns before label_ready rises for the last label beat, over a sweep of
+  // clk_core cycles, since the window is narrower than a cycle and the clocks' phase is random
+  task automatic run_status_at_end();
+    tile_job graph;
+    bit [255:0] reply;
+    longint unsigned request_cycle;
+    longint unsigned reply_cycle;
+    for (int unsigned delay = 0; delay < 8; delay++) begin
+      graph = short_job($sformatf("STATUS_REQ taken %0d cycles before the last label beat", delay),
+                        100 + random_below(101));
+      start_job(graph);
+      label_pause_at = label_beats - 1;
+      wait_last_label();
+      status_request();
+      while (!status_request_taken) @(posedge clk_fab);
+      wait_core(delay);
+      label_pause_at = -1;
+      status_reply(reply, request_cycle, reply_cycle);
+      if (reply[55:48] != 0) check_status_job(reply, request_cycle, reply_cycle);
+      finish_job();
+      if (reply[55:48] == 0) check_status_idle(reply, graph.name);
+    end
+  endtask
+
+  // The next job's START taken a few ns before the last label beat, over the same sweep. A
+  // START decoded before the job's end is rejected and sent again. One decoded after it starts
+  // the next job, which must not change the DONE of this one.
+  task automatic run_start_at_end();
+    tile_job next;
+    bit [255:0] reply;
+    longint unsigned request_cycle;
+    longint unsigned reply_cycle;
+    start_job(short_job("START sweep, first job", 100 + random_below(101)));
+    for (int unsigned delay = 0; delay < 8; delay++) begin
+      next = short_job($sformatf("START taken %0d cycles before the last label beat", delay),
+                       100 + random_below(101));
+      label_pause_at = label_beats - 1;
+      wait_last_label();
+      send_next_start(next);
+      while (!next_started) @(posedge clk_fab);
+      wait_core(delay);
+      label_pause_at = -1;
+      while (labels_taken < label_beats) @(posedge clk_core);
+      status_query(reply, request_cycle, reply_cycle);
+      if (reply[55:48] == 0) begin
+        // a START refused in the job's last cycle may be counted after the DONE is built
+        $display("%s: rejected, sent again", next.name);
+        rejected_expect++;
+        rejected_late = 1;
+        finish_job();
+        check_status_idle(reply, $sformatf("%s, rejected", next.name));
+        start_job(next);
+      end else begin
+        finish_job();
+        take_next_job();
+        check_status_job(reply, request_cycle, reply_cycle);
+      end
+    end
+    finish_job();
+  endtask
+
+  // the DONE held behind three STATUS replies while the next job starts
+  task automatic run_start_before_done();
+    tile_job graph = short_job("DONE held behind STATUS replies", 100 + random_below(201));
+    tile_job next = short_job("START before the last DONE left", 100 + random_below(201));
+    bit [255:0] reply;
+    longint unsigned request_cycle;
+    longint unsigned reply_cycle;
+    start_job(graph);
+    label_pause_at = label_beats - 1;
+    wait_last_label();
+    fab_out_pause_at = 0;
+    repeat (3) status_request();
+    wait_fabric_sent();
+    wait_core(20);
+    label_pause_at = -1;
+    while (labels_taken < label_beats) @(posedge clk_core);
+
+    wait_core(50 + random_below(201));
+    send_next_start(next);
+    while (!next_started) @(posedge clk_fab);
+    wait_core(50);
+    fab_out_pause_at = -1;
+    repeat (3) begin
+      status_reply(reply, request_cycle, reply_cycle);
+      check_status_job(reply, request_cycle, reply_cycle);
+    end
+    finish_job();
+    take_next_job();
+    status_check_job();
+    finish_job();
   endtask
 
   real reset_offsets[6] = '{0.0, 0.13, 0.37, 0.5, 0.81, 0.99};
@@ -1378,8 +1669,7 @@ module ccu_top_tb;
       end
       if (p == 0) begin
         fab_out_pause_at = 2;
-        status_outstanding++;
-        push_beat({8'h02, 56'h0}, 1'b1);
+        status_request();
         while (out_position < 2) @(posedge clk_fab);
       end
       fork
@@ -1413,8 +1703,7 @@ module ccu_top_tb;
     start_job(graph);
     while (edges_taken < graph.pass1_beats / 3) @(posedge clk_core);
     fab_out_pause_at = 2;
-    status_outstanding++;
-    push_beat({8'h02, 56'h0}, 1'b1);
+    status_request();
     while (out_position < 2) @(posedge clk_fab);
     pulse_reset(1'b0, 1'b1, reset_offset(count++), min_reset_ns);
     fab_out_pause_at = -1;
@@ -1460,9 +1749,7 @@ module ccu_top_tb;
         start_job(small_job($sformatf("START cut %0d cycles after its last beat", delay)));
         while (!job_started) @(posedge clk_fab);
       end else begin
-        status_request_taken = 1'b0;
-        status_outstanding++;
-        push_beat({8'h02, 56'h0}, 1'b1, MARK_STATUS);
+        status_request();
         while (!status_request_taken) @(posedge clk_fab);
       end
       repeat (delay) @(posedge clk_fab);
@@ -1487,6 +1774,7 @@ module ccu_top_tb;
   always @(negedge clk_core) begin
     edge_drive();
     label_ready = random_percent(label_ready_percent);
+    if (label_pause_at >= 0 && labels_taken >= label_pause_at) label_ready = 1'b0;
   end
 
   always @(posedge clk_fab) begin
