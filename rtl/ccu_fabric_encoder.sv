@@ -23,7 +23,8 @@ module ccu_fabric_encoder
   input  logic [31:0] st_filtered,
   input  logic [31:0] st_dominant,
   input  logic [31:0] st_collisions,
-  input  logic [31:0] st_rejected
+  input  logic [31:0] st_rejected,
+  input  logic        st_rejected_settling
 );
 
   logic         done_pending;
@@ -35,16 +36,29 @@ module ccu_fabric_encoder
   logic         can_push;
   logic         start_packet;
   logic         choose_done;
+  logic         status_held;
   logic         last_beat;
   logic [63:0]  header;
 
+  // job values of the last DONE
+  logic [31:0]  done_cycles;
+  logic [31:0]  done_out_of_tile;
+  logic [31:0]  done_links;
+  logic [31:0]  done_filtered;
+  logic [31:0]  done_dominant;
+  logic [31:0]  done_collisions;
+
+  // A reply waits in the cycle of send_done, so that the DONE then due goes first, and while a
+  // refused START has not yet reached REJECTED.
   assign can_push = fifo_open && !fifo_full;
   assign choose_done = done_pending;
-  assign start_packet = !sending && (done_pending || status_pending) && can_push;
+  assign status_held = send_done || st_rejected_settling;
+  assign start_packet = !sending && (done_pending || (status_pending && !status_held)) && can_push;
   assign last_beat = beat_index == 2'd3;
   assign fifo_push = start_packet || (sending && can_push);
 
-  assign header = {choose_done ? OPC_DONE : OPC_STATUS, 5'd0, st_phase, st_malformed, st_cycles};
+  assign header = choose_done ? {OPC_DONE, 5'd0, PH_IDLE, st_malformed, done_cycles}
+                              : {OPC_STATUS, 5'd0, st_phase, st_malformed, st_cycles};
   assign fifo_data = sending ? {last_beat, payload[63:0]} : {1'b0, header};
 
   // packet sequencing
@@ -77,6 +91,27 @@ module ccu_fabric_encoder
     end
   end
 
+  // The job's values are taken as it ends. Its DONE may wait behind a reply or a full FIFO, and a
+  // START accepted meanwhile clears the counters.
+  logic done_values_clk;
+
+  ccu_clock_gate u_done_values_gate (
+    .clk(clk),
+    .enable(send_done),
+    .rst_n(1'b1),
+    .scan_en(scan_en),
+    .gated_clk(done_values_clk)
+  );
+
+  always_ff @(posedge done_values_clk) begin
+    done_cycles <= st_cycles;
+    done_out_of_tile <= st_out_of_tile;
+    done_links <= st_links;
+    done_filtered <= st_filtered;
+    done_dominant <= st_dominant;
+    done_collisions <= st_collisions;
+  end
+
   // payload beats, captured with the header
   logic payload_clk;
 
@@ -91,6 +126,8 @@ module ccu_fabric_encoder
   always_ff @(posedge payload_clk) begin
     if (sending) begin
       payload <= {payload[191:128], payload[191:64]};
+    end else if (choose_done) begin
+      payload <= {done_collisions, st_rejected, done_filtered, done_dominant, done_out_of_tile, done_links};
     end else begin
       payload <= {st_collisions, st_rejected, st_filtered, st_dominant, st_out_of_tile, st_links};
     end

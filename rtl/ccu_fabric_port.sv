@@ -39,7 +39,8 @@ module ccu_fabric_port
   input  logic [31:0] st_filtered,
   input  logic [31:0] st_dominant,
   input  logic [31:0] st_collisions,
-  input  logic [31:0] st_rejected
+  input  logic [31:0] st_rejected,
+  input  logic        st_rejected_settling
 );
 
   localparam int FIFO_DEPTH = 8;
@@ -173,7 +174,8 @@ module ccu_fabric_port
     .st_filtered(st_filtered),
     .st_dominant(st_dominant),
     .st_collisions(st_collisions),
-    .st_rejected(st_rejected)
+    .st_rejected(st_rejected),
+    .st_rejected_settling(st_rejected_settling)
   );
 
   // output FIFO, clk_core to clk_fab

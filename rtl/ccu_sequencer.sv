@@ -21,6 +21,7 @@ module ccu_sequencer
   output logic [31:0]      links,
   output logic [31:0]      filtered,
   output logic [31:0]      rejected,
+  output logic             rejected_settling,
 
   output logic             sample_active,
   output logic             filter_active,
@@ -333,13 +334,17 @@ module ccu_sequencer
 
   assign counting = (phase != PH_IDLE) && !label_done;
 
+  // A refused START reaches the value of REJECTED two cycles after start_refused. A STATUS reply is
+  // held in the cycle between, since its request may have come right behind that START.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sent_count <= 3'd0;
       start_refused <= 1'b0;
+      rejected_settling <= 1'b0;
     end else begin
       sent_count <= sent_now;
       start_refused <= (start_valid && !start_ok) || start_oversize;
+      rejected_settling <= start_refused;
     end
   end
 

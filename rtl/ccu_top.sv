@@ -85,6 +85,7 @@ module ccu_top
   logic [31:0] links;
   logic [31:0] filtered;
   logic [31:0] rejected;
+  logic        rejected_settling;
   logic [31:0] dominant;
   logic [31:0] collisions;
 
@@ -123,7 +124,8 @@ module ccu_top
     .st_filtered(filtered),
     .st_dominant(dominant),
     .st_collisions(collisions),
-    .st_rejected(rejected)
+    .st_rejected(rejected),
+    .st_rejected_settling(rejected_settling)
   );
 
   // sequencer
@@ -185,6 +187,7 @@ module ccu_top
     .links(links),
     .filtered(filtered),
     .rejected(rejected),
+    .rejected_settling(rejected_settling),
     .sample_active(sample_active),
     .filter_active(filter_active),
     .hist_seed(hist_seed),
