@@ -112,7 +112,8 @@ order. Within an edge, bits 31 to 0 are the source ``u`` and bits 63 to 32 the d
 The host sends a symmetric edge list, each undirected edge present in both directions, grouped by
 source in ascending order. It is streamed twice. Pass 1 carries the first two entries of each vertex's
 list as stored, and pass 2 carries the complete list. The START packet gives the number of beats of
-each pass. A partly filled last beat is padded with edges whose source is ``0xFFFFFFFF``.
+each pass. A partly filled last beat is padded with edges whose source and destination are
+``0xFFFFFFFF``, counted like any other edge.
 
 The block takes exactly ``PASS1_BEATS`` beats while pass 1 is due and then exactly ``PASS2_BEATS``
 beats while pass 2 is due. ``edge_ready`` is low at all other times. A pass of zero beats is legal.
@@ -199,7 +200,7 @@ and are 0 on output.
      - DONE
      - out
      - 4
-     - status layout, once at the end of each job
+     - status layout, once at the end of each job, with phase 0 and the ended job's values
    * - ``0xFF``
      - ABORT
      - out
@@ -227,11 +228,15 @@ Status layout, in both STATUS and DONE:
      - ``COLLISIONS``
      - ``REJECTED``
 
+A DONE carries phase 0 and the ``CYCLES``, ``OUT_OF_TILE``, ``LINKS``, ``FILTERED``, ``DOMINANT`` and
+``COLLISIONS`` of its job as the job ended, however long it waits behind a reply or a full output
+FIFO. Its ``MALFORMED`` and ``REJECTED`` are those at the time it is built, as in a STATUS.
+
 Rules for packets into the block:
 
 - A packet with an unknown opcode, or whose last flag is not on the beat where its length ends (early
-  or late), is dropped and counted in ``MALFORMED``. Beats are then discarded up to and including the
-  next beat with the last flag.
+  or late), is dropped and counted in ``MALFORMED``. Beats are then discarded through the first beat
+  with the last flag, which may be the dropped packet's own.
 - A START is rejected and counted in ``REJECTED`` while a job runs (phase not 0), or when
   ``VERTEX_BASE[11:0]`` is not 0, or ``VERTEX_COUNT`` is 0 or above 4,096, or ``HIST_SAMPLES`` is above
   1,024. A rejected START has no other effect.
@@ -240,7 +245,7 @@ Rules for packets into the block:
 - ``HIST_SEED`` 0 is taken as 1, and ``HIST_SAMPLES`` 0 as 1,024. Bits 63 to 43 of beat 3 are
   ignored.
 - A STATUS_REQ is answered at any time, during a job too, with the values at the time the reply is
-  built.
+  built. These reflect every packet decoded before the request.
 - Packets out are whole and never interleaved. When a STATUS reply and a DONE are due together, the
   DONE goes first.
 - A second STATUS_REQ holds the input (``fab_in_ready`` low) until the reply to the first has started,
@@ -263,7 +268,9 @@ Status fields
    * - ``OUT_OF_TILE``, ``LINKS``, ``FILTERED``
      - edge counts of the current or last job, by the rules of the edge stream
    * - ``DOMINANT``
-     - dominant root found by the histogram, as a global ID
+     - dominant root found by the histogram, as a global ID. An accepted START leaves it, and Init
+       clears it, so a STATUS shows the last job's value in the first cycles of Init and 0 from then
+       until the Histogram counts its first sample
    * - ``COLLISIONS``
      - histogram samples dropped because their bin held another root
    * - ``MALFORMED``, ``REJECTED``
@@ -326,7 +333,7 @@ Resets
    * - ``rst_core_n``
      - 20 ns
      - aborts the job and clears the core logic, the partitions, both fabric FIFOs and the packet
-       decoder and encoder; ``MALFORMED`` and ``REJECTED`` are cleared
+       decoder and encoder; every status counter reads 0 after it
    * - ``rst_fab_n``
      - 20 ns
      - clears the fabric side and both fabric FIFOs, and aborts the core-side packet decoder and
@@ -360,10 +367,16 @@ The logic behind a port enters reset one cycle after the port closes. When the r
 leaves reset first and the port opens afterwards, about four cycles after the release for the core
 ports and about seven ``clk_fab`` cycles for the fabric ports.
 
+A packet taken after a reset asserts and before its port closes may be decoded or lost with the
+FIFOs, and either may happen. The sender of the edge stream is reset with ``rst_core_n`` and withdraws
+a beat on offer, because a beat held through a core reset would be taken as the first pass-1 beat of
+the next job, and the block cannot tell.
+
 After a core reset alone, the fabric side, which was not reset, keeps the packet framing. If an input
-packet was open when the reset asserted, its remaining beats up to the last flag are discarded, and
-the next packet is decoded normally. If no packet was open, the first beat after the reset is a
-header. If an output packet was open, the fabric side closes it with one ABORT beat.
+packet was open when the reset asserted, its remaining beats up to the last flag are discarded without
+being counted in ``MALFORMED``, and the next packet is decoded normally. If no packet was open, the
+first beat after the reset is a header. If an output packet was open, the fabric side closes it with
+one ABORT beat.
 
 After a fabric reset, the first beat taken on ``fab_in`` is a header, and no ABORT is sent, because
 the fabric neighbour is reset by the same signal. A DONE packet that was in the output FIFO when the
@@ -404,7 +417,7 @@ starts with as many credits as the receiver has slots (8 on each port).
      - 1, 2, 2, 10, 12, 4
      - request to lane ``_dest``: op 0 read, 1 compare-and-swap; ``_addr`` is ``{row, bank}``
        (``v[11:2]``); ``_data`` is the new parent of a compare-and-swap, 0 for a read; ``_tag`` is the
-       requesting context
+       requesting context; ``_dest`` is never the lane's own ``lane_id``
    * - ``xreq_out_credit``
      - in
      - 1
@@ -449,7 +462,8 @@ starts with as many credits as the receiver has slots (8 on each port).
    * - ``ctl_base``, ``ctl_count``, ``ctl_dominant``
      - in
      - 32, 13, 12
-     - ``VERTEX_BASE``, ``VERTEX_COUNT`` and the dominant root's local index, steady during a job
+     - ``VERTEX_BASE`` and ``VERTEX_COUNT``, steady during a job, and the dominant root's local index,
+       loaded by the top at the edge that sends the Filter command and read by the lane in Filter only
    * - ``ctl_echo_phase``
      - out
      - 3
@@ -459,7 +473,8 @@ starts with as many credits as the receiver has slots (8 on each port).
    * - ``ctl_retired``
      - out
      - 16
-     - links retired since the last phase command, updated in the same cycle as the echo
+     - cleared 2 cycles after each phase command at the pins (with the echo of Sample and Filter),
+       then counting retired links
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1, 8, 8

@@ -269,6 +269,12 @@ consecutive vertices, for example) takes time quadratic in the chain length. A p
 vertices took over a million cycles. The requirement's workload has power-law degrees and is not
 affected.
 
+The filter takes four edges a cycle while its lookups reach each lane at most once a cycle, because
+each lane takes one lookup a cycle. The workload and random and power-law graphs keep to that. A
+pass 2 whose lookups crowd into one lane is slower. A scratch run of the top testbench gave a job of
+4,096 vertices whose lane-0 vertices form fully joined groups of four, so that every source has
+degree 3 and lies in lane 0. Its 768 pass-2 beats took 1,263 cycles, 2.43 edges a cycle.
+
 The histogram draws one candidate a cycle and counts at most one sample every two cycles. Where every
 candidate is taken, as on a full tile of 4,096 vertices, the phase takes ``2 x HIST_SAMPLES + 14``
 cycles, counted as in the estimate above with its lookup latency and phase change: 16 at one sample

@@ -90,7 +90,7 @@ reason = "Gray-coded FIFO pointers, each bit through its own two-flop synchroniz
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_reset_ctrl.fab_port_open", "u_reset_ctrl.core_fifo_open"]
-reason = "port and FIFO open bits, which change only while the logic behind them is idle"
+reason = "port and FIFO open bits, each one bit through a two-flop synchronizer and read as a level"
 
 [[crossing]]
 scheme = "qualified"
