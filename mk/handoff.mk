@@ -6,7 +6,7 @@ HANDOFF_MODES := func shift
 
 .PHONY: handoff handoff-views report-ports check-handoff-sdc test-check-handoff-sdc test-clock-gate-case \
   check-scan-arcs test-check-scan-arcs \
-  check-handoff-timing test-check-handoff-timing
+  check-handoff-timing test-check-handoff-timing test-flat-derate
 
 # views of the top, one corner per session, so that each view keeps its own clock-to-output
 TOP_VIEW_ENV = PNR_DIR=$(TOP_PNR) VIEWS_CCU_LANE=$(LANE_PNR) PNR_INPUT=$(TOP_FINAL)/ccu_top.odb \
@@ -21,11 +21,13 @@ $(TOP_PNR)/ccu_top_tt.lib $(TOP_PNR)/ccu_top_ff.lib: $(TOP_PNR)/ccu_top_%.lib: $
 	$(call pnr_stage,ccu_top_views_$*,flow/ccu_top/views.tcl,$@,$(TOP_VIEW_ENV) PNR_CORNER=$*)
 
 # SDC of each level and mode, resolved by the open timer on the level's final netlist, parasitics and
-# Liberty alone, one mode a session
+# Liberty alone, one mode a session. The top's also takes the part that holds only flat, the
+# partitions' bank derates, for which its session loads the banks' Liberty.
 LANE_WRITE_ENV = ALONE_NETLIST=$(LANE_FINAL)/ccu_lane.v ALONE_SPEF=$(LANE_FINAL)/ccu_lane.spef ALONE_TOP=ccu_lane \
   ALONE_MACROS="$(LANE_MACROS)"
 TOP_WRITE_ENV = ALONE_NETLIST=$(TOP_FINAL)/ccu_top.v ALONE_SPEF=$(TOP_FINAL)/ccu_top.spef ALONE_TOP=ccu_top \
-  ALONE_MACROS="$(TOP_MACROS)" ALONE_VIEWS="ss $(LANE_PNR)/ccu_lane_ss.lib ff $(LANE_PNR)/ccu_lane_ff.lib"
+  ALONE_MACROS="$(TOP_MACROS) $(LANE_MACROS)" ALONE_VIEWS="ss $(LANE_PNR)/ccu_lane_ss.lib ff $(LANE_PNR)/ccu_lane_ff.lib" \
+  ALONE_FLAT_SDC=constraints/ccu_top.flat.sdc
 ALONE_SCRIPTS := scripts/alone_design.tcl scripts/write_sdc_alone.tcl
 
 define write_sdc_recipe
@@ -38,7 +40,7 @@ $(LANE_PNR)/ccu_lane.%.sdc: $(LANE_FINAL)/ccu_lane.v $(LANE_FINAL)/ccu_lane.spef
 	$(call write_sdc_recipe,constraints/ccu_lane.$*.sdc,$(LANE_WRITE_ENV))
 
 $(TOP_PNR)/ccu_top.%.sdc: $(TOP_FINAL)/ccu_top.v $(TOP_FINAL)/ccu_top.spef constraints/ccu_top.%.sdc constraints/ccu_top.sdc \
-    $(LANE_PNR)/ccu_lane_ss.lib $(LANE_PNR)/ccu_lane_ff.lib $(ALONE_SCRIPTS)
+    constraints/ccu_top.flat.sdc $(LANE_PNR)/ccu_lane_ss.lib $(LANE_PNR)/ccu_lane_ff.lib $(ALONE_SCRIPTS)
 	$(call write_sdc_recipe,constraints/ccu_top.$*.sdc,$(TOP_WRITE_ENV))
 
 # the text views that views/ holds, and the layout, netlist and parasitics of each level
@@ -91,12 +93,12 @@ handoff-views: $(addprefix $(HANDOFF)/,$(HANDOFF_TEXT))
 	@mkdir -p views/ccu_lane
 	for view in $(HANDOFF_TEXT); do cp $(HANDOFF)/$$view views/$$view; done
 
-# Each hand-off SDC is read in the open timer with its level's netlist and Liberty alone, the top
-# with the partition's hand-off views.
+# Each hand-off SDC is read in the open timer with its level's netlist and Liberty alone. The top's
+# derates the partitions' banks, so it is read flat, with the partition's hand-off netlist.
 HANDOFF_CHECK := build/handoff_check
 LANE_ALONE_ENV = ALONE_NETLIST=$(HANDOFF_LANE)/ccu_lane.v ALONE_TOP=ccu_lane ALONE_MACROS="$(LANE_MACROS)"
-TOP_ALONE_ENV = ALONE_NETLIST=$(HANDOFF)/ccu_top.v ALONE_TOP=ccu_top ALONE_MACROS="$(TOP_MACROS)" \
-  ALONE_VIEWS="ss $(HANDOFF_LANE)/ccu_lane_ss.lib ff $(HANDOFF_LANE)/ccu_lane_ff.lib"
+TOP_ALONE_ENV = ALONE_NETLIST="$(HANDOFF_LANE)/ccu_lane.v $(HANDOFF)/ccu_top.v" ALONE_TOP=ccu_top \
+  ALONE_MACROS="$(TOP_MACROS) $(LANE_MACROS)"
 
 # Ports that a mode leaves untimed by design. In func, scan_en at 0 holds every scan_out low. In
 # shift, scan_en at 1 deselects the data inputs of the scan flops, which are all that edge_data
@@ -194,14 +196,28 @@ test-check-handoff-timing: $(HANDOFF_CHECK)/handoff_func.log $(HANDOFF_FLAT_INPU
 	grep "^FAIL func ss setup" $(HANDOFF_CHECK)/tests/period.txt
 	@echo "flat timing comparison refused the 1.2 ns period"
 
+# the flat timing check must refuse the hand-off's func SDC without the banks' derate lines, which
+# leaves the banks at the general 5%
+HANDOFF_DERATE_SDC := $(HANDOFF_CHECK)/tests/derate/ccu_top.func.sdc
+
+test-flat-derate: $(HANDOFF)/ccu_top.func.sdc $(HANDOFF_FLAT_INPUTS)
+	@mkdir -p $(dir $(HANDOFF_DERATE_SDC))
+	grep -v 'get_lib_cells {fakeram7_256x32/' $(HANDOFF)/ccu_top.func.sdc > $(HANDOFF_DERATE_SDC)
+	! cmp -s $(HANDOFF)/ccu_top.func.sdc $(HANDOFF_DERATE_SDC)
+	cd $(HANDOFF) && env $(HANDOFF_FLAT_ENV) FLAT_SDC=$(abspath $(HANDOFF_DERATE_SDC)) $(FLAT_TIMER) \
+	  $(abspath scripts/flat_timing.tcl) > $(abspath $(HANDOFF_CHECK)/tests/derate.log) 2>&1; test $$? -eq 1
+	grep "^FAIL late derate of fakeram7_256x32 at ss is 1.050 on 16 of 16 instances" $(HANDOFF_CHECK)/tests/derate.log
+	@echo "flat timing check refused the banks at the general 5%"
+
 # latency of the port registers and slack left beyond each port budget, for the integration manual,
 # with the project's constraints read flat
-report-ports: $(FLAT_INPUTS) scripts/port_latency.tcl scripts/port_slack.tcl $(TOP_SDC) constraints/ccu_top.shift.sdc
+report-ports: $(FLAT_INPUTS) scripts/port_latency.tcl scripts/port_slack.tcl $(TOP_SDC) constraints/ccu_top.shift.sdc \
+    constraints/ccu_top.flat.sdc
 	@mkdir -p $(FLAT)
-	env $(FLAT_ENV) FLAT_SDC=constraints/ccu_top.func.sdc $(FLAT_TIMER) scripts/port_latency.tcl > $(FLAT)/port_latency.log 2>&1 \
+	env $(FLAT_PROJECT_ENV) FLAT_SDC=constraints/ccu_top.func.sdc $(FLAT_TIMER) scripts/port_latency.tcl > $(FLAT)/port_latency.log 2>&1 \
 	  || { tail -5 $(FLAT)/port_latency.log; exit 1; }
 	for mode in func shift; do \
-	  env $(FLAT_ENV) FLAT_SDC=constraints/ccu_top.$$mode.sdc FLAT_MODE=$$mode $(FLAT_TIMER) scripts/port_slack.tcl \
+	  env $(FLAT_PROJECT_ENV) FLAT_SDC=constraints/ccu_top.$$mode.sdc FLAT_MODE=$$mode $(FLAT_TIMER) scripts/port_slack.tcl \
 	    > $(FLAT)/port_slack_$$mode.log 2>&1 || { tail -5 $(FLAT)/port_slack_$$mode.log; exit 1; }; \
 	done
 	grep -h -E "^(PORT|SLACK)" $(FLAT)/port_latency.log $(FLAT)/port_slack_func.log $(FLAT)/port_slack_shift.log

@@ -264,19 +264,21 @@ FLAT_INPUTS := $(TOP_FINAL)/ccu_top.v $(TOP_FINAL)/ccu_top.spef $(LANE_FINAL)/cc
 FLAT_TIMER := sta -exit
 FLAT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLAT_TOP_NETLIST=$(TOP_FINAL)/ccu_top.v FLAT_TOP_SPEF=$(TOP_FINAL)/ccu_top.spef \
   FLAT_PARTITION="ccu_lane $(LANE_FINAL)/ccu_lane.v $(LANE_FINAL)/ccu_lane.spef"
+# a flat reading of the project's own mode SDC adds the part that holds only flat
+FLAT_PROJECT_ENV = $(FLAT_ENV) FLAT_ONLY_SDC=constraints/ccu_top.flat.sdc
 
 .PHONY: check-insertion test-insertion check-flat-timing check-final-cells check-final-floorplan check-bumps test-bumps signoff
 
-check-insertion: $(FLAT_INPUTS) scripts/clock_insertion.tcl
+check-insertion: $(FLAT_INPUTS) scripts/clock_insertion.tcl constraints/ccu_top.flat.sdc
 	@mkdir -p $(FLAT)
-	env $(FLAT_ENV) FLAT_SDC=constraints/ccu_top.func.sdc $(FLAT_TIMER) scripts/clock_insertion.tcl > $(FLAT)/insertion.log 2>&1 \
+	env $(FLAT_PROJECT_ENV) FLAT_SDC=constraints/ccu_top.func.sdc $(FLAT_TIMER) scripts/clock_insertion.tcl > $(FLAT)/insertion.log 2>&1 \
 	  || { grep -E "^(FAIL|CLOCK|Error)" $(FLAT)/insertion.log; tail -5 $(FLAT)/insertion.log; exit 1; }
 	grep -E "^clk_|^CLOCK" $(FLAT)/insertion.log
 
 # the check must refuse a latency limit set under the measured figure
-test-insertion: $(FLAT_INPUTS) scripts/clock_insertion.tcl
+test-insertion: $(FLAT_INPUTS) scripts/clock_insertion.tcl constraints/ccu_top.flat.sdc
 	@mkdir -p $(FLAT)
-	env $(FLAT_ENV) FLAT_SDC=constraints/ccu_top.func.sdc INSERTION_MAX_PS=300 $(FLAT_TIMER) scripts/clock_insertion.tcl \
+	env $(FLAT_PROJECT_ENV) FLAT_SDC=constraints/ccu_top.func.sdc INSERTION_MAX_PS=300 $(FLAT_TIMER) scripts/clock_insertion.tcl \
 	  > $(FLAT)/insertion_300.log 2>&1; test $$? -eq 1
 	grep -q "^CLOCK INSERTION FAIL" $(FLAT)/insertion_300.log
 	grep "^FAIL .*over 300.0" $(FLAT)/insertion_300.log | head -2
@@ -284,7 +286,8 @@ test-insertion: $(FLAT_INPUTS) scripts/clock_insertion.tcl
 
 # The top's SDC as its final session resolved it: port budgets count from the register that the
 # top's own session picks as latency reference, as an integrator's timer with the partition's
-# abstract must. Read flat, the project's SDC would pick a partition register instead.
+# abstract must. Read flat, the project's SDC would pick a partition register instead. The file
+# carries the partitions' bank derates, and the script checks the derate of every SRAM instance.
 check-flat-timing: $(FLAT_INPUTS) scripts/flat_timing.tcl $(TOP_PNR)/ccu_top.func.sdc $(TOP_PNR)/ccu_top.shift.sdc
 	@mkdir -p $(FLAT)
 	status=0; for mode in func shift; do \
@@ -409,7 +412,8 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?= --release
 OWN_CHECKS := check-insertion test-insertion check-flat-timing check-scan-lane check-scan-top check-reset-x \
   check-final-cells check-stage-cells test-stage-cells test-eco-kept test-eco-rules check-final-floorplan check-bumps test-bumps \
-  check-handoff-sdc test-check-handoff-sdc check-handoff-timing test-check-handoff-timing check-scan-arcs test-check-scan-arcs \
+  check-handoff-sdc test-check-handoff-sdc check-handoff-timing test-check-handoff-timing test-flat-derate \
+  check-scan-arcs test-check-scan-arcs \
   report-power-classes test-power-classes report-worst-paths test-worst-paths check-mutant-traces test-mutant-traces
 
 signoff:

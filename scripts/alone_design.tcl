@@ -1,4 +1,5 @@
-# the level's netlist at SS and FF, with kit cells, SRAMs, and hardened blocks by their views
+# the level's netlist at SS and FF, with kit cells, SRAMs, and hardened blocks by their views or by
+# their own netlists, which ALONE_NETLIST then lists too
 proc require {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "$name is not set"
@@ -29,6 +30,8 @@ foreach corner {ss ff} {
 foreach {corner view} $views {
   read_liberty -corner $corner $view
 }
-read_verilog $netlist
+foreach file $netlist {
+  read_verilog $file
+}
 link_design $top
 

@@ -1,7 +1,9 @@
 # A hand-off SDC is read by a timer that holds the level's netlist and Liberty and nothing else. It
 # fails on a source, a proc, an absolute path or an environment variable in the file, and on any
 # message while it is read. ALONE_SDC, ALONE_NETLIST, ALONE_TOP, ALONE_MACROS (kit SRAMs by name),
-# ALONE_VIEWS (Liberty files of hardened blocks, ss first) and PLATFORM_DIR come from make.
+# ALONE_VIEWS (Liberty files of hardened blocks, ss first) and PLATFORM_DIR come from make. The top's
+# file holds lines for the partitions' SRAMs, so it is read flat, with the partition's netlist in
+# ALONE_NETLIST and no views.
 
 source [file join [file dirname [info script]] alone_design.tcl]
 set sdc [require ALONE_SDC]

@@ -56,3 +56,10 @@ foreach path $partitions {
   read_spef -path $path $partition_spef
 }
 puts "flat design: [llength $partitions] copies of $partition_master, [llength [get_cells -hierarchical *]] instances"
+
+# A reading of the project's own mode SDC adds the part that holds only flat, the partitions' bank
+# derates. The top's hand-off SDC carries it already, so a reading of that one leaves FLAT_ONLY_SDC
+# unset and the flat timing check sees whether it does.
+if {[info exists ::env(FLAT_ONLY_SDC)]} {
+  read_sdc [flat_require FLAT_ONLY_SDC]
+}

@@ -8,4 +8,15 @@ source [file join [file dirname [info script]] alone_design.tcl]
 read_spef [require ALONE_SPEF]
 set ::clock_tree_built 1
 read_sdc [require ALONE_SDC]
+
+# The top's file also carries the part that holds only flat (ALONE_FLAT_SDC), since the chip reads it
+# flat. Its lines name the partitions' SRAMs, whose Liberty the session loads with no instance placed.
+# A message while it is read stops the run, because the line would be left out of the file.
+if {[info exists ::env(ALONE_FLAT_SDC)]} {
+  with_output_to_variable messages [list read_sdc $::env(ALONE_FLAT_SDC)]
+  if {[string trim $messages] ne ""} {
+    error "$::env(ALONE_FLAT_SDC): $messages"
+  }
+}
+
 write_sdc -no_timestamp [require ALONE_OUT]
