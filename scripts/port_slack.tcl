@@ -10,6 +10,14 @@ proc worst {args} {
     regexp {Endpoint: (\S+)} $text -> end
     return "$slack ps ($start to $end)"
   }
+
+  # In shift the open timer passes only the falling edge through a clock gate whose test enable is
+  # held at 1, so a port whose registers all sit behind such gates has no constrained path.
+  with_output_to_variable text [list report_checks {*}$args -group_path_count 1 -unconstrained -digits 1]
+  if {[regexp {Path is unconstrained} $text] && [regexp {Endpoint: (\S+)} $text -> end]} {
+    regexp {Startpoint: (\S+)} $text -> start
+    return "none, unconstrained in the open timer ($start to $end)"
+  }
   error "no path for $args"
 }
 
