@@ -126,7 +126,7 @@ TOP_SDC := constraints/ccu_top.func.sdc constraints/ccu_top.sdc
 TOP_ENV = PNR_DIR=$(TOP_PNR) VIEWS_CCU_LANE=$(LANE_PNR) SDC=constraints/ccu_top.func.sdc
 
 $(TOP_PNR)/1_floorplan.odb $(TOP_PNR)/1_floorplan.def &: $(TOP_NETLIST) $(TOP_SETUP) $(TOP_SDC) \
-    flow/ccu_top/floorplan.tcl flow/ccu_top/scan_exempt.txt
+    flow/ccu_top/floorplan.tcl flow/ccu_top/scan_exempt.txt flow/ccu_top/pins.txt
 	$(call pnr_stage,ccu_top_1_floorplan,flow/ccu_top/floorplan.tcl,$(TOP_PNR)/1_floorplan.*,\
 	  $(TOP_ENV) PNR_INPUT=$(TOP_NETLIST))
 
@@ -228,7 +228,7 @@ TOP_CI_SETUP := $(PNR_LIB) flow/ccu_top/setup.tcl $(DONT_USE_LIST) $(PNR_SETTING
   $(TOP_CI_VIEWS)/ccu_lane_ss.lib
 
 $(TOP_CI_PNR)/1_floorplan.odb $(TOP_CI_PNR)/1_floorplan.def &: $(TOP_NETLIST) $(TOP_CI_SETUP) $(TOP_SDC) \
-    flow/ccu_top/floorplan.tcl flow/ccu_top/scan_exempt.txt
+    flow/ccu_top/floorplan.tcl flow/ccu_top/scan_exempt.txt flow/ccu_top/pins.txt
 	$(call pnr_stage,ci_top_1_floorplan,flow/ccu_top/floorplan.tcl,$(TOP_CI_PNR)/1_floorplan.*,\
 	  PNR_DIR=$(TOP_CI_PNR) VIEWS_CCU_LANE=$(TOP_CI_VIEWS) SDC=constraints/ccu_top.func.sdc PNR_INPUT=$(TOP_NETLIST))
 

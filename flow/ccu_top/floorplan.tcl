@@ -173,41 +173,43 @@ tapcell \
 set strips [block_narrow_strips $least_row_width]
 puts "narrow strips blocked: [llength $strips] $strips"
 
-# Ports. Streams on the south edge, edge west and label east of the clocks in the middle, fabric on
-# the north edge over the east region, scan on the west edge beside the south band. No pin lies under
-# a macro.
-set middle [expr {$width / 2}]
-set excluded {}
-foreach macro $stages {
-  set box [$macro getBBox]
-  lappend excluded -exclude bottom:[microns [$box xMin]]-[microns [$box xMax]]
+# Ports keep the places of release 1.4, so that the chip's wiring to each instance holds across
+# releases. The pin placer chose them then: streams on the south edge, edge west and label east of
+# the clocks in the middle, fabric on the north edge over the east region, scan on the west edge
+# beside the south band, no pin under a macro or within 0.4 um of a strap pair's via stack.
+# flow/ccu_top/pins.txt holds them, written by scripts/pin_table.py from that release's abstract.
+set pin_table [open flow/ccu_top/pins.txt]
+set tech [ord::get_db_tech]
+set placed 0
+while {[gets $pin_table line] >= 0} {
+  if {[string match "#*" $line] || [string trim $line] eq ""} {
+    continue
+  }
+  lassign $line name layer x1 y1 x2 y2
+  set term [$block findBTerm $name]
+  if {$term eq "NULL"} {
+    error "flow/ccu_top/pins.txt names $name, which the netlist lacks"
+  }
+  foreach pin [$term getBPins] {
+    odb::dbBPin_destroy $pin
+  }
+  set pin [odb::dbBPin_create $term]
+  odb::dbBox_create $pin [$tech findLayer $layer] [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] \
+    [ord::microns_to_dbu $x2] [ord::microns_to_dbu $y2]
+  $pin setPlacementStatus PLACED
+  incr placed
 }
-set edge_ports {}
-set label_ports {}
-set fabric_ports {}
-set scan_ports {}
+close $pin_table
+set signal_terms 0
 foreach term [$block getBTerms] {
-  set name [$term getName]
-  switch -glob -- $name {
-    edge_* { lappend edge_ports $name }
-    label_* { lappend label_ports $name }
-    fab_* - clk_fab - rst_fab_n { lappend fabric_ports $name }
-    scan_* { lappend scan_ports $name }
+  if {[$term getSigType] ni {POWER GROUND}} {
+    incr signal_terms
   }
 }
-set_io_pin_constraint -pin_names {clk_core rst_core_n} -region bottom:[expr {$middle - 2.0}]-[expr {$middle + 2.0}]
-set_io_pin_constraint -pin_names $edge_ports -region bottom:0-[expr {$middle - 4.0}]
-set_io_pin_constraint -pin_names $label_ports -region bottom:[expr {$middle + 4.0}]-$width
-set_io_pin_constraint -pin_names $fabric_ports -region top:$fabric_west-$width
-set_io_pin_constraint -pin_names $scan_ports -region left:0-[expr {$lane_y - 2.0}]
-# Each M5 strap pair drops a via stack onto the rail along the south and north edges, whose M3
-# would short a pin below it, so no pin is placed within 0.4 um of a pair.
-for {set x $strap_offset} {$x < $width} {set x [expr {$x + $strap_pitch}]} {
-  foreach side {bottom top} {
-    lappend excluded -exclude $side:[expr {max(0.0, $x - 0.4)}]-[expr {min($width, $x + 0.6)}]
-  }
+if {$placed != $signal_terms} {
+  error "flow/ccu_top/pins.txt places $placed pins of $signal_terms"
 }
-place_pins -hor_layers M4 -ver_layers M3 {*}$excluded
+puts "pins placed from flow/ccu_top/pins.txt: $placed"
 
 check_macros
 report_floorplan 1_floorplan
