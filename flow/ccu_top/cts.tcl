@@ -14,7 +14,9 @@ clock_tree_synthesis \
   {*}$top_clock_tree_options
 attach_macro_clocks $detached $macro_clock_buffer
 detailed_placement
-size_slow_clock_drivers {clk_core clk_fab} $clock_buffers $clock_net_slew_limit
+# A BUFx12 that drives leaf buffers and the SRAM clock buffers hung beside them can still switch over
+# the limit, so the sizing may take the root's size too.
+size_slow_clock_drivers {clk_core clk_fab} [concat $clock_buffers $clock_root_buffer] $clock_net_slew_limit
 detailed_placement
 
 # each clock to its insertion target
