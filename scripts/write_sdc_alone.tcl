@@ -20,3 +20,25 @@ if {[info exists ::env(ALONE_FLAT_SDC)]} {
 }
 
 write_sdc -no_timestamp [require ALONE_OUT]
+
+# The timer writes the derates of the SRAMs of several libraries in an order that differs from run to
+# run, so the top's file has each run of those lines sorted where it stands.
+if {[info exists ::env(ALONE_FLAT_SDC)]} {
+  set file [open $::env(ALONE_OUT)]
+  set lines [split [read $file] "\n"]
+  close $file
+  set ordered {}
+  set derates {}
+  foreach line $lines {
+    if {[string match {set_timing_derate * \[get_lib_cells *} $line]} {
+      lappend derates $line
+      continue
+    }
+    lappend ordered {*}[lsort $derates] $line
+    set derates {}
+  }
+  lappend ordered {*}[lsort $derates]
+  set file [open $::env(ALONE_OUT) w]
+  puts -nonewline $file [join $ordered "\n"]
+  close $file
+}
