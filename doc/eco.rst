@@ -1,8 +1,11 @@
 Chard-CCU functional ECO of release 1.5
 ========================================
 
-Release 1.5 lets the host choose the number of histogram samples for each job. The change is made as
-a functional ECO on the routed top of release 1.4 (runs ``lane-34`` and ``top-77``): the new logic is
+Release 1.5 lets the host choose the number of histogram samples for each job. Release 1.6 holds
+that change in the RTL and lays the top out anew, so this ECO no longer builds the delivered top. Its
+files stay in the repository outside the build and CI, and run at commit f9987fb.
+
+The change was made as a functional ECO on the routed top of release 1.4 (runs ``lane-34`` and ``top-77``): the new logic is
 patched into that database, the rest of the layout stays as it was, and sign-off compares the result
 with its start. ``ccu_lane`` keeps its RTL, netlist, layout and views.
 

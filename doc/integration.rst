@@ -8,66 +8,79 @@ and ``clk_fab`` (1.0 GHz), and times it with the views and constraints listed un
 Ports, packets and the reset behaviour at the pins are given in the interface document (Chard-CCU
 interface). This manual gives what the chip needs beyond them.
 
-Figures name the run that made them: the release 1.5 runs ``lane-37`` and ``eco-10`` of
-``runs/runs.csv`` (``runs/release_1_5.rst``), or the release 1.4 runs ``lane-34`` and ``top-77``
-(``runs/release_1_4.rst``) and a reading of their hand-off views and ports recorded there or in
-``runs/top_ports.rst``, where the ECO of release 1.5 kept the layout and figures. The partition's
-layout is that of ``lane-34``, and the top's outline, pins, bumps, placement and clock trees are
-those of ``top-77``. The SRAM macros have typical Liberty only, and timing derates them by 10%
-at every corner. Every timing figure in this manual rests on those views and is an estimate, and
-so are power and static drop, which rest on the macro powers that the specification states.
+Figures name the run that made them. The release 1.6 runs are ``lane-40`` (partition) and ``top-86``
+(top) of ``runs/runs.csv``, made by ``make signoff`` from a clean checkout, which also runs the
+project's own checks named with each figure. Port latency and slack come from ``make report-ports``
+on the same layouts. The partition's layout and views are those of ``lane-34`` byte for byte. The top
+is a new run of its own flow on the floorplan of release 1.4, which lays every signal pin where the
+abstract of release 1.4 has it, so its outline, pins, bumps and straps are those of ``top-77``, while
+its cells, clock trees and routes are new. Figures of earlier releases are named as history. The SRAM
+macros have typical Liberty only, and timing derates them by 10% at every corner. Every timing figure
+in this manual rests on those views and is an estimate, and so are power and static drop, which rest
+on the macro powers that the specification states.
+
+Changes in release 1.6
+----------------------
+
+Release 1.6 mends three faults of the fabric port's status packets. The top is no longer release
+1.4's routed layout with a functional ECO. It is laid out by a new run of its own flow from RTL that
+holds release 1.5's sample count and the mends (Chard-CCU interface, Fabric packets). For the host
+software:
+
+- A STATUS reply reflects every packet decoded before its request. A START refused right before a
+  STATUS_REQ is counted in the reply's ``REJECTED``, where release 1.5 could miss it by a cycle, so a
+  host can check a START with a STATUS_REQ sent right behind it.
+- When a STATUS reply and a DONE are due together, the DONE goes first, in the first idle cycle at a
+  job's end too. A STATUS that shows a job ended therefore never arrives ahead of that job's DONE.
+- A DONE carries phase 0 and its own job's ``CYCLES``, ``OUT_OF_TILE``, ``LINKS``, ``FILTERED``,
+  ``DOMINANT`` and ``COLLISIONS`` as the job ended, however long it waits behind replies or a full
+  output FIFO. Its ``MALFORMED`` and ``REJECTED`` are those at the time it is built. A host may send
+  the next START before it has taken the last DONE, which in release 1.5 could then carry phase 1
+  and the next job's counters.
+- A DONE that leaves at once carries the values that it carried before, and the workload still takes
+  25,441 cycles (``top-86``).
+
+For the chip:
+
+- The outline, the pins, the bumps and the straps are those of release 1.4, and the partition's
+  layout and views are unchanged byte for byte. The layout of release 1.5 is no longer delivered.
+- Every pin keeps its name, edge, layer and position of releases 1.4 and 1.5 to the nanometre (Pins),
+  so the chip need not re-route to the block. The LEF differs from that of release 1.5 only in its
+  obstructions, which follow the new layout.
+- The clock trees, the delay chains at the clock pins and the port register latency are new (Clocks),
+  and so are the port slack (Port budgets) and the scan chain lengths (Scan and test mode).
+- The Liberty views of the top are written with ``scan_en`` free and carry the arcs of scan shift.
+  In func mode the chip must hold each instance's ``scan_out`` pins at 0 or false-path them (Timing
+  views).
+- The hand-off SDCs of the top derate the partitions' banks by 10% and must be read flat, with the
+  partition's netlist (Flat timing).
+- Sign-off reads setup at SS +146.6 ps and hold at FF +5.1 ps (``top-86``), against +144.7 and
+  +4.7 ps in release 1.5 (``eco-10``). The top's own power in the workload is 29.156 mW at TT,
+  against 29.012 mW in release 1.5 (Supplies and bumps).
 
 Changes in release 1.5
 ----------------------
 
-Release 1.5 lets the host choose the number of histogram samples of each job. The change was made as
-a functional ECO on the routed top of release 1.4 (Chard-CCU functional ECO of release 1.5,
-``runs/hist_samples_eco.rst``). For the host software:
+Release 1.5 lets the host choose the number of histogram samples of each job. START beat 3 carries
+``HIST_SAMPLES`` in bits 42 to 32, 1 to 1,024, and 0 stands for 1,024. A START that asks for more than
+1,024 is rejected and counted in ``REJECTED``. A host that sends 0 sees every job as in release 1.4.
+Each sample fewer shortens a job on a full tile by two cycles, and on a small tile the Histogram phase
+takes about ``HIST_SAMPLES x 4096 / VERTEX_COUNT`` cycles, at the cost of a less certain dominant root
+and more edges left to the Filter pass.
 
-- START beat 3 carries ``HIST_SAMPLES`` in bits 42 to 32. A job takes that many samples, 1 to 1,024,
-  and 0 stands for 1,024. A START that asks for more than 1,024 is rejected and counted in
-  ``REJECTED``, as any other rejected START, and has no other effect.
-- A host that sends 0 there, as every host of release 1.4 does, sees every job cycle for cycle as in
-  release 1.4, with the same labels and counters. The workload still takes 25,441 cycles.
-- Each sample fewer shortens a job on a full tile by two cycles. On a small tile the Histogram phase
-  takes about ``HIST_SAMPLES x 4096 / VERTEX_COUNT`` cycles, so a host can shorten it there by asking
-  for fewer samples, at the cost of a less certain dominant root and more edges left to the Filter
-  pass.
-
-For the chip:
-
-- The outline, the pins, their order, the bumps and the LEF of ``ccu_top`` are unchanged, and so are
-  the partition's layout and views.
-- The top gains 21 registers and 170 gates in the fabric port's decoder, the sequencer and the
-  histogram, loses 10 gates, and 466 of its 26,323 signal nets are routed anew. Every other cell keeps its
-  place, and the clock trees keep their cells. 250 cells, none of them on a port's paths or in a clock
-  tree, take a twin of higher threshold voltage in the same place, which cuts the top's own power
-  below that of release 1.4.
-- The Liberty views change by a fraction of a picosecond, and the hand-off SDC counts the port budgets
-  from another register near the mean clock latency, with the same budgets.
-- Timing and insertion stand within a picosecond of release 1.4, and the top's own power is 29.012
-  mW against 29.017 mW, as the tables of this manual give.
+Release 1.5 made the change as a functional ECO on release 1.4's routed top (``eco-10``). That layout
+is no longer delivered, because release 1.6 lays the top out anew from RTL that holds the change. The
+ECO's scripts remain in the repository and run at commit f9987fb (Chard-CCU functional ECO of release
+1.5).
 
 Changes in release 1.4
 ----------------------
 
-Release 1.4 gives ``ccu_top`` a compact outline with the RTL, constraints, port budgets and the
-partition's layout of release 1.3 (``runs/top_compact_outline.rst``). For the chip:
-
-- The outline of ``ccu_top`` is 293.76 x 146.88 um (43,147 um2), against 336.96 x 168.48 um
-  (56,772 um2). That of ``ccu_lane`` is unchanged, 48.384 x 105.84 um, and so are its views.
-- The pins keep their names, edges and layers. The fabric pins and ``clk_fab`` moved to the part
-  of the north edge over the east region, and every other pin moved along its edge, as the tables
-  below and the LEF give.
-- The bump pattern follows the new outline: 28 VDD and 21 VSS pads, against 32 and 32.
-- The timing models changed with the new trees and repair. Port registers of ``clk_core`` stand at
-  511.4 to 529.4 ps midway at SS, and those of ``clk_fab`` at 518.6 to 532.3 ps, in release 1.4.
-- The block draws 93.9 mW in the workload at TT, as in release 1.3, 29.02 mW of it in the top's own
-  cells and SRAMs (29.08 mW). Static drop at the top is 1.33% (VDD) and 1.53% (VSS) (Supplies and
-  bumps).
-- Port slack changed with the layout (Port budgets). The output hold of the fabric port at FF is
-  44.3 ps in a flat reading, against 67.8 ps in the first build of release 1.4, and bounds how late
-  a neighbour's clock may arrive at FF without hold repair on the chip's side.
+Release 1.4 gave ``ccu_top`` a compact outline of 293.76 x 146.88 um (43,147 um2), against 336.96 x
+168.48 um (56,772 um2), with the partition's layout of release 1.3. The pins kept their names, edges
+and layers, the fabric pins and ``clk_fab`` moved to the part of the north edge over the east region,
+and the bump pattern became 28 VDD and 21 VSS pads, against 32 and 32. Release 1.6 keeps that
+outline, the pins and the bump pattern.
 
 Outline and orientation
 -----------------------
@@ -82,11 +95,11 @@ Outline and orientation
    * - ``ccu_top``
      - 293.76 x 146.88
      - origin at the south-west corner, R0 as delivered
-     - floorplan of ``top-77``
+     - ``top-86``, floorplan of release 1.4
    * - ``ccu_lane``
      - 48.384 x 105.84
      - four instances in ``ccu_top``, each R0
-     - floorplan of ``lane-34`` and ``top-77``
+     - layout of ``lane-34``, placed in ``top-86``
 
 The block was built and signed off in R0 only, and no other orientation was checked. Its signal
 pins lie on M3 on the south and north edges and on M4 on the west edge. Edges in this manual are
@@ -96,7 +109,7 @@ those of R0.
    :width: 600
    :alt: final layout of ccu_top, cells and macros only
 
-   Final layout of ``top-77``, north up. The four partitions stand in a row against the north edge,
+   Final layout of ``top-86``, north up. The four partitions stand in a row against the north edge,
    the top's logic and the staging RAMs lie in the south band, the histogram table in the region
    west of the row, and the ``clk_fab`` logic at the foot of the region east of it.
 
@@ -134,10 +147,10 @@ and the histogram table (``fakeram_256x64``) on the west edge at y = 41.04 um.
 Pins
 ----
 
-``ccu_top`` has 545 signal pins (``runs/top_ports.rst``). Each pin on the south and north edges is
-an M3 shape 0.018 um wide and 0.037 um deep. Each scan pin on the west edge is an M4 shape
-0.084 um deep and 0.024 um high. Positions are the pin centres along the edge, from the
-south-west corner.
+``ccu_top`` has 545 signal pins. Each pin on the south and north edges is an M3 shape 0.018 um wide
+and 0.037 um deep. Each scan pin on the west edge is an M4 shape 0.084 um deep and 0.024 um high.
+Positions are the pin centres along the edge, from the south-west corner. Every pin stands where it
+stood in releases 1.4 and 1.5.
 
 .. list-table::
    :header-rows: 1
@@ -195,7 +208,7 @@ top adds M7 straps and the M8 and M9 straps, each 1.7 um wide at 5.4 um per rail
 The LEF gives VDD and VSS only as the ends of their straps at the die edge. The chip feeds the
 block through bumps on the M9 straps in the pattern below, which ``scripts/bump_sources.py`` writes
 from the final DEF into ``signoff/ccu_top.bumps.toml``. ``make check-bumps`` compares the two, and
-it matched on the final layout of ``top-77``. The bump positions must be
+it matched on the final layout of ``top-86``. The bump positions must be
 taken from that file, because the abstract does not show the straps under them.
 
 .. list-table::
@@ -236,23 +249,22 @@ as ideal supplies, so the drop in the package and the chip's bump network is not
      - 1%
      - 0.15% (1.08 mV)
      - 0.15% (1.06 mV)
-     - ``lane-34``
+     - ``lane-40``
    * - ``ccu_top``
      - 2%
      - 1.33% (9.3 mV)
      - 1.53% (10.7 mV)
-     - ``eco-10``
+     - ``top-86``
    * - both levels
      - 3%
      - 1.48%
      - 1.68%
-     - ``lane-37``, ``eco-10``
+     - ``lane-40``, ``top-86``
 
 The partition's drop is read with ideal supplies on its M5 pins of each rail. The top's is read
-from the bumps with each partition drawing the 16.22 mW of ``lane-37``. The whole block draws
-93.9 mW in the sustained workload at TT (``eco-10``), 29.01 mW of it in the top's own cells and
-SRAMs (29.012 mW, 0.005 mW less than in release 1.4). These figures are estimates, because the
-macro powers are stated, not characterized.
+from the bumps with each partition drawing the 16.22 mW of ``lane-40``. The whole block draws
+94.0 mW in the sustained workload at TT (``top-86``), 29.16 mW of it in the top's own cells and
+SRAMs. These figures are estimates, because the macro powers are stated, not characterized.
 
 Clocks
 ------
@@ -283,12 +295,11 @@ The memory streamer, on the edge and label streams, and the fabric neighbours ba
 to 595 ps on the chip's clock spine. The block's clocks are built to mean insertion targets of 515 ps
 (``clk_core``) and 525 ps (``clk_fab``) at SS, so that every port register stands ahead of that
 figure and the latest sink stays under it. A chain of delay buffers at each clock pin, BUFx4 ending
-in a BUFx8 at the root (11 on ``clk_core``, 15 on ``clk_fab``), makes up what the trees leave. The
-insertion check also bounds the port registers from below at 495 ps at SS.
+in a BUFx8 at the root (10 on ``clk_core``, 15 on ``clk_fab`` in ``top-86``), makes up what the trees
+leave. The insertion check also bounds the port registers from below at 495 ps at SS.
 
 Latency at the port registers is given midway between the early and late arrival, as the port
-budgets count it (``runs/release_1_4.rst``, Port slack, on the final netlists of ``top-77``,
-estimates):
+budgets count it (``make report-ports`` on the final netlists of ``top-86``, estimates):
 
 .. list-table::
    :header-rows: 1
@@ -301,30 +312,30 @@ estimates):
      - FF, late (ps)
    * - ``clk_core``
      - edge stream, 261
-     - 511.9 to 529.4
-     - 544.4 to 563.0
-     - 296.9 to 307.1
-     - 315.4 to 326.1
+     - 525.5 to 542.2
+     - 558.5 to 577.7
+     - 309.1 to 321.3
+     - 328.3 to 341.9
    * - ``clk_core``
      - label stream, 1,045
-     - 511.9 to 523.8
-     - 545.7 to 560.0
-     - 298.2 to 304.6
-     - 316.6 to 324.4
+     - 516.6 to 532.2
+     - 551.3 to 567.6
+     - 301.1 to 311.9
+     - 321.2 to 332.2
    * - ``clk_fab``
      - fabric port, 137
-     - 518.7 to 532.4
-     - 552.6 to 566.1
-     - 299.0 to 307.5
-     - 318.0 to 326.6
+     - 517.8 to 523.4
+     - 551.5 to 557.5
+     - 300.2 to 304.9
+     - 319.2 to 323.5
 
-At SS the port registers of ``clk_core`` stand 65.6 to 83.1 ps ahead of 595 ps, and those of
-``clk_fab`` 62.6 to 76.3 ps. Over all sinks, partition registers and SRAM clock pins included, the
-latest arrival is 579.7 ps at SS and 350.6 ps at FF for ``clk_core``, with a skew of 57.6 and
-45.4 ps, and 566.1 and 328.1 ps for ``clk_fab``, with a skew of 13.7 and 10.6 ps (``make
-check-insertion``, ``eco-10``). Sign-off reads the mean arrival over each clock's registers as
-519.7 ps (SS) and 308.6 ps (FF) for ``clk_core``, and 527.6 and 311.0 ps for ``clk_fab``
-(``eco-10``). The latency of the neighbours at FF is not known here, so the gap at FF was not
+At SS the port registers of ``clk_core`` stand 52.8 to 78.4 ps ahead of 595 ps, and those of
+``clk_fab`` 71.6 to 77.2 ps. Over all sinks, partition registers and SRAM clock pins included, the
+latest arrival is 588.9 ps at SS and 354.4 ps at FF for ``clk_core``, with a skew of 80.6 and
+53.0 ps midway, and 557.5 and 324.1 ps for ``clk_fab``, with a skew of 5.8 and 5.0 ps (``make
+check-insertion``, ``top-86``). Sign-off reads the mean arrival over each clock's registers as
+522.2 ps (SS) and 312.4 ps (FF) for ``clk_core``, and 522.4 and 309.7 ps for ``clk_fab``
+(``top-86``). The latency of the neighbours at FF is not known here, so the gap at FF was not
 measured.
 
 Port budgets
@@ -367,11 +378,9 @@ registers. It holds in both directions of a stream, its ready included. Every mi
      - as func
 
 Slack left inside the block beyond each budget, flat across the levels, with the project's
-constraints (``runs/release_1_4.rst``, Port slack, ``top-77``, estimates). Read with the hand-off
-SDC, whose budgets count from a register that the clock reaches later, flat functional setup at SS
-is +144.0 ps and hold at FF +4.8 ps (``make check-flat-timing``, ``eco-10``). The ports, port nets
-and port cells are those of ``top-77``, and the figures below moved by 4.7 ps at most with the new
-registers' share of the mean clock arrival (``make report-ports``, ``eco-10``):
+constraints (``make report-ports`` on the final netlists of ``top-86``, estimates). Read with the
+hand-off SDC, whose budgets count from another register, flat functional setup at SS is +144.7 ps
+and hold at FF +4.3 ps (``make check-flat-timing``, ``top-86``).
 
 .. list-table::
    :header-rows: 1
@@ -382,46 +391,51 @@ registers' share of the mean clock arrival (``make report-ports``, ``eco-10``):
      - Hold at FF, in / out (ps)
    * - func
      - edge
-     - 300.2 / 309.1
-     - 18.8 / 89.2
+     - 323.3 / 358.6
+     - 5.1 / 76.8
    * - func
      - label
-     - 184.3 / 228.9
-     - 11.2 / 57.2
+     - 165.9 / 230.9
+     - 11.9 / 68.5
    * - func
      - fabric
-     - 144.0 / 309.2
-     - 14.9 / 44.3
+     - 144.7 / 294.4
+     - 13.5 / 51.8
    * - func
      - scan
-     - 289.7 / no path (``scan_en`` at 0)
-     - 22.0 / no path
+     - 284.1 / no path (``scan_en`` at 0)
+     - 12.7 / no path
    * - shift
      - edge, label, fabric
-     - 5,286.0 or more
-     - 9.5 (``label_ready``) or more
+     - 5,284.9 or more
+     - 5.9 (``edge_valid``) or more
    * - shift
      - scan
-     - 5,399.0 / 5,082.3
-     - 39.9 / 212.7
+     - none (open timer) / 5,087.7
+     - none (open timer) / 202.6
+
+In shift the scan inputs have no constrained path in this reading, because every chain starts at a
+register behind a clock gate, which the open timer passes with its falling edge alone (Flat timing).
+Sign-off times them, and so do the Liberty views (Timing views).
 
 Read flat with the project's constraints, the budget counts from a register nearer the mean of every
-sink, partitions included, which the clock reaches earlier, so input hold reads up to 6 ps worse than
-at the top alone. The top's ECO stage holds the stream inputs by that much more (Chard-CCU
-specification, Repair margins), and every input keeps 10.9 ps or more at FF. Sign-off times the same
-paths, and the top's setup and hold pass there in both modes. Hold repair pads no endpoint beyond
-its margin, so the chip has little more than that to spare below the budget's minimum delay of 0.
+sink, partitions included, which the clock reaches earlier, so input hold reads worse than at the
+top alone, by up to 6 ps in the layouts that the specification measured (Chard-CCU specification,
+Repair margins). This was not measured again on ``top-86``. The top's ECO stage holds the stream inputs by that much
+more (Chard-CCU specification, Repair margins), and every timed input keeps 5.1 ps or more at FF.
+Sign-off times the same paths, and the top's setup and hold pass there in both modes. Hold repair
+pads no endpoint beyond its margin, so the chip has little more than that to spare below the
+budget's minimum delay of 0.
 
 Because the budgets count from the block's mean arrival, a neighbour whose clock reaches its
 registers later than the block's must count the difference in its share. At SS a neighbour at
-595 ps stands 75.6 ps after the mean of ``clk_core`` and 67.5 ps after that of ``clk_fab``. That
-delays the neighbour's launch into the block, which the input setup slack covers (183.7 ps for
-labels and 144.0 ps for the fabric port at the least), and its capture of the block's outputs,
-which the output hold slack at SS covers (123.6 ps for labels, 98.7 ps for the fabric port and
-203.1 ps for ``edge_ready``). At FF the output hold slack is 57.5 ps for labels, 44.3 ps for the
-fabric port and 89.6 ps for ``edge_ready``, so a neighbour clock more than 44.3 ps behind the
-block's mean at FF needs hold repair on the chip's side. Release 1.4's first build left 67.8 ps
-there for the fabric port.
+595 ps stands 72.8 ps after the mean of ``clk_core`` and 72.6 ps after that of ``clk_fab``. That
+delays the neighbour's launch into the block, which the input setup slack covers (165.9 ps for
+labels and 144.7 ps for the fabric port at the least), and its capture of the block's outputs,
+which the output hold slack at SS covers (152.3 ps for labels, 106.9 ps for the fabric port and
+166.8 ps for ``edge_ready``). At FF the output hold slack is 68.5 ps for labels, 51.8 ps for the
+fabric port and 76.8 ps for ``edge_ready``, so a neighbour clock more than 51.8 ps behind the
+block's mean at FF needs hold repair on the chip's side.
 
 Resets
 ------
@@ -447,7 +461,7 @@ after the top's core logic.
      - Fabric FIFOs
      - Fabric logic and ports
    * - ``rst_core_n`` alone
-     - Reset. The job is aborted, and ``MALFORMED`` and ``REJECTED`` are cleared.
+     - Reset. The job is aborted, and every status counter reads 0 after it.
      - Both sides are cleared.
      - The ports close while the FIFOs clear. The logic keeps running and keeps packet framing,
        and an open output packet is closed with one ABORT beat.
@@ -465,6 +479,9 @@ assertion, and ``fab_in_ready`` and ``fab_out_valid`` at the second or third ``c
 either reset asserts. After the release the core ports open about four ``clk_core`` cycles later
 and the fabric ports about seven ``clk_fab`` cycles later. Each side of a fabric FIFO clears its
 pointers only after the other side has closed, and neither side reopens before both have cleared.
+The sender of the edge stream must be reset with ``rst_core_n`` and withdraw a beat on offer,
+because the block would take a beat held through a core reset as the first pass-1 beat of the next
+job (Chard-CCU interface, Resets).
 
 Scan and test mode
 ------------------
@@ -482,7 +499,7 @@ segment of the top's ``clk_core`` registers and then through chain k of each par
 to east. A lockup latch (DLLx1_ASAP7_75t_L on ``clk_core``, open while the clock is low) stands
 ahead of each partition on each of these chains, 32 in all. Chain 8 holds the ``clk_fab``
 registers, so no chain crosses clocks. Within each chain the registers are ordered by the leaf of
-the clock tree that clocks them, so the order differs from release 1.2 and is given only by the
+the clock tree that clocks them, so the order follows each run's tree and is given only by the
 chain lists that the clock tree stage writes (``4_cts.chains`` of each level).
 
 .. list-table::
@@ -494,30 +511,24 @@ chain lists that the clock tree stage writes (``4_cts.chains`` of each level).
      - Partition registers
      - Length
      - Inverts
-   * - 0 to 3
+   * - 0 to 4
      - ``clk_core``
-     - 840
+     - 864
      - 4 x 215
-     - 1,700
+     - 1,724
      - no
-   * - 4 and 5
+   * - 5 and 6
      - ``clk_core``
-     - 841
+     - 865
      - 4 x 215
-     - 1,701
+     - 1,725
      - yes
-   * - 6
-     - ``clk_core``
-     - 840
-     - 4 x 215
-     - 1,700
-     - no
    * - 7
      - ``clk_core``
-     - 840
+     - 865
      - 4 x 214
-     - 1,696
-     - no
+     - 1,721
+     - yes
    * - 8
      - ``clk_fab``
      - 676
@@ -525,10 +536,9 @@ chain lists that the clock tree stage writes (``4_cts.chains`` of each level).
      - 676
      - no
 
-The lengths are those of the shift simulation on the final netlists of ``eco-10`` (``make
-check-scan-top``), which passed with every register in place, the 21 registers of release 1.5
-included. Each of them joined the nearest ``clk_core`` chain, so chains 4 and 5 are one register
-longer than the others. A full load takes 1,701 shift cycles, 17 us at 100 MHz. No capture pattern was generated or simulated, and fault coverage was not
+The lengths are those of the shift simulation on the final netlists of ``top-86`` (``make
+check-scan-top``), which passed through all nine chains with no error. A full load takes 1,725 shift
+cycles, 17.25 us at 100 MHz. No capture pattern was generated or simulated, and fault coverage was not
 measured.
 
 SRAM views
@@ -537,9 +547,10 @@ SRAM views
 ``fakeram7_256x32`` (in each partition), ``fakeregfile_64x64`` and ``fakeram_256x64`` have
 typical Liberty only. Timing reads that view at SS and FF with derates of 0.90 and 1.10, so the
 Liberty views of both levels, the slack, the insertion and port latency figures and the port
-slack in this manual are estimates. The macros have no layout. They are empty cells of those names
-in the GDS and black boxes in DRC and LVS, so the chip must merge their layout and check them
-with it.
+slack in this manual are estimates. In a flat reading the top's hand-off SDCs apply those derates
+to every SRAM, the partitions' banks included (Flat timing). The macros have no layout. They are
+empty cells of those names in the GDS and black boxes in DRC and LVS, so the chip must merge their
+layout and check them with it.
 
 Hand-off files
 --------------
@@ -547,9 +558,9 @@ Hand-off files
 ``make handoff`` builds every file below into ``build/handoff/`` from the final layouts, rebuilding
 any stage whose inputs have changed. The released set is built from the commit named here:
 
-Release 1.5 is built from commit 61ebe86 by ``make signoff`` from a clean checkout, with the
-sign-off runs ``lane-37`` and ``eco-10`` (``runs/release_1_5.rst``). The top's files come from the
-ECO's final layout, ``build/eco/ccu_top/final``.
+Release 1.6 is built from commit 1662d24, by ``make signoff``
+from a clean checkout, with the sign-off runs ``lane-40`` and ``top-86``. The top's files come from
+its final layout, ``build/ccu_top/final``, and the partition's are those of ``lane-34`` byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -566,7 +577,8 @@ ECO's final layout, ``build/eco/ccu_top/final``.
      - ``make handoff`` (``flow/ccu_top/views.tcl`` at SS)
    * - ``ccu_top_ss.lib``, ``ccu_top_tt.lib``, ``ccu_top_ff.lib``
      - timing model of the top at each corner, from its routed netlist and parasitics and the
-       partition's view of the same corner, func mode, propagated clocks
+       partition's view of the same corner, func constraints with ``scan_en`` free, propagated
+       clocks
      - ``make handoff`` (``flow/ccu_top/views.tcl``, one session a corner)
    * - ``ccu_top.v``, ``ccu_top.spef``
      - final netlist of the top, with ``ccu_lane`` as an instantiated block, and its parasitics
@@ -586,7 +598,8 @@ ECO's final layout, ``build/eco/ccu_top/final``.
    * - ``ccu_top.func.sdc``, ``ccu_top.shift.sdc``, ``ccu_lane/ccu_lane.func.sdc``,
        ``ccu_lane/ccu_lane.shift.sdc``
      - stand-alone SDC of each level and mode, written by the final timing session with every clock,
-       latency reference and port budget resolved, and read back alone by ``make check-handoff-sdc``
+       latency reference and port budget resolved, the top's with the partitions' bank derates for a
+       flat reading, and read back alone by ``make check-handoff-sdc``
      - ``make handoff`` (``flow/ccu_*/sdc.tcl``)
    * - ``scripts/yield_cells.py``, ``scripts/check_cells.py``, ``README.rst``
      - the cell-list script and the netlist check, and the usage of both
@@ -595,28 +608,58 @@ ECO's final layout, ``build/eco/ccu_top/final``.
 The LEF, Liberty and SDC of both levels are also committed under ``views/``. ``make handoff-views``
 renews them from ``build/handoff/``, and sign-off's ``rebuilt`` check compares the committed files
 with the ones just built. ``make check-handoff-timing`` runs the flat timing script inside
-``build/handoff/`` on its own files and fails unless every slack equals that of the build tree.
+``build/handoff/`` on its own files and fails unless every slack and every SRAM derate equals that of
+the build tree. ``make check-scan-arcs`` fails unless every Liberty view of both levels has the scan
+arcs given below.
 
 ``yield_cells.py --out DIR`` builds the yield-approved list from the kit's Liberty files
 (``approved.txt``, ``dont_use.txt``, ``physical.txt``). ``check_cells.py --cells DIR --max-slvt 32
 --macro NAME NETLIST`` fails on any off-list cell or an SLVT share over 32%. On the final netlist
-of the top it finds no off-list cell and 4.3% SLVT (``eco-10``).
+of the top it finds no off-list cell and 7.2% SLVT (``top-86``).
 
-For flat timing the chip reads ``ccu_top.v`` with ``ccu_lane.v``, and each partition's SPEF at its
-four instances, as ``scripts/flat_design.tcl`` does. The Liberty of ``ccu_top`` is written in func
-mode, so ``scan_en`` and ``scan_out`` have no arc in it, and shift timing of the block must be read
-from the netlists and SPEF with the shift constraints. In shift, OpenSTA passes only the falling
-edge through a clock gate whose test enable is held at 1. Every ASAP7 clock gate has an unconditional
-CLK to GCLK arc and two conditional arcs for the falling edge, and once the case value makes one
-condition true the timer disables the unconditional arc, its rising edge included, although the
-cell's function passes both edges. ``make test-clock-gate-case`` shows it on one gate and one
-register. A stand-alone read of ``ccu_top.shift.sdc`` therefore clocks every register but gives
-6,236 of the top's 7,462 register clock pins no rising edge: every flop behind a clock gate, the
-RTL's gates and those that synthesis adds alike, and the histogram RAM's clock pin. Those flops
-launch and capture nothing in that read, among them those of ``fab_out_data``, and the partition's
-shift SDC leaves 1,032 of its 1,723 in the same state. A read of the func SDCs clocks every register
-on both edges. Sign-off times these paths in both modes. The view writer leaves out path exceptions
-with ``-through`` or ``-to``, so the model may be too tight on the clock crossings.
+Flat timing
+~~~~~~~~~~~
+
+For flat timing the chip reads ``ccu_top.v`` with ``ccu_lane.v`` linked in, each partition's SPEF at
+its four instances, and the kit's Liberty of ``fakeram7_256x32``, ``fakeregfile_64x64`` and
+``fakeram_256x64``, as ``scripts/flat_design.tcl`` does. The top's SDCs derate every SRAM by 10%, the
+partitions' banks too, and name the banks' library cell, so they must be read flat. With the
+partition's Liberty in place of its netlist their two bank lines match nothing. ``make
+check-flat-timing`` measures the derate on the clock-to-output arc of every SRAM instance, 0.90
+early and 1.10 late at SS and FF, and fails otherwise, and ``make test-flat-derate`` shows it
+refusing the banks at the general 5%. In shift the histogram table's clock pin sees no rising edge
+in the open timer (below), so its derate is measured in func alone. Until release 1.6 the banks took
+only the general 5% in a flat reading, and every path launched by a bank read 10.9 ps optimistic.
+With the derate paths launched from a bank lose 10.90 ps. No worst figure changes: the reading of
+``make test-flat-derate``, with the banks at the general 5%, gives the same worst func figures on
+the release layout.
+
+In shift, OpenSTA passes only the falling edge through a clock gate whose test enable is held at 1.
+Every ASAP7 clock gate has an unconditional CLK to GCLK arc and two conditional arcs for the falling
+edge, and once the case value makes one condition true the timer disables the unconditional arc, its
+rising edge included, although the cell's function passes both edges. ``make test-clock-gate-case``
+shows it on one gate and one register. A read of the netlists with ``ccu_top.shift.sdc`` therefore
+clocks every register but gives every flop behind a clock gate, the RTL's gates and those that
+synthesis adds alike, and the histogram RAM's clock pin no rising edge. Those flops launch and
+capture nothing in that read, among them those of ``fab_out_data``, and the partition's shift SDC
+leaves 1,032 of its 1,723 register clock pins in the same state. A read of the func SDCs clocks every
+register on both edges. Sign-off times these paths in both modes. The Liberty views are not affected.
+
+Timing views
+~~~~~~~~~~~~
+
+The Liberty views of ``ccu_top`` are written from the func constraints with ``scan_en`` free, as
+those of ``ccu_lane`` are. At every corner each ``scan_out`` pin has an arc from its clock and one
+from ``scan_en``, and ``scan_en`` and every ``scan_in`` have setup and hold against their clocks, so
+shift at the scan ports can be timed on the views. The model has no logic function, so it does not
+hold ``scan_out`` at 0 while ``scan_en`` is 0. In func mode the chip must hold each instance's
+``scan_out`` pins at 0 (``set_case_analysis 0`` on the instance pins) or false-path them. Otherwise
+the clock-to-``scan_out`` arcs are timed at the func period. A trial reading of the SS view without
+either, on the view of ``top-81``, an unreleased build of release 1.6 with the same view script, gave
+-235 ps against the 500 ps budget, and
+with the case value set it found no such path. The view writer leaves the SDC's derates off the
+clock-to-output arcs (Known limits), and it leaves out path exceptions with ``-through`` or ``-to``,
+so the model may be too tight on the clock crossings.
 
 Known limits
 ------------
@@ -624,22 +667,34 @@ Known limits
 - Finds do not halve paths, because a late halving write could raise a parent that a compress
   write had lowered (Chard-CCU specification, Function). A graph whose sampled forest holds long
   chains takes time quadratic in the chain length: a path of 2,036 vertices took over a million
-  cycles. The workload of the requirement takes 25,441 cycles (``eco-10``).
+  cycles. The workload of the requirement takes 25,441 cycles (``top-86``).
 - The top's static drop is read with each partition's current entered along the row through its
-  centre and leaving through the nearest M6 crossings, which is pessimistic
-  (``runs/top_bump_feed.rst``). Current density is not checked by sign-off and was not checked.
+  centre and leaving through the nearest M6 crossings, which is pessimistic (run record ccu_top:
+  bump feed and upper straps). Current density is not checked by sign-off and was not checked.
 - Power, static drop and every timing figure rest on stated macro powers and typical-only SRAM
   views and are estimates. The SRAMs have no layout to check.
+- The view writer leaves the SDC's derates off every clock-to-output arc of the top's Liberty views.
+  Against flat timing the clock arcs to ``scan_out`` read 46 to 50 ps optimistic at SS and 25 to
+  28 ps at FF on the views of ``top-81``, an unreleased build of release 1.6 with the same view
+  script, and the functional outputs 32 to 44 ps at SS (read on the views
+  of release 1.5, whose functional arcs are written the same way). Both agree with flat timing
+  without derates within 0.5 ps. The chip must apply its own derate to the model's clock-to-output
+  arcs.
 - The kit has no antenna rules, so antennas were not checked.
 - The abstract of ``ccu_top`` shows the supply only at the strap ends, so the bumps must be placed
   from the bump pattern above.
 - ``ccu_lane`` is signed off under the release bars with its own testbench at the partition ports
-  (``lane-37``). ``ccu_top`` is not: in ``eco-10`` every check passes except the mutant draw, 25 of
-  30 against 26. Sign-off proves none of the survivors harmless, because its proofs stop at their
-  CPU limit. The port traces of the 12 testbench runs show no port change from survivors 7, 18 and
-  29, and 11 and 24 change only the timing of ``edge_ready`` (``runs/release_1_5.rst``,
-  ``runs/bench_mutants.rst``).
+  (``lane-40``). ``ccu_top`` is not: in ``top-86`` every check passes except the mutant draw, 25 of
+  30 against the bar of 85% (19 of 20 in the control draw). Sign-off proves none of the five
+  survivors harmless, because its proofs stop at their CPU limit. ``make check-mutant-traces`` finds
+  no port change from survivors 7, 18 and 29 in any of the 12 testbench runs. Survivor 11 changes
+  the crossbar's arbitration order and with it job times, which ``CYCLES`` reports (the workload takes
+  25,326 cycles instead of 25,441, with every label and other counter the same), and 25 changes only
+  the timing of ``edge_ready``. The specification leaves both free. The spread analysis of 29 needs
+  about its whole 30 s CPU limit, so a run that proves 29 reads 26 of 30 and fails instead on the
+  entry of ``signoff/pending`` that expects the draw to fall short, as unused (run record Bench:
+  mutant draws at both levels).
 - Crosstalk is not analysed. Hold at FF was repaired to 0 ps or more with the couplings taken out,
   but no bound is placed on what couplings add to setup.
-- The latest ``clk_core`` sink at SS, ``u_filter.u_dispatch.source[0]``, arrives 15.3 ps under the
-  595 ps limit, and sign-off's skew figure of the top is 86.3 ps against 100 ps.
+- The latest ``clk_core`` sink at SS, ``u_sequencer.retired[14]``, arrives 6.1 ps under the 595 ps
+  limit, and sign-off's skew figure of the top is 68.8 ps against 100 ps.

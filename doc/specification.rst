@@ -259,7 +259,9 @@ the top.
 The top's synthesis now turns register enables into clock gates (see Scan and clock gating). This
 removes their hold multiplexers, so sign-off counts 19,127 synthesized cells at the top against
 19,982 without the gates, and about 54,600 in all. The histogram sample count of release 1.5 adds 21
-registers at the top, and sign-off counts 19,228 cells in its synthesis.
+registers at the top, and sign-off counts 19,228 cells in its synthesis. Release 1.6 adds 193, the
+job values that a DONE keeps and the hold of a reply behind a refused START, and sign-off counts
+19,503.
 
 Known limits of performance
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -313,7 +315,10 @@ Memories
      - 2.0 mW
 
 The macros have typical Liberty only, so every figure that rests on them is an estimate, and timing
-derates them by 10%. Their simulation models are the project's own (``sim/``), because the kit's
+derates them by 10% in every reading. The partition's constraints derate its banks, and the top's its
+own macros. A flat reading takes the banks' derate from a part of the top's constraints that only a
+flat reading reads, which the top's hand-off SDCs carry, since the top's own flow holds each
+partition as an abstract in which no bank exists. Their simulation models are the project's own (``sim/``), because the kit's
 ``fakeregfile_64x64`` model is single-port and does not match the macro's pins, and the kit's fakeram
 models OR a write into the stored word. The macros have no layout and are black boxes in DRC and LVS.
 Their pins lie on the left edge on M4 and need about 55 ps of hold at the fast corner, four to five
@@ -582,17 +587,19 @@ The compact outline leaves the tree builder room in the rows for the leaf buffer
 rows had no room, had 299 at 45 ps. The top's leaves may therefore reach 45 ps. The builder sizes each
 cell for the loads that it sees when it places it, and a BUFx8 of an upper level was left driving 23
 leaf buffers at 96 ps, so every buffer of the tree whose slew at SS exceeds 45 ps in the placement
-estimate is sized up once the tree is built. Clock gates are kept out of SLVT at the top, because the
+estimate is sized up once the tree is built, up to the root's BUFx16f. A BUFx12 that drove four
+leaves and two SRAM clock buffers at a 48 ps edge, which the sizing could not take past BUFx12, made
+its registers 607.5 ps late at SS in a run of release 1.6 (``runs/status_packets.rst``). Clock gates are kept out of SLVT at the top, because the
 builder sized 64 of them up to SLVT ICGx8DC, which switch on every edge that reaches them.
 
-With the larger leaves the latest ``clk_core`` sink stands about 60 ps above the mean, against about
-15 ps for ``clk_fab``. Each clock therefore has its own target for the mean at SS, 515 ps for
+With the larger leaves the latest ``clk_core`` sink stands about 65 ps above the mean, against about
+35 ps for ``clk_fab``. Each clock therefore has its own target for the mean at SS, 515 ps for
 ``clk_core`` and 525 ps for ``clk_fab``. The delay chain adds about 25 ps a buffer at SS, and its last
 buffer, which drives the root's 8 fF, is a BUFx8, since a BUFx4 there took 36.5 ps and gave the root
 a 34 ps edge, about 10 ps more than the BUFx8 with the root's own delay. The latest ``clk_core`` sink,
-read late with the derates, is then 579.7 ps at SS and 350.6 ps at FF, with a skew of 57.6 and 45.4 ps
-midway. The port registers stand at 511.4 to 529.4 ps midway at SS for ``clk_core`` and 518.6 to
-532.3 ps for ``clk_fab`` (run top-75). Both clocks are checked against a lower and an upper bound at the port
+read late with the derates, is then 588.9 ps at SS and 354.4 ps at FF, with a skew of 80.6 and 53.0 ps
+midway. The port registers stand at 516.6 to 542.2 ps midway at SS for ``clk_core`` and 517.8 to
+523.4 ps for ``clk_fab`` (run top-86). Both clocks are checked against a lower and an upper bound at the port
 registers (S3).
 
 Synthesis maps the top's registers to RVT and the partition's to LVT. Registers take no part in the

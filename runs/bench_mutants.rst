@@ -438,3 +438,19 @@ run of ``--only mutants`` with ``patience = 4`` in a scratch copy of the configu
 analysis under ``prlimit --cpu=30`` and the proofs under ``--cpu=20``, and was cut off at 23.2 s of
 logged progress. The row stays, since most runs read 25 of 30, and a run in which the analysis
 finishes fails on it until the limit is raised or 29 is caught by the bench.
+
+Release 1.6
+-----------
+
+Release 1.6 builds the top from RTL that holds the sample count and the status mends, and the
+draw comes from the same expressions: 25 of 30 over all modules and 19 of 20 in control in
+``top-81`` and ``top-84``, with survivors 7, 11, 18, 25 and 29 and control survivor 90. The
+staging-threshold mutant is numbered 25 where it was 24. Mutant 23, bit 27 of the encoder's
+``done_links`` stuck at 1, lies in the new code, and the top bench catches it in ``packets`` seed 1.
+
+Survivor 11 changes more than the timing of ``edge_ready``: the workload takes 25,326 cycles
+instead of 25,441 under it, with every label and other counter the same, so the job times that
+``CYCLES`` reports in STATUS and DONE change. The crossbar's arbitration order and the job time are
+both left free by the specification, and the bench checks ``CYCLES`` against the cycles that it
+counts itself, not against a fixed figure. ``make check-mutant-traces`` passes on the draw of
+``top-81`` with the list moved to ``tests/mutant_traces.txt``.

@@ -163,3 +163,12 @@ lane-37,ccu_lane,"release 1.5: GDS and sign-off --release from a clean checkout 
 top-80,ccu_top,"release 1.4 rebuilt as the ECO's start in the release run of 61ebe86: final DEF that of top-77",0.144,0.000,0.005,,0,4485.9,flow and start check,release_1_5.rst
 eco-10,ccu_top,"release 1.5: release 1.4 rebuilt, the functional ECO and its power recovery to GDS and sign-off --release of ccu_top_eco from a clean checkout of 61ebe86 (FAIL: mutants 25 of 30 alone; 191 cells added, 10 removed, 271 resized, 466 nets rerouted; own 29.012 mW; layout of eco-9)",0.145,0.000,0.005,,0,4507.5,sign-off,release_1_5.rst
 eco-11,ccu_top,"sign-off --record of ccu_top_eco on the release build of 61ebe86, renewing runs/signoff.csv (OPEN: mutants 25 of 30 alone; 93.8763 mW)",0.145,0.000,0.005,,0,4507.5,sign-off,release_1_5.rst
+lane-38,ccu_lane,"working build of the new machine: partition rebuilt, layout and views of lane-34 byte for byte, GDS and sign-off (PASS)",0.175,0.000,0.007,,0,1542.0,sign-off,status_packets.rst
+top-81,ccu_top,"new run of the top on d042d95 (release 1.5's sample count and the three status mends in the RTL), pin placer: GDS and sign-off, bench and mutants (25 of 30); 517 of 545 signal pins moved, not released",0.136,0.000,0.002,,0,4578.8,sign-off,status_packets.rst
+top-82,ccu_top,"sign-off --record on the build of top-81, renewing runs/signoff.csv (OPEN: mutants 25 of 30 alone; 93.898 mW), superseded by top-84",0.136,0.000,0.002,,0,4578.8,sign-off,status_packets.rst
+top-83,ccu_top,"pins of release 1.4 laid from flow/ccu_top/pins.txt: GDS; check-insertion FAIL, clk_core 607.5 ps at SS over 595 ps at u_sequencer.retired[14]",0.130,0.000,0.005,,0,,flow and insertion check,status_packets.rst
+top-84,ccu_top,"pins of release 1.4 and clock drivers sized up to BUFx16f: GDS and sign-off --record, renewing runs/signoff.csv (OPEN: mutants 25 of 30 alone; insertion 588.9 ps; 94.021 mW, own 29.156 mW)",0.147,0.000,0.005,,0,4631.2,sign-off,status_packets.rst
+lane-39,ccu_lane,"first release build of 1.6: GDS and sign-off --release from a clean checkout of 2d32746 (PASS; layout and views of lane-34)",0.175,0.000,0.007,,0,1542.0,sign-off,release_1_6.rst
+top-85,ccu_top,"first release build of 1.6 from a clean checkout of 2d32746: final DEF that of top-84; sign-off --release FAIL on the mutant row and on rebuilt (the SDCs' derate lines in another order)",0.147,0.000,0.005,,0,4631.2,sign-off,release_1_6.rst
+lane-40,ccu_lane,"release 1.6: GDS and sign-off --release from a clean checkout of 1662d24 (PASS: mutants 27 of 30, 19 of 20; layout and views of lane-34)",0.175,0.000,0.007,,0,1542.0,sign-off,release_1_6.rst
+top-86,ccu_top,"release 1.6: new run of the top with release 1.4's pins to GDS and sign-off --release from a clean checkout of 1662d24 (FAIL: mutants 25 of 30 alone; final DEF that of top-84; 94.021 mW, own 29.156 mW)",0.147,0.000,0.005,,0,4631.2,sign-off,release_1_6.rst
