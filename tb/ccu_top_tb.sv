@@ -1369,6 +1369,8 @@ module ccu_top_tb;
       run_start_at_end();
       run_start_before_done();
     end
+    run_done_behind_next_job(3, 157);
+    run_done_behind_next_job(2, 67);
     status_check_idle("hooks: idle");
   endtask
 
@@ -1616,6 +1618,53 @@ module ccu_top_tb;
     take_next_job();
     status_check_job();
     finish_job();
+  endtask
+
+  // a job whose labels are all taken gives way to the next before its DONE has come, which is
+  // checked against it as it arrives
+  function automatic void leave_job();
+    if (labels_taken != label_beats) fail($sformatf("%s: left before its last label beat", job.name));
+    job_active = 1'b0;
+  endfunction
+
+  // The DONE held behind STATUS replies until the next job has ended, so that two DONEs wait at
+  // once. Each must leave whole, in order, with its own job's values. With three replies ahead the
+  // first DONE has not started when the next job ends, and with two it has. A START sent while the
+  // next job waits for the first DONE to leave finds that job still running and is rejected.
+  task automatic run_done_behind_next_job(int unsigned replies, int unsigned next_count);
+    tile_job graph = short_job($sformatf("DONE held behind %0d replies", replies), 117);
+    tile_job next = short_job($sformatf("job ended behind the last DONE, %0d replies", replies), next_count);
+    bit [255:0] reply;
+    longint unsigned request_cycle;
+    longint unsigned reply_cycle;
+    start_job(graph);
+    label_pause_at = label_beats - 1;
+    wait_last_label();
+    fab_out_pause_at = 0;
+    repeat (replies) status_request();
+    wait_fabric_sent();
+    wait_core(100);
+    label_pause_at = -1;
+    while (labels_taken < label_beats) @(posedge clk_core);
+    leave_job();
+
+    wait_core(50 + random_below(201));
+    send_next_start(next);
+    while (!next_started) @(posedge clk_fab);
+    take_next_job();
+    while (labels_taken < label_beats) @(posedge clk_core);
+    wait_core(20);
+    push_start(next.base, next.count, next.pass1_beats, next.pass2_beats, next.seed, MARK_REJECTED);
+    rejected_expect++;
+    wait_fabric_sent();
+    wait_core(30 + random_below(101));
+    fab_out_pause_at = -1;
+    repeat (replies) begin
+      status_reply(reply, request_cycle, reply_cycle);
+      if (reply[55:48] != 7) fail($sformatf("%s: STATUS reply in phase %0d, expected 7", graph.name, reply[55:48]));
+    end
+    finish_job();
+    status_check_idle($sformatf("DONEs behind %0d replies", replies));
   endtask
 
   real reset_offsets[6] = '{0.0, 0.13, 0.37, 0.5, 0.81, 0.99};
