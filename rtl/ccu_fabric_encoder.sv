@@ -12,6 +12,7 @@ module ccu_fabric_encoder
   output logic [64:0] fifo_data,
 
   input  logic        send_done,
+  output logic        done_pending,
   input  logic        status_req,
   output logic        status_pending,
 
@@ -27,7 +28,6 @@ module ccu_fabric_encoder
   input  logic        st_rejected_settling
 );
 
-  logic         done_pending;
   logic         sending;
   logic         sending_done;
   logic [1:0]   beat_index;
@@ -91,8 +91,8 @@ module ccu_fabric_encoder
     end
   end
 
-  // The job's values are taken as it ends. Its DONE may wait behind a reply or a full FIFO, and a
-  // START accepted meanwhile clears the counters.
+  // The job's values are taken as it ends, since its DONE may wait behind a reply or a full FIFO
+  // while the next job runs. The sequencer ends no job while a DONE is pending, so one set holds.
   logic done_values_clk;
 
   ccu_clock_gate u_done_values_gate (
@@ -132,5 +132,8 @@ module ccu_fabric_encoder
       payload <= {st_collisions, st_rejected, st_filtered, st_dominant, st_out_of_tile, st_links};
     end
   end
+
+  done_never_overwritten: assert property (@(posedge clk) disable iff (done_rst_n !== 1'b1)
+    send_done |-> !done_pending);
 
 endmodule

@@ -31,6 +31,7 @@ module ccu_fabric_port
   output logic        start_oversize,
   output logic        status_req,
   input  logic        send_done,
+  output logic        done_pending,
 
   input  logic [2:0]  st_phase,
   input  logic [31:0] st_cycles,
@@ -164,6 +165,7 @@ module ccu_fabric_port
     .fifo_push(out_fifo_push),
     .fifo_data(out_fifo_write_data),
     .send_done(send_done),
+    .done_pending(done_pending),
     .status_req(status_req),
     .status_pending(status_pending),
     .st_phase(st_phase),

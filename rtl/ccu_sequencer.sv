@@ -14,6 +14,7 @@ module ccu_sequencer
   input  logic [$clog2(HIST_SAMPLES)-1:0] start_hist_last,
   input  logic             start_oversize,
   output logic             send_done,
+  input  logic             done_pending,
 
   output logic [2:0]       phase,
   output logic [31:0]      cycles,
@@ -102,6 +103,7 @@ module ccu_sequencer
   logic             table_cleared;
   logic             phase_end;
   logic [2:0]       phase_next;
+  logic             labels_sent;
 
   always_comb begin
     all_echoed = 1'b1;
@@ -176,7 +178,7 @@ module ccu_sequencer
         phase_next = PH_OUTPUT;
       end
       default: begin
-        phase_end = label_done;
+        phase_end = (label_done || labels_sent) && !done_pending;
         phase_next = PH_IDLE;
       end
     endcase
@@ -211,6 +213,16 @@ module ccu_sequencer
       hist_start <= phase_end && (phase_next == PH_HISTOGRAM);
       label_start <= phase_end && (phase_next == PH_OUTPUT);
       send_done <= phase_end && (phase_next == PH_IDLE);
+    end
+  end
+
+  // A job whose last label beat is taken while the last job's DONE is still pending stays in
+  // Output until that DONE has left, because the encoder holds the values of one DONE.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      labels_sent <= 1'b0;
+    end else begin
+      labels_sent <= (phase == PH_OUTPUT) && (label_done || labels_sent) && !phase_end;
     end
   end
 
@@ -332,7 +344,7 @@ module ccu_sequencer
   logic       start_refused;
   logic       counting;
 
-  assign counting = (phase != PH_IDLE) && !label_done;
+  assign counting = (phase != PH_IDLE) && !label_done && !labels_sent;
 
   // A refused START reaches the value of REJECTED two cycles after start_refused. A STATUS reply is
   // held in the cycle between, since its request may have come right behind that START.

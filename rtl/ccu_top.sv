@@ -79,6 +79,7 @@ module ccu_top
   logic [$clog2(HIST_SAMPLES)-1:0] start_hist_last;
   logic        start_oversize;
   logic        send_done;
+  logic        done_pending;
   logic [2:0]  phase;
   logic [31:0] cycles;
   logic [31:0] out_of_tile;
@@ -117,6 +118,7 @@ module ccu_top
     .start_oversize(start_oversize),
     .status_req(status_req),
     .send_done(send_done),
+    .done_pending(done_pending),
     .st_phase(phase),
     .st_cycles(cycles),
     .st_out_of_tile(out_of_tile),
@@ -181,6 +183,7 @@ module ccu_top
     .start_hist_last(start_hist_last),
     .start_oversize(start_oversize),
     .send_done(send_done),
+    .done_pending(done_pending),
     .phase(phase),
     .cycles(cycles),
     .out_of_tile(out_of_tile),
