@@ -66,9 +66,8 @@ set_output_delay {*}$fab_outside -min 0.0 [get_ports {scan_out[8]}]
 set_max_delay -ignore_clock_latency 1000.0 -from [get_ports rst_core_n]
 # the synchronizers retime its release, so the asynchronous path has no hold check
 set_false_path -hold -from [get_ports rst_core_n]
-# rst_fab_n is asynchronous and reaches reset synchronizers only, so its path is bounded to one fabric period
+# rst_fab_n the same way
 set_max_delay -ignore_clock_latency 1000.0 -from [get_ports rst_fab_n]
-# the synchronizers retime its release, so the asynchronous path has no hold check
 set_false_path -hold -from [get_ports rst_fab_n]
 
 # clock crossings

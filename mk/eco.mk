@@ -1,5 +1,6 @@
-# Release 1.5: the histogram's sample count as a functional ECO on the routed top of release 1.4.
-# rtl/ and tb/ stay as frozen, so that make rebuilds the start; the change is a patch applied to a copy.
+# Functional ECO of release 1.5 on the routed top of release 1.4: the histogram's sample count as a
+# patch applied to a copy of rtl/ and tb/. Those hold the change already, so the Makefile does not
+# include this file.
 
 ECO_SRC := $(ECO)/src
 ECO_PATCHES := eco/hist_samples_rtl.patch eco/hist_samples_tb.patch

@@ -52,7 +52,8 @@ $(LANE_NETLIST): $(call content_stamp,synth_ccu_lane,$(RTL_FILES) $(SYNTH_SCRIPT
 	$(call synth_recipe,ccu_lane,$(LANE_MACROS),)
 
 # The top's registers with an enable of their own get clock gates from synthesis: the staging and
-# control words hold most of the time, and their clock pins drew a third of the top's register power.
+# control words hold most of the time, and without gates their clock pins draw a third of the top's
+# register power.
 TOP_CLOCK_GATE := ICGx1_ASAP7_75t_L
 
 # The top's registers are RVT: their clock pins draw most of its standard cells' power, RVT takes 6%

@@ -8,7 +8,7 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# cells and macros, without the supply grid or the blockages, whose hatching hid the partitions
+# cells and macros, without the supply grid or the blockages, whose hatching hides the partitions
 set options {}
 foreach {control value} {
   Layers/* false Instances/* true Blockages/* false Misc/Instances/Names false Misc/Instances/Pins false

@@ -43,21 +43,21 @@ proc set_wire_values {} {
 set_wire_values
 
 # Clock tree of LVT buffers up to BUFx12, and a BUFx8 for each bank clock pin hung on the register
-# tree. The larger buffers drew more power than the leaves they spared.
+# tree. Larger buffers draw more power than the leaves they spare.
 set macro_clock_pins {fakeram7_256x32 clk}
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set macro_clock_buffer BUFx8_ASAP7_75t_L
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 30.0
 
-# Longest unbuffered wire in um. The placer's timer reads a slew nearer the driver than sign-off, which
-# takes the far end of the wire: on a 130 um net from the south band to the north band it read 0.12 ns
-# where sign-off read 0.36 ns, over the 0.32 ns limit.
+# Longest unbuffered wire in um. The placer's timer reads the slew of a long net near its driver and
+# sign-off at the far end, where a 130 um net switches three times slower, past the 0.32 ns limit.
 set max_wire_length 100.0
 
-# Repair margins in ps. The setup margin keeps the slack at SS that release 1.2 had. Each hold margin
-# is the spread of the stage's parasitics against extraction, and after routing what flat timing reads
-# worse than the level alone.
+# Repair margins in ps. The setup margin stands in for the slack at SS that the placer's crosstalk
+# cures, turned off in the repair hook, give as a side effect. Each hold margin is the spread of the
+# stage's parasitics against extraction, and after routing what flat timing reads worse than the level
+# alone.
 set setup_margin 125.0
 set hold_margin_global 5.0
 set hold_margin_routed 8.0

@@ -12,8 +12,8 @@ read_spef $::env(PNR_SPEF)
 write_timing_model -library_name ${design}_$corner -cell_name $design $::env(PNR_DIR)/${design}_$corner.lib
 
 # One abstract serves every corner. It keeps the real shapes within 1 um of the edge and closes the
-# rest. An abstract closed right up to the edge covered the pins too, and each wire into a pin was a
-# short.
+# rest, since an abstract closed right up to the edge would cover the pins and make every wire into a
+# pin a short.
 if {$corner eq "ss"} {
   write_abstract_lef -edge_detail 1.0 $::env(PNR_DIR)/$design.lef
 }

@@ -86,8 +86,8 @@ foreach register $new_registers {
   set clock_net [nearest_clock_net $inst $siblings taken]
   patch_connect $inst CLK $clock_net
 
-  # The data paths of the new registers have over 100 ps to spare, and a long leaf wire made one of
-  # them the latest clk_core sink, so each goes among the registers of its clock net.
+  # The data paths of the new registers have over 100 ps to spare, and a long leaf wire can make one
+  # of them the latest clk_core sink, so each goes among the registers of its clock net.
   $inst setLocation {*}[sink_centre $clock_net $inst]
   puts "clock: [$inst getName] on [$clock_net getName]"
 }
@@ -105,7 +105,7 @@ foreach entry $new_registers {
   }
 }
 
-# scan inputs that the patch brought under the hold of release 1.4
+# scan inputs whose hold the patch brought under that of the start
 set guarded 0
 foreach line [split [read_file $::env(ECO_HOLD_GUARD)] "\n"] {
   set line [string trim $line]

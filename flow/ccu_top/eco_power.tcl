@@ -2,17 +2,15 @@ source flow/ccu_top/setup.tcl
 source flow/lib/eco.tcl
 
 # Power recovery on the repaired ECO database by threshold voltage alone. The patch's new cells and
-# rerouted wires add a few microwatts to the top's own power (doc/eco.rst), which this stage takes
-# back. Two kinds of cell are swapped for a twin of higher threshold voltage:
+# rerouted wires add a few microwatts to the top's own power, which this stage takes back. Two kinds
+# of cell are swapped for a twin of higher threshold voltage:
 # - logic cells in SLVT, for their RVT twin, or their LVT twin where only that keeps the slack;
 # - registers and latches in LVT or SLVT, for their RVT twin, which draws less internal power at the
 #   clock pin.
-# Clock tree cells, the cells on port nets and every cell on a path to or from a data port stay as they
-# are. The twins have the same footprint and
-# pins and differ only in the threshold-voltage layers, so no cell moves and no wire changes.
-# Candidates are taken in the order of the power that a swap saves at TT under the workload: the
-# internal and leakage power that sign-off measured for the cell (eco/power_tt.txt, from the ECO's
-# first sign-off run), each scaled by the share that the twin saves in the timer's own estimate at TT.
+# The twins have the same footprint and pins and differ only in the threshold-voltage layers, so no
+# cell moves and no wire changes. Candidates are taken in the order of the power that a swap saves at
+# TT under the workload: the internal and leakage power that sign-off measured for the cell
+# (eco/power_tt.txt), each scaled by the share that the twin saves in the timer's own estimate at TT.
 # Each swap stands only where the slack allows it.
 
 # at most this many swaps, which count against the ECO's budget of added and resized cells

@@ -87,8 +87,8 @@ set south_area [expr {[standard_cell_area] - $fabric_area}]
 # Outline. The four partitions stand in a row 10 um apart against the north edge, their pins facing
 # the south band. The band is the lowest that holds a staging buffer with its halo under the
 # partitions' halo and, across the die's width, the staging buffers and the top's logic outside the
-# fabric port at 40% density. At half density its crossbar routes overflowed at global route and
-# hold repair left misses at FF. Steps of 0.108 um keep the partitions' M3 pins on the top's tracks
+# fabric port at 40% density. At half density its crossbar routes overflow at global route and hold
+# repair leaves misses at FF. Steps of 0.108 um keep the partitions' M3 pins on the top's tracks
 # and their edges on sites, and the height is a whole number of 2.16 um rows.
 set band_density 0.4
 set channel [expr {ceil(10.0 / 0.108) * 0.108}]
@@ -141,15 +141,15 @@ foreach stage $stages orient {MY R0 MY R0} {
 place_macro -macro_name [[lindex $table 0] getName] -location [list 0 $lane_y] -orientation MY -exact
 [lindex $table 0] setPlacementStatus FIRM
 
-# The rows above the table are closed. Logic placed there sat 100 um from its neighbours in the band,
-# and the clock tree's clusters that reached it ran around the table and made the latest sinks.
+# The rows above the table are closed. Logic placed there would sit 100 um from its neighbours in the
+# band, and the clock tree's clusters that reach it would run around the table to the latest sinks.
 set table_top [expr {$lane_y + $table_height + [dict get $macro_halos fakeram_256x64 other]}]
 close_area 0 [dbu $table_top] [dbu [expr {$west - $lane_halo}]] [dbu $height]
 
 # The fabric logic stands at the foot of the east region, next to the band that its core side talks
 # to, and the fabric pins on the north edge reach it over the region's rows. Against the north edge,
-# the FIFO words that clk_core writes were that clock's farthest sinks, 290 um from its port, and the
-# tree's skew grew by half.
+# the FIFO words that clk_core writes would be that clock's farthest sinks, 290 um from its port, and
+# would raise the tree's skew by half.
 set fabric_west [expr {$width - $east + $lane_halo}]
 set fabric_height [expr {ceil(max($least_row_width, $fabric_area / $band_density / ($width - $fabric_west)) / 2.16) * 2.16}]
 set fabric_south $lane_y
@@ -174,10 +174,10 @@ set strips [block_narrow_strips $least_row_width]
 puts "narrow strips blocked: [llength $strips] $strips"
 
 # Ports keep the places of release 1.4, so that the chip's wiring to each instance holds across
-# releases. The pin placer chose them then: streams on the south edge, edge west and label east of
-# the clocks in the middle, fabric on the north edge over the east region, scan on the west edge
-# beside the south band, no pin under a macro or within 0.4 um of a strap pair's via stack.
-# flow/ccu_top/pins.txt holds them, written by scripts/pin_table.py from that release's abstract.
+# releases: streams on the south edge, edge west and label east of the clocks in the middle, fabric
+# on the north edge over the east region, scan on the west edge beside the south band, no pin under a
+# macro or within 0.4 um of a strap pair's via stack. flow/ccu_top/pins.txt holds them, written by
+# scripts/pin_table.py from that release's abstract.
 set pin_table [open flow/ccu_top/pins.txt]
 set tech [ord::get_db_tech]
 set placed 0

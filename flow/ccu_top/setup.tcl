@@ -10,8 +10,8 @@ set corner [expr {[info exists ::env(PNR_CORNER)] ? $::env(PNR_CORNER) : "ss"}]
 load_design $design $macro_masters $corner
 apply_dont_use
 
-# The tree builder sized 64 clock gates up to SLVT ICGx8DC, which switch every cycle. Kept to LVT and
-# RVT, the gates draw 0.19 mW at the top instead of 0.29 mW.
+# Clock gates switch every cycle, so they are kept out of SLVT. The tree builder would otherwise size
+# them up to SLVT ICGx8DC, which draw 0.29 mW at the top against 0.19 mW in LVT and RVT.
 set_dont_use {ICG*_ASAP7_75t_SL}
 
 # repair settings of the placer's own, from the hook that make names
@@ -50,17 +50,15 @@ proc set_wire_values {} {
 }
 set_wire_values
 
-# Clock trees of LVT buffers up to BUFx12. The larger buffers drew more power than the leaves they
-# spared. Each SRAM clock pin hung on the register tree gets a BUFx12f of its own, because the pin
-# loads about 25 fF and a BUFx8 there made the staging RAMs the latest sinks of clk_core.
+# Clock trees of LVT buffers up to BUFx12. Larger buffers draw more power than the leaves they spare.
+# Each SRAM clock pin hung on the register tree gets a BUFx12f of its own, because the pin loads about
+# 25 fF and behind a BUFx8 the staging RAMs become the latest sinks of clk_core.
 set macro_clock_pins {fakeram_256x64 clk fakeregfile_64x64 {wclk rclk}}
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 40.0
-# No net of the tree may switch slower than this at SS in the placement estimate. The builder sizes a
-# cell for the loads that it saw when it placed it, and a BUFx8 of an upper level was left driving 23
-# leaf buffers at 96 ps, which made its registers the latest sinks.
+# No net of the tree may switch slower than this at SS in the placement estimate.
 set clock_net_slew_limit 45.0
 
 # Each clock's registers reach a mean insertion delay near the 595 ps to which the streamer and the
@@ -68,28 +66,27 @@ set clock_net_slew_limit 45.0
 # latency at SS, midway between early and late, and leaves room for derates and skew under 595 ps at
 # every sink. A chain of delay buffers at each clock port makes up the difference that the trees
 # leave, about 25 ps a buffer at SS. Its last buffer drives the root's 8 fF and is a BUFx8, since a
-# BUFx4 there gave the root a 34 ps edge. The clk_core tree spreads about 60 ps above its mean with
+# BUFx4 there gives the root a 34 ps edge. The clk_core tree spreads about 60 ps above its mean with
 # its 45 ps leaves, so its mean is held lower than that of clk_fab, which spreads about 15 ps.
 set clock_insertion_targets {clk_core 515.0 clk_fab 525.0}
 set clock_delay_head BUFx8_ASAP7_75t_L
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 
 # Longest data path in ps across the clock crossings at SS. They alone set the shift mode's setup at
-# SS, since the rest of that mode runs at 100 MHz, and release 1.3 left them at 306.8 ps at most.
+# SS, since the rest of that mode runs at 100 MHz.
 set crossing_bound 320.0
 
-# Setup floor of clk_fab at FF in ps. Its input paths from fab_out_ready set the top's setup at FF,
-# which release 1.3 left at 313.0 ps at sign-off and 322.2 ps flat.
+# Setup floor of clk_fab at FF in ps. Its input paths from fab_out_ready set the top's setup at FF.
 set fabric_floor_ff 315.0
 
-# Longest unbuffered wire in um. The placer's timer reads a slew nearer the driver than sign-off, which
-# takes the far end of the wire: on a 130 um net from the south band to the north band it read 0.12 ns
-# where sign-off read 0.36 ns, over the 0.32 ns limit.
+# Longest unbuffered wire in um. The placer's timer reads the slew of a long net near its driver and
+# sign-off at the far end, where a 130 um net switches three times slower, past the 0.32 ns limit.
 set max_wire_length 100.0
 
-# Repair margins in ps. The setup margin keeps the slack at SS that the crosstalk cures gave as a side
-# effect before they were turned off. Each hold margin is the spread of the stage's parasitics against
-# extraction, and after routing what flat timing reads worse than the level alone.
+# Repair margins in ps. The setup margin stands in for the slack at SS that the placer's crosstalk
+# cures, turned off in the repair hook, give as a side effect. Each hold margin is the spread of the
+# stage's parasitics against extraction, and after routing what flat timing reads worse than the level
+# alone.
 set setup_margin 115.0
 set hold_margin_global 7.0
 set hold_margin_routed 5.0

@@ -205,10 +205,10 @@ proc delay_clock_root {clock scene target head master} {
 }
 
 # Tree buffers whose output slew at any scene is over the limit get the next larger cell of the list,
-# round by round, until none is. The builder sizes a cell for the loads that it saw at the time, and a
-# level that was filled later can be left driving far more (a BUFx8 drove 23 leaf buffers at 96 ps,
-# which made its registers the latest sinks). The walk follows buffers and clock gates from each
-# clock port.
+# round by round, until none is. The builder sizes a cell for the loads that it sees at the time, so a
+# level that is filled later can be left driving far more (23 leaf buffers on one BUFx8, at a 96 ps
+# edge), and its registers then become the latest sinks. The walk follows buffers and clock gates from
+# each clock port.
 proc size_slow_clock_drivers {clocks buffers limit} {
   set block [ord::get_db_block]
   set sized 0

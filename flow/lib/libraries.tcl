@@ -68,7 +68,7 @@ proc apply_dont_use {} {
   lappend names DFFHQx4_ASAP7_75t_*
 
   # Registers and latches stay LVT, for the clock-to-output that the insertion budget assumes (R12).
-  # Timing-driven placement otherwise resized every scan flop to RVT.
+  # Timing-driven placement would otherwise resize every scan flop to RVT.
   lappend names SDFH*_ASAP7_75t_R SDFH*_ASAP7_75t_SL DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL
   lappend names DLL*_ASAP7_75t_R DLL*_ASAP7_75t_SL
   set_dont_use $names

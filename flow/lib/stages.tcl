@@ -156,8 +156,8 @@ proc add_hold_floor_scene {macros func floor margin} {
 
 # Setup of the fabric clock at FF is kept at a floor above the stage's margin by a scene of its own,
 # whose constraints add the difference to that clock's setup uncertainty. The repair aims at SS,
-# where the fabric paths have room to spare, and left the input paths from fab_out_ready at FF as
-# placed. Floor and margin in ps.
+# where the fabric paths have room to spare, and would leave the input paths from fab_out_ready at FF
+# as placed. Floor and margin in ps.
 proc add_fabric_floor_scene {macros func floor margin} {
   set wrapper $::env(PNR_DIR)/fabric_floor.sdc
   set channel [open $wrapper w]
@@ -210,8 +210,8 @@ proc report_scene_slack {name} {
   close $channel
 }
 
-# Every data port meets a buffer first. Later repairs took a synchronizer's first stage off the
-# buffer of rst_core_n and onto the port itself, so the nets between ports and their buffers are
+# Every data port meets a buffer first. Repair can move a synchronizer's first stage off the buffer
+# of rst_core_n and onto the port itself, so the nets between ports and their buffers are
 # kept from repair. The scan ports are left out, because repair builds the tree of scan_en from its
 # port and the scan stitch connects the chains' ends.
 proc hold_port_buffers {} {
