@@ -8,79 +8,54 @@ and ``clk_fab`` (1.0 GHz), and times it with the views and constraints listed un
 Ports, packets and the reset behaviour at the pins are given in the interface document (Chard-CCU
 interface). This manual gives what the chip needs beyond them.
 
-Figures name the run that made them. The release 1.6 runs are ``lane-40`` (partition) and ``top-86``
+Figures name the run that made them. The release runs are ``lane-40`` (partition) and ``top-86``
 (top) of ``runs/runs.csv``, made by ``make signoff`` from a clean checkout, which also runs the
 project's own checks named with each figure. Port latency and slack come from ``make report-ports``
-on the same layouts. The partition's layout and views are those of ``lane-34`` byte for byte. The top
-is a new run of its own flow on the floorplan of release 1.4, which lays every signal pin where the
-abstract of release 1.4 has it, so its outline, pins, bumps and straps are those of ``top-77``, while
-its cells, clock trees and routes are new. Figures of earlier releases are named as history. The SRAM
-macros have typical Liberty only, and timing derates them by 10% at every corner. Every timing figure
-in this manual rests on those views and is an estimate, and so are power and static drop, which rest
-on the macro powers that the specification states.
+on the same layouts. The partition's layout and views are those of ``lane-34`` byte for byte, and
+the top's outline, pins, bumps and straps are those of ``top-77``. Timing, power and static drop
+are estimates (Known limits).
 
 Changes in release 1.6
 ----------------------
 
-Release 1.6 mends three faults of the fabric port's status packets. The top is no longer release
-1.4's routed layout with a functional ECO. It is laid out by a new run of its own flow from RTL that
-holds release 1.5's sample count and the mends (Chard-CCU interface, Fabric packets). For the host
-software:
+Release 1.6 mends three faults of the fabric port's status packets (Chard-CCU interface, Fabric
+packets). For the host software:
 
-- A STATUS reply reflects every packet decoded before its request. A START refused right before a
-  STATUS_REQ is counted in the reply's ``REJECTED``, where release 1.5 could miss it by a cycle, so a
-  host can check a START with a STATUS_REQ sent right behind it.
-- When a STATUS reply and a DONE are due together, the DONE goes first, in the first idle cycle at a
-  job's end too. A STATUS that shows a job ended therefore never arrives ahead of that job's DONE.
-- A DONE carries phase 0 and its own job's ``CYCLES``, ``OUT_OF_TILE``, ``LINKS``, ``FILTERED``,
-  ``DOMINANT`` and ``COLLISIONS`` as the job ended, however long it waits behind replies or a full
-  output FIFO. Its ``MALFORMED`` and ``REJECTED`` are those at the time it is built. A host may send
-  the next START before it has taken the last DONE, which in release 1.5 could then carry phase 1
-  and the next job's counters.
-- A DONE that leaves at once carries the values that it carried before, and the workload still takes
-  25,441 cycles (``top-86``).
+- A STATUS reply counts a START refused right before its request in ``REJECTED``, so a host can
+  check a START with a STATUS_REQ sent right behind it.
+- A STATUS that shows a job ended never arrives ahead of that job's DONE.
+- A DONE carries phase 0 and its own job's values however long it waits, so a host may send the next
+  START before it has taken the last DONE.
+- A DONE that leaves at once carries the same values as before, and the workload takes as many
+  cycles as before.
 
 For the chip:
 
-- The outline, the pins, the bumps and the straps are those of release 1.4, and the partition's
-  layout and views are unchanged byte for byte. The layout of release 1.5 is no longer delivered.
-- Every pin keeps its name, edge, layer and position of releases 1.4 and 1.5 to the nanometre (Pins),
-  so the chip need not re-route to the block. The LEF differs from that of release 1.5 only in its
-  obstructions, which follow the new layout.
-- The clock trees, the delay chains at the clock pins and the port register latency are new (Clocks),
-  and so are the port slack (Port budgets) and the scan chain lengths (Scan and test mode).
-- The Liberty views of the top are written with ``scan_en`` free and carry the arcs of scan shift.
-  In func mode the chip must hold each instance's ``scan_out`` pins at 0 or false-path them (Timing
-  views).
-- The hand-off SDCs of the top derate the partitions' banks by 10% and must be read flat, with the
-  partition's netlist (Flat timing).
-- Sign-off reads setup at SS +146.6 ps and hold at FF +5.1 ps (``top-86``), against +144.7 and
-  +4.7 ps in release 1.5 (``eco-10``). The top's own power in the workload is 29.156 mW at TT,
-  against 29.012 mW in release 1.5 (Supplies and bumps).
+- The outline, the bumps, the straps and every pin's name, edge, layer and position are unchanged
+  to the nanometre, so the chip need not re-route to the block. The LEF differs only in its
+  obstructions. The partition's layout and views are unchanged byte for byte.
+- The top's cells, clock trees and routes are new, and with them the delay chains at the clock pins,
+  the port register latency (Clocks), the port slack (Port budgets), the scan chain lengths (Scan and
+  test mode) and the power (Supplies and bumps).
+- The Liberty views of the top carry the arcs of scan shift, so in func mode the chip must hold each
+  instance's ``scan_out`` pins at 0 or false-path them (Timing views).
+- The hand-off SDCs of the top derate the partitions' banks by 10% and must be read flat (Flat
+  timing).
 
 Changes in release 1.5
 ----------------------
 
-Release 1.5 lets the host choose the number of histogram samples of each job. START beat 3 carries
-``HIST_SAMPLES`` in bits 42 to 32, 1 to 1,024, and 0 stands for 1,024. A START that asks for more than
-1,024 is rejected and counted in ``REJECTED``. A host that sends 0 sees every job as in release 1.4.
-Each sample fewer shortens a job on a full tile by two cycles, and on a small tile the Histogram phase
-takes about ``HIST_SAMPLES x 4096 / VERTEX_COUNT`` cycles, at the cost of a less certain dominant root
-and more edges left to the Filter pass.
-
-Release 1.5 made the change as a functional ECO on release 1.4's routed top (``eco-10``). That layout
-is no longer delivered, because release 1.6 lays the top out anew from RTL that holds the change. The
-ECO's scripts remain in the repository and run at commit f9987fb (Chard-CCU functional ECO of release
-1.5).
+Release 1.5 lets the host choose the number of histogram samples of each job, in ``HIST_SAMPLES``
+of START beat 3 (Chard-CCU interface, Fabric packets). A host that sends 0 sees every job as in
+release 1.4. Fewer samples shorten the Histogram phase (Chard-CCU specification, Known limits of
+performance), at the cost of a less certain dominant root and more edges left to the Filter pass.
 
 Changes in release 1.4
 ----------------------
 
-Release 1.4 gave ``ccu_top`` a compact outline of 293.76 x 146.88 um (43,147 um2), against 336.96 x
-168.48 um (56,772 um2), with the partition's layout of release 1.3. The pins kept their names, edges
-and layers, the fabric pins and ``clk_fab`` moved to the part of the north edge over the east region,
-and the bump pattern became 28 VDD and 21 VSS pads, against 32 and 32. Release 1.6 keeps that
-outline, the pins and the bump pattern.
+Release 1.4 gave ``ccu_top`` a smaller outline (Outline and orientation) and a new bump pattern
+(Supplies and bumps). The pins kept their names, edges and layers, and the fabric pins and
+``clk_fab`` moved to the part of the north edge over the east region.
 
 Outline and orientation
 -----------------------
@@ -95,7 +70,7 @@ Outline and orientation
    * - ``ccu_top``
      - 293.76 x 146.88
      - origin at the south-west corner, R0 as delivered
-     - ``top-86``, floorplan of release 1.4
+     - ``top-86``
    * - ``ccu_lane``
      - 48.384 x 105.84
      - four instances in ``ccu_top``, each R0
@@ -149,8 +124,7 @@ Pins
 
 ``ccu_top`` has 545 signal pins. Each pin on the south and north edges is an M3 shape 0.018 um wide
 and 0.037 um deep. Each scan pin on the west edge is an M4 shape 0.084 um deep and 0.024 um high.
-Positions are the pin centres along the edge, from the south-west corner. Every pin stands where it
-stood in releases 1.4 and 1.5.
+Positions are the pin centres along the edge, from the south-west corner.
 
 .. list-table::
    :header-rows: 1
@@ -233,9 +207,9 @@ checkerboard whose nearest pads are 28.7 um apart. The drop analysis feeds each 
 VDD pads, centred 4.7 um from the edge, overhangs the outline by 3.3 um, and its feed points lie on
 the strap inside it.
 
-The specification shares the 3% static drop between the levels, because their drops add: 1% in
-the partition and 2% in the top (Chard-CCU specification, Power grid). The analysis takes the bumps
-as ideal supplies, so the drop in the package and the chip's bump network is not included.
+The 3% static drop is shared between the levels as the specification gives (Chard-CCU
+specification, Power grid). The analysis takes the bumps as ideal supplies, so the drop in the
+package and the chip's bump network is not included.
 
 .. list-table::
    :header-rows: 1
@@ -264,39 +238,23 @@ as ideal supplies, so the drop in the package and the chip's bump network is not
 The partition's drop is read with ideal supplies on its M5 pins of each rail. The top's is read
 from the bumps with each partition drawing the 16.22 mW of ``lane-40``. The whole block draws
 94.0 mW in the sustained workload at TT (``top-86``), 29.16 mW of it in the top's own cells and
-SRAMs. These figures are estimates, because the macro powers are stated, not characterized.
+SRAMs.
 
 Clocks
 ------
 
-.. list-table::
-   :header-rows: 1
+``clk_core`` and ``clk_fab`` enter at the pins given under Pins. Their periods and uncertainties in
+each mode are those of the specification (Chard-CCU specification, Clocks and modes), and the
+hand-off SDCs carry them. The clocks are asynchronous to each other. Only the fabric FIFOs' Gray
+pointers and the reset synchronizers cross between them, each bounded to 1.0 ns without clock
+latency.
 
-   * - Clock
-     - Pin
-     - Period
-     - Setup uncertainty
-     - Hold uncertainty
-   * - ``clk_core``
-     - south, x = 148.761 um
-     - 1.25 ns (func), 10 ns (shift)
-     - 37.5 ps (func), 300 ps (shift)
-     - 10 ps
-   * - ``clk_fab``
-     - north, x = 274.329 um
-     - 1.0 ns (func), 10 ns (shift)
-     - 30 ps (func), 300 ps (shift)
-     - 10 ps
-
-The clocks are asynchronous to each other. Only the fabric FIFOs' Gray pointers and the reset
-synchronizers cross between them, each bounded to 1.0 ns without clock latency.
-
-The memory streamer, on the edge and label streams, and the fabric neighbours balance their trees
-to 595 ps on the chip's clock spine. The block's clocks are built to mean insertion targets of 515 ps
-(``clk_core``) and 525 ps (``clk_fab``) at SS, so that every port register stands ahead of that
-figure and the latest sink stays under it. A chain of delay buffers at each clock pin, BUFx4 ending
-in a BUFx8 at the root (10 on ``clk_core``, 15 on ``clk_fab`` in ``top-86``), makes up what the trees
-leave. The insertion check also bounds the port registers from below at 495 ps at SS.
+The memory streamer, on the edge and label streams, and the fabric neighbours balance their trees to
+595 ps on the chip's clock spine. The block's clocks are built to mean insertion targets at SS
+(Chard-CCU specification, Clock tree) that keep every port register ahead of that figure and the
+latest sink under it. A chain of delay buffers at each clock pin, BUFx4 ending in a BUFx8 at the
+root (10 on ``clk_core``, 15 on ``clk_fab`` in ``top-86``), makes up what the trees leave. The
+insertion check also bounds the port registers from below at 495 ps at SS.
 
 Latency at the port registers is given midway between the early and late arrival, as the port
 budgets count it (``make report-ports`` on the final netlists of ``top-86``, estimates):
@@ -379,8 +337,8 @@ registers. It holds in both directions of a stream, its ready included. Every mi
 
 Slack left inside the block beyond each budget, flat across the levels, with the project's
 constraints (``make report-ports`` on the final netlists of ``top-86``, estimates). Read with the
-hand-off SDC, whose budgets count from another register, flat functional setup at SS is +144.7 ps
-and hold at FF +4.3 ps (``make check-flat-timing``, ``top-86``).
+hand-off SDC, whose budgets count from another register, the flat figures are those of the project
+overview (Chard-CCU, Targets and results).
 
 .. list-table::
    :header-rows: 1
@@ -420,9 +378,9 @@ Sign-off times them, and so do the Liberty views (Timing views).
 
 Read flat with the project's constraints, the budget counts from a register nearer the mean of every
 sink, partitions included, which the clock reaches earlier, so input hold reads worse than at the
-top alone, by up to 6 ps in the layouts that the specification measured (Chard-CCU specification,
-Repair margins). This was not measured again on ``top-86``. The top's ECO stage holds the stream inputs by that much
-more (Chard-CCU specification, Repair margins), and every timed input keeps 5.1 ps or more at FF.
+top alone, and the top's ECO stage holds the stream inputs by that much more (Chard-CCU
+specification, Repair margins). The difference was not measured on ``top-86``. Every timed input
+keeps 5.1 ps or more at FF.
 Sign-off times the same paths, and the top's setup and hold pass there in both modes. Hold repair
 pads no endpoint beyond its margin, so the chip has little more than that to spare below the
 budget's minimum delay of 0.
@@ -440,48 +398,12 @@ block's mean at FF needs hold repair on the chip's side.
 Resets
 ------
 
-``rst_core_n`` and ``rst_fab_n`` are active low and may be asserted at any time, each
-independently of the other. Each must stay asserted for at least 20 ns with both clocks running,
-because every register other than the synchronizer stages has a synchronous reset and the
-synchronizer stages have none. The four-state check holds both resets for 20 ns and finds no unknown
-control output after them (``make check-reset-x``), and a 2 ns reset fails it (``make
-test-reset-x``).
-
-Each reset is synchronized into both clocks by two-stage synchronizers, on assertion and on
-release. In each domain the order is the same: the port closes, the logic enters reset one cycle
-later, and on release the logic leaves reset before the port opens. The partitions' reset is a
-register driven by the core reset, so the partitions enter and leave reset one ``clk_core`` cycle
-after the top's core logic.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Reset
-     - Core logic, partitions and stream ports
-     - Fabric FIFOs
-     - Fabric logic and ports
-   * - ``rst_core_n`` alone
-     - Reset. The job is aborted, and every status counter reads 0 after it.
-     - Both sides are cleared.
-     - The ports close while the FIFOs clear. The logic keeps running and keeps packet framing,
-       and an open output packet is closed with one ABORT beat.
-   * - ``rst_fab_n`` alone
-     - Not reset. A running job goes on, and the core-side decoder and encoder are aborted.
-     - Both sides are cleared.
-     - Reset. A DONE packet still in the FIFO is lost, and one that was due is sent afterwards.
-   * - both
-     - Reset.
-     - Both sides are cleared.
-     - Reset. The block starts idle with every counter 0.
-
-``edge_ready`` and ``label_valid`` close at the second or third ``clk_core`` edge after the
-assertion, and ``fab_in_ready`` and ``fab_out_valid`` at the second or third ``clk_fab`` edge after
-either reset asserts. After the release the core ports open about four ``clk_core`` cycles later
-and the fabric ports about seven ``clk_fab`` cycles later. Each side of a fabric FIFO clears its
-pointers only after the other side has closed, and neither side reopens before both have cleared.
-The sender of the edge stream must be reset with ``rst_core_n`` and withdraw a beat on offer,
-because the block would take a beat held through a core reset as the first pass-1 beat of the next
-job (Chard-CCU interface, Resets).
+``rst_core_n`` and ``rst_fab_n`` may be asserted at any time, each independently of the other, and
+their minimum length, effects and port closing are given in the interface document (Chard-CCU
+interface, Resets). The four-state check holds both resets for 20 ns and finds no unknown control
+output after them (``make check-reset-x``), and a 2 ns reset fails it (``make test-reset-x``). The
+partitions' reset is a register driven by the core reset, so the partitions enter and leave reset
+one ``clk_core`` cycle after the top's core logic.
 
 Scan and test mode
 ------------------
@@ -493,14 +415,12 @@ check drives both clocks from one 100 MHz source with both resets asserted and `
 While ``scan_en`` is 1 the stream and fabric outputs follow the scanned port registers, so the
 neighbours must ignore them.
 
-Every register is scanned except the 44 synchronizer stages of the top. The kit's scan flop has
-only an inverted output, so a chain of an odd number of flops inverts. Chains 0 to 7 run through a
-segment of the top's ``clk_core`` registers and then through chain k of each partition from west
-to east. A lockup latch (DLLx1_ASAP7_75t_L on ``clk_core``, open while the clock is low) stands
-ahead of each partition on each of these chains, 32 in all. Chain 8 holds the ``clk_fab``
-registers, so no chain crosses clocks. Within each chain the registers are ordered by the leaf of
-the clock tree that clocks them, so the order follows each run's tree and is given only by the
-chain lists that the clock tree stage writes (``4_cts.chains`` of each level).
+Every register is scanned except the 44 synchronizer stages of the top, in the chains that the
+specification gives (Chard-CCU specification, Scan and clock gating). Chains 0 to 7 pass through the
+partitions from west to east, with a lockup latch (DLLx1_ASAP7_75t_L on ``clk_core``, open while the
+clock is low) ahead of each partition, 32 in all. Within each chain the registers are ordered by the
+leaf of the clock tree that clocks them, so the order follows each run's tree and is given only by
+the chain lists that the clock tree stage writes (``4_cts.chains`` of each level).
 
 .. list-table::
    :header-rows: 1
@@ -556,11 +476,9 @@ Hand-off files
 --------------
 
 ``make handoff`` builds every file below into ``build/handoff/`` from the final layouts, rebuilding
-any stage whose inputs have changed. The released set is built from the commit named here:
-
-Release 1.6 is built from commit 1662d24, by ``make signoff``
-from a clean checkout, with the sign-off runs ``lane-40`` and ``top-86``. The top's files come from
-its final layout, ``build/ccu_top/final``, and the partition's are those of ``lane-34`` byte for byte.
+any stage whose inputs have changed. Release 1.6 is built from commit 1662d24 by ``make signoff``
+from a clean checkout, in the runs ``lane-40`` and ``top-86``. The top's files come from its final
+layout, ``build/ccu_top/final``.
 
 .. list-table::
    :header-rows: 1
@@ -628,11 +546,10 @@ partition's Liberty in place of its netlist their two bank lines match nothing. 
 check-flat-timing`` measures the derate on the clock-to-output arc of every SRAM instance, 0.90
 early and 1.10 late at SS and FF, and fails otherwise, and ``make test-flat-derate`` shows it
 refusing the banks at the general 5%. In shift the histogram table's clock pin sees no rising edge
-in the open timer (below), so its derate is measured in func alone. Until release 1.6 the banks took
-only the general 5% in a flat reading, and every path launched by a bank read 10.9 ps optimistic.
-With the derate paths launched from a bank lose 10.90 ps. No worst figure changes: the reading of
-``make test-flat-derate``, with the banks at the general 5%, gives the same worst func figures on
-the release layout.
+in the open timer (below), so its derate is measured in func alone. With the derate, a path launched
+from a bank reads 10.90 ps worse than at the general 5% (``top-81``). No worst figure of the release
+layout rests on it, since the reading of ``make test-flat-derate``, with the banks at the general 5%,
+gives the same worst func figures.
 
 In shift, OpenSTA passes only the falling edge through a clock gate whose test enable is held at 1.
 Every ASAP7 clock gate has an unconditional CLK to GCLK arc and two conditional arcs for the falling
@@ -654,31 +571,27 @@ from ``scan_en``, and ``scan_en`` and every ``scan_in`` have setup and hold agai
 shift at the scan ports can be timed on the views. The model has no logic function, so it does not
 hold ``scan_out`` at 0 while ``scan_en`` is 0. In func mode the chip must hold each instance's
 ``scan_out`` pins at 0 (``set_case_analysis 0`` on the instance pins) or false-path them. Otherwise
-the clock-to-``scan_out`` arcs are timed at the func period. A trial reading of the SS view without
-either, on the view of ``top-81``, an unreleased build of release 1.6 with the same view script, gave
--235 ps against the 500 ps budget, and
-with the case value set it found no such path. The view writer leaves the SDC's derates off the
-clock-to-output arcs (Known limits), and it leaves out path exceptions with ``-through`` or ``-to``,
-so the model may be too tight on the clock crossings.
+the clock-to-``scan_out`` arcs are timed at the func period. Read without either, the SS view of
+``top-81``, written by the same view script, gives -235 ps against the 500 ps budget, and with the
+case value set it has no such path. The view writer leaves the SDC's derates off the clock-to-output
+arcs (Known limits), and it leaves out path exceptions with ``-through`` or ``-to``, so the model
+may be too tight on the clock crossings.
 
 Known limits
 ------------
 
-- Finds do not halve paths, because a late halving write could raise a parent that a compress
-  write had lowered (Chard-CCU specification, Function). A graph whose sampled forest holds long
-  chains takes time quadratic in the chain length: a path of 2,036 vertices took over a million
-  cycles. The workload of the requirement takes 25,441 cycles (``top-86``).
+- Finds do not halve paths, so a graph whose sampled forest holds long chains takes time quadratic
+  in the chain length (Chard-CCU specification, Known limits of performance).
 - The top's static drop is read with each partition's current entered along the row through its
   centre and leaving through the nearest M6 crossings, which is pessimistic (run record ccu_top:
   bump feed and upper straps). Current density is not checked by sign-off and was not checked.
 - Power, static drop and every timing figure rest on stated macro powers and typical-only SRAM
-  views and are estimates. The SRAMs have no layout to check.
+  views and are estimates (SRAM views).
 - The view writer leaves the SDC's derates off every clock-to-output arc of the top's Liberty views.
   Against flat timing the clock arcs to ``scan_out`` read 46 to 50 ps optimistic at SS and 25 to
-  28 ps at FF on the views of ``top-81``, an unreleased build of release 1.6 with the same view
-  script, and the functional outputs 32 to 44 ps at SS (read on the views
-  of release 1.5, whose functional arcs are written the same way). Both agree with flat timing
-  without derates within 0.5 ps. The chip must apply its own derate to the model's clock-to-output
+  28 ps at FF (views of ``top-81``, written by the same view script), and the functional outputs
+  32 to 44 ps at SS (views of ``eco-10``, whose functional arcs are written the same way). Both
+  agree with flat timing without derates within 0.5 ps. The chip must apply its own derate to the model's clock-to-output
   arcs.
 - The kit has no antenna rules, so antennas were not checked.
 - The abstract of ``ccu_top`` shows the supply only at the strap ends, so the bumps must be placed
@@ -694,7 +607,7 @@ Known limits
   about its whole 30 s CPU limit, so a run that proves 29 reads 26 of 30 and fails instead on the
   entry of ``signoff/pending`` that expects the draw to fall short, as unused (run record Bench:
   mutant draws at both levels).
-- Crosstalk is not analysed. Hold at FF was repaired to 0 ps or more with the couplings taken out,
-  but no bound is placed on what couplings add to setup.
+- Crosstalk is not analysed, and no bound is placed on what couplings add to setup (Chard-CCU
+  specification, Repair margins).
 - The latest ``clk_core`` sink at SS, ``u_sequencer.retired[14]``, arrives 6.1 ps under the 595 ps
-  limit, and sign-off's skew figure of the top is 68.8 ps against 100 ps.
+  limit (Clocks).

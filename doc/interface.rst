@@ -216,7 +216,7 @@ Status layout, in both STATUS and DONE:
      - Bits 63 to 32
      - Bits 31 to 0
    * - 0
-     - opcode[63:56], phase[55:48], ``MALFORMED``[47:32]
+     - opcode[63:56], phase[55:48], ``MALFORMED[47:32]``
      - ``CYCLES``
    * - 1
      - ``OUT_OF_TILE``
@@ -304,9 +304,7 @@ Histogram
 The histogram picks ``HIST_SAMPLES`` vertices with a 32-bit Galois LFSR. The LFSR is loaded with ``HIST_SEED``
 at the START and steps as ``next = (s >> 1) ^ (s[0] ? 32'h80200003 : 0)``. After each step, bits 11
 to 0 of the new value are a candidate local index, which is taken when it is below ``VERTEX_COUNT``.
-Candidates are drawn until ``HIST_SAMPLES`` are taken, and a vertex may be taken more than once. A
-host that sends 0 gets 1,024 samples, as in release 1.4, and every job then runs cycle for cycle as
-it did there.
+Candidates are drawn until ``HIST_SAMPLES`` are taken, and a vertex may be taken more than once.
 
 For each sample the parent ``r`` is read, which after the first compress is the root. Its bin is
 ``r[7:0] ^ {4'b0, r[11:8]}``. Each of the 256 bins holds a root and a count, empty at the start of the
@@ -315,11 +313,8 @@ holds another root leaves the sample dropped and ``COLLISIONS`` + 1. Samples are
 they were taken. The dominant root is the root whose count first exceeds the best count so far, so a
 tie keeps the earlier root.
 
-The Histogram phase draws one candidate a cycle and counts at most one sample every two cycles. When
-every candidate is taken, as on a full tile of 4,096 vertices, each sample takes exactly two cycles, so
-a job with ``HIST_SAMPLES`` 1 ends 2,046 cycles sooner than the same job with 1,024. Rejected
-candidates add at most one cycle each and one more in all, and a tile of few vertices spends about
-``HIST_SAMPLES x 4096 / VERTEX_COUNT`` cycles in the phase. The specification gives the phase times.
+The length of the Histogram phase, and how ``CYCLES`` falls with ``HIST_SAMPLES``, are given in the
+specification (Chard-CCU specification, Known limits of performance).
 
 Resets
 ------
@@ -344,9 +339,7 @@ Resets
 
 Both resets are synchronized into each clock domain on assertion and on release, so that every
 register and every port output changes only on an edge of its own clock. The minimum length holds with
-both clocks running. It is 16 cycles of the slower clock, against a need of about 8 ns: each port
-closes within four cycles of its own clock, the far side of each fabric FIFO clears its pointers within
-four more of its own, and both sides reopen only after both have cleared.
+both clocks running and is derived in the specification (Chard-CCU specification, Resets).
 
 No port takes a transfer while the logic behind it is in reset:
 

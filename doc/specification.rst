@@ -51,8 +51,8 @@ A job runs these phases in order. The sequencer ends each phase on counts, never
      - the last label beat is taken, and the DONE packet is queued
 
 The requirements' histogram counts the roots of 1,024 sampled parents. A START gives that with
-``HIST_SAMPLES`` 0 or 1,024, and every host of release 1.4 sends 0. A smaller count is the host's
-choice beyond the requirements, which shortens the Histogram phase of a small tile.
+``HIST_SAMPLES`` 0 or 1,024. A smaller count is the host's choice beyond the requirements, which
+shortens the Histogram phase of a small tile.
 
 A link of edge ``(u, v)`` runs in the lane that owns ``u``, in one find context. The context finds the
 root ``ru`` of ``u`` and then the root ``rv`` of ``v``. If they are equal, the link retires. Otherwise
@@ -237,8 +237,8 @@ The other phases take the same time at every value: Init 266, Histogram 2,062 fo
 samples, Filter 12,020 (set by the stream at four edges a cycle) and Output 1,039. The smallest value
 that meets the requirement is 6, with 4% margin. The margin rests on the remote hop: at 9 cycles the
 smallest value would be 5 with 72 cycles to spare. The design is built at 12, which comes nearest the
-planned partition size, and the testbench's workload run measures 25,441 cycles at 12 (8 credits each
-way). At 8 contexts and 4 credits it measured 28,223 cycles.
+planned partition size. The testbench's measured workload time is given in the project overview
+(Chard-CCU, Targets and results).
 
 Planned and measured size
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -253,15 +253,14 @@ keeps up to 8 lookups per lane and 4 waiting beats, the fabric FIFOs and packet 
 64 bits wide, and every status counter is 32 bits wide. No logic was added or removed to approach
 the estimates. The corrected planned sizes are 8,900 cells for the partition and 20,100 for the top's
 own logic, both below the specification's bars of 48,000 and 28,000. These figures are from the
-synthesis of the commit that narrowed the partition's ports, with the partition as a black box at
-the top.
+synthesis of the frozen RTL (commit 66f94b2, which narrowed the partition's ports), with the
+partition as a black box at the top.
 
-The top's synthesis now turns register enables into clock gates (see Scan and clock gating). This
-removes their hold multiplexers, so sign-off counts 19,127 synthesized cells at the top against
-19,982 without the gates, and about 54,600 in all. The histogram sample count of release 1.5 adds 21
-registers at the top, and sign-off counts 19,228 cells in its synthesis. Release 1.6 adds 193, the
-job values that a DONE keeps and the hold of a reply behind a refused START, and sign-off counts
-19,503.
+The top's count leaves out registers that the RTL holds beyond that commit, 21 for the histogram
+sample count and 193 for the job values that a DONE keeps and the hold of a reply behind a refused
+START. It also counts the hold multiplexers that the top's synthesis replaces by clock gates (see
+Scan and clock gating). The synthesized counts of the current build are given in the project
+overview (Chard-CCU, Targets and results).
 
 Known limits of performance
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -385,18 +384,18 @@ instances at each level.
 Floorplan
 ---------
 
-The top is a 2:1 rectangle of 293.76 x 146.88 um (43,147 um2), within the 44,000 um2 that release 1.4
-allows. The four ``ccu_lane`` instances stand in a row against its north edge with 10.044 um
-channels between them, under the 12 um that a channel may take, which carry only top routing.
-Rows shorter than 14 um beside a macro get no tap, so every channel and any strip narrower than 14 um
-between a macro and the die edge is covered by a hard placement blockage and holds no cell (R11).
-Signals cross the channels unbuffered on M5 to M7. The south band under the row holds the four
-staging RAMs, the crossbar under the partitions' ports and the rest of the top's ``clk_core`` logic.
-The edge stream enters at the south-west, next to the staging RAMs, and the label stream leaves at the
-south-east. The region west of the row holds the histogram table, above the staging RAMs and the
-sampler and filter that feed it. The region east of the row holds the fabric port's ``clk_fab`` logic
-at its foot, next to the band that the port's core side talks to, and the fabric pins stand on the
-north edge above the region.
+The top is a 2:1 rectangle of 293.76 x 146.88 um (43,147 um2), within the 44,000 um2 allowed. The
+four ``ccu_lane`` instances stand in a row against its north edge with 10.044 um channels between
+them, under the 12 um that a channel may take, which carry only top routing. Rows shorter than 14 um
+beside a macro get no tap, so every channel and any strip narrower than 14 um between a macro and
+the die edge is covered by a hard placement blockage and holds no cell (R11). Signals cross the
+channels unbuffered on M5 to M7. The south band under the row holds the four staging RAMs, the
+crossbar under the partitions' ports and the rest of the top's ``clk_core`` logic. The edge stream
+enters at the south-west, next to the staging RAMs, and the label stream leaves at the south-east.
+The region west of the row holds the histogram table, above the staging RAMs and the sampler and
+filter that feed it. The region east of the row holds the fabric port's ``clk_fab`` logic at its
+foot, next to the band that the port's core side talks to, and the fabric pins stand on the north
+edge above the region.
 
 Outline
 ~~~~~~~
@@ -405,8 +404,8 @@ The outline is derived from the partition, the SRAMs and the top's synthesized c
 is the partition's 105.84 um plus the south band, rounded up to the 2.16 um row step. The band is the
 lowest that holds a staging RAM with its halo under the partitions' halo (28 + 2 + 2 um) and, across
 the die's width, the staging RAMs with their halos and the top's logic outside the fabric port at 40%
-density. The width is then twice the height. The table gives the areas for the release 1.4 synthesis
-(3,959.5 um2 of cells at the floorplan, 315.4 um2 of it fabric logic).
+density. The width is then twice the height. The table gives the areas from the synthesis that
+sized the outline (3,959.5 um2 of cells at the floorplan, 315.4 um2 of it fabric logic).
 
 .. list-table::
    :header-rows: 1
@@ -435,7 +434,7 @@ density. The width is then twice the height. The table gives the areas for the r
    * - east region, to the partitions' halo
      - 30.29 x 105.84
      - 3,206
-   * - top's cells at the floorplan (release 1.3 after routing: 4,459)
+   * - top's cells at the floorplan
      -
      - 3,960
    * - die
@@ -443,28 +442,28 @@ density. The width is then twice the height. The table gives the areas for the r
      - 43,147
 
 The band's 9,625 um2 of rows beside the staging RAMs take the 3,644 um2 of the top's ``clk_core``
-logic at 37.9%. The east region adds 3,206 um2 of rows and the strip that faces the table's pins
-648 um2. The rows above the table are closed. Logic placed there stood about 100 um from its
-neighbours in the band, and the clock tree's clusters that reached it ran around the table and gave
-the latest sinks. At half density
-(a band of 34.56 um and a die of 280.80 x 140.40 um) the crossbar's routes overflowed 542 gcell edges
-at global route and hold repair left misses at FF. The 2:1 shape leaves 70.09 um beside the row. The
-west region takes the table, its 5 um pin-side halo, 14 um of full rows that face its pins and the
-partitions' 2 um halo, 37.80 um in steps of 0.108 um, and the east region the remaining 32.29 um. The
-fabric logic takes a region of the east region's width at its foot, deep enough for its cells at 40%
-and at least 14 um (28.08 um). Against the north edge, under its pins, the fabric region put the FIFO
-words that ``clk_core`` writes 290 um from that clock's port. They were the tree's farthest sinks,
-its skew grew from 20 to 30 ps, and the latest register reached 587.7 ps at SS.
+logic at 37.9%. The east region adds 3,206 um2 of rows and the strip that faces the table's pins 648
+um2. The rows above the table are closed, because logic placed there stands about 100 um from its
+neighbours in the band, and the clock tree's clusters that reach it run around the table and give
+the latest sinks (top-52). At half density (a band of 34.56 um and a die of 280.80 x 140.40 um) the
+crossbar's routes overflowed 542 gcell edges at global route and hold repair left misses at FF
+(top-50). The 2:1 shape leaves 70.09 um beside the row. The west region takes the table, its 5 um
+pin-side halo, 14 um of full rows that face its pins and the partitions' 2 um halo, 37.80 um in
+steps of 0.108 um, and the east region the remaining 32.29 um. The fabric logic takes a region of
+the east region's width at its foot, deep enough for its cells at 40% and at least 14 um (28.08 um).
+A fabric region against the north edge, under its pins, puts the FIFO words that ``clk_core`` writes
+290 um from that clock's port, where they are the tree's farthest sinks. In top-53 that gave the
+tree 30 ps of skew and the latest register 587.7 ps at SS.
 
 The table sizes the band on the cell area at the floorplan. Repair and hold buffers add about 12%
-by the end of the flow (3,960 to 4,459 um2 in release 1.3), which takes the band to about 43%.
+by the end of the flow (3,960 to 4,459 um2 in top-48), which takes the band to about 43%.
 The east region's rows above the fabric logic take the spill, and the placer puts there the
 ``clk_core`` logic that talks to the fabric port, within 100 um of the band.
 
 The partition keeps its shape. Its two stacked banks of 42 um with their gap, halos and the 14 um
 port band set its height at 105.84 um, so a shorter partition must put its four banks side by side.
 That takes at least 61 um of banks and halos beside the logic, and the row of four then sets the top's
-width above 340 um, larger than today's die. Any taller partition raises the top's height with it.
+width above 340 um, larger than the die. Any taller partition raises the top's height with it.
 
 Pin edges
 ~~~~~~~~~
@@ -512,14 +511,14 @@ Clock spine
 ~~~~~~~~~~~
 
 ``clk_core`` enters at the middle of the south edge, 41 um below the partitions' clock pins at the
-centres of their south edges. The spine runs at most 131 um to the outer partitions (137 um in
-release 1.3). The rows above the table are closed and the fabric logic stands at the foot of the east
-region, so the farthest ``clk_core`` registers are those in the east region's rows above the fabric
-logic, about 225 um from the port, as the farthest of the south band were in release 1.3. The tree's
-part of the 595 ps limit is about 250 ps from the port to each partition's clock pin, which leaves
-the partition its 300 ps and 45 ps of margin (see Clock tree), and a chain of delay buffers at the port
-makes up what the trees leave under the insertion target. ``clk_fab`` enters on the north edge over
-the east region and reaches only the fabric logic at its foot, about 80 um away.
+centres of their south edges. The spine runs at most 131 um to the outer partitions. The rows above
+the table are closed and the fabric logic stands at the foot of the east region, so the farthest
+``clk_core`` registers are those in the east region's rows above the fabric logic, about 225 um from
+the port. The tree's part of the 595 ps limit is about 250 ps from the port to each partition's
+clock pin, which leaves the partition its 300 ps and 45 ps of margin (see Clock tree), and a chain
+of delay buffers at the port makes up what the trees leave under the insertion target. ``clk_fab``
+enters on the north edge over the east region and reaches only the fabric logic at its foot, about
+80 um away.
 
 The partition
 ~~~~~~~~~~~~~
@@ -538,24 +537,20 @@ value where that is larger than a 3:2 outline would give: two banks of 42 um sta
 of 0.432 um, and is 48.384 um. The channels are 10.044 um, a multiple of the 0.108 um grid, so that
 the partitions' pins stay on the top's tracks.
 
-Until release 1.3 the top kept its logic in a band along the south edge and a narrow band along the
-north edge, and closed the rows beside the outer partitions. Its 336.96 x 168.48 um (56,772 um2)
-were set by the partition's height and the two bands alone.
-
 The partition routes signals on M1 to M5. The top routes on M1 to M7, over the partitions on M6 and
 M7. M8 and M9 carry power only.
 
 Repair keeps to the limits of the kit's Liberty and of the constraints. The layout tool's own
 crosstalk cures are turned off at both levels. At a level with hardened blocks they sharpen the edges
-of every net that runs into or over a block, and at the top of release 1.2 they took 3,632 buffers and
-2,219 larger cells at global route alone, though no limit and no sign-off check asks for them. With
-them off, repair at global route found no net over a slew, capacitance or length limit. Crosstalk is
-not analysed at either level.
+of every net that runs into or over a block. At the top they added 3,632 buffers and 2,219 larger
+cells at global route alone, though no limit and no sign-off check asks for them, and with them off
+the same repair found no net over a slew, capacitance or length limit (top-27). Crosstalk is not
+analysed at either level.
 
 Repair buffers every wire longer than 100 um at both levels. The layout tool's timer reads the slew
 of a long resistive net nearer its driver than sign-off, which takes the far end. On a 130 um net
-from the south band to the north band of release 1.2 it read 0.12 ns where sign-off read 0.36 ns,
-over the 0.32 ns limit of the loads.
+over the partitions it read 0.12 ns where sign-off read 0.36 ns, over the 0.32 ns limit of the loads
+(top-40-record).
 
 Partition port budgets
 ----------------------
@@ -578,39 +573,35 @@ wires estimated on M5 (R12). The gates that synthesis adds at the top (see Scan 
 put one more cell into the clock path of 927 registers, and the tree is balanced later. The top's
 own registers and macros are balanced to the partition's total, and each SRAM clock pin hangs on the
 register tree through a BUFx12f of its own, on the parent net of the leaf nearest to it. The pin
-loads about 25 fF, and the BUFx8 used until release 1.3 took about 15 ps longer than a leaf, so the
-staging RAMs' clock pins were the latest sinks (585.8 ps at SS in release 1.3, 9.2 ps under the
-limit).
+loads about 25 fF, which a BUFx8 would drive about 15 ps later than a leaf (top-51).
 
-The compact outline leaves the tree builder room in the rows for the leaf buffers that it aims at,
-37.5 ps of slew at the registers, and at that aim it built 436 leaf buffers where release 1.3, whose
-rows had no room, had 299 at 45 ps. The top's leaves may therefore reach 45 ps. The builder sizes each
-cell for the loads that it sees when it places it, and a BUFx8 of an upper level was left driving 23
-leaf buffers at 96 ps, so every buffer of the tree whose slew at SS exceeds 45 ps in the placement
-estimate is sized up once the tree is built, up to the root's BUFx16f. A BUFx12 that drove four
-leaves and two SRAM clock buffers at a 48 ps edge, which the sizing could not take past BUFx12, made
-its registers 607.5 ps late at SS in a run of release 1.6 (``runs/status_packets.rst``). Clock gates are kept out of SLVT at the top, because the
-builder sized 64 of them up to SLVT ICGx8DC, which switch on every edge that reaches them.
+The tree builder aims at 37.5 ps of slew at the registers where the rows have room for the leaf
+buffers, and at that aim it built 436 leaf buffers on the top (top-55). The top's leaves may
+therefore reach 45 ps, which needs fewer of them. The builder sizes each cell for the loads that it
+sees when it places it, and can leave a buffer of an upper level driving many leaves (a BUFx8 with
+23 leaf buffers at 96 ps in top-63), so every buffer of the tree whose slew at SS exceeds 45 ps in
+the placement estimate is sized up once the tree is built, up to the root's BUFx16f. Clock gates are
+kept out of SLVT at the top, because the builder otherwise sizes them up to SLVT ICGx8DC (64 in
+top-61), which switch on every edge that reaches them.
 
-With the larger leaves the latest ``clk_core`` sink stands about 65 ps above the mean, against about
+With leaves of 45 ps the latest ``clk_core`` sink stands about 65 ps above the mean, against about
 35 ps for ``clk_fab``. Each clock therefore has its own target for the mean at SS, 515 ps for
-``clk_core`` and 525 ps for ``clk_fab``. The delay chain adds about 25 ps a buffer at SS, and its last
-buffer, which drives the root's 8 fF, is a BUFx8, since a BUFx4 there took 36.5 ps and gave the root
-a 34 ps edge, about 10 ps more than the BUFx8 with the root's own delay. The latest ``clk_core`` sink,
-read late with the derates, is then 588.9 ps at SS and 354.4 ps at FF, with a skew of 80.6 and 53.0 ps
-midway. The port registers stand at 516.6 to 542.2 ps midway at SS for ``clk_core`` and 517.8 to
-523.4 ps for ``clk_fab`` (run top-86). Both clocks are checked against a lower and an upper bound at the port
-registers (S3).
+``clk_core`` and 525 ps for ``clk_fab``. The delay chain adds about 25 ps a buffer at SS (top-70),
+and its last buffer, which drives the root's 8 fF, is a BUFx8, since a BUFx4 there takes 36.5 ps and
+gives the root a 34 ps edge, about 10 ps more than the BUFx8 with the root's own delay. The resulting
+latencies of the latest sinks and of the port registers are given in the integration manual
+(Chard-CCU integration, Clocks). Both clocks are checked against a lower and an upper bound at the
+port registers (S3).
 
 Synthesis maps the top's registers to RVT and the partition's to LVT. Registers take no part in the
 insertion delay, and at the top their clock pins draw the largest share of the standard cells'
 power. An RVT scan flop takes about 6% less energy a clock edge than an LVT one, and its clock pin
 has 3% less capacitance. Its clock-to-output is about 20 ps longer at SS (79 ps against 59 ps at a
 light load), which the top's setup absorbs, and it adds as much to the hold of every path that it
-launches. Timing repair may still change the Vt of a register or a clock gate (LVT or RVT only, at the top) where a path needs it,
-and 315 of the top's 7,421 registers end in LVT (top-44). The partition keeps LVT registers, so that
-its views and the clock-to-output at its outputs stay as the top was built against. Clock buffers
-and latches are LVT at both levels.
+launches. Timing repair may still change the Vt of a register or a clock gate (LVT or RVT only, at
+the top) where a path needs it, and 315 of the top's 7,421 registers end in LVT (top-44). The
+partition keeps LVT registers, so that its views and the clock-to-output at its outputs stay as the
+top was built against. Clock buffers and latches are LVT at both levels.
 
 The trees are built for balance alone, with no skew spent on purpose. Setup has over 100 ps in hand at
 SS at both levels, and every ps of skew between two registers costs the same in hold delay cells on the
@@ -622,9 +613,9 @@ Repair margins
 Every step of the flow times with the sign-off constraints, the same 5% derates and 10% on the
 typical-only SRAMs, and the partition's own view of each corner, each read in a session of its own.
 What it lacks against sign-off is the parasitics. Before routing it has estimates, and after routing
-it extracts with the same extractor and rules that sign-off uses. The spread of each estimate against
-extraction was measured on the release 1.2 layouts, at FF, over every endpoint with less than 30 ps of
-extracted hold slack, as estimate minus extraction.
+it extracts with the same extractor and rules that sign-off uses. The table gives the spread of each
+estimate against extraction at FF, as estimate minus extraction over every endpoint with less than
+30 ps of extracted hold slack (run spread-1), and the hold margin that each stage repairs to.
 
 .. list-table::
    :header-rows: 1
@@ -656,32 +647,31 @@ extracted hold slack, as estimate minus extraction.
 
 The medians are 0.2 to 0.5 ps, so the estimates carry no bias. Hold is repaired once on the global
 routes, because the placement estimate prices every clock wire on M5 while the leaves are routed on
-the lower layers, and a repair at the clock tree stage was undone and redone there. The endpoints that
-the global-route estimate reads too well, one in a hundred, are repaired on the extracted wires. Each
-repair pads only the endpoints that miss its margin. After routing the margin covers what flat timing
-reads worse than each level alone, which on release 1.2 was at most 2.8 ps at the top and 1.8 ps in
-the partition, over the endpoints with less than 20 ps of hold at FF. The partition's inputs need
-more. Sign-off picks the reference register of the port budgets in a session of each corner, the
-flow one register for both corners together, and on the partition's inputs sign-off read hold
-2.5 ps worse at FF and 7 ps worse at SS than the flow. Its routed margin of 8 ps covers that and
-keeps its hold at FF within 10 ps of the 15.5 ps of release 1.2.
+the lower layers, and a repair at the clock tree stage would be undone and redone there. The
+endpoints that the global-route estimate reads too well, one in a hundred, are repaired on the
+extracted wires. Each repair pads only the endpoints that miss its margin. After routing the margin
+covers what flat timing reads worse than each level alone, at most 2.8 ps at the top and 1.8 ps in
+the partition over the endpoints with less than 20 ps of hold at FF (run flat-spread-1). The
+partition's inputs need more. Sign-off picks the reference register of the port budgets in a session
+of each corner, the flow one register for both corners together, and on the partition's inputs
+sign-off reads hold up to 2.5 ps worse at FF and 7 ps worse at SS than the flow (lane-23-record).
+Its routed margin of 8 ps covers that.
 
 Hold at SS does not bind once FF is met, but an endpoint that meets FF by its margin can keep under
-20 ps at SS, where release 1.2 kept 34 ps at the top and 40 ps in the partition. SS therefore has a
-floor of its own, 25 ps at the top and 38 ps in the partition, whose inputs lose 7 ps at sign-off as
-above. A scene of the repair holds it by a hold uncertainty raised by the floor less the stage's
-margin. The setup margins, 115 ps at the top and
-125 ps in the partition, keep the slack at SS that release 1.2 reached, which the crosstalk cures had
-given as a side effect.
+20 ps at SS. SS therefore has a floor of its own, 25 ps at the top and 38 ps in the partition, whose
+inputs lose 7 ps at sign-off as above. A scene of the repair holds it by a hold uncertainty raised
+by the floor less the stage's margin. The setup margins are 115 ps at the top and 125 ps in the
+partition. They stand in for the upsizing of the crosstalk cures, without which the top closed at
+73 ps of setup at SS on the ``fab_out_ready`` input paths (top-28).
 
 Two figures are set by paths that the setup margin at SS leaves alone, so each has a scene of its
 own in the repair. The clock crossings are bounded to 1 ns without clock latency, and their longest
 data path alone sets the shift mode's setup at SS, since the rest of that mode runs at 100 MHz. A
-scene at SS bounds them to 320 ps plus the stage's margin, against 306.8 ps in release 1.3 and
-332.8 ps on the first layout of the compact outline. The input paths from ``fab_out_ready`` set the
-top's setup at FF, through twelve cells to registers that the clock reaches among the earliest of
-``clk_fab``. A scene at FF raises the setup uncertainty of ``clk_fab`` by a floor of 315 ps less the
-stage's margin. Release 1.3 had 313.0 ps there at sign-off and 322.2 ps flat.
+scene at SS bounds them to 320 ps plus the stage's margin, because without it the repair left the
+fabric FIFO crossing to ``fab_out_last`` at 332.8 ps of data path (top-61). The input paths from
+``fab_out_ready`` set the top's setup at FF, through twelve cells to registers that the clock
+reaches among the earliest of ``clk_fab``. A scene at FF raises the setup uncertainty of ``clk_fab``
+by a floor of 315 ps less the stage's margin.
 
 Input ports take their minimum delay of 0 from the reference register at the mean arrival, and the
 derates apply to the whole clock path of both sides. At the top, each input needs about 50 ps of
@@ -710,22 +700,21 @@ their drops add: 1% inside the partition and 2% in the top (R13).
 
 The top is fed from bumps on M9. Each rail has a bump every 43.2 um in x and in y, and the VDD and
 VSS bumps form a checkerboard whose nearest neighbours are about 30 um apart. The pads sit in the
-bump layer above M9, and each connects only to the M9 strap of its own net under its centre. The
-VSS rows stand half a bump pitch over, on the VSS strap nearest that place (18.9 um east of the VDD
-column). The west column of VDD pads, centred 4.7 um from the edge, overhangs the die by 3.3 um, as
-in release 1.3; its feed points all lie on the strap. On the 293.76 x 146.88 um outline ``scripts/bump_sources.py``
-places 28 VDD and 21 VSS pads (64 on the release 1.3 outline), one pad for every 880 um2 of die as
-before. A pad is 16 um square
-and centred on an M9 strap of its own net. M9 is thin (0.4 Ohm a square), so the drop analysis feeds
-each pad at nine points, 2 um apart along the strap under it, and not at one point (R13). The M8 and
-M9 straps are 1.7 um wide at a pitch of 5.4 um for each rail, which leaves the 1 um that the
-technology LEF asks between straps of 1 um or more along a run of 1.8 um, and they run to
-the die edge so that bump rows cover the whole die, the south band and both side regions included. Each partition draws about 15 mW
-through the vias where the top's M6 straps cross its M5 supply pins, so the partition's straps are
-0.312 um wide and the top's M6 straps 0.576 um, for more cuts at each crossing. ``scripts/bump_sources.py`` writes the
-feed points from the top's final layout into its sign-off configuration. The staging and histogram
-RAMs get M5 straps at a 1.08 um pitch over them, which puts vias onto their M4 supply stripes every
-1.08 um in place of every 5.4 um.
+bump layer above M9, and each is 16 um square and connects only to the M9 strap of its own net under
+its centre. The VSS rows stand half a bump pitch over, on the VSS strap nearest that place (18.9 um
+east of the VDD column). On the 293.76 x 146.88 um outline ``scripts/bump_sources.py`` places 28 VDD
+and 21 VSS pads, one pad for every 880 um2 of die. The pad positions are given in the integration
+manual (Chard-CCU integration, Supplies and bumps). M9 is thin (0.4 Ohm a square), so the drop
+analysis feeds each pad at nine points, 2 um apart along the strap under it, and not at one point
+(R13). The M8 and M9 straps are 1.7 um wide at a pitch of 5.4 um for each rail, which leaves the
+1 um that the technology LEF asks between straps of 1 um or more along a run of 1.8 um, and they run
+to the die edge so that bump rows cover the whole die, the south band and both side regions
+included. Each partition draws about 15 mW through the vias where the top's M6 straps cross its M5
+supply pins, so the partition's straps are 0.312 um wide and the top's M6 straps 0.576 um, for more
+cuts at each crossing. ``scripts/bump_sources.py`` writes the feed points from the top's final
+layout into its sign-off configuration. The staging and histogram RAMs get M5 straps at a 1.08 um
+pitch over them, which puts vias onto their M4 supply stripes every 1.08 um in place of every
+5.4 um.
 
 Scan and clock gating
 ---------------------
