@@ -200,7 +200,8 @@ and are 0 on output.
      - DONE
      - out
      - 4
-     - status layout, once at the end of each job, with phase 0 and the ended job's values
+     - status layout, once at the end of each job, with phase 0 and the ended job's values; a job
+       ends only once the previous job's DONE has entered the output FIFO (rules below)
    * - ``0xFF``
      - ABORT
      - out
@@ -237,6 +238,10 @@ Rules for packets into the block:
 - A packet with an unknown opcode, or whose last flag is not on the beat where its length ends (early
   or late), is dropped and counted in ``MALFORMED``. Beats are then discarded through the first beat
   with the last flag, which may be the dropped packet's own.
+- A job ends only once the DONE of the job before it has entered the output FIFO, which holds 8
+  beats. Until then the job stays in phase 7 after its last label beat, with its counters held, and
+  a START is rejected as while a job runs. DONEs therefore leave in job order, each with its own
+  job's values, however long ``fab_out_ready`` stays low.
 - A START is rejected and counted in ``REJECTED`` while a job runs (phase not 0), or when
   ``VERTEX_BASE[11:0]`` is not 0, or ``VERTEX_COUNT`` is 0 or above 4,096, or ``HIST_SAMPLES`` is above
   1,024. A rejected START has no other effect.

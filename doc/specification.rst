@@ -48,7 +48,8 @@ A job runs these phases in order. The sequencer ends each phase on counts, never
      - as Compress
    * - Output
      - labels are read in vertex order and sent
-     - the last label beat is taken, and the DONE packet is queued
+     - the last label beat is taken and the previous job's DONE has entered the output FIFO; the
+       job's DONE is then queued
 
 The requirements' histogram counts the roots of 1,024 sampled parents. A START gives that with
 ``HIST_SAMPLES`` 0 or 1,024. A smaller count is the host's choice beyond the requirements, which
@@ -257,10 +258,11 @@ synthesis of the frozen RTL (commit 66f94b2, which narrowed the partition's port
 partition as a black box at the top.
 
 The top's count leaves out registers that the RTL holds beyond that commit, 21 for the histogram
-sample count and 193 for the job values that a DONE keeps and the hold of a reply behind a refused
-START. It also counts the hold multiplexers that the top's synthesis replaces by clock gates (see
-Scan and clock gating). The synthesized counts of the current build are given in the project
-overview (Chard-CCU, Targets and results).
+sample count, 193 for the job values that a DONE keeps and the hold of a reply behind a refused
+START, and 1 for a job that waits in Output for the previous job's DONE. It also counts the hold
+multiplexers that the top's synthesis replaces by clock gates (see Scan and clock gating). The
+synthesized counts of the current build are given in the project overview (Chard-CCU, Targets and
+results).
 
 Known limits of performance
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
