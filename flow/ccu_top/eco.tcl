@@ -43,8 +43,13 @@ set kept [keep_from_repair]
 set misses [repair_misses $slacks_before $setup_margin $hold_margin_routed]
 
 # Repair runs only where a margin or a limit is missed, so that a layout that meets them all is not
-# routed again.
-if {[llength $misses]} {
+# routed again. The reroute moves neighbouring wires aside and can take another scene back under its
+# margin, so the round repeats on the new extraction, at most three times.
+set asked $misses
+set rounds 0
+while {[llength $misses] && $rounds < 3} {
+  incr rounds
+  set round_before [layout_snapshot]
   set violations_before [rule_violations 5_3_eco_rules_before]
   global_route -start_incremental
   repair_design -max_wire_length $max_wire_length
@@ -52,13 +57,13 @@ if {[llength $misses]} {
   repair_timing -hold -hold_margin $hold_margin_routed {*}$hold_repair_options
 
   # new and resized cells are legalized around the rest
-  set locked [lock_unchanged [lindex $before 0]]
+  set locked [lock_unchanged [lindex $round_before 0]]
   detailed_placement
   unlock $locked
   check_placement
 
   # reroute what changed
-  clear_changed_wires $before
+  clear_changed_wires $round_before
   set held [hold_wiring [concat [dict get $kept clock_nets] [dict get $kept port_nets]]]
   global_route -end_incremental -congestion_report_file [report_file 5_3_eco_congestion]
   detailed_route \
@@ -78,14 +83,17 @@ if {[llength $misses]} {
   if {$antenna_violations > 0} {
     error "$antenna_violations antenna violations after the ECO route"
   }
+
+  extract_parasitics -ext_model_file $rules
+  write_spef $spef
+  read_spef $spef
+  read_spef -name quiet -coupling_reduction_factor 0 $spef
+  set misses [repair_misses [scene_slacks] $setup_margin $hold_margin_routed]
+  puts "ECO round $rounds leaves [llength $misses] missed margins"
 }
 
-extract_parasitics -ext_model_file $rules
-write_spef $spef
-read_spef $spef
-read_spef -name quiet -coupling_reduction_factor 0 $spef
 report_scene_slack 5_3_eco
-report_eco_changes 5_3_eco_changes $before [layout_snapshot] $slacks_before [scene_slacks] $misses $kept \
+report_eco_changes 5_3_eco_changes $before [layout_snapshot] $slacks_before [scene_slacks] $asked $kept \
   [list $setup_margin $hold_margin_routed]
 release_kept $kept
 
