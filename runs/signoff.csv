@@ -13,19 +13,19 @@ ccu_lane,synth_cells,8865
 ccu_lane,timed_endpoints,7504
 ccu_lane,wire_length_um,78896.9
 ccu_top,bench_workload_cycles,25441
-ccu_top,cell_area_um2,4631.19
+ccu_top,cell_area_um2,4670.27
 ccu_top,core_area_um2,43147.5
 ccu_top,die_area_um2,43147.5
 ccu_top,excepted_endpoints,608
 ccu_top,exceptions,9
-ccu_top,hold_slack_ns,0.005082
+ccu_top,hold_slack_ns,0.003541
 ccu_top,max_delays_ns,1
 ccu_top,period_ns,1.25
-ccu_top,power_mw,94.0213
-ccu_top,setup_slack_ns,0.146587
-ccu_top,synth_cells,19503
-ccu_top,timed_endpoints,33203
-ccu_top,wire_length_um,286290
+ccu_top,power_mw,94.2389
+ccu_top,setup_slack_ns,0.151084
+ccu_top,synth_cells,19674
+ccu_top,timed_endpoints,33207
+ccu_top,wire_length_um,289033
 ccu_top_eco,bench_workload_cycles,25441
 ccu_top_eco,cell_area_um2,4507.51
 ccu_top_eco,core_area_um2,43147.5
