@@ -10,7 +10,10 @@ added C1 to C6. A fifth, of the floorplan, clock tree and power grid sections as
 compact outline of release 1.4, added F1 to F7. A sixth, of the clock tree and repair margins as
 changed to bring the top's own power under its target, added G1 to G6. A seventh, of the histogram
 sample count of release 1.5 and of its functional ECO (the requirements, the changed interface and
-specification sections, the RTL patch and the ECO plan), added E1 to E7.
+specification sections, the RTL patch and the ECO plan), added E1 to E7. An eighth, of the DONE order
+of release 1.7 (the changed packet rules and the encoder and sequencer RTL), worked resets, a full
+output FIFO and STARTs around a job's end through the change. D1 is the fault that the change mends,
+and D2 the one case that the review found.
 
 .. list-table::
    :header-rows: 1
@@ -425,3 +428,20 @@ specification sections, the RTL patch and the ECO plan), added E1 to E7.
      - A new register takes a leaf from the registers of its own unit. ``start_oversize`` sits on the
        leaf of ``start_valid``.
      - the patch stage's log
+   * - D1
+     - A job ends while the previous job's DONE waits behind three STATUS replies with
+       ``fab_out_ready`` low. The second end overwrites the waiting values and merges its request,
+       so one DONE leaves with the second job's values and the other is lost.
+     - serious
+     - A job stays in Output after its last label beat, with its counters held, until the pending
+       DONE has entered the output FIFO, and a START in that time is rejected. The encoder asserts
+       that no job ends while a DONE is pending.
+     - bench ``+test=hooks`` at both seeds (DONEs held behind three and two replies); assertion
+       ``done_never_overwritten``
+   * - D2
+     - The output FIFO holds the previous job's DONE and the next job's DONE has begun when
+       ``rst_fab_n`` asserts. The first DONE is lost with the FIFO and the second is sent again.
+     - minor
+     - None. The interface states that a fabric reset loses the DONEs in the output FIFO, which the
+       mend leaves as it was, and an idle STATUS still shows the last job's values.
+     - a scratch bench case of the review, not among the bench's runs

@@ -8,12 +8,34 @@ and ``clk_fab`` (1.0 GHz), and times it with the views and constraints listed un
 Ports, packets and the reset behaviour at the pins are given in the interface document (Chard-CCU
 interface). This manual gives what the chip needs beyond them.
 
-Figures name the run that made them. The release runs are ``lane-40`` (partition) and ``top-86``
+Figures name the run that made them. The release runs are ``lane-41`` (partition) and ``top-89``
 (top) of ``runs/runs.csv``, made by ``make signoff`` from a clean checkout, which also runs the
 project's own checks named with each figure. Port latency and slack come from ``make report-ports``
 on the same layouts. The partition's layout and views are those of ``lane-34`` byte for byte, and
 the top's outline, pins, bumps and straps are those of ``top-77``. Timing, power and static drop
 are estimates (Known limits).
+
+Changes in release 1.7
+----------------------
+
+Release 1.7 mends the order of DONE packets (Chard-CCU interface, Fabric packets). For the host
+software:
+
+- A job whose last label beat is taken while the previous job's DONE still waits behind replies or
+  a stalled ``fab_out_ready`` stays in phase 7, with its counters held, until that DONE has entered
+  the output FIFO. A START in that time is rejected and counted in ``REJECTED``.
+- Each job's DONE leaves in job order with its own values, however long the output stalls. Release
+  1.6 lost one of two such DONEs, and could send the other with the second job's values.
+- Where no DONE waits, every packet, phase and counter is as in release 1.6, and the workload takes
+  the same number of cycles.
+
+For the chip:
+
+- The outline, the bumps, the straps and every pin are unchanged to the nanometre. The partition's
+  layout and views are unchanged byte for byte.
+- The top's cells, clock trees and routes are new, and with them the delay chains at the clock
+  pins, the port register latency (Clocks), the port slack (Port budgets), the scan chain lengths
+  (Scan and test mode) and the power (Supplies and bumps).
 
 Changes in release 1.6
 ----------------------
@@ -70,11 +92,11 @@ Outline and orientation
    * - ``ccu_top``
      - 293.76 x 146.88
      - origin at the south-west corner, R0 as delivered
-     - ``top-86``
+     - ``top-89``
    * - ``ccu_lane``
      - 48.384 x 105.84
      - four instances in ``ccu_top``, each R0
-     - layout of ``lane-34``, placed in ``top-86``
+     - layout of ``lane-34``, placed in ``top-89``
 
 The block was built and signed off in R0 only, and no other orientation was checked. Its signal
 pins lie on M3 on the south and north edges and on M4 on the west edge. Edges in this manual are
@@ -84,7 +106,7 @@ those of R0.
    :width: 600
    :alt: final layout of ccu_top, cells and macros only
 
-   Final layout of ``top-86``, north up. The four partitions stand in a row against the north edge,
+   Final layout of ``top-89``, north up. The four partitions stand in a row against the north edge,
    the top's logic and the staging RAMs lie in the south band, the histogram table in the region
    west of the row, and the ``clk_fab`` logic at the foot of the region east of it.
 
@@ -182,7 +204,7 @@ top adds M7 straps and the M8 and M9 straps, each 1.7 um wide at 5.4 um per rail
 The LEF gives VDD and VSS only as the ends of their straps at the die edge. The chip feeds the
 block through bumps on the M9 straps in the pattern below, which ``scripts/bump_sources.py`` writes
 from the final DEF into ``signoff/ccu_top.bumps.toml``. ``make check-bumps`` compares the two, and
-it matched on the final layout of ``top-86``. The bump positions must be
+it matched on the final layout of ``top-89``. The bump positions must be
 taken from that file, because the abstract does not show the straps under them.
 
 .. list-table::
@@ -223,21 +245,21 @@ package and the chip's bump network is not included.
      - 1%
      - 0.15% (1.08 mV)
      - 0.15% (1.06 mV)
-     - ``lane-40``
+     - ``lane-41``
    * - ``ccu_top``
      - 2%
      - 1.33% (9.3 mV)
      - 1.53% (10.7 mV)
-     - ``top-86``
+     - ``top-89``
    * - both levels
      - 3%
      - 1.48%
      - 1.68%
-     - ``lane-40``, ``top-86``
+     - ``lane-41``, ``top-89``
 
 The partition's drop is read with ideal supplies on its M5 pins of each rail. The top's is read
-from the bumps with each partition drawing the 16.22 mW of ``lane-40``. The whole block draws
-94.0 mW in the sustained workload at TT (``top-86``), 29.16 mW of it in the top's own cells and
+from the bumps with each partition drawing the 16.22 mW of ``lane-41``. The whole block draws
+94.2 mW in the sustained workload at TT (``top-89``), 29.37 mW of it in the top's own cells and
 SRAMs.
 
 Clocks
@@ -253,11 +275,11 @@ The memory streamer, on the edge and label streams, and the fabric neighbours ba
 595 ps on the chip's clock spine. The block's clocks are built to mean insertion targets at SS
 (Chard-CCU specification, Clock tree) that keep every port register ahead of that figure and the
 latest sink under it. A chain of delay buffers at each clock pin, BUFx4 ending in a BUFx8 at the
-root (10 on ``clk_core``, 15 on ``clk_fab`` in ``top-86``), makes up what the trees leave. The
+root (11 on ``clk_core``, 15 on ``clk_fab`` in ``top-89``), makes up what the trees leave. The
 insertion check also bounds the port registers from below at 495 ps at SS.
 
 Latency at the port registers is given midway between the early and late arrival, as the port
-budgets count it (``make report-ports`` on the final netlists of ``top-86``, estimates):
+budgets count it (``make report-ports`` on the final netlists of ``top-89``, estimates):
 
 .. list-table::
    :header-rows: 1
@@ -270,30 +292,30 @@ budgets count it (``make report-ports`` on the final netlists of ``top-86``, est
      - FF, late (ps)
    * - ``clk_core``
      - edge stream, 261
-     - 525.5 to 542.2
-     - 558.5 to 577.7
-     - 309.1 to 321.3
-     - 328.3 to 341.9
+     - 522.5 to 543.9
+     - 557.1 to 579.0
+     - 302.4 to 314.8
+     - 321.4 to 334.7
    * - ``clk_core``
      - label stream, 1,045
-     - 516.6 to 532.2
-     - 551.3 to 567.6
-     - 301.1 to 311.9
-     - 321.2 to 332.2
+     - 507.2 to 533.6
+     - 543.4 to 570.7
+     - 292.9 to 310.7
+     - 312.4 to 331.3
    * - ``clk_fab``
      - fabric port, 137
-     - 517.8 to 523.4
-     - 551.5 to 557.5
-     - 300.2 to 304.9
-     - 319.2 to 323.5
+     - 520.9 to 525.1
+     - 554.3 to 557.4
+     - 302.6 to 306.3
+     - 321.7 to 324.8
 
-At SS the port registers of ``clk_core`` stand 52.8 to 78.4 ps ahead of 595 ps, and those of
-``clk_fab`` 71.6 to 77.2 ps. Over all sinks, partition registers and SRAM clock pins included, the
-latest arrival is 588.9 ps at SS and 354.4 ps at FF for ``clk_core``, with a skew of 80.6 and
-53.0 ps midway, and 557.5 and 324.1 ps for ``clk_fab``, with a skew of 5.8 and 5.0 ps (``make
-check-insertion``, ``top-86``). Sign-off reads the mean arrival over each clock's registers as
-522.2 ps (SS) and 312.4 ps (FF) for ``clk_core``, and 522.4 and 309.7 ps for ``clk_fab``
-(``top-86``). The latency of the neighbours at FF is not known here, so the gap at FF was not
+At SS the port registers of ``clk_core`` stand 51.1 to 87.8 ps ahead of 595 ps, and those of
+``clk_fab`` 69.9 to 74.1 ps. Over all sinks, partition registers and SRAM clock pins included, the
+latest arrival is 580.1 ps at SS and 345.9 ps at FF for ``clk_core``, with a skew of 59.7 and
+41.8 ps midway, and 558.5 and 326.0 ps for ``clk_fab``, with a skew of 4.2 and 4.2 ps (``make
+check-insertion``, ``top-89``). Sign-off reads the mean arrival over each clock's registers as
+521.4 ps (SS) and 308.8 ps (FF) for ``clk_core``, and 527.6 and 312.9 ps for ``clk_fab``
+(``top-89``). The latency of the neighbours at FF is not known here, so the gap at FF was not
 measured.
 
 Port budgets
@@ -336,7 +358,7 @@ registers. It holds in both directions of a stream, its ready included. Every mi
      - as func
 
 Slack left inside the block beyond each budget, flat across the levels, with the project's
-constraints (``make report-ports`` on the final netlists of ``top-86``, estimates). Read with the
+constraints (``make report-ports`` on the final netlists of ``top-89``, estimates). Read with the
 hand-off SDC, whose budgets count from another register, the flat figures are those of the project
 overview (Chard-CCU, Targets and results).
 
@@ -349,28 +371,28 @@ overview (Chard-CCU, Targets and results).
      - Hold at FF, in / out (ps)
    * - func
      - edge
-     - 323.3 / 358.6
-     - 5.1 / 76.8
+     - 284.3 / 386.4
+     - 7.6 / 85.0
    * - func
      - label
-     - 165.9 / 230.9
-     - 11.9 / 68.5
+     - 152.8 / 240.3
+     - 6.9 / 54.1
    * - func
      - fabric
-     - 144.7 / 294.4
-     - 13.5 / 51.8
+     - 182.2 / 284.6
+     - 10.9 / 53.1
    * - func
      - scan
-     - 284.1 / no path (``scan_en`` at 0)
-     - 12.7 / no path
+     - 304.6 / no path (``scan_en`` at 0)
+     - 12.6 / no path
    * - shift
      - edge, label, fabric
-     - 5,284.9 or more
-     - 5.9 (``edge_valid``) or more
+     - 5,269.4 or more
+     - 6.2 (``label_ready``) or more
    * - shift
      - scan
-     - none (open timer) / 5,087.7
-     - none (open timer) / 202.6
+     - none (open timer) / 5,077.9
+     - none (open timer) / 211.8
 
 In shift the scan inputs have no constrained path in this reading, because every chain starts at a
 register behind a clock gate, which the open timer passes with its falling edge alone (Flat timing).
@@ -379,20 +401,20 @@ Sign-off times them, and so do the Liberty views (Timing views).
 Read flat with the project's constraints, the budget counts from a register nearer the mean of every
 sink, partitions included, which the clock reaches earlier, so input hold reads worse than at the
 top alone, and the top's ECO stage holds the stream inputs by that much more (Chard-CCU
-specification, Repair margins). The difference was not measured on ``top-86``. Every timed input
-keeps 5.1 ps or more at FF.
+specification, Repair margins). The difference was not measured on ``top-89``. Every timed input
+keeps 6.2 ps or more at FF.
 Sign-off times the same paths, and the top's setup and hold pass there in both modes. Hold repair
 pads no endpoint beyond its margin, so the chip has little more than that to spare below the
 budget's minimum delay of 0.
 
 Because the budgets count from the block's mean arrival, a neighbour whose clock reaches its
 registers later than the block's must count the difference in its share. At SS a neighbour at
-595 ps stands 72.8 ps after the mean of ``clk_core`` and 72.6 ps after that of ``clk_fab``. That
-delays the neighbour's launch into the block, which the input setup slack covers (165.9 ps for
-labels and 144.7 ps for the fabric port at the least), and its capture of the block's outputs,
-which the output hold slack at SS covers (152.3 ps for labels, 106.9 ps for the fabric port and
-166.8 ps for ``edge_ready``). At FF the output hold slack is 68.5 ps for labels, 51.8 ps for the
-fabric port and 76.8 ps for ``edge_ready``, so a neighbour clock more than 51.8 ps behind the
+595 ps stands 73.6 ps after the mean of ``clk_core`` and 67.4 ps after that of ``clk_fab``. That
+delays the neighbour's launch into the block, which the input setup slack covers (152.8 ps for
+labels and 182.2 ps for the fabric port at the least), and its capture of the block's outputs,
+which the output hold slack at SS covers (122.9 ps for labels, 111.1 ps for the fabric port and
+200.4 ps for ``edge_ready``). At FF the output hold slack is 54.1 ps for labels, 53.1 ps for the
+fabric port and 85.0 ps for ``edge_ready``, so a neighbour clock more than 53.1 ps behind the
 block's mean at FF needs hold repair on the chip's side.
 
 Resets
@@ -431,13 +453,13 @@ the chain lists that the clock tree stage writes (``4_cts.chains`` of each level
      - Partition registers
      - Length
      - Inverts
-   * - 0 to 4
+   * - 0 to 3
      - ``clk_core``
      - 864
      - 4 x 215
      - 1,724
      - no
-   * - 5 and 6
+   * - 4 to 6
      - ``clk_core``
      - 865
      - 4 x 215
@@ -456,7 +478,7 @@ the chain lists that the clock tree stage writes (``4_cts.chains`` of each level
      - 676
      - no
 
-The lengths are those of the shift simulation on the final netlists of ``top-86`` (``make
+The lengths are those of the shift simulation on the final netlists of ``top-89`` (``make
 check-scan-top``), which passed through all nine chains with no error. A full load takes 1,725 shift
 cycles, 17.25 us at 100 MHz. No capture pattern was generated or simulated, and fault coverage was not
 measured.
@@ -476,8 +498,8 @@ Hand-off files
 --------------
 
 ``make handoff`` builds every file below into ``build/handoff/`` from the final layouts, rebuilding
-any stage whose inputs have changed. Release 1.6 is built from commit 1662d24 by ``make signoff``
-from a clean checkout, in the runs ``lane-40`` and ``top-86``. The top's files come from its final
+any stage whose inputs have changed. Release 1.6 is built from commit 5886787 by ``make signoff``
+from a clean checkout, in the runs ``lane-41`` and ``top-89``. The top's files come from its final
 layout, ``build/ccu_top/final``.
 
 .. list-table::
@@ -533,7 +555,7 @@ arcs given below.
 ``yield_cells.py --out DIR`` builds the yield-approved list from the kit's Liberty files
 (``approved.txt``, ``dont_use.txt``, ``physical.txt``). ``check_cells.py --cells DIR --max-slvt 32
 --macro NAME NETLIST`` fails on any off-list cell or an SLVT share over 32%. On the final netlist
-of the top it finds no off-list cell and 7.2% SLVT (``top-86``).
+of the top it finds no off-list cell and 5.4% SLVT (``top-89``).
 
 Flat timing
 ~~~~~~~~~~~
@@ -591,13 +613,13 @@ Known limits
   Against flat timing the clock arcs to ``scan_out`` read 46 to 50 ps optimistic at SS and 25 to
   28 ps at FF (views of ``top-81``, written by the same view script), and the functional outputs
   32 to 44 ps at SS (views of ``eco-10``, whose functional arcs are written the same way). Both
-  agree with flat timing without derates within 0.5 ps. The chip must apply its own derate to the model's clock-to-output
-  arcs.
+  agree with flat timing without derates within 0.5 ps. The chip must apply its own derate to the
+  model's clock-to-output arcs.
 - The kit has no antenna rules, so antennas were not checked.
 - The abstract of ``ccu_top`` shows the supply only at the strap ends, so the bumps must be placed
   from the bump pattern above.
 - ``ccu_lane`` is signed off under the release bars with its own testbench at the partition ports
-  (``lane-40``). ``ccu_top`` is not: in ``top-86`` every check passes except the mutant draw, 25 of
+  (``lane-41``). ``ccu_top`` is not: in ``top-89`` every check passes except the mutant draw, 25 of
   30 against the bar of 85% (19 of 20 in the control draw). Sign-off proves none of the five
   survivors harmless, because its proofs stop at their CPU limit. ``make check-mutant-traces`` finds
   no port change from survivors 7, 18 and 29 in any of the 12 testbench runs. Survivor 11 changes
@@ -609,5 +631,12 @@ Known limits
   mutant draws at both levels).
 - Crosstalk is not analysed, and no bound is placed on what couplings add to setup (Chard-CCU
   specification, Repair margins).
-- The latest ``clk_core`` sink at SS, ``u_sequencer.retired[14]``, arrives 6.1 ps under the 595 ps
-  limit (Clocks).
+- The latest ``clk_core`` sink at SS, ``u_filter.u_dispatch.destination[30]``, arrives 14.9 ps
+  under the 595 ps limit (Clocks). Sign-off's skew figure over the top's own registers is 96.0 ps
+  against the 100 ps of the requirement (``top-89``), where the insertion check reads 59.7 ps
+  midway over every sink. The reason for the gap between the two readings was not traced.
+- Hold at FF is +3.5 ps at sign-off and +4.5 ps flat (``top-89``), which leaves the chip little
+  room below the port budgets' minimum delay of 0.
+- A fabric reset drops the DONE packets already in the output FIFO, up to two, as the interface
+  states for that reset. A host that resets the fabric side while jobs end can read only the last
+  job's values, in an idle STATUS.

@@ -172,3 +172,7 @@ lane-39,ccu_lane,"first release build of 1.6: GDS and sign-off --release from a 
 top-85,ccu_top,"first release build of 1.6 from a clean checkout of 2d32746: final DEF that of top-84; sign-off --release FAIL on the mutant row and on rebuilt (the SDCs' derate lines in another order)",0.147,0.000,0.005,,0,4631.2,sign-off,release_1_6.rst
 lane-40,ccu_lane,"release 1.6: GDS and sign-off --release from a clean checkout of 1662d24 (PASS: mutants 27 of 30, 19 of 20; layout and views of lane-34)",0.175,0.000,0.007,,0,1542.0,sign-off,release_1_6.rst
 top-86,ccu_top,"release 1.6: new run of the top with release 1.4's pins to GDS and sign-off --release from a clean checkout of 1662d24 (FAIL: mutants 25 of 30 alone; final DEF that of top-84; 94.021 mW, own 29.156 mW)",0.147,0.000,0.005,,0,4631.2,sign-off,release_1_6.rst
+top-87,ccu_top,"DONE mend, new run of the top with release 1.4's pins, one ECO round: GDS and sign-off on the working build (OPEN: mutants 25 of 30; failed levels and record, having no run of the partition beside it; FF hold 2.4 ps; flat FF hold 2.41 ps)",0.151,0.000,0.002,,0,4670.2,sign-off,done_order.rst
+top-88,ccu_top,"ECO stage repeats its round until every margin is met (two rounds): GDS and sign-off --record, renewing runs/signoff.csv (OPEN: mutants 25 of 30 alone; insertion 580.1 ps; flat FF hold 4.47 ps; 94.239 mW)",0.151,0.000,0.004,,0,4670.3,sign-off,done_order.rst
+lane-41,ccu_lane,"release 1.7: GDS and sign-off --release from a clean checkout of 5886787 (PASS: mutants 27 of 30, 19 of 20; layout and views of lane-34)",0.175,0.000,0.007,,0,1542.0,sign-off,release_1_7.rst
+top-89,ccu_top,"release 1.7: new run of the top with the DONE mend and release 1.4's pins to GDS and sign-off --release from a clean checkout of 5886787 (FAIL: mutants 25 of 30 alone; final DEF that of top-88; 94.239 mW)",0.151,0.000,0.004,,0,4670.3,sign-off,release_1_7.rst
